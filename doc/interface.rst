@@ -1,0 +1,362 @@
+Interface
+=========
+
+This chapter gives every port and register of Whirlwind-CPB as seen from outside, and the behaviour that a testbench can check at them. Sizes use the package constants of ``cpb_pkg``: ``NUM_VC`` virtual channels (4 in this build), 16 slots a port, 8-bit sequence numbers.
+
+Flit format
+-----------
+
+A flit is 2048 bits (256 bytes). Flit bit ``b`` is bit ``b mod 128`` of ingress beat ``b / 128``, bit ``b mod 256`` of buffer word ``b / 256`` and bit ``b mod 512`` of egress beat ``b / 512``. The block reads three header fields and one trailer field. All other bits are payload and pass unchanged.
+
+.. list-table:: Flit fields
+   :header-rows: 1
+
+   * - field
+     - flit bits
+     - meaning
+   * - ``SEQ``
+     - 7:0
+     - sequence number. From the die it is the adapter's number, and towards the far side the block writes its own link sequence number here.
+   * - ``VC``
+     - 10:8
+     - virtual channel, 0 to ``NUM_VC`` - 1
+   * - ``SHARED``
+     - 11
+     - kind of credit that the die spent on the flit: 0 reserved, 1 shared
+   * - ``CRC``
+     - 2047:2016
+     - flit check value
+
+The check value is a CRC-32 with generator polynomial 0x04C11DB7. The register is preset to all ones, and the message is the 2048-bit flit with the ``CRC`` field read as zero, taken from bit 0 upwards. For each message bit ``d`` the register ``c`` is updated as ``f = c[31] ^ d``, ``c = (c << 1) ^ (f ? 0x04C11DB7 : 0)``. No bit is reflected and the final value is not inverted. The ``CRC`` field holds the final register value.
+
+Ports of the top
+----------------
+
+Die ports carry the port index ``N`` (0 to 3). Input and output delays count from the mean clock arrival at the port registers.
+
+.. list-table:: Top-level ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+   * - ``ck_root``
+     - in
+     - 1
+     - CK_ROOT source
+     - west
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - CK_ROOT
+     - west
+     - in 400 ps
+   * - ``dieN_flit_data``
+     - in
+     - 128
+     - CK_ROOT
+     - north
+     - in 400 ps
+   * - ``dieN_flit_valid``
+     - in
+     - 1
+     - CK_ROOT
+     - north
+     - in 400 ps
+   * - ``dieN_flit_ready``
+     - out
+     - 1
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``dieN_retry_valid``
+     - out
+     - 1
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``dieN_retry_seq``
+     - out
+     - 8
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``dieN_credit_valid``
+     - out
+     - 1
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``dieN_credit_vc``
+     - out
+     - 3
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``dieN_credit_shared``
+     - out
+     - 1
+     - CK_ROOT
+     - north
+     - out 360 ps
+   * - ``pcsN_tx_data``
+     - out
+     - 512
+     - CK_D4
+     - south
+     - out 1.6 ns
+   * - ``pcsN_tx_valid``
+     - out
+     - 1
+     - CK_D4
+     - south
+     - out 1.6 ns
+   * - ``pcsN_tx_ready``
+     - in
+     - 1
+     - CK_D4
+     - south
+     - in 1.6 ns
+   * - ``farN_ack_word``
+     - in
+     - 64
+     - CK_D4
+     - south
+     - in 1.95 ns
+   * - ``farN_ack_valid``
+     - in
+     - 1
+     - CK_D4
+     - south
+     - in 1.95 ns
+   * - ``lt_in``
+     - in
+     - 288
+     - CK_ROOT
+     - north
+     - in 420 ps
+   * - ``lt_out``
+     - out
+     - 288
+     - CK_ROOT
+     - south
+     - out 420 ps
+   * - ``hclk``
+     - in
+     - 1
+     - HCLK source
+     - west
+     -
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - set_max_delay 0.8888 ns
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - HCLK
+     - west
+     - in 2.0 ns
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - HCLK
+     - west
+     - out 2.0 ns
+   * - ``tck``
+     - in
+     - 1
+     - TCK source
+     - west
+     -
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static, TCK in shift
+     - west
+     - in 2.0 ns
+   * - ``scan_in``
+     - in
+     - 36
+     - TCK
+     - west
+     - in 2.0 ns
+   * - ``scan_out``
+     - out
+     - 36
+     - TCK
+     - west
+     - out 2.0 ns
+
+``pcsN_tx_*`` and ``farN_ack_*`` change and are sampled only on CK_ROOT edges that are also CK_D4 rising edges. The PCS divides the same PLL under the same ``rst_n``, so both sides agree on which edges those are (see the section on reset).
+
+Die flit stream
+---------------
+
+``dieN_flit_data`` and ``dieN_flit_valid`` form a valid/ready stream. A beat is transferred on a CK_ROOT rising edge at which ``valid`` and ``ready`` are both high. Sixteen beats make one flit, beat 0 first, with no framing signal: the block counts beats from reset. Gaps between beats are allowed. ``dieN_flit_ready`` is low while the port is in reset and until its configuration has been fetched and its initial credits have started (see below). Outside reset it stays high, because the die only sends flits for which it holds a credit.
+
+Flit acceptance
+^^^^^^^^^^^^^^^
+
+The block keeps the number of the next flit that it expects, ``expected``, which is 0 after reset. A flit is committed, and later sent to the far side, only when its CRC is good and its ``SEQ`` equals ``expected``; ``expected`` then advances by one. Flits are committed in arrival order.
+
+* A flit with a bad CRC is never committed. For each such flit, also while later flits are being dropped, the block raises ``dieN_retry_valid`` for one cycle with ``dieN_retry_seq`` = ``expected`` at that time. The adapter must then resend every flit from ``expected`` onwards.
+* A flit with a good CRC and another ``SEQ`` is dropped silently. Such flits are resends that the block already holds, or later flits sent before the adapter saw a retry request.
+* A flit that arrives before the verdict on the previous flit is compared with ``expected`` + 1, on the assumption that the previous one will be good. If that one then proves bad, the later flit is dropped whatever its own verdict, and it raises a retry request only if its own CRC is also bad.
+
+Retry requests can repeat the same number. Each resend from the same number is handled by the same rules, so extra resends are dropped and a lost or corrupted resend raises another request.
+
+Credits
+^^^^^^^
+
+Each port has 16 slots. Each channel ``c`` has a reserved region of slots set by ``REGION_c``, and slots in no region are shared by all channels. The die holds, per channel, a count of reserved credits and, per port, one count of shared credits. It spends one credit for each new flit and marks the kind in the ``SHARED`` bit: a reserved credit of the flit's own channel if it has one, else a shared credit. A resend spends no credit. The block stores a flit with ``SHARED`` = 0 only in a free slot of that channel's region, and one with ``SHARED`` = 1 only in a free shared slot, so no channel ever borrows another channel's reserved slot.
+
+Credits come back on ``dieN_credit_valid`` (one cycle per credit), with ``dieN_credit_vc`` and ``dieN_credit_shared`` naming the channel and kind. They are returned only:
+
+* after reset, once the configuration has been fetched: first the reserved credits, channel 0 first, one for each slot of each region, then ``CREDIT_INIT`` shared credits (at most the number of shared slots); ``dieN_credit_vc`` of a shared initial credit is 0;
+* when a far acknowledgement frees a committed flit: one credit of the flit's own kind and channel.
+
+A dropped flit and a flit with a bad CRC return no credit; their slot is released inside the block and waits for the resend, which uses the credit already spent. A flit whose kind has no free slot (the die overran its credits) is not stored; it is handled as a flit with a bad CRC.
+
+Far link
+--------
+
+``pcsN_tx_data``, ``pcsN_tx_valid`` and ``pcsN_tx_ready`` form a valid/ready stream on CK_D4 edges. A flit is four beats, beat 0 first. The PCS may hold ready low for any time; data and valid then hold. ``pcsN_tx_valid`` is low throughout reset and at the first CK_D4 edge after reset.
+
+Each committed flit is sent in commit order. The block replaces ``SEQ`` with its own link sequence number, which is 0 for the first flit after reset and advances by one for each new flit (not for replays), and replaces ``CRC`` with the value computed over the rewritten flit.
+
+The far side answers on ``farN_ack_word`` with ``farN_ack_valid``, sampled on CK_D4 edges:
+
+.. list-table:: Far acknowledgement word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``ACK``
+     - every flit up to and including ``ACK_SEQ`` is acknowledged
+   * - 1
+     - ``NAK``
+     - every flit before ``NAK_SEQ`` is acknowledged, and flits from ``NAK_SEQ`` on must be sent again
+   * - 7:2
+     -
+     - reserved, ignored
+   * - 15:8
+     - ``ACK_SEQ``
+     - link sequence number
+   * - 23:16
+     - ``NAK_SEQ``
+     - link sequence number
+   * - 31:24
+     -
+     - reserved, ignored
+   * - 63:32
+     - ``CHECK``
+     - bitwise complement of bits 31:0
+
+A word whose ``CHECK`` is wrong is discarded and counted in ``LINK_ERRORS``. With both ``ACK`` and ``NAK`` set, ``NAK`` alone is acted on. Outstanding flits are those sent and not yet acknowledged, at most 16. An ``ACK_SEQ`` that names no outstanding flit is ignored. A ``NAK_SEQ`` that names an outstanding flit acknowledges all older ones and starts a replay from it; a ``NAK_SEQ`` equal to the next new number acknowledges every outstanding flit and replays nothing; any other ``NAK_SEQ`` is ignored. A flit that has started on the PCS stream is always finished. A replay resends the outstanding flits from ``NAK_SEQ`` in order with their original link numbers, then new flits follow. An acknowledgement that arrives during a replay also covers flits waiting to be resent, and those are skipped. A slot is freed, and its credit returned, only once no read of it is in progress.
+
+Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT edge that launches the first credit that it frees is at most 11 CK_ROOT cycles, outside a replay.
+
+Registers
+---------
+
+The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Reads return the whole 32-bit register whatever ``ahb_hsize``. Writes with ``ahb_hsize`` below 2 (byte, halfword) are ignored. Addresses with no register read 0 and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used. A read in the data phase after a write to the same address returns the new value.
+
+.. list-table:: Register map (byte addresses; port ``p`` at 0x100 x (``p`` + 1))
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43504201
+     - constant
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [3:0] ``CFG_LOADED`` per port (RO), [7:4] ``PHASE_ERROR`` per port (sticky, write 1 to clear)
+   * - 0x008
+     - ``PARAMS``
+     - RO
+     - ``NUM_VC`` | 16 << 8
+     - [2:0] ``NUM_VC``, [12:8] slots per port
+   * - 0x100 x (p+1) + 4 x c
+     - ``REGION_c``, c < ``NUM_VC``
+     - RW
+     - ``BASE`` = c, ``SIZE`` = 1
+     - [3:0] ``BASE``, [11:8] ``SIZE``
+   * - 0x100 x (p+1) + 0x20
+     - ``CREDIT_INIT``
+     - RW
+     - 16 - ``NUM_VC``
+     - [4:0] shared credits issued after reset
+   * - 0x100 x (p+1) + 0x40
+     - ``FLITS_IN``
+     - RO
+     - 0
+     - flits committed
+   * - 0x100 x (p+1) + 0x44
+     - ``FLITS_OUT``
+     - RO
+     - 0
+     - flits sent to the far side, replays included
+   * - 0x100 x (p+1) + 0x48
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - flits from the die with a bad CRC
+   * - 0x100 x (p+1) + 0x4C
+     - ``REPLAYS``
+     - RO
+     - 0
+     - ``NAK`` words acted on
+   * - 0x100 x (p+1) + 0x50
+     - ``LINK_ERRORS``
+     - RO
+     - 0
+     - acknowledgement words discarded for a wrong ``CHECK``
+
+Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel. Software must give each channel at least one slot of its own, or that channel can deadlock behind others.
+
+The configuration registers (``REGION_c``, ``CREDIT_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - minimum low time
+     - resets
+   * - ``rst_n``
+     - synchronous to CK_ROOT, 400 ps input budget
+     - 2 CK_ROOT cycles
+     - every CK_ROOT, CK_D2 and CK_D4 register, the dividers, the counters and the configuration copies
+   * - ``hresetn``
+     - asynchronous assertion, released through a two-stage synchronizer
+     - 3 HCLK cycles, with HCLK running
+     - the register block and the HCLK side of every crossing
+
+Let E0 be the CK_ROOT rising edge at which ``rst_n`` is first sampled high. Every divider restarts together, and the first CK_D2 and CK_D4 rising edges are at E3 (three CK_ROOT cycles after E0). Further CK_D4 edges follow every four CK_ROOT cycles (E7, E11, ...). The PCS must start its own CK_D4 on the same edge. The functional reset of every port ends at E11: logic of all three clocks leaves reset at that edge. The port then fetches its configuration from the register block, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, then returns its initial credits and raises ``dieN_flit_ready``.
+
+While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, with the reset values. The first transfer after either reset ends is taken normally.
+
+Scan
+----
+
+With ``scan_mode`` high every register is clocked by ``tck``. ``scan_en`` high selects shift. Chains ``scan_in[8p+7:8p]`` to ``scan_out[8p+7:8p]`` lie in partition ``u_portp``, and chains 32 to 35 in the top. Chains hold no reset synchronizer of ``hresetn``. ``scan_mode`` must be low in functional operation.
