@@ -234,3 +234,17 @@ Partition ports
      - 2.2 ns
 
 The die ports get 460 ps (in) and 420 ps (out), the PCS ports 1.66 ns and the far acknowledgement 2.01 ns, each the top's budget plus 60 ps for the top's wiring between the die edge and the partition pin. ``cfg_valid`` is high from the end of the port's configuration fetch until the next ``rst_n``; the other ``cfg_*`` inputs hold while it is high. ``sts_div_phase`` is a registered copy of the divider's ``{div4, div2}``.
+
+Internal interfaces of the partition
+------------------------------------
+
+The partition is built from three groups that meet at the following signals. Every signal is a register output unless stated.
+
+Clock controller (``cpb_port_clock_ctrl``)
+  Takes ``ck_root``, ``tck``, ``scan_mode``, ``scan_en`` and ``rst_sync_n``. Gives ``clk_root``, ``clk_d2`` and ``clk_d4`` (the test clock mux outputs) to every unit. Let F0 be the edge at which ``rst_sync_n`` is first sampled low at the partition. The input register ``rst_stage_q`` falls at F0, the divider and ``func_rst_n`` (six identical CK_ROOT registers, one for each unit) fall at F1, and the units enter reset at F2. On release ``rst_stage_q`` rises at E2, the divider starts at E3, and ``func_rst_n`` rises at E10, so every unit leaves reset on the CK_D4 edge E11. ``func_rst_n[0]`` also gates ``pcs_tx_valid`` at the partition output. ``root_phase[1:0]`` (CK_ROOT) is 0 in the cycle that starts on a CK_D4 edge and counts up to 3; it is 3 in reset. ``d2_first`` (CK_D2) is 1 in the CK_D2 cycle that starts on a CK_D4 edge, and 0 in reset. ``sts_div_phase`` is ``{div4, div2}`` delayed by one CK_ROOT register.
+
+Write side (``cpb_ingress``, ``cpb_write_gearbox``, ``cpb_allocator``)
+  Drives ``die_flit_ready``, ``die_retry_*``, ``buf_wr_*``, ``sts_flits_in`` and ``sts_crc_errors``. Towards the read side, on CK_D2: ``commit_valid`` (high for one CK_D2 cycle for each committed flit, in commit order), ``commit_slot[3:0]``, ``commit_vc[2:0]`` and ``commit_shared``; ``region_mask[NUM_VC*16-1:0]`` (bit 16c + s is 1 when slot s is in channel c's region) and ``shared_mask[15:0]``, valid while ``masks_valid`` is high. ``masks_valid`` rises once after ``cfg_valid`` and stays high until reset. From the read side: ``free_valid`` (one CK_D2 cycle for each freed slot) and ``free_slot[3:0]``. A slot is committed at most once between two frees, and freed only after it was committed.
+
+Read side (``cpb_read_scheduler``, ``cpb_egress_gearbox``, ``cpb_credit_ledger``)
+  Drives ``buf_rd_*``, ``pcs_tx_*``, ``die_credit_*``, ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors``, and takes ``far_ack_*``, ``pcs_tx_ready``, ``buf_rd_data``, ``cfg_credit_init`` and the signals above.
