@@ -229,7 +229,7 @@ Far link
 
 ``pcsN_tx_data``, ``pcsN_tx_valid`` and ``pcsN_tx_ready`` form a valid/ready stream on CK_D4 edges. A flit is four beats, beat 0 first. The PCS may hold ready low for any time; data and valid then hold. ``pcsN_tx_valid`` is low throughout reset and at the first CK_D4 edge after reset.
 
-Each committed flit is sent in commit order. The block replaces ``SEQ`` with its own link sequence number, which is 0 for the first flit after reset and advances by one for each new flit (not for replays), and replaces ``CRC`` with the value computed over the rewritten flit.
+Each committed flit is sent in commit order. The block replaces ``SEQ`` with its own link sequence number, which is ``LINK_SEQ_INIT`` for the first flit after reset and advances by one for each new flit (not for replays), and replaces ``CRC`` with the value computed over the rewritten flit.
 
 The far side answers on ``farN_ack_word`` with ``farN_ack_valid``, sampled on CK_D4 edges:
 
@@ -303,6 +303,11 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
      - RW
      - 16 - ``NUM_VC``
      - [4:0] shared credits issued after reset
+   * - 0x100 x (p+1) + 0x24
+     - ``LINK_SEQ_INIT``
+     - RW
+     - 0
+     - [7:0] link sequence number of the first flit sent after reset
    * - 0x100 x (p+1) + 0x40
      - ``FLITS_IN``
      - RO
@@ -331,7 +336,7 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
 
 Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel. Software must give each channel at least one slot of its own, or that channel can deadlock behind others.
 
-The configuration registers (``REGION_c``, ``CREDIT_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
 
 Resets
 ------
@@ -354,7 +359,7 @@ Resets
 
 Let E0 be the CK_ROOT rising edge at which ``rst_n`` is first sampled high. Every divider restarts together, and the first CK_D2 and CK_D4 rising edges are at E3 (three CK_ROOT cycles after E0). Further CK_D4 edges follow every four CK_ROOT cycles (E7, E11, ...). The PCS must start its own CK_D4 on the same edge. The functional reset of every port ends at E11: logic of all three clocks leaves reset at that edge. The port then fetches its configuration from the register block, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, then returns its initial credits and raises ``dieN_flit_ready``.
 
-While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, with the reset values. The first transfer after either reset ends is taken normally.
+While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers (the expected die number to 0, the link number to ``LINK_SEQ_INIT``) and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, with the reset values. The first transfer after either reset ends is taken normally.
 
 Scan
 ----

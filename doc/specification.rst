@@ -197,6 +197,11 @@ Partition ports
      - 5
      - CK_ROOT
      - in 0.30 ns
+   * - ``cfg_link_seq_init``
+     - in
+     - 8
+     - CK_ROOT
+     - in 0.30 ns
    * - ``cfg_valid``
      - in
      - 1

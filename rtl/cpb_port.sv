@@ -38,6 +38,7 @@ module cpb_port
   input  logic [4*NUM_VC-1:0]         cfg_region_base,
   input  logic [4*NUM_VC-1:0]         cfg_region_size,
   input  logic [4:0]                  cfg_credit_init,
+  input  logic [SEQ_W-1:0]            cfg_link_seq_init,
   input  logic                        cfg_valid,
   output logic [COUNT_W-1:0]          sts_flits_in,
   output logic [COUNT_W-1:0]          sts_flits_out,

@@ -1,0 +1,245 @@
+Credit ledger
+=============
+
+The credit ledger decides every far acknowledgement word, frees the slots of acknowledged flits and returns their credits to the die. It works on state held by three units of the read side. The read scheduler keeps the commit-order ring and the read engine, the egress gearbox counts the flits that have gone out on the PCS stream, and ``cpb_credit_ledger`` keeps the acknowledged point, the decision stage, the initial credit engine, the credit output register and three counters. A word is decided in the CK_D2 cycle after it is sampled, and outside a replay the first credit that it frees leaves on the third CK_ROOT edge after the sampling edge.
+
+Link numbers and pointers
+-------------------------
+
+Flits are committed in the order in which they get link numbers, so the flit with link number ``n`` always sits in ring entry ``n`` mod 16. Every pointer is therefore an 8-bit link number, and the ring is indexed by its low four bits. Differences between pointers are taken modulo 256 and never exceed 16.
+
+.. list-table:: Pointers
+   :header-rows: 1
+
+   * - pointer
+     - unit
+     - clock
+     - meaning
+   * - ``head_seq``
+     - read scheduler
+     - CK_D2
+     - oldest flit whose slot has not been freed
+   * - ``acked_seq``
+     - credit ledger
+     - CK_D2
+     - oldest flit not acknowledged
+   * - ``sent_seq``
+     - egress gearbox
+     - CK_D4
+     - next new link number, one past the newest flit whose beat 0 has been transferred
+   * - ``send_seq``
+     - read scheduler
+     - CK_D2
+     - flit being read, or the next flit to read
+   * - ``tail_seq``
+     - read scheduler
+     - CK_D2
+     - link number of the next commit
+
+At every edge ``head_seq`` <= ``acked_seq`` <= ``sent_seq`` <= ``tail_seq`` and ``head_seq`` <= ``send_seq`` <= ``tail_seq`` hold, and ``tail_seq`` - ``head_seq`` is at most 16. The outstanding flits of the interface are those from ``acked_seq`` up to ``sent_seq``. A flit counts as sent for a word sampled at CK_D4 edge e when its beat 0 was transferred at an edge before e, so the decision uses the value that ``sent_seq`` had just before e.
+
+Registers and tables
+--------------------
+
+.. list-table:: State of the acknowledgement path
+   :header-rows: 1
+
+   * - register
+     - unit
+     - clock
+     - reset
+     - content
+   * - ``ring_slot``, ``ring_vc``, ``ring_shared``
+     - scheduler
+     - CK_D2
+     - none
+     - 16 entries of slot, channel and kind, written at ``tail_seq`` on ``commit_valid``
+   * - ``head_seq_q``, ``send_seq_q``, ``tail_seq_q``
+     - scheduler
+     - CK_D2
+     - 0
+     - pointers
+   * - ``reading_q``, ``beat_q``
+     - scheduler
+     - CK_D2
+     - 0
+     - a flit is being read, and the next beat of it to read
+   * - ``replay_pending_q``
+     - scheduler
+     - CK_D2
+     - 0
+     - a replay request arrived while a flit was being read
+   * - ``beat_credit_q``
+     - scheduler
+     - CK_D2
+     - 3
+     - free entries of the egress beat FIFO, less beats in flight
+   * - ``free_valid_q``, ``free_slot_q``, ``free_vc_q``, ``free_shared_q``
+     - scheduler
+     - CK_D2
+     - 0
+     - the slot freed in this CK_D2 cycle and its channel and kind
+   * - ``sent_seq_q``, ``tx_beat_q``
+     - egress
+     - CK_D4
+     - 0
+     - next new link number, and the index of the next beat to transfer
+   * - ``ack_word_q``, ``ack_valid_q``, ``ack_sent_q``
+     - ledger
+     - CK_D4
+     - valid 0
+     - port register of ``far_ack_word`` and ``far_ack_valid``, and ``sent_seq`` as it was before the sampling edge
+   * - ``acked_seq_q``
+     - ledger
+     - CK_D2
+     - 0
+     - acknowledged point
+   * - ``replay_q``, ``nak_event_q``, ``error_event_q``
+     - ledger
+     - CK_D2
+     - 0
+     - one-cycle results of a decision
+   * - ``init_state_q``, ``init_vc_q``, ``init_mask_q``, ``init_left_q``
+     - ledger
+     - CK_ROOT
+     - waiting
+     - initial credit engine
+   * - ``credit_valid_q``, ``credit_vc_q``, ``credit_shared_q``
+     - ledger
+     - CK_ROOT
+     - valid 0
+     - the ``die_credit_*`` outputs
+   * - ``flits_out_q``, ``replays_q``, ``link_errors_q``
+     - ledger
+     - CK_ROOT
+     - 0
+     - the ``sts_*`` counters
+
+There is no credit queue. A slot is freed at most once in each CK_D2 cycle, the credit output can send one credit in each CK_ROOT cycle, and a returned credit always wins the output register, so every free leaves as a credit on the next CK_ROOT edge.
+
+Acknowledgement pipeline
+------------------------
+
+Let e be the CK_D4 edge at which ``far_ack_word`` is sampled. Edges are counted in CK_ROOT cycles after it, so e+2 is the CK_D2 edge in the middle of the CK_D4 cycle and e+4 the next CK_D4 edge.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - edge
+     - clock
+     - action
+   * - e
+     - CK_D4
+     - ``ack_word_q`` and ``ack_valid_q`` take the port, ``ack_sent_q`` takes ``sent_seq_q``
+   * - e to e+2
+     - CK_D2, ``d2_first`` = 1
+     - the decision is computed from ``ack_word_q``, ``ack_sent_q`` and ``acked_seq_q``
+   * - e+2
+     - CK_D2
+     - ``acked_seq_q`` takes the decided point, ``replay_q``, ``nak_event_q`` and ``error_event_q`` are set, and the scheduler frees its first flit through the bypass below
+   * - e+3
+     - CK_ROOT
+     - ``credit_valid_q`` launches the credit of that flit
+   * - e+4, e+6, ...
+     - CK_D2
+     - the scheduler frees one further acknowledged flit on each edge, each followed by its credit one CK_ROOT edge later
+
+The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word is decided exactly once. With ``ack_valid_q`` low nothing happens. With a wrong ``CHECK`` the word is discarded and ``error_event_q`` is set. Otherwise, with ``n`` = ``ack_sent_q`` - ``acked_seq_q``, the rules of the interface become the following.
+
+.. list-table:: Decision
+   :header-rows: 1
+
+   * - word
+     - condition
+     - ``acked_seq_q``
+     - ``replay_q``
+     - ``nak_event_q``
+   * - ``NAK`` set
+     - ``NAK_SEQ`` - ``acked_seq_q`` < ``n``
+     - ``NAK_SEQ``
+     - 1
+     - 1
+   * - ``NAK`` set
+     - ``NAK_SEQ`` - ``acked_seq_q`` = ``n``
+     - ``NAK_SEQ``
+     - 0
+     - 1
+   * - ``NAK`` set
+     - otherwise
+     - unchanged
+     - 0
+     - 0
+   * - ``ACK`` set, ``NAK`` clear
+     - ``ACK_SEQ`` - ``acked_seq_q`` < ``n``
+     - ``ACK_SEQ`` + 1
+     - 0
+     - 0
+   * - ``ACK`` set, ``NAK`` clear
+     - otherwise
+     - unchanged
+     - 0
+     - 0
+
+``REPLAYS`` therefore counts every ``NAK`` word that is not ignored, including one that names the next new number and replays nothing.
+
+Freeing and credits
+-------------------
+
+In every CK_D2 cycle the scheduler frees the flit at ``head_seq`` when ``head_seq`` differs from the acknowledged point and that flit is not being read (``reading_q`` and ``send_seq_q`` = ``head_seq_q``). It then sets ``free_valid_q`` with the slot, channel and kind from the ring entry and advances ``head_seq_q``. ``free_valid`` and ``free_slot`` go to the allocator, and ``free_vc`` and ``free_shared`` to the ledger.
+
+The ledger's credit register takes ``free_valid_q`` in the first CK_ROOT cycle of each CK_D2 cycle (``root_phase`` 0 or 2). In that cycle the returned credit has priority, and the initial credit engine waits. In the other CK_ROOT cycle of the CK_D2 cycle the engine can send.
+
+Replay and skip
+---------------
+
+The read engine starts a flit only on a CK_D4 edge and issues its eight words in pairs, the even word on a CK_D4 edge and the odd word on the following CK_D2 edge. It needs a committed flit and a beat credit for each pair. A flit, once started, is always read to its end, so it leaves the egress complete.
+
+``replay_q`` reaches the scheduler on e+2. While no flit is being read, ``send_seq_q`` is set to ``acked_seq`` on the next CK_D2 edge. While a flit is being read, ``replay_pending_q`` is set instead, and ``send_seq_q`` is set to ``acked_seq`` on the first CK_D2 edge after the last word of that flit has been issued. That edge is a CK_D4 edge, so the replayed flit can start on it. Because a ``NAK`` sets ``acked_seq`` to ``NAK_SEQ`` and later words only move it forward, the replay starts from ``NAK_SEQ`` or from a later flit that an ``ACK`` has covered in the meantime.
+
+While no flit is being read, ``send_seq_q`` also follows ``acked_seq`` whenever ``acked_seq`` - ``send_seq_q`` lies between 1 and 16. Flits that an acknowledgement covers before their first read is issued are therefore skipped. Flits already read into the egress beat FIFO are still sent, and the far side must drop them as duplicates.
+
+A flit with a number below ``sent_seq`` is sent again with its own number, and ``sent_seq_q`` advances only when beat 0 of the flit numbered ``sent_seq_q`` is transferred.
+
+Initial credits
+---------------
+
+The engine waits until ``masks_valid`` is high and then runs once until the next reset. It loads ``init_mask_q`` with the region mask of channel 0 and ``init_left_q`` with ``cfg_credit_init``. In each CK_ROOT cycle that no returned credit takes, it sends one reserved credit of channel ``init_vc_q`` and clears the lowest set bit of ``init_mask_q``. An empty mask costs one cycle, in which the engine moves to the next channel. After the last channel the mask is loaded from ``shared_mask``, and one shared credit with channel 0 is sent for each set bit while ``init_left_q`` is not zero, so exactly min(``CREDIT_INIT``, shared slots) are sent. The engine then stops. The whole sequence takes at most 16 + ``NUM_VC`` + 1 CK_ROOT cycles when no returned credit interrupts it. No flit can be committed, sent and acknowledged in that time, so in operation returned credits never fall between initial ones.
+
+Counters
+--------
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - counter
+     - event
+     - source
+   * - ``FLITS_OUT``
+     - beat 0 of any flit transferred on the PCS stream
+     - egress pulse ``flit_sent``, CK_D4, taken at ``root_phase`` 0
+   * - ``REPLAYS``
+     - ``nak_event_q``
+     - CK_D2, taken at ``root_phase`` 0 or 2
+   * - ``LINK_ERRORS``
+     - ``error_event_q``
+     - CK_D2, taken at ``root_phase`` 0 or 2
+
+The counters are 32-bit CK_ROOT registers that wrap, and they drive ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors`` directly.
+
+Stalls and bypasses
+-------------------
+
+The acknowledgement path has one bypass. In the CK_D2 cycle in which a word is decided, the ledger's ``acked_seq`` output already carries the decided point, so the scheduler frees the first flit, and moves an idle ``send_seq_q`` past acknowledged flits, on the same edge that writes ``acked_seq_q``. ``acked_seq`` is therefore not a register output. In every other CK_D2 cycle it equals ``acked_seq_q``. Flits start only on CK_D4 edges, which are never decision edges, so a flit start never sees the bypass.
+
+It has three stalls:
+
+* A flit is not freed while it is being read.
+* The initial credit engine waits in a CK_ROOT cycle in which a returned credit takes the output register.
+* The read engine waits for a beat credit and for a committed flit, and a replay waits for the end of the flit being read.
+
+The egress also bypasses its beat FIFO when the FIFO is empty and the PCS is ready, which keeps three FIFO entries enough for full rate.
+
+Latency
+-------
+
+From the CK_D4 edge that samples an ``ACK`` word to the CK_ROOT edge that launches the first credit that it frees is exactly 3 CK_ROOT cycles, when no earlier free is still waiting and the oldest acknowledged flit is not being read. Each flit of an earlier word still waiting to be freed adds 2 cycles, so the limit of 11 cycles holds while at most four earlier frees are waiting. A correct far side acknowledges only flits that it has received whole, whose reads have ended. The limit does not apply during a replay, when the oldest flit can be the one being read again.
