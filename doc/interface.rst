@@ -359,7 +359,7 @@ Resets
 
 Let E0 be the CK_ROOT rising edge at which ``rst_n`` is first sampled high. Every divider restarts together, and the first CK_D2 and CK_D4 rising edges are at E3 (three CK_ROOT cycles after E0). Further CK_D4 edges follow every four CK_ROOT cycles (E7, E11, ...). The PCS must start its own CK_D4 on the same edge. The functional reset of every port ends at E11: logic of all three clocks leaves reset at that edge. The port then fetches its configuration from the register block, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, then returns its initial credits and raises ``dieN_flit_ready``.
 
-While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers (the expected die number to 0, the link number to ``LINK_SEQ_INIT``) and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, with the reset values. The first transfer after either reset ends is taken normally.
+While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers (the expected die number to 0, the link number to ``LINK_SEQ_INIT``) and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. Let H0 be the first HCLK rising edge at which ``hresetn`` is high. The synchronizer releases the register block at H1, and an address phase sampled on H2 or later is taken normally; one sampled earlier is ignored. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, either with the values that the register block had already captured for it or with the reset values. After ``rst_n`` the first die transfer can be taken as soon as ``dieN_flit_ready`` is high, and an AHB transfer at any time.
 
 Scan
 ----
