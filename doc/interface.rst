@@ -199,7 +199,7 @@ Die ports carry the port index ``N`` (0 to 3). Input and output delays count fro
 Die flit stream
 ---------------
 
-``dieN_flit_data`` and ``dieN_flit_valid`` form a valid/ready stream. A beat is transferred on a CK_ROOT rising edge at which ``valid`` and ``ready`` are both high. Sixteen beats make one flit, beat 0 first, with no framing signal: the block counts beats from reset. Gaps between beats are allowed. ``dieN_flit_ready`` is low while the port is in reset and until its configuration has been fetched and its initial credits have started (see below). Outside reset it stays high, because the die only sends flits for which it holds a credit.
+``dieN_flit_data`` and ``dieN_flit_valid`` form a valid/ready stream. A beat is transferred on a CK_ROOT rising edge at which ``valid`` and ``ready`` are both high. Sixteen beats make one flit, beat 0 first, with no framing signal: the block counts beats from reset. Gaps between beats are allowed. ``dieN_flit_ready`` is low while the port is in reset and until its configuration has been fetched (see below). It rises with the region masks, which can be a few cycles before the first initial credit, and the die sends nothing before it holds a credit. Outside reset it stays high, because the die only sends flits for which it holds a credit.
 
 Flit acceptance
 ^^^^^^^^^^^^^^^
@@ -208,7 +208,7 @@ The block keeps the number of the next flit that it expects, ``expected``, which
 
 * A flit with a bad CRC is never committed. For each such flit, also while later flits are being dropped, the block raises ``dieN_retry_valid`` for one cycle with ``dieN_retry_seq`` = ``expected`` at that time. The adapter must then resend every flit from ``expected`` onwards.
 * A flit with a good CRC and another ``SEQ`` is dropped silently. Such flits are resends that the block already holds, or later flits sent before the adapter saw a retry request.
-* A flit that arrives before the verdict on the previous flit is compared with ``expected`` + 1, on the assumption that the previous one will be good. If that one then proves bad, the later flit is dropped whatever its own verdict, and it raises a retry request only if its own CRC is also bad.
+* A flit that arrives before the verdict on the previous flit is compared with ``expected`` + 1 while that previous flit is waiting to be committed, that is, its ``SEQ`` matched, it got a slot and it is not itself being dropped. Otherwise it is compared with ``expected``. If the previous flit then proves bad, the later flit is dropped whatever its own verdict, its slot is released at once, and it raises a retry request only if its own CRC is also bad.
 
 Retry requests can repeat the same number. Each resend from the same number is handled by the same rules, so extra resends are dropped and a lost or corrupted resend raises another request.
 
@@ -220,9 +220,9 @@ Each port has 16 slots. Each channel ``c`` has a reserved region of slots set by
 Credits come back on ``dieN_credit_valid`` (one cycle per credit), with ``dieN_credit_vc`` and ``dieN_credit_shared`` naming the channel and kind. They are returned only:
 
 * after reset, once the configuration has been fetched: first the reserved credits, channel 0 first, one for each slot of each region, then ``CREDIT_INIT`` shared credits (at most the number of shared slots); ``dieN_credit_vc`` of a shared initial credit is 0;
-* when a far acknowledgement frees a committed flit: one credit of the flit's own kind and channel.
+* when a far acknowledgement frees a committed flit: one credit of the flit's own kind and channel. These credits come back in commit order, which is the order of the adapter's sequence numbers, so the adapter can retire its retry buffer by them.
 
-A dropped flit and a flit with a bad CRC return no credit; their slot is released inside the block and waits for the resend, which uses the credit already spent. A flit whose kind has no free slot (the die overran its credits) is not stored; it is handled as a flit with a bad CRC.
+A dropped flit and a flit with a bad CRC return no credit; their slot is released inside the block and waits for the resend, which uses the credit already spent. A flit whose ``SEQ`` matched but whose kind has no free slot is not stored, and it is handled as a flit with a bad CRC, which includes its retry request. With a die that keeps to its credits this happens only to a flit that is dropped anyway, behind a bad flit whose corrupted header claimed the slot.
 
 Far link
 --------
@@ -322,7 +322,7 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
      - ``CRC_ERRORS``
      - RO
      - 0
-     - flits from the die with a bad CRC
+     - flits from the die with a bad CRC, and matching flits that found no free slot
    * - 0x100 x (p+1) + 0x4C
      - ``REPLAYS``
      - RO
