@@ -14,7 +14,6 @@ package cpb_pkg;
   localparam int FLIT_W = 2048;
   localparam int BEATS_PER_FLIT = FLIT_W / BEAT_W;
   localparam int WORDS_PER_FLIT = FLIT_W / WORD_W;
-  localparam int PCS_BEATS_PER_FLIT = FLIT_W / PCS_W;
   localparam int BUF_ADDR_W = 7;
 
   // flit fields
