@@ -1,0 +1,160 @@
+source flow/cpb_top/setup.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Partitions and macros go where their pins meet the top's tracks (M4 and M5 every 0.048 um) and
+# their rows meet the top's rows (0.27 um) and sites (0.054 um).
+set grid_x 0.432
+set grid_y 2.16
+proc snap {value step {direction nearest}} {
+  set steps [expr {$value / $step}]
+  switch $direction {
+    up {set steps [expr {ceil($steps - 1e-6)}]}
+    down {set steps [expr {floor($steps + 1e-6)}]}
+    default {set steps [expr {round($steps)}]}
+  }
+  format %.3f [expr {$steps * $step}]
+}
+
+# block sizes, from the partition's abstract and the macro's LEF
+set port_master [$db findMaster cpb_port]
+set port_width [ord::dbu_to_microns [$port_master getWidth]]
+set port_height [ord::dbu_to_microns [$port_master getHeight]]
+set sram_master [$db findMaster fakeregfile_128x64]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# outline
+# West to east: the column of top logic, the four partitions with channels between them, a margin.
+# South to north: the second pass-through stage, the partitions, the bus channel, the macro row and
+# the first pass-through stage. Channels are rounded down and strips up to the placement grid.
+set column 24.0
+set channel 12.0
+set east_margin 6.0
+set south_strip 6.0
+set bus_channel 8.0
+set north_strip 10.0
+set port_x [snap $column $grid_x up]
+set port_pitch [snap [expr {$port_width + $channel}] $grid_x down]
+set port_y [snap $south_strip $grid_y up]
+set sram_y [snap [expr {$port_y + $port_height + $bus_channel}] $grid_y up]
+set die_width [snap [expr {$port_x + 3 * $port_pitch + $port_width + $east_margin}] 0.054 up]
+set die_height [snap [expr {$sram_y + $sram_height + $north_strip}] 0.27 up]
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# partitions, all R0, west to east by index
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cpb_port"} {
+    continue
+  }
+  regexp {^u_port(\d)$} [$inst getName] -> index
+  set x [expr {$port_x + $index * $port_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $port_y] -orientation R0 -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# Each partition's four macros stand above it as two facing pairs with their pins in a channel
+# between them: bits 0 to 127 on the west, under the partition's pins for that half, and 128 to 255
+# on the east. The group is centred on the partition and overhangs it a little.
+set pin_channel 10.0
+set pair_width [expr {2 * $sram_width + $pin_channel}]
+set group_width [expr {2 * $pair_width}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  regexp {^u_buffer(\d)/u_sram(\d)/u_macro$} [string map {\\ {}} [$inst getName]] -> index bank
+  set group_x [snap [expr {$port_x + $index * $port_pitch + ($port_width - $group_width) / 2}] 0.054]
+  set x [expr {$group_x + ($bank / 2) * $pair_width}]
+  if {$bank % 2 == 0} {
+    set orientation MY
+  } else {
+    set orientation R0
+    set x [expr {$x + $sram_width + $pin_channel}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# well taps and row ends, with rows cut around the blocks
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+source flow/cpb_top/pins.tcl
+source flow/cpb_top/grid.tcl
+source flow/cpb_port/scan_swap.tcl
+
+# fences
+# The pass-through's first stage is fenced into the north strip and its second into the south strip,
+# each register with the gates on its data pins. The rest of the top's logic (clock controller,
+# register block and crossings) is fenced into the west column, so that the channels between the
+# partitions keep their rows for the repeaters of the wires that cross them. Registers that meet a
+# partition pin within the top's 300 ps share of a CK_ROOT cycle stay free to land by their
+# partition: the reset fan-out and the CK_ROOT side of the configuration and status crossings.
+set core [$block getCoreArea]
+set north_edge [ord::microns_to_dbu [expr {$sram_y + $sram_height + 0.54}]]
+set south_edge [ord::microns_to_dbu [expr {$port_y - 0.54}]]
+set column_edge [ord::microns_to_dbu [expr {$port_x - 1.08}]]
+set fences [list \
+  north [list [$core xMin] $north_edge [$core xMax] [$core yMax]] {u_lt_pipe/north_q*} \
+  south [list [$core xMin] [$core yMin] [$core xMax] $south_edge] {u_lt_pipe/south_q*} \
+  free {} {u_clock_ctrl/rst_fanout_q* u_cfg_cdc/cfg_q* u_cfg_cdc/snap_hold_q*}]
+
+proc data_gates {inst} {
+  set gates {}
+  foreach pin {D QN} {
+    foreach neighbour [[[$inst findITerm $pin] getNet] getITerms] {
+      set gate [$neighbour getInst]
+      if {[[$gate getMaster] getType] eq "CORE" && ![[$gate getMaster] isSequential]} {
+        lappend gates $gate
+      }
+    }
+  }
+  return $gates
+}
+
+set placed {}
+foreach {name box patterns} $fences {
+  if {$box ne ""} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {1 ni [lmap pattern $patterns {string match $pattern $inst_name}]} {
+      continue
+    }
+    foreach member [concat [list $inst] [data_gates $inst]] {
+      if {![dict exists $placed $member]} {
+        dict set placed $member $name
+        if {$box ne ""} {
+          $region addInst $member
+        }
+        incr count
+      }
+    }
+  }
+  puts "$name: $count cells"
+}
+
+set region [odb::dbRegion_create $block west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $south_edge $column_edge $north_edge
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE CORE_TIEHIGH CORE_TIELOW} && ![dict exists $placed $inst]} {
+    $region addInst $inst
+    incr count
+  }
+}
+puts "west: $count cells"
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def
