@@ -6,7 +6,9 @@ The credit ledger decides every far acknowledgement word, frees the slots of ack
 Link numbers and pointers
 -------------------------
 
-Flits are committed in the order in which they get link numbers, so the flit with link number ``n`` always sits in ring entry ``n`` mod 16. Every pointer is therefore an 8-bit link number, and the ring is indexed by its low four bits. Differences between pointers are taken modulo 256 and never exceed 16.
+Pointers are 8-bit flit numbers that count committed flits from 0 at reset. The link number of a flit is its flit number plus ``LINK_SEQ_INIT``, modulo 256. Flits are committed in the order in which they get link numbers, so the flit with number ``n`` always sits in ring entry ``n`` mod 16, and the ring is indexed by the low four bits of a pointer. Differences between pointers are taken modulo 256 and never exceed 16.
+
+The egress adds ``LINK_SEQ_INIT`` when it writes ``SEQ``, and the ledger subtracts it from ``ACK_SEQ`` and ``NAK_SEQ`` before it compares them with its pointers, so nothing else depends on the configured start. Each of the two units keeps a register copy of ``cfg_link_seq_init``, which holds while the port is configured.
 
 .. list-table:: Pointers
    :header-rows: 1
@@ -26,7 +28,7 @@ Flits are committed in the order in which they get link numbers, so the flit wit
    * - ``sent_seq``
      - egress gearbox
      - CK_D4
-     - next new link number, one past the newest flit whose beat 0 has been transferred
+     - next new flit number, one past the newest flit whose beat 0 has been transferred
    * - ``send_seq``
      - read scheduler
      - CK_D2
@@ -34,7 +36,7 @@ Flits are committed in the order in which they get link numbers, so the flit wit
    * - ``tail_seq``
      - read scheduler
      - CK_D2
-     - link number of the next commit
+     - flit number of the next commit
 
 At every edge ``head_seq`` <= ``acked_seq`` <= ``sent_seq`` <= ``tail_seq`` and ``head_seq`` <= ``send_seq`` <= ``tail_seq`` hold, and ``tail_seq`` - ``head_seq`` is at most 16. The outstanding flits of the interface are those from ``acked_seq`` up to ``sent_seq``. A flit counts as sent for a word sampled at CK_D4 edge e when its beat 0 was transferred at an edge before e, so the decision uses the value that ``sent_seq`` had just before e.
 
@@ -59,11 +61,11 @@ Registers and tables
      - CK_D2
      - 0
      - pointers
-   * - ``reading_q``, ``beat_q``
+   * - ``reading_q``
      - scheduler
      - CK_D2
      - 0
-     - a flit is being read, and the next beat of it to read
+     - a flit is being read, and the word last read is held in ``buf_rd_addr``
    * - ``replay_pending_q``
      - scheduler
      - CK_D2
@@ -74,16 +76,21 @@ Registers and tables
      - CK_D2
      - 3
      - free entries of the egress beat FIFO, less beats in flight
-   * - ``free_valid_q``, ``free_slot_q``, ``free_vc_q``, ``free_shared_q``
+   * - ``free_valid``, ``free_slot``, ``free_vc``, ``free_shared``
      - scheduler
      - CK_D2
-     - 0
+     - valid 0
      - the slot freed in this CK_D2 cycle and its channel and kind
    * - ``sent_seq_q``, ``tx_beat_q``
      - egress
      - CK_D4
      - 0
-     - next new link number, and the index of the next beat to transfer
+     - next new flit number, and the index of the next beat to transfer
+   * - ``link_init_q``
+     - egress
+     - CK_D4
+     - none
+     - copy of ``cfg_link_seq_init``
    * - ``ack_word_q``, ``ack_valid_q``, ``ack_sent_q``
      - ledger
      - CK_D4
@@ -94,26 +101,36 @@ Registers and tables
      - CK_D2
      - 0
      - acknowledged point
+   * - ``link_init_q``
+     - ledger
+     - CK_D2
+     - none
+     - copy of ``cfg_link_seq_init``
    * - ``replay_q``, ``nak_event_q``, ``error_event_q``
      - ledger
      - CK_D2
      - 0
      - one-cycle results of a decision
-   * - ``init_state_q``, ``init_vc_q``, ``init_mask_q``, ``init_left_q``
+   * - ``region_count_q``, ``shared_count_q``, ``shared_credits_q``
+     - ledger
+     - CK_ROOT
+     - none
+     - slots of each region, shared slots, and min(``CREDIT_INIT``, shared slots)
+   * - ``init_state_q``, ``init_vc_q``, ``init_left_q``
      - ledger
      - CK_ROOT
      - waiting
-     - initial credit engine
+     - initial credit engine: state, channel and credits left for it
    * - ``credit_valid_q``, ``credit_vc_q``, ``credit_shared_q``
      - ledger
      - CK_ROOT
      - valid 0
      - the ``die_credit_*`` outputs
-   * - ``flits_out_q``, ``replays_q``, ``link_errors_q``
+   * - ``count_q``, ``low_full_q``
      - ledger
      - CK_ROOT
      - 0
-     - the ``sts_*`` counters
+     - the counters ``FLITS_OUT``, ``REPLAYS`` and ``LINK_ERRORS``, and a flag per counter that its lower 16 bits are all ones
 
 There is no credit queue. A slot is freed at most once in each CK_D2 cycle, the credit output can send one credit in each CK_ROOT cycle, and a returned credit always wins the output register, so every free leaves as a credit on the next CK_ROOT edge.
 
@@ -144,7 +161,7 @@ Let e be the CK_D4 edge at which ``far_ack_word`` is sampled. Edges are counted 
      - CK_D2
      - the scheduler frees one further acknowledged flit on each edge, each followed by its credit one CK_ROOT edge later
 
-The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word is decided exactly once. With ``ack_valid_q`` low nothing happens. With a wrong ``CHECK`` the word is discarded and ``error_event_q`` is set. Otherwise, with ``n`` = ``ack_sent_q`` - ``acked_seq_q``, the rules of the interface become the following.
+The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word is decided exactly once. With ``ack_valid_q`` low nothing happens. With a wrong ``CHECK`` the word is discarded and ``error_event_q`` is set. Otherwise, with ``n`` = ``ack_sent_q`` - ``acked_seq_q``, ``ack`` = ``ACK_SEQ`` - ``LINK_SEQ_INIT`` and ``nak`` = ``NAK_SEQ`` - ``LINK_SEQ_INIT``, the rules of the interface become the following.
 
 .. list-table:: Decision
    :header-rows: 1
@@ -155,13 +172,13 @@ The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word
      - ``replay_q``
      - ``nak_event_q``
    * - ``NAK`` set
-     - ``NAK_SEQ`` - ``acked_seq_q`` < ``n``
-     - ``NAK_SEQ``
+     - ``nak`` - ``acked_seq_q`` < ``n``
+     - ``nak``
      - 1
      - 1
    * - ``NAK`` set
-     - ``NAK_SEQ`` - ``acked_seq_q`` = ``n``
-     - ``NAK_SEQ``
+     - ``nak`` - ``acked_seq_q`` = ``n``
+     - ``nak``
      - 0
      - 1
    * - ``NAK`` set
@@ -170,8 +187,8 @@ The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word
      - 0
      - 0
    * - ``ACK`` set, ``NAK`` clear
-     - ``ACK_SEQ`` - ``acked_seq_q`` < ``n``
-     - ``ACK_SEQ`` + 1
+     - ``ack`` - ``acked_seq_q`` < ``n``
+     - ``ack`` + 1
      - 0
      - 0
    * - ``ACK`` set, ``NAK`` clear
@@ -185,25 +202,25 @@ The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word
 Freeing and credits
 -------------------
 
-In every CK_D2 cycle the scheduler frees the flit at ``head_seq`` when ``head_seq`` differs from the acknowledged point and that flit is not being read (``reading_q`` and ``send_seq_q`` = ``head_seq_q``). It then sets ``free_valid_q`` with the slot, channel and kind from the ring entry and advances ``head_seq_q``. ``free_valid`` and ``free_slot`` go to the allocator, and ``free_vc`` and ``free_shared`` to the ledger.
+In every CK_D2 cycle the scheduler frees the flit at ``head_seq`` when ``head_seq`` differs from the acknowledged point and that flit is not being read (``reading_q`` and ``send_seq_q`` = ``head_seq_q``). It then sets ``free_valid`` with the slot, channel and kind from the ring entry and advances ``head_seq_q``. ``free_valid`` and ``free_slot`` go to the allocator, and ``free_vc`` and ``free_shared`` to the ledger.
 
-The ledger's credit register takes ``free_valid_q`` in the first CK_ROOT cycle of each CK_D2 cycle (``root_phase`` 0 or 2). In that cycle the returned credit has priority, and the initial credit engine waits. In the other CK_ROOT cycle of the CK_D2 cycle the engine can send.
+The ledger's credit register takes ``free_valid`` in the first CK_ROOT cycle of each CK_D2 cycle (``root_phase`` 0 or 2). In that cycle the returned credit has priority, and the initial credit engine waits. In the other CK_ROOT cycle of the CK_D2 cycle the engine can send.
 
 Replay and skip
 ---------------
 
 The read engine starts a flit only on a CK_D4 edge and issues its eight words in pairs, the even word on a CK_D4 edge and the odd word on the following CK_D2 edge. It needs a committed flit and a beat credit for each pair. A flit, once started, is always read to its end, so it leaves the egress complete.
 
-``replay_q`` reaches the scheduler on e+2. While no flit is being read, ``send_seq_q`` is set to ``acked_seq`` on the next CK_D2 edge. While a flit is being read, ``replay_pending_q`` is set instead, and ``send_seq_q`` is set to ``acked_seq`` on the first CK_D2 edge after the last word of that flit has been issued. That edge is a CK_D4 edge, so the replayed flit can start on it. Because a ``NAK`` sets ``acked_seq`` to ``NAK_SEQ`` and later words only move it forward, the replay starts from ``NAK_SEQ`` or from a later flit that an ``ACK`` has covered in the meantime.
+``replay_q`` reaches the scheduler on e+2. While no flit is being read, ``send_seq_q`` is set to ``acked_seq`` on the next CK_D2 edge. While a flit is being read, ``replay_pending_q`` is set instead, and ``send_seq_q`` is set to ``acked_seq`` on the first CK_D2 edge after the last word of that flit has been issued. That edge is a CK_D4 edge, so the replayed flit can start on it. Because a ``NAK`` sets ``acked_seq`` to the flit named by ``NAK_SEQ`` and later words only move it forward, the replay starts from that flit or from a later one that an ``ACK`` has covered in the meantime.
 
 While no flit is being read, ``send_seq_q`` also follows ``acked_seq`` whenever ``acked_seq`` - ``send_seq_q`` lies between 1 and 16. Flits that an acknowledgement covers before their first read is issued are therefore skipped. Flits already read into the egress beat FIFO are still sent, and the far side must drop them as duplicates.
 
-A flit with a number below ``sent_seq`` is sent again with its own number, and ``sent_seq_q`` advances only when beat 0 of the flit numbered ``sent_seq_q`` is transferred.
+A flit below ``sent_seq`` is sent again with its own link number, and ``sent_seq_q`` advances only when beat 0 of the flit numbered ``sent_seq_q`` is transferred, which the egress sees from the link number in ``SEQ``.
 
 Initial credits
 ---------------
 
-The engine waits until ``masks_valid`` is high and then runs once until the next reset. It loads ``init_mask_q`` with the region mask of channel 0 and ``init_left_q`` with ``cfg_credit_init``. In each CK_ROOT cycle that no returned credit takes, it sends one reserved credit of channel ``init_vc_q`` and clears the lowest set bit of ``init_mask_q``. An empty mask costs one cycle, in which the engine moves to the next channel. After the last channel the mask is loaded from ``shared_mask``, and one shared credit with channel 0 is sent for each set bit while ``init_left_q`` is not zero, so exactly min(``CREDIT_INIT``, shared slots) are sent. The engine then stops. The whole sequence takes at most 16 + ``NUM_VC`` + 1 CK_ROOT cycles when no returned credit interrupts it. No flit can be committed, sent and acknowledged in that time, so in operation returned credits never fall between initial ones.
+The slot count of every region, the number of shared slots and min(``CREDIT_INIT``, shared slots) are registers that follow the masks, so the engine itself only counts down. It waits until ``masks_valid`` is high and loads ``init_left_q`` with the count of channel 0 on the next cycle. In each CK_ROOT cycle that no returned credit takes, it sends one reserved credit of channel ``init_vc_q`` and counts down. At zero it moves to the next channel and loads that channel's count, which costs one cycle per channel, an empty one included. After the last channel it loads min(``CREDIT_INIT``, shared slots) and sends that many shared credits with channel 0, then stops until the next reset. From the first credit to the last it takes at most 16 + ``NUM_VC`` CK_ROOT cycles, plus one for each returned credit that falls in between. No flit can be committed, sent and acknowledged in that time, so in operation returned credits never fall between initial ones.
 
 Counters
 --------
@@ -224,7 +241,7 @@ Counters
      - ``error_event_q``
      - CK_D2, taken at ``root_phase`` 0 or 2
 
-The counters are 32-bit CK_ROOT registers that wrap, and they drive ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors`` directly.
+The counters are 32-bit CK_ROOT registers that wrap, and they drive ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors`` directly. The upper 16 bits of a counter take their carry from ``low_full_q``, registered one cycle after the lower half became all ones. That is exact because no counter sees events on two CK_ROOT cycles in a row.
 
 Stalls and bypasses
 -------------------
