@@ -1,0 +1,93 @@
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+THREADS ?= 8
+SIGNOFF_JOBS ?= 4
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PORT_DIR := $(BUILD)/cpb_port
+
+include tools/flow.mk
+.DEFAULT_GOAL := all
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PORT_RTL := $(call design_files,designs/cpb_port.json)
+TOP_RTL := $(call design_files,designs/cpb_top.json)
+MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+PORT_SDC := constraints/cpb_port.func.sdc constraints/cpb_port.shift.sdc constraints/cpb_common.sdc
+TOP_SDC := constraints/cpb_top.func.sdc constraints/cpb_top.shift.sdc constraints/cpb_common.sdc
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so that a
+# stage behind it runs again for a change of content and not for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth place picture equivalence early validate clean
+all: place picture $(SYNTH_DIR)/cpb_top/cpb_top.v
+
+# synthesis
+$(SYNTH_DIR)/cpb_port/inputs.sha: $(PORT_RTL) $(PORT_SDC) designs/cpb_port.json tools/synth.tcl tools/flow.mk
+	$(stamp)
+
+$(SYNTH_DIR)/cpb_port/cpb_port.v: $(SYNTH_DIR)/cpb_port/inputs.sha
+	$(call synthesize,cpb_port,$(@D),constraints/cpb_port.func.sdc,,,$(PORT_RTL))
+
+$(SYNTH_DIR)/cpb_top/inputs.sha: $(TOP_RTL) $(TOP_SDC) designs/cpb_top.json tools/synth.tcl tools/flow.mk
+	$(stamp)
+
+$(SYNTH_DIR)/cpb_top/cpb_top.v: $(SYNTH_DIR)/cpb_top/inputs.sha
+	$(call synthesize,cpb_top,$(@D),constraints/cpb_top.func.sdc,cpb_port,$(MACRO_LIB),$(TOP_RTL))
+
+synth: $(SYNTH_DIR)/cpb_port/cpb_port.v $(SYNTH_DIR)/cpb_top/cpb_top.v
+
+# partition layout through placement
+PORT_FLOW_SDC := constraints/cpb_port.flow.sdc constraints/cpb_port.func.sdc constraints/cpb_common.sdc
+
+$(PORT_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_port/cpb_port.v $(PORT_FLOW_SDC) \
+    $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) tools/flow.mk
+	$(stamp)
+
+$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/floorplan.sha
+	$(call layout,flow/cpb_port/floorplan.tcl,$(SYNTH_DIR)/cpb_port/cpb_port.v,constraints/cpb_port.flow.sdc,$(@D),$(@D)/1_floorplan.log)
+
+$(PORT_DIR)/place.sha: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW_SDC) \
+    $(addprefix flow/cpb_port/,setup.tcl place.tcl scan_stitch.tcl)
+	$(stamp)
+
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/place.sha
+	$(call layout,flow/cpb_port/place.tcl,$(PORT_DIR)/1_floorplan.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/3_place.log)
+
+# timing of the placed partition in each sign-off mode
+$(PORT_DIR)/3_place.%.timing.txt: $(PORT_DIR)/3_place.odb constraints/cpb_port.%.sdc constraints/cpb_common.sdc \
+    flow/cpb_port/setup.tcl flow/cpb_port/report.tcl
+	$(call layout,flow/cpb_port/report.tcl,$(PORT_DIR)/3_place.odb,constraints/cpb_port.$*.sdc,$(@D),$(@D)/3_place.$*.log)
+
+place: $(PORT_DIR)/3_place.odb $(PORT_DIR)/3_place.func.timing.txt $(PORT_DIR)/3_place.shift.timing.txt
+
+# layout picture
+$(PORT_DIR)/cpb_port.png: $(PORT_DIR)/3_place.odb flow/cpb_port/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PORT_DIR)/3_place.def PICTURE=$@ \
+	  openroad -exit flow/cpb_port/picture.tcl > $(PORT_DIR)/picture.log 2>&1
+
+picture: $(PORT_DIR)/cpb_port.png
+
+# the placed partition against its RTL
+$(PORT_DIR)/equivalence/equivalence.log: $(PORT_DIR)/3_place.odb
+	$(call equivalence,cpb_port,$(PORT_DIR)/equivalence,$(PORT_DIR)/3_place.v,$(SYNTH_DIR)/cpb_port/stages,$(PORT_RTL))
+
+equivalence: $(PORT_DIR)/equivalence/equivalence.log
+
+# sign-off: configurations, and constraints before routing
+validate:
+	signoff validate signoff/cpb_port.toml
+	signoff validate signoff/cpb_top.toml
+	signoff run signoff/cpb_port.toml --only lock,design --out $(BUILD)/signoff/cpb_port.design
+	signoff run signoff/cpb_top.toml --only lock,design --out $(BUILD)/signoff/cpb_top.design
+
+early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v
+	signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port.early
+	signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/cpb_top/cpb_top.v --out $(BUILD)/signoff/cpb_top.early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PORT_DIR)

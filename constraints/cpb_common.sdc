@@ -1,0 +1,13 @@
+# margins on every clock
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]

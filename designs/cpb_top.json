@@ -1,0 +1,95 @@
+{
+  "top": "cpb_top",
+  "files": [
+    "rtl/cpb_pkg.sv",
+    "rtl/cpb_clock_mux.sv",
+    "rtl/cpb_port_clock_ctrl.sv",
+    "rtl/cpb_ingress.sv",
+    "rtl/cpb_write_gearbox.sv",
+    "rtl/cpb_allocator.sv",
+    "rtl/cpb_read_scheduler.sv",
+    "rtl/cpb_egress_gearbox.sv",
+    "rtl/cpb_credit_ledger.sv",
+    "rtl/cpb_port.sv",
+    "rtl/cpb_sync.sv",
+    "rtl/cpb_reset_sync.sv",
+    "rtl/cpb_sram_1r1w_128x64.sv",
+    "rtl/cpb_flit_buffer.sv",
+    "rtl/cpb_regs.sv",
+    "rtl/cpb_cfg_cdc.sv",
+    "rtl/cpb_lt_pipe.sv",
+    "rtl/cpb_top_clock_ctrl.sv",
+    "rtl/cpb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ck_root",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cpb_tb",
+    "files": [
+      "tb/cpb_tb_pkg.sv",
+      "tb/cpb_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=single_vc +seed=1",
+      "+test=long_rt +seed=1",
+      "+test=die_errors +seed=1",
+      "+test=far_errors +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1",
+      "+test=model_cases +seed=1",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cpb_ref.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "cpb_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cpb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
