@@ -263,7 +263,7 @@ The far side answers on ``farN_ack_word`` with ``farN_ack_valid``, sampled on CK
 
 A word whose ``CHECK`` is wrong is discarded and counted in ``LINK_ERRORS``. With both ``ACK`` and ``NAK`` set, ``NAK`` alone is acted on. Outstanding flits are those sent and not yet acknowledged, at most 16. An ``ACK_SEQ`` that names no outstanding flit is ignored. A ``NAK_SEQ`` that names an outstanding flit acknowledges all older ones and starts a replay from it; a ``NAK_SEQ`` equal to the next new number acknowledges every outstanding flit and replays nothing; any other ``NAK_SEQ`` is ignored. A flit that has started on the PCS stream is always finished. A replay resends the outstanding flits from ``NAK_SEQ`` in order with their original link numbers, then new flits follow. An acknowledgement that arrives during a replay also covers flits waiting to be resent, and those are skipped. A slot is freed, and its credit returned, only once no read of it is in progress.
 
-Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT edge that launches the first credit that it frees is at most 11 CK_ROOT cycles, outside a replay.
+Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT edge that launches the first credit that it frees is at most 3 CK_ROOT cycles, plus 2 for each flit of earlier words that is still waiting to be freed. It is therefore at most 11 CK_ROOT cycles while no more than four such flits wait, and a far side that acknowledges flits as they arrive leaves none waiting. The bound holds outside a replay. A replay lasts from the CK_D4 edge that samples the ``NAK`` word that starts it until beat 3 of the last copy that it resends has left on ``pcsN_tx``, because the flit that an acknowledgement frees can be one that the replay is reading again, and it is freed only when that read ends.
 
 Registers
 ---------

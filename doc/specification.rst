@@ -132,7 +132,7 @@ Data path
 Ingress
 ^^^^^^^
 
-The die stream is registered at the partition input. ``cpb_ingress`` counts beats 0 to 15. Beat 0 carries the header: ``SEQ`` is compared with the expected number (plus one while the previous verdict is pending), and the allocator is asked for a slot of the flit's channel and kind only when the number matches. A flit that gets no slot is not written. The CRC register folds one beat each CK_ROOT cycle. Its data term, a parity of up to 128 input bits for each of the 32 CRC bits, is computed in two pipeline stages ahead of the fold, and only the 32-bit state feedback closes in one cycle. Beat 15 enters with its ``CRC`` field zeroed. The verdict (good and matching, bad, or dropped) is known three cycles after beat 15 arrives.
+The die stream is registered at the partition input. ``cpb_ingress`` counts beats 0 to 15. Beat 0 carries the header: ``SEQ`` is compared with the expected number (plus one while the previous flit waits for its verdict with a matching number and a slot, and is not itself being dropped), and the allocator is asked for a slot of the flit's channel and kind only when the number matches. A flit that gets no slot is not written. The CRC register folds one beat each CK_ROOT cycle. Its data term, a parity of up to 128 input bits for each of the 32 CRC bits, is computed in two pipeline stages ahead of the fold, and only the 32-bit state feedback closes in one cycle. Beat 15 enters with its ``CRC`` field zeroed. The verdict (good and matching, bad, or dropped) is known three cycles after beat 15 arrives.
 
 Write gearbox
 ^^^^^^^^^^^^^
@@ -142,12 +142,12 @@ Write gearbox
 Allocator
 ^^^^^^^^^
 
-``cpb_allocator`` keeps one bit per slot (free or held) and the region masks, which it computes once from the fetched configuration. It keeps a candidate free slot for each channel's region and one for the shared slots, so a slot is granted in the cycle after the header. On the verdict a good flit is committed to the read scheduler and any other flit's slot is released. A slot freed by the credit ledger returns to the free set.
+``cpb_allocator`` keeps one bit per slot (free or held) and the region masks, which it computes once from the fetched configuration. It keeps a candidate free slot for each channel's region and one for the shared slots, so a slot is granted in the cycle after the header. On the verdict a good flit is committed to the read scheduler and any other flit's slot is released. When that flit is not committed, the slot of the flit behind it, granted on the assumption that it would be, is released on the same verdict, so that the resend that follows finds it free. A slot freed by the credit ledger returns to the free set.
 
 Read scheduler
 ^^^^^^^^^^^^^^
 
-``cpb_read_scheduler`` keeps the committed flits in commit order in a 16-entry ring of slot, channel and kind. Three pointers walk the ring: ``head`` (oldest outstanding flit, link number ``head_seq``), ``send`` (next flit to read) and ``tail`` (next commit). Entry ``head`` + i has link number ``head_seq`` + i. It reads the eight words of the flit at ``send``, two per CK_D4 cycle, while the egress has room for them. A replay sets ``send`` to the entry of ``NAK_SEQ`` once the current flit has been read. An acknowledgement moves ``head`` forward, and ``send`` with it if it falls behind.
+``cpb_read_scheduler`` keeps the committed flits in commit order in a 16-entry ring of slot, channel and kind. Three pointers walk the ring: ``head`` (oldest outstanding flit, link number ``head_seq``), ``send`` (next flit to read) and ``tail`` (next commit). Entry ``head`` + i has link number ``head_seq`` + i. It reads the eight words of the flit at ``send``, two per CK_D4 cycle, while the egress has room for them. A replay sets ``send``, once the current flit has been read, to the oldest flit that is not acknowledged at that moment. That is the entry of ``NAK_SEQ``, or a later one when an acknowledgement arrived during the read, so a replay never reads a flit whose slot may already be freed. An acknowledgement moves ``head`` forward, and ``send`` with it if it falls behind.
 
 Egress gearbox
 ^^^^^^^^^^^^^^
