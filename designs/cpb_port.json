@@ -48,16 +48,21 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=single_vc +seed=1",
-      "+test=long_rt +seed=1",
-      "+test=die_errors +seed=1",
+      "+test=workload +rt=204",
+      "+test=single_vc +rt=156",
+      "+test=long_rt +rt=220",
+      "+test=die_errors +seed=1 +rt=204",
       "+test=far_errors +seed=1",
       "+test=backpressure +seed=1",
-      "+test=registers +seed=1",
-      "+test=resets +seed=1",
-      "+test=model_cases +seed=1",
-      "+test=random +seed=1"
+      "+test=registers +seed=1 +rt=204",
+      "+test=resets +seed=1 +rt=204",
+      "+test=model_cases +seed=1 +rt=204",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +seed=2 +rt=160"
+    ],
+    "data": [
+      "tests/cases/crc_vectors.hex"
     ]
   },
   "spec": "doc/specification.rst",

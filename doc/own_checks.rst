@@ -1,0 +1,189 @@
+Own checks
+==========
+
+Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass.
+
+The timing sessions run in the layout tool, one corner a session, with the constraints that sign-off reads and every clock propagated. The judging is done by short Python scripts. Command lines of the tools are kept in ``tools/checks.mk``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 26 24
+
+   * - make target
+     - what is measured
+     - inputs
+     - limits
+   * - ``check-flat-timing``
+     - Worst setup and hold slack and the number of failing endpoints for each capture clock, with both levels linked flat, in the func and shift modes at the slow and the fast corner. Each partition and the top must have their own CK_D2 and CK_D4 in the func mode, and a clock that reaches registers must have paths.
+     - sign-off's final netlists and extracted parasitics of both levels, the top's constraints
+     - slack at least 0 ps
+   * - ``check-clock-tree``
+     - Insertion delay per clock from the level's own clock pin, skew per clock domain within each level and across the hierarchy, trunk delay from the die pin to each partition pin, and the lead of the macros' CK_D2 over the partitions' CK_D2 flops.
+     - as above, and the partition's timing views for the top alone
+     - see the table of clock limits
+   * - ``check-cross-ratio-skew``
+     - Clock arrival skew of every flop pair that exchanges data between CK_ROOT, CK_D2 and CK_D4, inside each partition and between the partitions' flops and the top's flops and macros, at the slow and the fast corner. The hand-off table is ``build/checks/cross_ratio_skew.tsv``.
+     - both netlists, and the flat clock arrivals of ``check-clock-tree``
+     - 80 ps within a level, 100 ps across the hierarchy
+   * - ``check-hold-buffers``
+     - Area of the cells that hold repair added, as a share of the cell area of each level.
+     - final DEF of each level, cell and block LEF
+     - under 10%
+   * - ``check-vt-mix``
+     - SLVT cells as a share of all logic cells of each level, and over the die with the partition counted four times.
+     - final DEF of each level, cell and block LEF
+     - at most 32%
+   * - ``check-floorplan-port``, ``check-floorplan-top``
+     - Utilization of the partition, channel widths, keep-outs, pin edges and layers, partition and macro placement and orientation, routing layers of the layout and of the layout scripts, and the scan chains traced through the DEF.
+     - the level's DEF (placed or final), cell and block LEF, ``flow/cpb_port`` or ``flow/cpb_top``
+     - see the table of floorplan rules
+   * - ``check-ir-total``
+     - Static IR drop of each rail as sign-off gives it for the partition and for the top, added.
+     - ``report.json`` of both levels' sign-off runs
+     - at most 3% per rail
+   * - ``check-bench-figures``
+     - ``flit_cycles`` and ``ack_credit_cycles`` as the workload run of the top testbench prints them.
+     - the workload run's log from sign-off's bench
+     - 16 and 11 CK_ROOT cycles
+   * - ``check-fourstate``
+     - A four-state simulation of the RTL from X through both resets (``tests/fourstate``). Every control output is checked in every CK_ROOT cycle once its reset has acted, and each port must return its initial credits and raise its ready.
+     - RTL, the kit's cell models
+     - no unknown cycle
+   * - ``check-scan-shift-port``, ``check-scan-shift-top``
+     - A pseudo-random sequence is shifted through every chain of the partition alone and of the whole die, and each chain must return it after its length in flops.
+     - sign-off's final netlists, the kit's cell models
+     - every chain returns its sequence
+   * - ``check-clock-slew``
+     - Whether the constraints set a slew limit on clock paths.
+     - ``constraints/*.sdc``
+     - none set
+
+Timing sessions
+---------------
+
+The flat design is the top's final netlist linked hierarchically with the partition's, so that each ``u_portN`` takes the partition's parasitics at its own path. The top's constraints are read as they stand. They define CK_D2 and CK_D4 at the test clock muxes of each partition's divider and CK_D2 at the top's own divider, and the check fails where one of these clocks is missing. Every driver whose net has a load must carry parasitics, or the session stops. The top alone is read with the partition's Liberty view of the same corner and its LEF, as sign-off reads it.
+
+Cross-ratio pairs are found on a merged copy of both netlists, read without parasitics, because the timer's fanin walk does not cross a partition port in the hierarchical link. The pairs are then matched by name with the clock arrivals of the flat sessions, and a pair whose pin has no arrival stops the check.
+
+Clock arrivals are late rising-edge arrivals at register clock pins and at the macros' ``rclk`` and ``wclk``, with the constraints' 5% derates. Insertion delay is the latest arrival of a domain less the arrival at the level's clock pin. Skew is the spread between the earliest and the latest arrival of a domain. CK_D2 and CK_D4 of all five dividers are one domain each across the hierarchy.
+
+.. list-table:: Clock limits, at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - where
+     - limit
+   * - insertion CK_ROOT
+     - partition, from its ``ck_root`` pin
+     - 440 ps
+   * - insertion CK_D2, CK_D4
+     - partition, from its ``ck_root`` pin
+     - 560 ps
+   * - insertion CK_ROOT
+     - top's own registers, and every register of the die flat, from the die pin
+     - 595 ps
+   * - insertion CK_D2, CK_D4
+     - top's macros, and every register and macro of the die flat, from the die pin
+     - 714 ps
+   * - trunk delay
+     - die pin to each ``u_portN/ck_root``
+     - 155 ps
+   * - skew per domain
+     - within the partition, within the top
+     - 80 ps
+   * - skew per domain
+     - flat, across the hierarchy
+     - 100 ps
+   * - macro lead
+     - mean arrival of the partitions' CK_D2 flops less that of the macros
+     - 40 to 80 ps
+
+The partition's 440 ps and 560 ps are its share of the die's 595 ps and 714 ps behind a trunk of at most 155 ps. The macros are clocked about 60 ps ahead of the partitions' CK_D2 flops to give their inputs the hold that they need. Below 40 ps those inputs need rows of hold buffers again, and above 80 ps the write path loses more setup than the plan allows while the pair skew nears the 100 ps limit.
+
+A cross-ratio pair is a launch register and a capture register or macro input whose clocks differ in ratio (CK_ROOT, CK_D2, CK_D4), or are of one ratio from different dividers, such as a partition's CK_D2 flop and a macro. Its skew is the capture arrival less the launch arrival. A pair inside one partition is held to 80 ps and any other pair to 100 ps. The hand-off table gives for each pair its launch and capture pins and clocks, whether it lies within a level or across, and its skew at each corner. ``build/checks/cross_ratio_skew.txt`` summarizes it by corner, relation and ratio.
+
+Cell counts
+-----------
+
+Hold repair names every cell that it adds ``hold`` followed by a number, and it alone uses the HB delay cells, which synthesis and setup repair are barred from. A cell that carries such a name or is an HB cell counts as a hold cell, so a port buffer that hold repair turned into a delay cell counts with its whole area. Cell area and cell counts leave out taps, fill and decap, and blocks and macros. A cell's threshold is read from its name (``_SL``, ``_L``, ``_R``).
+
+Floorplan rules
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - level
+     - limit
+   * - utilization (cells, taps and blocks over the core)
+     - partition
+     - 55 to 61% on a routed layout, 48 to 61% on a placed one
+   * - pins of ``buf_*`` on the north edge, ``pcs_tx_*`` on the south edge
+     - partition
+     - M5
+   * - pins of ``die_*``, ``far_ack_*``, ``ck_root`` on the west edge, the rest on the east edge
+     - partition
+     - M4
+   * - pins of ``dieN_*``, ``lt_in`` on the north edge, ``pcsN_*``, ``farN_*``, ``lt_out`` on the south edge
+     - top
+     - M5 or M7
+   * - clock, reset, AHB and scan pins on the west edge
+     - top
+     - M4 or M6
+   * - supply pins
+     - partition, top
+     - M5, M9
+   * - highest layer of signal wires, signal pins and ``set_routing_layers`` in the layout scripts
+     - partition, top
+     - M5, M7
+   * - highest layer of the partition's grid
+     - partition
+     - M5
+   * - standard cells outside the core, or within 1.08 um (x) and 0.54 um (y) of a block
+     - both
+     - none
+   * - partitions ``u_port0`` to ``u_port3`` west to east in one row, in R0
+     - top
+     -
+   * - sixteen macros in one row above the partitions, each ``u_bufferN`` above ``u_portN``
+     - top
+     -
+   * - banks 0 and 1, and 2 and 3, of each buffer facing as MY and R0 across a pin channel
+     - top
+     - 10 um, within 0.1 um
+   * - channels between partitions, between the partition row and the macro row, and between macro groups
+     - top
+     - 12 um
+   * - scan chains from ``scan_in[k]`` to ``scan_out[k]`` through buffers and inverters, every scan flop on one
+     - partition, top
+     - 8 chains, 4 chains
+   * - chains 0 to 31 of the top entering partition ``k / 8`` at its chain ``k mod 8``
+     - top
+     -
+   * - last flop of a chain on a synchronizer's first stage
+     - both
+     - none
+
+The partition's core was sized from its synthesized area with a fifth allowed for growth in layout. Growth between 8% and 24% moves the final utilization by about 3 points either way, so the final layout is held to 58% within 3 points. A placed layout has no clock tree or hold cells yet and may lie up to 10 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF.
+
+Other checks
+------------
+
+The IR drops of the two levels are added for each rail, because the partition's own drop comes on top of the drop of the top's grid at the partition's supply pins. Each level's worst point is taken, which can only overstate the sum. Sign-off holds each level to its own share, 1% in the partition and 2% at the top.
+
+The four-state bench leaves every payload, address and unread input unknown and holds every valid, select and transfer input idle. It runs from X for four CK_ROOT cycles, asserts ``rst_n`` and ``hresetn`` together for 16 CK_ROOT cycles and then runs 400 more. ``pcsN_tx_valid`` is checked from the fourth CK_ROOT edge after ``rst_n`` is sampled low, the other die outputs from the fifth, and ``ahb_hreadyout`` and ``ahb_hresp`` from the second HCLK edge after ``hresetn`` falls.
+
+The scan bench holds ``scan_mode`` and ``scan_en`` high, toggles ``tck`` at 100 MHz, and shifts a different 16-bit LFSR sequence into each chain. Because ASAP7's scan flop has only QN, a chain returns the sequence inverted when it holds an odd number of flops, and the check accepts either polarity once the latency is found. At least 256 bits behind the latency must match, and the bench shifts for twice the average chain length of the level plus 512 cycles. The kit models only the RVT cells, and the bench copies those models under the LVT and SLVT names.
+
+No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
+
+Inputs
+------
+
+The checks read sign-off's output under ``build/signoff`` (``CHECK_SIGNOFF``), the final layouts ``build/cpb_port/6_final.def`` and ``build/cpb_top/6_final.def`` (``CHECK_PORT_LAYOUT``, ``CHECK_TOP_LAYOUT``), and the partition's views in ``build/cpb_port`` (``CHECK_PORT_VIEWS``). Each can be set on the make command line, for example to run a check on a placed layout while the routed one is not built.
+
+The buffer macro has a typical-only timing view, so flat slack, the macro lead and the skew of pairs with a macro are estimates.

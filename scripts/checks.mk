@@ -1,0 +1,147 @@
+include tools/checks.mk
+
+BUILD ?= build
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# sign-off's final netlists, extracted parasitics, reports and workload run of each level
+CHECK_SIGNOFF ?= $(BUILD)/signoff
+CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/cpb_port/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/cpb_top/layout/final.v
+check_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
+CHECK_PORT_REPORT ?= $(CHECK_SIGNOFF)/cpb_port/report.json
+CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF)/cpb_top/report.json
+CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/cpb_top/bench/run.*workload*.log)
+
+# final layouts, and the partition's views that the top is built with
+CHECK_PORT_LAYOUT ?= $(BUILD)/cpb_port/6_final.def
+CHECK_TOP_LAYOUT ?= $(BUILD)/cpb_top/6_final.def
+CHECK_PORT_VIEWS ?= $(BUILD)/cpb_port
+CHECK_PORT_VIEW_LEF = $(CHECK_PORT_VIEWS)/cpb_port.lef
+check_view_lib = $(CHECK_PORT_VIEWS)/cpb_port_$(1).lib
+
+CHECK_CELL_LEF = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECK_LEF = $(CHECK_CELL_LEF) $(CHECK_PORT_VIEW_LEF)
+CHECK_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CHECK_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cpb_top.json"))["files"]))')
+
+# stop at the first input that is missing or empty: $(call check_inputs,CHECK,FILES)
+define check_inputs
+	@mkdir -p $(CHECK_DIR)
+	@for file in $(2); do \
+	  test -s $$file || { echo "$(1): FAIL, cannot run: $$file is missing; the check needs the final layout and sign-off's run of each level" \
+	    | tee $(CHECK_DIR)/$(1).txt; exit 1; }; \
+	done
+endef
+
+# environment of a timing session, $(call check_env,LEVEL,MODE,CORNER,OUTPUT)
+check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
+  CHECK_CORNER=$(3) CHECK_OUTPUT=$(4) PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  PORT_SPEF=$(call check_spef,cpb_port,$(3)) TOP_SPEF=$(call check_spef,cpb_top,$(3)) \
+  PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$(3))
+
+CHECK_TARGETS := check-flat-timing check-clock-tree check-cross-ratio-skew check-hold-buffers check-vt-mix \
+  check-floorplan check-ir-total check-bench-figures check-fourstate check-scan-shift check-clock-slew
+
+.PHONY: own-checks $(CHECK_TARGETS) check-floorplan-port check-floorplan-top check-scan-shift-port check-scan-shift-top check-force
+
+# every check, each run even where another fails
+own-checks:
+	rm -f $(CHECK_DIR)/*.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(CHECK_TARGETS); status=$$?; \
+	  for check in $(subst -,_,$(CHECK_TARGETS:check-%=%)); do \
+	    tail -q -n 1 $(CHECK_DIR)/$$check*.txt 2>/dev/null | grep . || echo "$$check: FAIL, no report"; \
+	  done; exit $$status
+
+check-force:
+
+# flat timing of both levels, each mode at the slow and the fast corner, a session each
+CHECK_FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+
+$(CHECK_DIR)/flat_timing/%.tsv: check-force
+	$(call check_inputs,flat_timing,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(call check_spef,cpb_port,$(subst .,,$(suffix $*))) \
+	  $(call check_spef,cpb_top,$(subst .,,$(suffix $*))))
+	rm -f $@
+	$(call check_session,$(call check_env,flat,$(basename $*),$(subst .,,$(suffix $*)),$@),scripts/flat_timing.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
+
+check-flat-timing: $(foreach run,$(CHECK_FLAT_RUNS),$(CHECK_DIR)/flat_timing/$(run).tsv)
+	python3 -B scripts/flat_timing.py --report $(CHECK_DIR)/flat_timing.txt \
+	  $(foreach run,$(CHECK_FLAT_RUNS),$(basename $(run)):$(subst .,,$(suffix $(run))):$(CHECK_DIR)/flat_timing/$(run).tsv)
+
+# clock arrivals of the partition alone, the top with the partition's views, and both levels flat
+$(CHECK_DIR)/clock_tree/%.tsv: check-force
+	$(call check_inputs,clock_tree,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_PORT_VIEW_LEF) $(call check_view_lib,$(subst .,,$(suffix $*))) \
+	  $(call check_spef,cpb_port,$(subst .,,$(suffix $*))) $(call check_spef,cpb_top,$(subst .,,$(suffix $*))))
+	rm -f $@
+	$(call check_session,$(call check_env,$(basename $*),func,$(subst .,,$(suffix $*)),$@),scripts/clock_arrivals.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
+
+check-clock-tree: $(addprefix $(CHECK_DIR)/clock_tree/,cpb_port.slow.tsv cpb_top.slow.tsv flat.slow.tsv)
+	python3 -B scripts/clock_tree.py --port $(word 1,$^) --top $(word 2,$^) --flat $(word 3,$^) --report $(CHECK_DIR)/clock_tree.txt
+
+# cross-ratio pairs from the merged netlists, skews from the flat arrivals at both corners
+$(CHECK_DIR)/cross_ratio/pairs.tsv: check-force
+	$(call check_inputs,cross_ratio_skew,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST))
+	rm -f $@
+	$(call check_session,$(call check_env,merged,func,slow,$@),scripts/cross_ratio_pairs.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED))
+
+check-cross-ratio-skew: $(CHECK_DIR)/cross_ratio/pairs.tsv $(CHECK_DIR)/clock_tree/flat.slow.tsv $(CHECK_DIR)/clock_tree/flat.fast.tsv
+	python3 -B scripts/cross_ratio_skew.py --pairs $(word 1,$^) --arrivals slow:$(word 2,$^) fast:$(word 3,$^) \
+	  --handoff $(CHECK_DIR)/cross_ratio_skew.tsv --report $(CHECK_DIR)/cross_ratio_skew.txt
+
+# cell counts of the final layouts
+check-hold-buffers:
+	python3 -B scripts/hold_buffers.py --lef $(CHECK_LEF) --report $(CHECK_DIR)/hold_buffers.txt \
+	  cpb_port:$(CHECK_PORT_LAYOUT) cpb_top:$(CHECK_TOP_LAYOUT)
+
+check-vt-mix:
+	python3 -B scripts/vt_mix.py --lef $(CHECK_LEF) --copies cpb_port:4 --report $(CHECK_DIR)/vt_mix.txt \
+	  cpb_port:$(CHECK_PORT_LAYOUT) cpb_top:$(CHECK_TOP_LAYOUT)
+
+# floorplan and scan targets, which CI checks on the placed partition given as CHECK_PORT_LAYOUT
+check-floorplan-port:
+	python3 -B scripts/floorplan.py --level cpb_port --def $(CHECK_PORT_LAYOUT) --lef $(CHECK_CELL_LEF) --flow flow/cpb_port \
+	  --report $(CHECK_DIR)/floorplan_port.txt
+
+check-floorplan-top:
+	python3 -B scripts/floorplan.py --level cpb_top --def $(CHECK_TOP_LAYOUT) --lef $(CHECK_LEF) --flow flow/cpb_top \
+	  --report $(CHECK_DIR)/floorplan_top.txt
+
+check-floorplan: check-floorplan-port check-floorplan-top
+
+# sign-off's figures
+check-ir-total:
+	python3 -B scripts/ir_total.py --report $(CHECK_DIR)/ir_total.txt cpb_port:$(CHECK_PORT_REPORT) cpb_top:$(CHECK_TOP_REPORT)
+
+check-bench-figures:
+	python3 -B scripts/bench_figures.py --report $(CHECK_DIR)/bench_figures.txt --log $(CHECK_WORKLOAD_LOG)
+
+# four-state run of the RTL from X through both resets
+check-fourstate:
+	$(call check_simulation,cpb_fourstate_tb,$(CHECK_MODELS) rtl/fakeregfile_128x64.sv $(CHECK_TOP_RTL) \
+	  tests/fourstate/cpb_fourstate_tb.sv,$(CHECK_DIR)/fourstate/sim.log)
+	python3 -B scripts/fourstate.py --log $(CHECK_DIR)/fourstate/sim.log --status $(CHECK_DIR)/fourstate/sim.log.status \
+	  --report $(CHECK_DIR)/fourstate.txt
+
+# scan shift through every chain of the partition alone, then of the die with its four partitions
+check-scan-shift-port:
+	$(call check_inputs,scan_shift,$(CHECK_PORT_NETLIST))
+	python3 -B scripts/scan_bench.py --top cpb_port --netlist $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --chains 8 \
+	  --out $(CHECK_DIR)/scan_port
+	$(call check_simulation,scan_tb,$(CHECK_NETLIST_OPTIONS) -f $(CHECK_DIR)/scan_port/files.f,$(CHECK_DIR)/scan_port/sim.log)
+	python3 -B scripts/scan_shift.py --level cpb_port --chains 8 --log $(CHECK_DIR)/scan_port/sim.log \
+	  --status $(CHECK_DIR)/scan_port/sim.log.status --report $(CHECK_DIR)/scan_shift_port.txt
+
+check-scan-shift-top:
+	$(call check_inputs,scan_shift,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST))
+	python3 -B scripts/scan_bench.py --top cpb_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) \
+	  --extra rtl/fakeregfile_128x64.sv --chains 36 --out $(CHECK_DIR)/scan_top
+	$(call check_simulation,scan_tb,$(CHECK_NETLIST_OPTIONS) -f $(CHECK_DIR)/scan_top/files.f,$(CHECK_DIR)/scan_top/sim.log)
+	python3 -B scripts/scan_shift.py --level cpb_top --chains 36 --log $(CHECK_DIR)/scan_top/sim.log \
+	  --status $(CHECK_DIR)/scan_top/sim.log.status --report $(CHECK_DIR)/scan_shift_top.txt
+
+check-scan-shift: check-scan-shift-port check-scan-shift-top
+
+check-clock-slew:
+	python3 -B scripts/clock_slew.py --report $(CHECK_DIR)/clock_slew.txt constraints/*.sdc
