@@ -28,8 +28,9 @@ define layout
 endef
 
 # Equivalence of a layout netlist with the RTL: $(call equivalence,TOP,DIR,NETLIST,STAGES,SOURCES).
-# The RTL ties the scan outputs low, so both sides lose them and scan_en is held low. The checker
-# wants its inputs one folder below the folder that it runs in.
+# The RTL ties the scan outputs low, so both sides lose them and scan_en is held low. The reference
+# has x where the RTL reads past the end of the egress FIFO, so an x of the RTL may match any value.
+# The checker wants its inputs one folder below the folder that it runs in.
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 define equivalence
 	rm -rf $(2)
@@ -46,7 +47,7 @@ define equivalence
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['ck_root', 'tck']"; \
 	  echo "control_rule: off"; \
