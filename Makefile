@@ -91,3 +91,24 @@ early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PORT_DIR)
+
+# top level layout and the project's own checks
+include flow/cpb_top/cpb_top.mk
+include scripts/checks.mk
+
+# protocol models, outside CI
+.PHONY: model test ci
+model:
+	$(MAKE) -C model/murphi
+
+# continuous integration: reference model, bench and mutants, partition through placement with
+# its equivalence proof, early sign-off of both levels, and the floorplan and scan rules
+test:
+	python3 -m pytest -q tests/test_cpb_ref.py
+	signoff run signoff/cpb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
+	signoff run signoff/cpb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port.bench
+	$(MAKE) place equivalence early
+	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
+	$(MAKE) check-fourstate
+
+ci: test
