@@ -13,9 +13,9 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - fix
      - covered by
    * - R1
-     - Sixteen slots at 16 CK_ROOT cycles each give a credit loop of 256 cycles (227.6 ns). Arrival, CRC verdict, read start, egress and ack to credit take about 40 of them, so at a 220 ns far round trip a port sends a flit only every 17.8 cycles.
+     - Sixteen slots at 16 CK_ROOT cycles each give a credit loop of 256 cycles (227.6 ns). Arrival, CRC verdict, read start, egress and ack to credit take a share of them (about 40 cycles in the plan, 52 as built and measured), so at a 220 ns far round trip a port cannot send a flit every 16 cycles.
      - high
-     - The specification derives the largest far round trip at full rate and the README lists the gap to 220 ns with its cause. Cut-through egress was rejected because it gains about 16 cycles, still short of 220 ns, and would send flits that later fail their CRC.
+     - The specification derives the largest far round trip at full rate (204 CK_ROOT cycles, 181 ns, with all channels) and the README lists the gap to 220 ns with its cause. Cut-through egress was rejected because it gains about 16 cycles, still short of 220 ns, and would send flits that later fail their CRC.
      - workload run at the derived round trip; a run 16 cycles longer in which the rate falls
    * - R2
      - One reset holds the dividers, so CK_D2 and CK_D4 stop while it is asserted and the synchronously reset logic on them never sees reset.

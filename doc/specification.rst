@@ -64,9 +64,9 @@ The design has two levels. The port partition ``cpb_port`` is hardened once and 
      - CK_ROOT
      - reset register and equal-depth fan-out, top divider, phase monitor, HCLK reset synchronizer, test clock muxes
 
-Cells that the RTL instantiates stand behind wrappers: ``cpb_sram_1r1w_128x64`` (the platform's ``fakeregfile_128x64``), ``cpb_clock_gate`` (ICGx1), ``cpb_clock_mux`` (an inverter and AO22), ``cpb_sync`` (two-stage synchronizer) and ``cpb_reset_sync`` (two-stage synchronizer with asynchronous clear).
+Cells that the RTL instantiates stand behind wrappers: ``cpb_sram_1r1w_128x64`` (the platform's ``fakeregfile_128x64``), ``cpb_clock_mux`` (an inverter and AO22), ``cpb_sync`` (two-stage synchronizer) and ``cpb_reset_sync`` (two-stage synchronizer with asynchronous clear). The design has no clock gate.
 
-``NUM_VC`` in ``cpb_pkg`` sets the number of virtual channels. It is a package constant because a hardened block is instantiated without parameter overrides.
+``NUM_VC`` in ``cpb_pkg`` sets the number of virtual channels. It is a package constant because a hardened block is instantiated without parameter overrides. It is 4, chosen after the first synthesis as described under Size.
 
 Clocks
 ------
@@ -144,6 +144,8 @@ Allocator
 
 ``cpb_allocator`` keeps one bit per slot (free or held) and the region masks, which it computes once from the fetched configuration. It keeps a candidate free slot for each channel's region and one for the shared slots, so a slot is granted in the cycle after the header. On the verdict a good flit is committed to the read scheduler and any other flit's slot is released. When that flit is not committed, the slot of the flit behind it, granted on the assumption that it would be, is released on the same verdict, so that the resend that follows finds it free. A slot freed by the credit ledger returns to the free set.
 
+Regions are reserved. A flit with ``SHARED`` = 0 is stored only in a slot of its own channel's region, and a flit with ``SHARED`` = 1 only in a slot that lies in no region, so a channel never takes another channel's reserved slot. Every channel therefore keeps a slot that the traffic of other channels cannot fill, and it cannot be blocked by a cycle of full buffers. That cycle is the deadlock of "Topological Properties and Routing Algorithm Considering Deadlock of the Static k-ary n-tree Interconnection Network" (M. Tozaki), section 3.2, in which packets stop for good once the buffers of every router on a ring are full.
+
 Read scheduler
 ^^^^^^^^^^^^^^
 
@@ -158,6 +160,98 @@ Credit ledger
 ^^^^^^^^^^^^^
 
 ``cpb_credit_ledger`` takes the acknowledgement word from its CK_D4 port register into CK_D2 once a CK_D4 cycle, checks ``CHECK``, and tells the read scheduler how far to advance ``head`` or where to replay from. Each flit leaving ``head`` frees its slot and queues a credit of its channel and kind, and the credit leaves on ``die_credit_*`` from a CK_ROOT register. After the configuration is fetched it first sends the initial credits. The counters ``FLITS_IN``, ``FLITS_OUT``, ``CRC_ERRORS``, ``REPLAYS`` and ``LINK_ERRORS`` are kept here and in the ingress, and leave on ``sts_*`` from CK_ROOT registers.
+
+Throughput and latency
+----------------------
+
+Credit loop
+^^^^^^^^^^^
+
+At full rate a port takes one flit every 16 CK_ROOT cycles. The die holds one credit for each of the 16 slots, spends it when it starts a flit and gets it back when a far acknowledgement frees the flit's slot. Full rate therefore needs every credit to complete its loop within 16 x 16 = 256 CK_ROOT cycles. The loop is the far round trip plus the share of the block and the die adapter, which the workload run of the testbench measures on port 0 as follows.
+
+.. list-table:: Credit loop at full rate (CK_ROOT cycles)
+   :header-rows: 1
+
+   * - step
+     - ends when
+     - cycles
+   * - arrival
+     - beat 15 of the flit is taken at the die port, counted from beat 0
+     - 15
+   * - CRC verdict, commit, read start and egress pipeline
+     - the PCS takes beat 0
+     - 21
+   * - egress of beats 1 to 3
+     - the PCS takes beat 3
+     - 12
+   * - far round trip
+     - the block samples the ``ACK`` that covers the flit
+     - RT
+   * - acknowledgement to credit
+     - the credit is launched on ``dieN_credit_valid``
+     - 3
+   * - die adapter
+     - the die starts the next flit on that credit
+     - 1
+   * - total without RT
+     -
+     - 52
+
+The far round trip RT is counted from the CK_D4 edge at which the PCS takes beat 3 of a flit to the CK_D4 edge at which the block samples the ``ACK`` that covers it. Full rate holds while RT is at most 256 - 52 = 204 CK_ROOT cycles (181.3 ns). The workload run gives 16.00 cycles per flit at RT = 204 and 16.27 at RT = 205. At RT = 220 it gives 17.03, against (220 + 52) / 16 = 17.0 from the loop.
+
+The credit is launched at the same CK_D4 phase in every loop, so the loop is a whole number of CK_D4 cycles. The figures assume a die adapter that starts a flit in the cycle after its credit returns, as the testbench's adapter does. A slower adapter can lengthen the loop by a whole CK_D4 cycle, because the read of a flit starts only on a CK_D4 edge.
+
+The requirements ask for full rate up to a far round trip of about 220 ns. That is 248 cycles once rounded up to a CK_D4 edge, which makes a loop of 300 cycles and one flit every 18.75 cycles, 85% of full rate. Full rate at 220 ns would need 19 slots, and the four macros of a port hold 16 flits. Cut-through egress gains about 16 cycles, still short of 220 ns, and would send flits that later fail their CRC, so it is not used. The gap is listed under Open items.
+
+Single channel
+^^^^^^^^^^^^^^
+
+Traffic on one channel alone can use its own reserved slot and every shared slot. With one reserved slot per channel, as the reset values of ``REGION_c`` and ``CREDIT_INIT`` give, that is 17 - ``NUM_VC`` slots. Its loop may then last (17 - ``NUM_VC``) x 16 cycles, and full rate holds to that less 52. With 13 slots at ``NUM_VC`` = 4 the limit is 208 - 52 = 156 cycles, and the single-channel run gives 16.00 cycles per flit at RT = 156 and 16.30 at RT = 157. The other rows of the table are derived with the same 52 cycles and were not simulated. With traffic on all channels every slot is usable, and the limit is 204 cycles whatever ``NUM_VC`` is.
+
+.. list-table:: Largest far round trip at full rate, one channel
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - usable slots
+     - loop (cycles)
+     - RT (cycles)
+     - RT (ns)
+     - source
+   * - 2
+     - 15
+     - 240
+     - 188
+     - 167.1
+     - derived
+   * - 3
+     - 14
+     - 224
+     - 172
+     - 152.9
+     - derived
+   * - 4
+     - 13
+     - 208
+     - 156
+     - 138.7
+     - simulated
+   * - 5
+     - 12
+     - 192
+     - 140
+     - 124.4
+     - derived
+   * - 6
+     - 11
+     - 176
+     - 124
+     - 110.2
+     - derived
+
+Acknowledgement to credit
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An acknowledgement word sampled on CK_D4 edge e is decided in the CK_D2 cycle that starts at e. The decided point reaches the read scheduler through the decision bypass, which frees the first flit on the CK_D2 edge e+2, and the credit register launches its credit on e+3. The workload run measures these 3 CK_ROOT cycles (``ack_credit_cycles``). The scheduler frees one flit per CK_D2 cycle, so each flit of an earlier word that is still waiting to be freed adds 2 cycles. The limit of 11 cycles therefore holds while at most (11 - 3) / 2 = 4 such flits wait, and outside a replay. The chapter on the credit ledger gives the stages in full.
 
 Partition ports
 ---------------
@@ -238,7 +332,99 @@ Partition ports
      - TCK
      - 2.2 ns
 
-The die ports get 460 ps (in) and 420 ps (out), the PCS ports 1.66 ns and the far acknowledgement 2.01 ns, each the top's budget plus 60 ps for the top's wiring between the die edge and the partition pin. ``cfg_valid`` is high from the end of the port's configuration fetch until the next ``rst_n``; the other ``cfg_*`` inputs hold while it is high. ``sts_div_phase`` is a registered copy of the divider's ``{div4, div2}``.
+``cfg_valid`` is high from the end of the port's configuration fetch until the next ``rst_n``; the other ``cfg_*`` inputs hold while it is high. ``sts_div_phase`` is a registered copy of the divider's ``{div4, div2}``.
+
+Budget split
+^^^^^^^^^^^^
+
+Each partition budget is the part of a clock period that the logic outside the partition may use, counted from the mean clock arrival at the partition's port registers. The rest of the period, less the 25 ps setup uncertainty and the register's setup time, is left for the logic inside.
+
+.. list-table:: Budgets of the partition ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - top budget at the die pin
+     - share of the top
+     - partition budget
+     - left inside
+   * - ``die_flit_data``, ``die_flit_valid``
+     - CK_ROOT
+     - in 400 ps
+     - 60 ps
+     - in 460 ps
+     - 429 ps
+   * - ``die_flit_ready``, ``die_retry_*``, ``die_credit_*``
+     - CK_ROOT
+     - out 360 ps
+     - 60 ps
+     - out 420 ps
+     - 469 ps
+   * - ``pcs_tx_data``, ``pcs_tx_valid``
+     - CK_D4
+     - out 1.6 ns
+     - 60 ps
+     - out 1.66 ns
+     - 1.90 ns
+   * - ``pcs_tx_ready``
+     - CK_D4
+     - in 1.6 ns
+     - 60 ps
+     - in 1.66 ns
+     - 1.90 ns
+   * - ``far_ack_word``, ``far_ack_valid``
+     - CK_D4
+     - in 1.95 ns
+     - 60 ps
+     - in 2.01 ns
+     - 1.55 ns
+   * - ``buf_wr_*``, ``buf_rd_addr``, ``buf_rd_en``
+     - CK_D2
+     -
+     - 1.43 ns
+     - out 1.43 ns
+     - 0.35 ns
+   * - ``buf_rd_data``
+     - CK_D2
+     -
+     - 0.40 ns
+     - in 0.40 ns
+     - 1.38 ns
+   * - ``cfg_*``, ``rst_sync_n``
+     - CK_ROOT
+     -
+     - 0.30 ns
+     - in 0.30 ns
+     - 0.59 ns
+   * - ``sts_*``
+     - CK_ROOT
+     -
+     - 0.30 ns
+     - out 0.30 ns
+     - 0.59 ns
+   * - ``scan_in``, ``scan_out``, functional mode
+     - CK_ROOT
+     - 240 ps
+     - 60 ps
+     - 300 ps
+     - 589 ps
+   * - scan ports, shift mode
+     - TCK
+     - 2.0 ns
+     - 0.2 ns
+     - 2.2 ns
+     - 7.8 ns
+
+The 60 ps of the top pay for its port buffer and the wire between the die edge and the partition pin. That wire is longest for the die ports, which come from the north edge past the macro row to the partition's north-west corner, up to about 90 um. The PCS and far pins lie on the die's south edge, 6.48 um below the partition. In shift mode the scan wires cross the die from its west edge, so the top keeps 0.2 ns.
+
+The buffer buses have no die pin, and their budgets are split between the partition and the path through the bus channel to the macros. On the write side the partition keeps 0.35 ns for its port register and output buffer. The top's 1.43 ns covers the macro's setup of 50 ps (55 ps with the 10% derate of its typical-only view), the 60 ps by which the macros' clock leads the partition's CK_D2 flops, the uncertainty and the wire. On the read side the macro's clock to output of 218 ps (240 ps derated) starts 60 ps early, so the data leaves the macro about 180 ps after the partition's clock, and the 0.40 ns leave about 220 ps for the wire. The partition registers ``buf_rd_data`` in the egress word registers with no logic ahead of them.
+
+At the top the partition is a timing view whose CK_D2 and CK_D4 ports are CK_ROOT arcs. The top's own timing therefore gives each buffer bus one CK_ROOT cycle, not the CK_D2 cycle of the design. The write side then has about 0.40 ns for its wire (888.8 - 25 - 55 - 60 - 350 ps), and a read-data input of the partition must reach its register within about 0.46 ns of the pin. Only the flat timing of both levels sees the real CK_D2 cycle. The ``cfg_*`` inputs hold while ``cfg_valid`` is high, but they are still timed in one CK_ROOT cycle. The CK_ROOT side registers of the configuration and status crossings are placed near their partition, so the top's 0.30 ns covers their clock to output and a short wire.
+
+Multicycle paths
+^^^^^^^^^^^^^^^^
+
+The PCS and far acknowledgement ports are CK_D4 ports inside the partition, but CK_ROOT arcs in its view, and a CK_ROOT path would have to close in 0.8888 ns. ``pcsN_tx_data`` and ``pcsN_tx_valid`` change, and ``pcsN_tx_ready`` and ``farN_ack_*`` are sampled, only on CK_ROOT edges that are also CK_D4 edges. The top's constraints therefore give the paths to and from these ports a multicycle of 4 CK_ROOT cycles for setup and 3 for hold, which is the CK_D4 cycle. The testbench asserts at every port that the outputs change on no other edge, and it drives random values on the inputs in the other three CK_ROOT cycles, so a design that samples them on a wrong edge fails. The second multicycle, on the ``pcs_tx_valid`` gate inside the partition, is described under Resets.
 
 Internal interfaces of the partition
 ------------------------------------
@@ -253,3 +439,273 @@ Write side (``cpb_ingress``, ``cpb_write_gearbox``, ``cpb_allocator``)
 
 Read side (``cpb_read_scheduler``, ``cpb_egress_gearbox``, ``cpb_credit_ledger``)
   Drives ``buf_rd_*``, ``pcs_tx_*``, ``die_credit_*``, ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors``, and takes ``far_ack_*``, ``pcs_tx_ready``, ``buf_rd_data``, ``cfg_credit_init`` and the signals above.
+
+Size
+----
+
+Synthesis at the slow corner, with ideal clocks and wires estimated from fan-out, gives the partition below for three values of ``NUM_VC``. Each channel adds about 29 registers and 220 cells, so the number of channels hardly moves the size. It is set by the partition's 4,100 or so registers, most of them on the 256-bit and 512-bit data paths.
+
+.. list-table:: Synthesized partition
+   :header-rows: 1
+
+   * - ``NUM_VC``
+     - cells
+     - area (um2)
+     - registers
+     - estimated worst slack (ps)
+   * - 2
+     - 17,841
+     - 2,706
+     - 4,105
+     - -41.7
+   * - 4
+     - 18,263
+     - 2,758
+     - 4,163
+     - -26.7
+   * - 6
+     - 18,726
+     - 2,812
+     - 4,221
+     - -52.9
+
+The partition was placed only at ``NUM_VC`` = 4. It then holds 21,882 cells without taps, 4,163 of them scan flops, which is nearest to the 22,000 cells estimated for it. Placement added 3,619 cells, 1,477 of them port buffers and the rest buffers and inverters of timing repair. With the same growth of a fifth, ``NUM_VC`` = 2 and 6 would give about 21,400 and 22,400 placed cells. ``NUM_VC`` therefore stays 4. Fewer channels would lengthen the single-channel round trip but leave the all-channel figure unchanged.
+
+The top's own logic synthesizes to 7,383 cells (1,115 um2, 2,456 registers), far below the estimate of 16,000. Its registers are the configuration and counter crossings (1,664), the two pass-through stages (576), the register block (195) and the clock controller (21). The estimate counted more top logic than the function needs, and no logic is added to reach a size. Placement adds buffers on the top's long wires, so the placed top holds more cells than it synthesizes to (see the run records).
+
+Floorplan
+---------
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+The partition is 56 x 119.88 um. Its cells take 3,061 um2 once every flop has been swapped for its scan twin. With a fifth added for growth in layout and placed at 58%, they need a core of 3,061 x 1.2 / 0.58 = 6,334 um2. The core lies 1.08 um inside the outline, so at 56 um wide it is 53.84 x 117.72 um (6,338 um2).
+
+The width is chosen for the die. A partition 52 um wide, as first estimated, would have to be 129 um tall, and the die would become about 274 x 188 um (1.45:1) against the 1.6:1 of the requirements. At 56 um the die is 289.71 x 179.82 um (1.61:1). The macro group of a port, 53.44 um wide, then fits over its partition, and the 528 buffer pins of the north edge keep two M5 tracks each, 50.7 um of the 56 um edge.
+
+The placed partition is 53.1% utilized (cells and taps over the core). The clock tree, hold buffers and repair after placement are expected to bring it to about 58%.
+
+Die
+^^^
+
+The partitions stand in one row, ``u_port0`` to ``u_port3`` from west to east, all in R0, and the sixteen macros in one row above them. Data flows from north to south. Die flits enter on the north edge and reach each partition's west edge past the macro row, words go up to the macros and come back down, and PCS beats leave straight south.
+
+.. list-table:: Die, west to east (um)
+   :header-rows: 1
+
+   * - region
+     - from x
+     - width
+     - contents
+   * - west column
+     - 0
+     - 24.192
+     - clock entry and top divider, register block, crossings, phase monitor, HCLK reset synchronizer
+   * - ``u_port0``
+     - 24.192
+     - 56
+     -
+   * - channel
+     - 80.192
+     - 11.824
+     - repeaters of wires crossing between the rows
+   * - ``u_port1``
+     - 92.016
+     - 56
+     -
+   * - channel
+     - 148.016
+     - 11.824
+     -
+   * - ``u_port2``
+     - 159.840
+     - 56
+     -
+   * - channel
+     - 215.840
+     - 11.824
+     -
+   * - ``u_port3``
+     - 227.664
+     - 56
+     -
+   * - east margin
+     - 283.664
+     - 6.046
+     -
+
+.. list-table:: Die, south to north (um)
+   :header-rows: 1
+
+   * - region
+     - from y
+     - height
+     - contents
+   * - south strip
+     - 0
+     - 6.48
+     - second pass-through stage
+   * - partition row
+     - 6.48
+     - 119.88
+     - the four partitions and the channels between them
+   * - bus channel
+     - 126.36
+     - 9.72
+     - buffer buses between partitions and macros
+   * - macro row
+     - 136.08
+     - 33.6
+     - sixteen ``fakeregfile_128x64``
+   * - north strip
+     - 169.68
+     - 10.14
+     - first pass-through stage
+
+Each pass-through stage is fenced into its strip together with the gates on its data pins. The rest of the top's logic is fenced into the west column, so that the channels keep their rows for repeaters. Registers that meet a partition pin within the top's 0.30 ns share are left free to land by their partition: the reset fan-out and the CK_ROOT side of the configuration and status crossings.
+
+The four macros of a port form two facing pairs, banks 0 and 1 (bits 0 to 127) on the west and banks 2 and 3 (bits 128 to 255) on the east. In each pair the even bank is placed MY and the odd bank R0, with a 10 um pin channel between them. A group is 2 x (2 x 8.36 + 10) = 53.44 um wide and is centred over its partition, whose buffer pins for each half lie under the pair that stores it. The channels between groups are therefore 14.384 um wide, which is over the 12 um limit for top channels (see Open items).
+
+Pins
+^^^^
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - north
+     - M5
+     - 528
+     - ``buf_*``, bits 0 to 127 west of the middle, bits 128 to 255 east of it, addresses and enables in the middle
+   * - south
+     - M5
+     - 514
+     - ``pcs_tx_*``
+   * - west
+     - M4
+     - 210
+     - ``die_*`` within 16 um of the north corner, ``far_ack_*`` within 9 um of the south corner, ``ck_root`` at mid-height
+   * - east
+     - M4
+     - 228
+     - ``cfg_*``, ``sts_*``, ``rst_sync_n``, ``tck``, ``scan_mode``, ``scan_en``, and the ends of chain k in the k-th eighth of the edge
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+     - ports
+   * - north
+     - M5, M7
+     - 864
+     - ``dieN_*`` over the west half of partition N, and a third of ``lt_in`` over each channel
+   * - south
+     - M5, M7
+     - 2,604
+     - ``farN_*`` below the south-west corner of partition N, ``pcsN_*`` below the rest of it, and a third of ``lt_out`` below each channel
+   * - west
+     - M4, M6
+     - 172
+     - ``ck_root`` level with the partitions' clock pins (y = 66.9 um), ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``tck``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The pass-through bits cross the die over the channels because the south edge under the partitions is full with the PCS streams.
+
+Power grid
+----------
+
+The partition routes on M1 to M5 and the top on M1 to M7. M8 and M9 carry only the top's supply mesh.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - level
+     - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - partition
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - partition
+     - M5
+     - 0.12
+     - 5.4
+     - straps, the partition's supply pins
+   * - top
+     - M1, M2
+     - 0.018
+     - 0.54
+     - rails in the top's own rows
+   * - top
+     - M5
+     - 0.12
+     - 5.4, and 2.16 over the macros
+     - straps, across the macros' M4 rails
+   * - top
+     - M6
+     - 0.288
+     - 5.4
+     - straps, landing on the partitions' M5 supply pins
+   * - top
+     - M7
+     - 0.544
+     - 5.4
+     - straps
+   * - top
+     - M8, M9
+     - 1.8
+     - 6.48
+     - mesh under the supply bumps, M9 being the top's supply pins
+
+The static drop limit of 3% per rail is shared as 1% in the partition and 2% at the top, because a partition's own drop adds to the drop of the top's grid at its supply pins. Each macro is taken at 3 mW. M7 to M9 are sized for the top's share with the bumps of each supply 43.2 um apart.
+
+Clock tree
+----------
+
+The requirements limit the insertion delay from the block's clock pin to 595 ps for CK_ROOT and to 714 ps for CK_D2 and CK_D4, and the skew of a domain to 80 ps within a level and 100 ps across the hierarchy. These limits are shared between the trunk, the partitions' trees and the top's own sinks as follows.
+
+.. list-table:: Clock tree budgets, slow corner
+   :header-rows: 1
+
+   * - part
+     - budget
+     - derived from
+   * - trunk, die pin to each ``u_portN/ck_root``
+     - at most 155 ps
+     - a balanced trunk across the 228 um from the west pin to ``u_port3``
+   * - partition tree, CK_ROOT
+     - at most 440 ps from its pin
+     - 595 - 155
+   * - partition trees, CK_D2 and CK_D4
+     - at most 560 ps from its pin
+     - 714 - 155, rounded up by 1 ps
+   * - top's own registers
+     - balanced to the partitions' flops
+     - the 100 ps skew across the hierarchy
+   * - macros' CK_D2
+     - 40 to 80 ps ahead of the partitions' CK_D2 flops, about 60 ps
+     - the macros' hold
+   * - every register and macro of the die
+     - at most 595 ps (CK_ROOT) and 714 ps (CK_D2, CK_D4) from the die pin
+     - the requirements
+
+CK_ROOT enters at the west pin, level with the partitions' clock pins, and runs east on a balanced trunk. The divided clocks start at each partition's divider at the root of its tree, and the 119 ps by which their limit exceeds that of CK_ROOT pays for the divider register and its test clock mux. The flat check of the chapter on own checks holds every sink to the die's 595 ps and 714 ps, and the partition's 560 ps is a guide within it.
+
+A top register clocked from the trunk alone would arrive about 440 ps before the partitions' flops, far past the 100 ps limit across the hierarchy. The top's own CK_ROOT registers are therefore balanced to the partitions' flops and not to the top's pin.
+
+The macros need 50 ps of hold, 55 ps with the derate, plus 8 ps of uncertainty, while the shortest data path from a partition flop is about 35 ps. Hold buffers on the 1,088 macro inputs of the die would take 13 to 16% of the top's cell area against the limit of 10%. The top's CK_D2 tree therefore clocks the macros about 60 ps ahead of the partitions' CK_D2 flops, and the write path pays for it from its setup slack. Below 40 ps the hold buffers return, and above 80 ps the write path loses too much setup. The lead also uses most of the skew across the hierarchy. The CK_D2 skew of the die is the lead plus the spread of the partitions' flops above their mean and of the macros below theirs, so with a 60 ps lead those two spreads together must stay within 40 ps.
+
+Open items
+----------
+
+* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency).
+* The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
+* The channels between macro groups are 14.384 um wide, over the 12 um limit for top channels, and the floorplan check of the placed top fails on them.
+* The clock budgets, the macro lead and the static drop are not measured yet, because no layout has a clock tree or routing.

@@ -1,0 +1,200 @@
+Integration
+===========
+
+Whirlwind-CPB is delivered as one hard block, ``cpb_top``, of 289.71 x 179.82 um. The four die adapters of the chiplet connect on its north edge, and the four PCS lanes with the sources of their far acknowledgements on its south edge. The link-training bus enters on the north edge and leaves on the south edge through two CK_ROOT register stages. Clocks, resets, the register port and the test ports are on the west edge. This chapter gives what the block needs from the chiplet around it. The ports themselves are specified in the chapter on the interface.
+
+Clocks
+------
+
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - source
+     - use
+   * - ``ck_root``
+     - 1.125 GHz
+     - retimer PLL
+     - every functional register, through five dividers for CK_D2 and CK_D4
+   * - ``hclk``
+     - 200 MHz
+     - fabric
+     - register block, asynchronous to ``ck_root``
+   * - ``tck``
+     - 100 MHz
+     - test controller
+     - every register in scan shift, held low in functional operation
+
+``ck_root`` enters on the west edge at y = 66.9 um, level with the partitions' clock pins. The block's clock trees are to reach every CK_ROOT register within 595 ps of the pin and every CK_D2 and CK_D4 register and macro within 714 ps. No tree is built yet, so these are targets.
+
+Every port budget counts from the mean clock arrival at the block's port registers, not from the ``ck_root`` pin. The die adapters, the PCS and the far acknowledgement logic must therefore be clocked with an arrival that matches the block's registers, or the chiplet must charge the difference to its own side of each budget.
+
+Common divider reset
+--------------------
+
+``rst_n`` is the common divider reset of the chiplet. It is synchronous to CK_ROOT, arrives within the 400 ps input budget and must be low for at least 2 CK_ROOT cycles. Let E0 be the CK_ROOT edge at which it is first sampled high. All five dividers of the block restart together, and their first CK_D2 and CK_D4 rising edges are at E3, three CK_ROOT cycles after E0. Further CK_D4 edges follow every four cycles (E7, E11 and so on).
+
+The PCS divides the same PLL under the same ``rst_n``, and it must place its first CK_D4 rising edge on E3 as well. ``pcsN_tx_*`` and ``farN_ack_*`` then change and are sampled on the same edges at both ends. The block cannot see the PCS's divider. A PCS that starts one CK_ROOT cycle late would see the data change 0.889 ns before its edge instead of the 1.6 ns that it needs, and nothing in the block would notice. ``PHASE_ERROR`` in ``STATUS`` flags only a divider of the block that is out of phase with the top's.
+
+After E11 each port fetches its configuration, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, returns its initial credits and raises ``dieN_flit_ready``. While ``rst_n`` is low ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` loses every stored flit and restarts the link numbers at ``LINK_SEQ_INIT``. Because the reset is common with the PCS, it is a reset of the whole link, and the far side must expect the first flit after it to carry ``LINK_SEQ_INIT``.
+
+``hresetn`` resets the register block alone. It may be asserted at any time, must stay low for at least 3 HCLK cycles with HCLK running, and is released through a synchronizer on HCLK. The ports keep running on the configuration that they fetched last.
+
+Port budgets
+------------
+
+.. list-table:: Budgets at the block's pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget
+   * - ``dieN_flit_data``, ``dieN_flit_valid``
+     - north
+     - CK_ROOT
+     - in 400 ps
+   * - ``dieN_flit_ready``, ``dieN_retry_*``, ``dieN_credit_*``
+     - north
+     - CK_ROOT
+     - out 360 ps
+   * - ``pcsN_tx_data``, ``pcsN_tx_valid``
+     - south
+     - CK_D4
+     - out 1.6 ns
+   * - ``pcsN_tx_ready``
+     - south
+     - CK_D4
+     - in 1.6 ns
+   * - ``farN_ack_word``, ``farN_ack_valid``
+     - south
+     - CK_D4
+     - in 1.95 ns
+   * - ``lt_in``, ``lt_out``
+     - north, south
+     - CK_ROOT
+     - 420 ps each way
+   * - ``rst_n``
+     - west
+     - CK_ROOT
+     - in 400 ps
+   * - ``ahb_*``
+     - west
+     - HCLK
+     - 2.0 ns each way
+   * - ``hresetn``
+     - west
+     - none
+     - at most 0.8888 ns to the synchronizer
+   * - ``scan_*``
+     - west
+     - TCK
+     - 2.0 ns each way, in shift
+
+The budgets assume that each input is driven by a BUFx4 LVT cell and that each output drives 10 fF. The die ports of port N lie over the west half of partition N, its PCS and far ports below the partition, and a third of the pass-through bits over and under each channel between partitions.
+
+Inside the block the PCS and far ports are registers on CK_D4, but at the top the partitions are timing views in which these ports are CK_ROOT arcs. The top's constraints therefore give every path between these pins and the partitions a multicycle of 4 CK_ROOT cycles for setup and 3 for hold. The reason is that the block changes ``pcsN_tx_data`` and ``pcsN_tx_valid``, and samples ``pcsN_tx_ready`` and ``farN_ack_*``, only on CK_ROOT edges that are also CK_D4 edges, and the testbench asserts this at every port. The chiplet must time the same paths on its side as CK_D4 paths. That holds only while its CK_D4 starts on E3.
+
+The far side must answer every flit with ``ACK`` and ``NAK`` words as the chapter on the interface gives them, and repeat its state while it waits, because the block has no replay timer. Full rate holds for a far round trip of up to 204 CK_ROOT cycles (181.3 ns) with all channels in use, as the specification derives.
+
+Scan
+----
+
+The block has 36 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 31 lie in the partitions, eight in each, and chain k enters partition ``u_port(k / 8)`` at its chain ``k mod 8``. Chains 32 to 35 lie in the top. With ``scan_mode`` high every register is clocked by ``tck``, and ``scan_en`` high selects shift. ``scan_mode`` must be low in functional operation. The two registers of the ``hresetn`` synchronizer are not on a chain.
+
+.. list-table:: Scan chains, placed layout
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - output
+   * - 0 to 31, in each partition
+     - 520 or 521
+     - inverted where the length is odd
+   * - 32 to 35, in the top
+     - 613 or 614
+     - inverted where the length is odd
+
+ASAP7's scan flop has only an inverting output, so a chain of odd length returns its input inverted. The lengths and polarities above were found by shifting a sequence through every chain of the placed netlists, and they can change in later layout stages. Only shift is a timed mode. Capture with ``scan_en`` low is not constrained, and no test patterns are delivered.
+
+Power
+-----
+
+The supply pins of the block are its M9 straps, VDD and VSS. The top's grid is sized for bumps of each supply 43.2 um apart over the whole block, and for a static drop of 3% from those pins to every cell, taking each buffer macro at 3 mW. The drop of the chiplet's own grid comes on top of that. Signals use M1 to M7, and M8 and M9 carry the block's supply mesh.
+
+Register programming
+--------------------
+
+The registers act on a port only at the end of a reset by ``rst_n``, when the port fetches them. Their reset values already give a working port: one reserved slot per channel (``REGION_c`` with ``BASE`` = c and ``SIZE`` = 1), 16 - ``NUM_VC`` shared credits and link numbers from 0. A chiplet that needs other values programs them as follows.
+
+1. Start CK_ROOT and HCLK, and hold ``rst_n`` and ``hresetn`` low for at least 2 CK_ROOT and 3 HCLK cycles.
+2. Release ``hresetn`` and keep ``rst_n`` low. Transfers are taken from the second HCLK edge after the first edge at which ``hresetn`` is sampled high.
+3. Read ``ID`` (0x43504201) and ``PARAMS``, whose bits 2:0 give ``NUM_VC``.
+4. For each port p, write ``REGION_c`` at 0x100 x (p + 1) + 4 x c for every channel c, ``CREDIT_INIT`` at offset 0x20 and ``LINK_SEQ_INIT`` at offset 0x24. Every channel must get at least one slot of its own. A ``CREDIT_INIT`` above the number of slots in no region is cut to that number. Writes must be 32 bits wide, because byte and halfword writes are ignored.
+5. Release ``rst_n`` together with the PCS.
+6. Poll ``STATUS`` until ``CFG_LOADED`` (bits 3:0) reads 0xF, and check that ``PHASE_ERROR`` (bits 7:4) is 0. Each port then returns its initial credits and raises ``dieN_flit_ready``.
+
+A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are at most about 40 ns old.
+
+Hand-off views
+--------------
+
+The views are built by ``make`` from the repository and the installed tools into ``build/``, which is never committed. The flow reaches placement so far.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - files
+     - make target
+     - state
+   * - RTL and file lists
+     - ``rtl/``, ``designs/cpb_port.json``, ``designs/cpb_top.json``
+     -
+     - committed
+   * - constraints, functional and shift modes
+     - ``constraints/cpb_top.func.sdc``, ``constraints/cpb_top.shift.sdc``, ``constraints/cpb_common.sdc``, and the same for ``cpb_port``
+     -
+     - committed
+   * - synthesized netlists
+     - ``build/synth/cpb_port/cpb_port.v``, ``build/synth/cpb_top/cpb_top.v``
+     - ``synth``
+     - built
+   * - placed netlists and DEF
+     - ``build/cpb_port/3_place.v`` and ``.def``, ``build/cpb_top/3_place.v`` and ``.def``
+     - ``place``, ``top-place``
+     - built
+   * - partition LEF and Liberty of the placed partition
+     - ``build/cpb_top/views/cpb_port.lef``, ``cpb_port_slow.lib``, ``cpb_port_typical.lib``, ``cpb_port_fast.lib``
+     - ``top-views``
+     - built, with ideal clocks
+   * - routed partition
+     - ``build/cpb_port/6_final.def``, ``.gds``, netlist, SPEF, LEF and Liberty
+     -
+     - not built
+   * - routed top
+     - ``build/cpb_top/6_final.def``, ``.gds``, netlist, SPEF, LEF and Liberty
+     -
+     - not built
+   * - clock skew of cross-ratio flop pairs
+     - ``build/checks/cross_ratio_skew.tsv``
+     - ``check-cross-ratio-skew``
+     - needs the routed layouts
+   * - layout pictures
+     - ``build/cpb_port/cpb_port.png``, ``build/cpb_top/cpb_top.png``
+     - ``picture``, ``top-picture``
+     - built from the placed layouts
+
+The constraints take the mean clock arrival at the port registers from an SDC procedure of the sign-off command, which must be installed wherever they are read.
+
+Known gaps
+----------
+
+* The block is not signed off. Both levels are placed but have no clock tree and no routing, so no GDS, SPEF, routed netlist or final timing view exists, and no make target yet gathers the hand-off set.
+* The partition's LEF and Liberty views come from the placed partition with ideal clocks, so the top's timing rests on estimates.
+* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.
+* Full rate holds to a far round trip of 181.3 ns, not 220 ns.
+* The channels between macro groups are 14.384 um wide, over the 12 um limit for top channels.
+* Capture in scan mode is not timed, and no test patterns exist.
+* The block does not check that the PCS's CK_D4 starts on E3.

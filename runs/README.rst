@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 25 ps setup and 8 ps hold uncertainty and ideal clocks, since no layout has a clock tree yet. Slack is in ps and area in um2. A figure that involves the buffer macros rests on their typical-only timing view and is marked as an estimate. Overflow and DRC count belong to routing, which no run has reached. Runs that decided something have a record of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 9 8 8 8 13 18
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - note
+   * - `synth-port-1 <synth-port-1.rst>`_
+     - synthesis of ``cpb_port``
+     - -26.7, estimated
+     - -76.6, estimated
+     - not timed
+     - n/a
+     - n/a
+     - 2,758 (18,263 cells)
+     - estimate before layout with wires from fan-out, which set the floorplan
+   * - synth-top-1
+     - synthesis of ``cpb_top``
+     - +273.6, estimated
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 1,115 own (7,383 cells), plus 4,403 of macros
+     - same run as synth-port-1, with the top's logic far below the estimate of 16,000 cells
+   * - synth-vc
+     - synthesis of ``cpb_port`` at ``NUM_VC`` = 2 and 6
+     - -41.7 and -52.9, estimated
+     - -191.7 and -150.2, estimated
+     - not timed
+     - n/a
+     - n/a
+     - 2,706 and 2,812 (17,841 and 18,726 cells)
+     - with synth-port-1, kept ``NUM_VC`` at 4
+   * - `place-port-1 <place-port-1.rst>`_
+     - placement of ``cpb_port`` with scan, 8 chains
+     - +55.9 (CK_ROOT)
+     - 0
+     - +8.5
+     - n/a
+     - n/a
+     - 3,330 (21,882 cells), 53.1% utilized
+     - 56 x 119.88 um, not routed
+   * - `place-top-1 <place-top-1.rst>`_
+     - placement of ``cpb_top`` with the placed partition's views, 4 chains
+     - +51.6 (CK_ROOT), CK_D2 +512 estimated, HCLK +2,019, shift TCK +7,019
+     - 0
+     - +18.0
+     - n/a
+     - n/a
+     - 2,487 own (20,049 cells, plus 8,475 taps and row ends)
+     - die 289.71 x 179.82 um, macro-group channels over 12 um, partition inputs not timed
+   * - bench-1
+     - testbench on RTL, 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flit_cycles`` 16.00 and ``ack_credit_cycles`` 3, with sign-off's lock, design, bench and mutant checks passed and 4 mutants surviving
+   * - `bench-rt <bench-rt.rst>`_
+     - testbench on RTL, round trips at and past the limits
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full rate to 204 cycles on all channels and to 156 on one, and not at 205 and 157
+   * - `model-1 <model-1.rst>`_
+     - Murphi protocol models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - messages 9,268,847 states in 163 s, ledger pipeline 1,042,736 states in 87 s, no error
+
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run, and no such run has been made yet.
