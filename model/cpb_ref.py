@@ -179,6 +179,9 @@ class Port:
             self.expected = (self.expected + 1) % SEQ_MOD
             self.queue.append((flit, vc, shared))
             self.out.append(("commit", seq, vc, shared))
+        elif stored and doomed:
+            # released on the verdict of the flit ahead, so the resend that follows finds it
+            self.free_slot(vc, shared)
         elif stored:
             self.releasing = (vc, shared)
         self.failed_live = matched and stored and bad and not doomed

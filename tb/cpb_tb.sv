@@ -759,8 +759,9 @@ module cpb_tb;
     cfg[3] = make_cfg(3, 2, 9, 1, 10, 0, 11, 4, 31, 'hFF);
   endfunction
 
+  // a size of 0 on channel 0 of port 0 and on every channel of port 3
   function automatic void programmed_b(output port_cfg_t cfg [PORTS]);
-    cfg[0] = make_cfg(8, 2, 10, 2, 12, 2, 14, 2, 8, 'h7E);
+    cfg[0] = make_cfg(8, 0, 10, 2, 12, 2, 14, 2, 8, 'h7E);
     cfg[1] = make_cfg(0, 1, 1, 1, 2, 1, 3, 1, 12, 'hFE);
     cfg[2] = make_cfg(15, 1, 14, 1, 13, 1, 12, 1, 5, 'h33);
     cfg[3] = make_cfg(0, 0, 1, 0, 2, 0, 3, 0, 1, 'h00);
@@ -1043,6 +1044,8 @@ module cpb_tb;
       env[port].word_plan.push_back(word_entry(0, 0, 1, env[port].head - 3, 0));
       env[port].word_plan.push_back(word_entry(1, env[port].next_new + 50, 0, 0, 0));
       env[port].word_plan.push_back(word_entry(0, 0, 1, env[port].next_new + 60, 0));
+      env[port].word_plan.push_back(word_entry(1, env[port].next_new + 3, 0, 0, 0));
+      env[port].word_plan.push_back(word_entry(0, 0, 1, env[port].next_new + 4, 0));
     end
     wait_cycles(300);
 
@@ -1102,7 +1105,8 @@ module cpb_tb;
     end
     wait_cycles(300);
 
-    // random far-side trouble
+    // random far-side trouble, with ACK and NAK numbers just beyond the flits sent. these name no
+    // outstanding flit, and are spread so that every bit of the next new number is seen 0 and 1
     for (int port = 0; port < PORTS; port++) begin
       env[port].bad_check_pm = 20;
       env[port].stale_pm = 20;
@@ -1110,7 +1114,13 @@ module cpb_tb;
       env[port].reserved_noise = 1;
       env[port].rt_jitter = 40;
     end
-    wait_cycles(2500);
+    for (int step = 0; step < 10; step++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        env[port].word_plan.push_back(word_entry(1, env[port].next_new + 3 + longint'(step), 0, 0, 0));
+        env[port].word_plan.push_back(word_entry(0, 0, 1, env[port].next_new + 3 + longint'(2 * step), 0));
+      end
+      wait_cycles(250);
+    end
     read_counters();
     drain();
     read_counters();
@@ -1253,6 +1263,26 @@ module cpb_tb;
     ahb_check(ops, 4'h0);
     wait_ready();
     read_status(4'hF);
+
+    // dropped flit in a one-slot region: a bad channel 0 flit, then a good channel 2 flit right
+    // behind it. channel 2 owns one slot on every port, so its resend needs the slot that the
+    // dropped flit gave back
+    for (int port = 0; port < PORTS; port++) begin
+      for (int vc = 0; vc < NUM_VC; vc++)
+        env[port].endless[vc] = 0;
+      env[port].rt = round_trip;
+      env[port].plan.push_back(plan_step(0, CORRUPT_PAYLOAD));
+      env[port].plan.push_back(plan_step(0, CORRUPT_NONE));
+      env[port].add_backlog(0, 1, edge_count);
+      env[port].add_backlog(2, 1, edge_count);
+      env[port].traffic_on = 1;
+    end
+    wait_cycles(200);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_count(port, "retry requests for a bad flit with a dropped flit behind it", env[port].retries_seen, 1);
+      expect_count(port, "FLITS_IN after the resends", env[port].flits_in, 2);
+    end
+
     traffic_all(1, round_trip);
     for (int round = 0; round < 4; round++) begin
       wait_cycles(500);
@@ -1283,6 +1313,8 @@ module cpb_tb;
     port_cfg_t cfg [PORTS];
     bit valid_covered;
     power_up();
+
+    // programmed registers, fetched again after every rst_n
     programmed_a(cfg);
     program_ports(cfg);
     release_rst();
@@ -1361,6 +1393,24 @@ module cpb_tb;
     end
     wait_ready();
     wait_cycles(500);
+
+    // rst_n during a fetch, right after a write: the fetch at the end of that rst_n must take the
+    // written value. the write and the rst_n move through the handshake in steps of 3 cycles
+    for (int step = 0; step < 8; step++) begin
+      int port;
+      port = step % PORTS;
+      expect_fetch();
+      rst_pulse(2, -1);
+      wait (edge_count >= e0 + 11 + 3 * step);
+      ops.delete();
+      ops.push_back(op_write(12'h120 + 12'(12'h100 * port), (shadow_credit_init[port] == 2) ? 32'd5 : 32'd2));
+      ahb_run(ops);
+      expect_fetch();
+      rst_pulse(2, -1);
+      wait_ready();
+      wait_cycles(40);
+    end
+    wait_cycles(300);
     drain();
     read_counters();
     read_status(4'hF);
@@ -1443,6 +1493,35 @@ module cpb_tb;
     expect_count(3, "FLITS_IN", env[3].flits_in, 2);
     if (env[3].replays == 0)
       fail("port 3: no NAK was acted on");
+
+    // case 5: ACK during a repeated replay of the same flit, on every port after a new rst_n.
+    // the first copy of link 0 is lost, NAK 0 follows on the next two CK_D4 edges, and the next
+    // copy is acknowledged on the first edge after its beat 3
+    expect_fetch();
+    rst_pulse(2, -1);
+    for (int port = 0; port < PORTS; port++) begin
+      env[port].repeat_state = 0;
+      env[port].no_send_after_free = 0;
+      env[port].nak_next_new_flit = 1;
+      env[port].nak_again = 1;
+      env[port].rt = 0;
+      env[port].ack_replay_words = 0;
+      env[port].add_backlog(0, 1, edge_count);
+      env[port].traffic_on = 1;
+    end
+    wait_ready();
+    wait_cycles(300);
+    drain();
+    read_counters();
+    for (int port = 0; port < PORTS; port++) begin
+      $display("case 5 port %0d: %0d copies of link 0, %0d ACK words left out as inside the replay",
+               port, env[port].flits_out, env[port].words_in_replays());
+      expect_count(port, "FLITS_IN", env[port].flits_in, 1);
+      expect_count(port, "REPLAYS", env[port].replays, 2);
+      expect_count(port, "credits returned", env[port].credits_returned.size(), 1);
+      if (env[port].credits_returned.size() == 1 && env[port].credits_returned[0] != 4'b0000)
+        fail($sformatf("port %0d: the credit of flit A is not channel 0 reserved", port));
+    end
   endtask
 
   // seeded mixture of everything above

@@ -178,13 +178,24 @@ package cpb_tb_pkg;
     longint due;
   } ack_due_t;
 
+  // how an acknowledgement word enters the ack to credit figure
+  localparam bit [1:0] MEASURE_NONE = 2'd0;
+  localparam bit [1:0] MEASURE_YES = 2'd1;
+  localparam bit [1:0] MEASURE_HELD = 2'd2;
+  localparam bit [1:0] MEASURE_REPLAY = 2'd3;
+
   typedef struct packed {
     bit       shared;
     bit [2:0] vc;
-    bit       counted;
+    bit [1:0] measure;
     longint   cycle;
     longint   link;
   } owed_t;
+
+  typedef struct packed {
+    longint cycle;
+    int     latency;
+  } held_t;
 
   typedef struct packed {
     longint    cycle;
@@ -478,6 +489,10 @@ package cpb_tb_pkg;
     int        ack_credit_max;
     longint    last_word_credited;
     int        ack_credit_words;
+    int        ack_replay_words;
+    held_t     held_latency [$];
+    longint    rx_last_end;
+    int unsigned nak_again;
     int        replay_words_skipped;
 
     // counters since the last rst_n, with event times for reads in traffic
@@ -536,6 +551,8 @@ package cpb_tb_pkg;
       window_end = -1;
       ack_credit_max = 0;
       ack_credit_words = 0;
+      ack_replay_words = 0;
+      nak_again = 0;
       serial = 0;
       tx_data_last = '0;
       tx_valid_last = 0;
@@ -612,6 +629,8 @@ package cpb_tb_pkg;
       credits_returned.delete();
       state_history.delete();
       last_word_credited = -1;
+      held_latency.delete();
+      rx_last_end = cycle;
       word_plan.delete();
       flits_in = 0;
       flits_out = 0;
@@ -979,6 +998,7 @@ package cpb_tb_pkg;
       bit [3:0] kind;
       int found;
       int latency;
+      held_t held;
       kind = {shared, vc};
       if (trace)
         $display("trace %s edge %0d: credit channel %0d %s", name, cycle, vc, shared ? "shared" : "reserved");
@@ -1013,14 +1033,14 @@ package cpb_tb_pkg;
         if (owed[found].cycle > last_word_credited) begin
           last_word_credited = owed[found].cycle;
           latency = int'(cycle - owed[found].cycle);
-          if (owed[found].counted) begin
-            ack_credit_words++;
-            if (latency > ack_credit_max)
-              ack_credit_max = latency;
-            if (latency > ACK_CREDIT_MAX)
-              fail($sformatf("%s: ack to credit took %0d CK_ROOT cycles (ack sampled at edge %0d)",
-                             name, latency, owed[found].cycle));
-          end
+          held.cycle = owed[found].cycle;
+          held.latency = latency;
+          case (owed[found].measure)
+            MEASURE_YES: judge_latency(held.cycle, latency);
+            MEASURE_HELD: held_latency.push_back(held);
+            MEASURE_REPLAY: ack_replay_words++;
+            default: ;
+          endcase
         end
         freed_upto = owed[found].link + 1;
         credits_returned.push_back(kind);
@@ -1038,8 +1058,37 @@ package cpb_tb_pkg;
                        name, reserved_held[vc], vc, region_slots[vc]));
     endfunction
 
+    function void judge_latency(longint sampled, int latency);
+      ack_credit_words++;
+      if (latency > ack_credit_max)
+        ack_credit_max = latency;
+      if (latency > ACK_CREDIT_MAX)
+        fail($sformatf("%s: ack to credit took %0d CK_ROOT cycles (ack sampled at edge %0d)",
+                       name, latency, sampled));
+    endfunction
+
+    // the replays have ended with beat 3 of their last copy, which left at edge last_copy. words
+    // sampled up to that edge are left out of the ack to credit figure, later ones are measured
+    function void replay_closed(longint last_copy);
+      foreach (held_latency[index])
+        if (held_latency[index].cycle > last_copy)
+          judge_latency(held_latency[index].cycle, held_latency[index].latency);
+        else
+          ack_replay_words++;
+      held_latency.delete();
+      foreach (owed[index])
+        if (owed[index].measure == MEASURE_HELD)
+          owed[index].measure = (owed[index].cycle > last_copy) ? MEASURE_YES : MEASURE_REPLAY;
+    endfunction
+
+    // words kept out of the figure once their credits are back, with those of a replay whose end
+    // is not yet seen
+    function int words_in_replays();
+      return ack_replay_words + held_latency.size();
+    endfunction
+
     // far side: acknowledge flits into the die's credit books
-    function void acknowledge(longint upto, longint cycle, bit counted_word);
+    function void acknowledge(longint upto, longint cycle, bit [1:0] measure);
       owed_t entry;
       while (head < upto) begin
         if (head >= next_new + longint'(rx_new_in_flight)) begin
@@ -1049,7 +1098,7 @@ package cpb_tb_pkg;
         end
         entry.vc = link_kind[head % SEQ_MOD][2:0];
         entry.shared = link_kind[head % SEQ_MOD][3];
-        entry.counted = counted_word;
+        entry.measure = measure;
         entry.cycle = cycle;
         entry.link = head;
         owed.push_back(entry);
@@ -1070,7 +1119,7 @@ package cpb_tb_pkg;
     function void word_sampled(bit [63:0] word, longint cycle);
       longint sent;
       longint number;
-      bit counted;
+      bit [1:0] measure;
       if (trace)
         $display("trace %s edge %0d: word ack %b %0d nak %b %0d check %b, head %0d next new %0d in flight %b",
                  name, cycle, word[ACK_BIT], word[ACK_SEQ_LSB +: 8], word[NAK_BIT], word[NAK_SEQ_LSB +: 8],
@@ -1081,20 +1130,24 @@ package cpb_tb_pkg;
         return;
       end
       sent = next_new + longint'(rx_new_in_flight);
-      counted = !replay_active() && owed.size() <= ACK_CREDIT_BACKLOG_MAX;
+      // a word sampled while a replay may still be resending is measured only once the replay is
+      // known to have ended before it
+      measure = MEASURE_NONE;
+      if (owed.size() <= ACK_CREDIT_BACKLOG_MAX)
+        measure = replay_active() ? MEASURE_HELD : MEASURE_YES;
       if (word[NAK_BIT]) begin
         number = unwrap(word[NAK_SEQ_LSB +: 8], head);
         if (number <= sent) begin
           replays++;
           ev_replay.push_back(cycle);
-          acknowledge(number, cycle, 0);
+          acknowledge(number, cycle, MEASURE_NONE);
           if (number < sent)
             order.nak(number, cycle);
         end
       end else if (word[ACK_BIT]) begin
         number = unwrap(word[ACK_SEQ_LSB +: 8], head);
         if (number < sent)
-          acknowledge(number + 1, cycle, counted);
+          acknowledge(number + 1, cycle, measure);
       end
     endfunction
 
@@ -1105,7 +1158,12 @@ package cpb_tb_pkg;
       int match;
       bit [FLIT_W-1:0] expected_flit;
       bit lost;
+      bit replaying;
+      longint last_copy;
 
+      last_copy = rx_last_end;
+      rx_last_end = cycle;
+      replaying = order.pending();
       if (!crc_good(rx_flit))
         fail($sformatf("%s: link flit %0d has a wrong CRC (field %08h, computed %08h)", name,
                        rx_flit[7:0], rx_flit[FLIT_W-1:CRC_LSB], flit_crc(rx_flit)));
@@ -1146,6 +1204,10 @@ package cpb_tb_pkg;
                        name, link, rx_start_cycle, next_new, head - 1, readings));
       if (link == next_new)
         next_new++;
+
+      // a new flit after the replays: the flit before it was their last copy
+      if (replaying && !order.pending())
+        replay_closed(last_copy);
 
       // go-back-N receiver that produces the acknowledgements
       if (link == rx_want) begin
@@ -1222,7 +1284,9 @@ package cpb_tb_pkg;
         nak_due = cycle;
       end
       if (nak_pending && cycle >= nak_due) begin
-        nak_pending = 0;
+        nak_pending = nak_again > 0;
+        if (nak_again > 0)
+          nak_again--;
         nak_sent_cycle = cycle;
         word_valid_true = 1;
         word_true = make_word(0, 8'h00, 1, nak_link[7:0], noise_low, noise_high);
@@ -1275,10 +1339,12 @@ package cpb_tb_pkg;
           fail($sformatf("%s: unknown PCS data with valid high", name));
       end
 
-      // reset windows
+      // die outputs quiet in reset
       if (k.die_quiet && (out.flit_ready !== 1'b0 || out.retry_valid !== 1'b0 || out.credit_valid !== 1'b0))
         fail($sformatf("%s: die output active in reset (ready %b, retry %b, credit %b)", name,
                        out.flit_ready, out.retry_valid, out.credit_valid));
+
+      // pcs valid low through reset and at the first CK_D4 edge
       if (k.pcs_quiet && out.tx_valid !== 1'b0)
         fail($sformatf("%s: pcs valid %b in reset", name, out.tx_valid));
 
@@ -1457,6 +1523,8 @@ package cpb_tb_pkg;
         fail($sformatf("%s: not drained (flit %b, resend %b, %0d retries due, %0d commits unsent, %0d flits unacknowledged, %0d credits owed)",
                        name, cur_active, resend_request, retry_expect.size(), commit_data.size(),
                        next_new - head, owed.size()));
+
+      // credit totals of the die
       for (int vc = 0; vc < NUM_VC; vc++)
         if (reserved_held[vc] != region_slots[vc])
           fail($sformatf("%s: die ends with %0d reserved credits of channel %0d, configured %0d",

@@ -245,6 +245,33 @@ def test_doomed_flit_sees_the_failed_flit_slot_held():
     assert outputs(port, "commit") == [(0, 1, 0)]
 
 
+def test_dropped_flit_releases_its_slot_on_the_verdict_ahead():
+    # flit 1 claims channel 0's only reserved slot behind a bad flit 0, and the resend of 0 needs it
+    port = port_after_reset()
+    port.die_flit(flit(0, vc=0, shared=1, bad=True))
+    port.die_flit(flit(1, vc=0, shared=0, bad=True), early=True)
+    port.die_flit(flit(0, vc=0, shared=0), early=True)
+    port.die_flit(flit(1, vc=1, shared=0), early=True)
+    assert outputs(port, "retry") == [(0,), (0,)]
+    assert outputs(port, "commit") == [(0, 0, 0), (1, 1, 0)]
+    assert port.counters["CRC_ERRORS"] == 2
+    port.pcs()
+    port.pcs()
+    port.far_ack(ref.ack_word(ack=1))
+    assert outputs(port, "credit") == [(0, 0), (1, 0)]
+
+
+def test_good_flit_dropped_behind_a_bad_one_releases_its_slot():
+    port = port_after_reset()
+    port.die_flit(flit(0, vc=0, shared=1, bad=True))
+    port.die_flit(flit(1, vc=0, shared=0), early=True)
+    port.die_flit(flit(0, vc=0, shared=0), early=True)
+    port.die_flit(flit(1, vc=1, shared=0), early=True)
+    assert outputs(port, "retry") == [(0,)]
+    assert outputs(port, "commit") == [(0, 0, 0), (1, 1, 0)]
+    assert port.counters["CRC_ERRORS"] == 1
+
+
 # credits
 
 def test_initial_credits_default_regions():
