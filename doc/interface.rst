@@ -336,7 +336,7 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
 
 Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel. Software must give each channel at least one slot of its own, or that channel can deadlock behind others.
 
-The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
 
 Resets
 ------
