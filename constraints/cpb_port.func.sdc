@@ -1,10 +1,10 @@
 # CK_ROOT and its divided clocks
 create_clock -name CK_ROOT -period 888.8 [get_ports ck_root]
 
-# The divided clocks are defined at the test clock mux after each divider register, so that the
-# tree builder never sees a generated clock on a register output.
-create_generated_clock -name CK_D2 -source [get_ports ck_root] -divide_by 2 [get_pins u_clock_ctrl.u_d2_mux.u_ao/Y]
-create_generated_clock -name CK_D4 -source [get_ports ck_root] -divide_by 4 [get_pins u_clock_ctrl.u_d4_mux.u_ao/Y]
+# The divided clocks are CK_ROOT pulses that a clock gate passes on every second or fourth edge,
+# high for the first half of that CK_ROOT cycle.
+create_generated_clock -name CK_D2 -source [get_ports ck_root] -edges {1 2 5} [get_pins u_clock_ctrl.u_d2_gate.u_icg/GCLK]
+create_generated_clock -name CK_D4 -source [get_ports ck_root] -edges {1 2 9} [get_pins u_clock_ctrl.u_d4_gate.u_icg/GCLK]
 
 # Functional mode holds the test clock muxes on the functional clocks and the scan flops on their data inputs.
 set_case_analysis 0 [get_ports scan_mode]

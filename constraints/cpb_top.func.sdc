@@ -1,9 +1,8 @@
 # CK_ROOT and the macro clock of the top's own divider
 create_clock -name CK_ROOT -period 888.8 [get_ports ck_root]
 
-# CK_D2 is defined at the test clock mux after the divider register, so that the tree builder
-# never sees a generated clock on a register output.
-create_generated_clock -name CK_D2 -source [get_ports ck_root] -divide_by 2 [get_pins u_clock_ctrl.u_d2_mux.u_ao/Y]
+# CK_D2 is a CK_ROOT pulse that the divider's clock gate passes on every second edge.
+create_generated_clock -name CK_D2 -source [get_ports ck_root] -edges {1 2 5} [get_pins u_clock_ctrl.u_d2_gate.u_icg/GCLK]
 
 # The top's CK_D4 clocks no register: it only leaves the divider as data for the phase monitor.
 # It is defined on the divider register's inverting output once the tree is built, because the
@@ -15,11 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # A flat read of both levels also sees the divider in each partition. These clocks exist only
 # there, since the partitions' timing views show CK_ROOT arcs alone.
 foreach port {0 1 2 3} {
-  set d2_pin [get_pins -quiet u_port$port/u_clock_ctrl.u_d2_mux.u_ao/Y]
-  set d4_pin [get_pins -quiet u_port$port/u_clock_ctrl.u_d4_mux.u_ao/Y]
+  set d2_pin [get_pins -quiet u_port$port/u_clock_ctrl.u_d2_gate.u_icg/GCLK]
+  set d4_pin [get_pins -quiet u_port$port/u_clock_ctrl.u_d4_gate.u_icg/GCLK]
   if {[llength $d2_pin]} {
-    create_generated_clock -name CK_D2_P$port -source [get_ports ck_root] -divide_by 2 $d2_pin
-    create_generated_clock -name CK_D4_P$port -source [get_ports ck_root] -divide_by 4 $d4_pin
+    create_generated_clock -name CK_D2_P$port -source [get_ports ck_root] -edges {1 2 5} $d2_pin
+    create_generated_clock -name CK_D4_P$port -source [get_ports ck_root] -edges {1 2 9} $d4_pin
   }
 }
 

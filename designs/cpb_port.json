@@ -3,6 +3,7 @@
   "files": [
     "rtl/cpb_pkg.sv",
     "rtl/cpb_clock_mux.sv",
+    "rtl/cpb_clock_gate.sv",
     "rtl/cpb_port_clock_ctrl.sv",
     "rtl/cpb_ingress.sv",
     "rtl/cpb_write_gearbox.sv",

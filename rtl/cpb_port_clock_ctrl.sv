@@ -17,6 +17,8 @@ module cpb_port_clock_ctrl (
   logic       rst_stage_q;
   logic       div2_q;
   logic       div4_q;
+  logic       d2_enable;
+  logic       d4_enable;
   logic [1:0] div_phase_q;
   logic [2:0] release_count_q;
   logic [5:0] func_rst_q;
@@ -37,26 +39,32 @@ module cpb_port_clock_ctrl (
   end
 
   // divider
-  // blocking assignment, so that in simulation the divided clocks rise before any CK_ROOT
-  // register takes its new value, as in the circuit. no other process may read div2_q or div4_q.
+  // The divided clocks are CK_ROOT pulses passed by clock gates, so every register of the
+  // partition is clocked from one edge and no divided clock rises after a CK_ROOT register has
+  // taken its new value, in the circuit or in zero-delay simulation. div2_q and div4_q give the
+  // phase: CK_D2 and CK_D4 rise on the edge that sets them.
   always_ff @(posedge clk_root) begin
     div_phase_q <= {div4_q, div2_q};
-    /* verilator lint_off BLKSEQ */ {div4_q, div2_q} = rst_stage_q ? {div4_q ^ ~div2_q, ~div2_q} : 2'b00; /* verilator lint_on BLKSEQ */
+    div2_q <= rst_stage_q && !div2_q;
+    div4_q <= rst_stage_q && (div4_q ^ !div2_q);
   end
 
-  // divided clocks
-  cpb_clock_mux u_d2_mux (
-    .clk_func    (div2_q),
-    .clk_test    (tck),
-    .select_test (scan_mode),
-    .clk_out     (clk_d2)
+  assign d2_enable = rst_stage_q && !div2_q;
+  assign d4_enable = rst_stage_q && !div4_q && !div2_q;
+
+  // divided clocks, passed whole in scan mode
+  cpb_clock_gate u_d2_gate (
+    .clk         (clk_root),
+    .enable      (d2_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_d2)
   );
 
-  cpb_clock_mux u_d4_mux (
-    .clk_func    (div4_q),
-    .clk_test    (tck),
-    .select_test (scan_mode),
-    .clk_out     (clk_d4)
+  cpb_clock_gate u_d4_gate (
+    .clk         (clk_root),
+    .enable      (d4_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_d4)
   );
 
   // functional reset

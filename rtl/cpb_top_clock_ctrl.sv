@@ -20,6 +20,7 @@ module cpb_top_clock_ctrl (
   logic       rst_stage_q;
   logic       div2_q;
   logic       div4_q;
+  logic       d2_enable;
   logic [1:0] div_phase_q;
   logic [2:0] release_count_q;
   logic       func_rst_q;
@@ -50,19 +51,22 @@ module cpb_top_clock_ctrl (
   assign rst_sync_n = rst_fanout_q[3:0];
 
   // divider
-  // blocking assignment, so that in simulation the divided clock rises before any CK_ROOT
-  // register takes its new value, as in the circuit. no other process may read div2_q or div4_q.
+  // As in the partitions, the macro clock is a CK_ROOT pulse passed by a clock gate, so that it
+  // rises on the same edge as every CK_ROOT register. div2_q and div4_q give the phase.
   always_ff @(posedge clk_root) begin
     div_phase_q <= {div4_q, div2_q};
-    /* verilator lint_off BLKSEQ */ {div4_q, div2_q} = rst_stage_q ? {div4_q ^ ~div2_q, ~div2_q} : 2'b00; /* verilator lint_on BLKSEQ */
+    div2_q <= rst_stage_q && !div2_q;
+    div4_q <= rst_stage_q && (div4_q ^ !div2_q);
   end
 
-  // macro clock
-  cpb_clock_mux u_d2_mux (
-    .clk_func    (div2_q),
-    .clk_test    (tck),
-    .select_test (scan_mode),
-    .clk_out     (clk_d2)
+  assign d2_enable = rst_stage_q && !div2_q;
+
+  // macro clock, passed whole in scan mode
+  cpb_clock_gate u_d2_gate (
+    .clk         (clk_root),
+    .enable      (d2_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_d2)
   );
 
   // functional reset
