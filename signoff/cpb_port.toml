@@ -16,10 +16,10 @@ sdc = ["constraints/cpb_port.shift.sdc"]
 
 # Scan is added in the layout: each flop becomes its scan twin and the chains are stitched by place.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL leaves scan_in unread and ties scan_out low; the layout swaps in scan flops and stitches eight chains"
+reason = "the RTL leaves scan_in unread and ties scan_out low; the layout swaps in scan flops and stitches eight chains. scan_mode and scan_en are low in functional operation, which the bench and equivalence compare"
 
 # Port budgets of the partition, from the specification's partition ports: the top's budget plus
 # 60 ps of top wiring at the die ports, and the split of each SRAM and register path.

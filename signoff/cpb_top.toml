@@ -28,10 +28,10 @@ lib = { slow = "build/cpb_port/cpb_port_slow.lib", typical = "build/cpb_port/cpb
 
 # Scan is added in the layout: each flop becomes its scan twin and the chains are stitched by place.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL leaves the top's scan_in bits unread and ties its scan_out bits low; the layout swaps in scan flops and stitches four chains"
+reason = "the RTL leaves the top's scan_in bits unread and ties its scan_out bits low; the layout swaps in scan flops and stitches four chains. scan_mode and scan_en are low in functional operation"
 
 # The scan chain ends carry no data in functional mode, but the first and last flop of each chain
 # are still timed, against CK_ROOT, with the budget of the neighbouring ports.
