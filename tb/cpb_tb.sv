@@ -751,9 +751,11 @@ module cpb_tb;
     return cfg;
   endfunction
 
-  // overlapping regions, a size of 0, a region past slot 15, CREDIT_INIT above and below the shared slots
+  // overlapping regions, a size of 0, a region past slot 15, CREDIT_INIT above and below the shared slots.
+  // port 0 has a channel 0 region across slot 8 and four slots of channel 3 below slot 10, so the
+  // region bounds and slot counts are seen in its initial credits
   function automatic void programmed_a(output port_cfg_t cfg [PORTS]);
-    cfg[0] = make_cfg(0, 4, 4, 2, 6, 0, 6, 3, 20, 'hF0);
+    cfg[0] = make_cfg(6, 4, 4, 0, 5, 1, 0, 7, 20, 'hF0);
     cfg[1] = make_cfg(14, 5, 0, 1, 1, 1, 2, 2, 3, 'h80);
     cfg[2] = make_cfg(0, 1, 1, 1, 2, 1, 3, 1, 0, 'h01);
     cfg[3] = make_cfg(3, 2, 9, 1, 10, 0, 11, 4, 31, 'hFF);
