@@ -92,7 +92,8 @@ early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v
 clean:
 	rm -rf $(SYNTH_DIR) $(PORT_DIR)
 
-# top level layout and the project's own checks
+# partition back end, top level layout and the project's own checks
+include flow/cpb_port/backend.mk
 include flow/cpb_top/cpb_top.mk
 include scripts/checks.mk
 
