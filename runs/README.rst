@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 25 ps setup and 8 ps hold uncertainty and ideal clocks, since no layout has a clock tree yet. Slack is in ps and area in um2. A figure that involves the buffer macros rests on their typical-only timing view and is marked as an estimate. Overflow and DRC count belong to routing, which no run has reached. Runs that decided something have a record of their own.
+Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 25 ps setup and 8 ps hold uncertainty and ideal clocks, since no layout has a clock tree yet. Slack is in ps and area in um2. A figure that involves the buffer macros rests on their typical-only timing view and is marked as an estimate. Overflow and DRC count belong to routing. Runs that decided something have a record of their own.
 
 .. list-table::
    :header-rows: 1
@@ -88,5 +88,23 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at
      - n/a
      - n/a
      - messages 9,268,847 states in 163 s, ledger pipeline 1,042,736 states in 87 s, no error
+   * - `route-port-1 <route-port-1.rst>`_
+     - routed ``cpb_port``, divided clocks from register outputs
+     - +58.9 (func SS)
+     - 0
+     - +4.9 (shift FF)
+     - 0 after detailed route
+     - 0
+     - 3,537 (24,214 cells), 56.4%
+     - timing, layout and decks passed; gate-level simulation and the mutant baseline failed on a zero-delay race of the divided clocks
+   * - `route-port-2 <route-port-2.rst>`_
+     - routed ``cpb_port``, divided clocks from clock gates, GDS and views
+     - +89.5 (func SS)
+     - 0
+     - +8.5 (shift FF)
+     - 0 after detailed route
+     - 0
+     - 3,459 (23,403 cells), 55.2%
+     - whole sign-off OPEN with only ``record`` open; IR 0.34%, 8.50 mW, hold buffers 4.0%, SLVT 0.18%
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run, and no such run has been made yet.
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of the partition (run route-port-2).
