@@ -1,0 +1,20 @@
+name,figure,value
+cpb_port,bench_ack_credit_cycles,3
+cpb_port,bench_flit_cycles,16
+cpb_port,bench_long_rt_flit_cycles,17.03
+cpb_port,bench_single_vc_flit_cycles,16
+cpb_port,bench_window_end_ns,3679.9
+cpb_port,bench_window_start_ns,824.7
+cpb_port,cell_area_um2,3458.67
+cpb_port,core_area_um2,6337.81
+cpb_port,die_area_um2,6713.28
+cpb_port,excepted_endpoints,2
+cpb_port,exceptions,8
+cpb_port,hold_slack_ns,0.008473
+cpb_port,multicycles,7
+cpb_port,period_ns,0.8888
+cpb_port,power_mw,8.49883
+cpb_port,setup_slack_ns,0.089479
+cpb_port,synth_cells,18284
+cpb_port,timed_endpoints,18596
+cpb_port,wire_length_um,158817
