@@ -106,10 +106,21 @@ model:
 # its equivalence proof, early sign-off of both levels, and the floorplan and scan rules
 test:
 	python3 -m pytest -q tests/test_cpb_ref.py
-	signoff run signoff/cpb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
+	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
 	signoff run signoff/cpb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port.bench
 	$(MAKE) place equivalence early
 	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
 	$(MAKE) check-fourstate
 
 ci: test
+
+# whole sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) port-backend
+	$(MAKE) top-gds
+	status=0; \
+	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
