@@ -37,3 +37,5 @@ All registers of the three domains lie within 15.3 ps of each other at SS and 11
     figures: synth_cells=18284 cell_area_um2=3458.7 power_mw=8.4988 setup_slack_ns=0.089479 hold_slack_ns=0.008473
 
 The only open item was ``record``, since ``runs/signoff.csv`` had no row for the partition. Global route left 311 tracks over the adjusted capacity on 252 edges, all with free tracks, and detailed routing was clean. The mutant check passed at 27 of 30 with three survivors in the upper halves of the 32-bit counters. The figures that involve the macros do not arise here, since the partition holds none. The project's flat timing, clock-tree and cross-ratio checks need the top's layout and were not run.
+
+After the figures were recorded in ``runs/signoff.csv`` and the pending row removed, a second whole run on the same layout ended ``SIGNOFF PASS cpb_port: 27 passed``, with frozen, macros, antenna, rebuilt, levels, goals and faults not applicable. Its check lines are in ``runs/signoff-port.txt``.
