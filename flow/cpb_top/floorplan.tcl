@@ -61,23 +61,37 @@ foreach inst [$block getInsts] {
 # Each partition's four macros stand above it as two facing pairs with their pins in a channel
 # between them: bits 0 to 127 on the west, under the partition's pins for that half, and 128 to 255
 # on the east. The group is centred on the partition and overhangs it a little.
+# The macros' pins are M4 stubs 0.024 um wide at the edge, with the macro's supply rails 0.024 um
+# behind them. A pin centred on an M5 track is reached by a via in the pin, which breaks the rails'
+# spacing, so every pin is centred midway between two M5 tracks and reached by an M4 wire from the
+# channel. Each macro moves by at most half a track for it.
+# The pairs of a group stand apart by what keeps the channel between groups just under the
+# channel width, since the partitions' pitch leaves more than that beside two pairs alone.
 set pin_channel 10.0
+set track_pitch 0.048
+set pin_phase [expr {0.012 + $track_pitch / 2}]
+set pin_box [[lindex [[$sram_master findMTerm wclk] getMPins] 0] getBBox]
+set pin_centre [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pair_width [expr {2 * $sram_width + $pin_channel}]
-set group_width [expr {2 * $pair_width}]
+set group_width [expr {$port_pitch - $channel + 0.2}]
+set pair_pitch [expr {$group_width - $pair_width}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
-  regexp {^u_buffer(\d)/u_sram(\d)/u_macro$} [string map {\\ {}} [$inst getName]] -> index bank
-  set group_x [snap [expr {$port_x + $index * $port_pitch + ($port_width - $group_width) / 2}] 0.054]
-  set x [expr {$group_x + ($bank / 2) * $pair_width}]
+  regexp {^u_buffer(\d)[./]u_sram(\d)[./]u_macro$} [string map {\\ {}} [$inst getName]] -> index bank
+  set group_x [expr {$port_x + $index * $port_pitch + ($port_width - $group_width) / 2}]
+  set channel_x [expr {$group_x + ($bank / 2) * $pair_pitch + $sram_width + $pin_channel / 2}]
   if {$bank % 2 == 0} {
     set orientation MY
+    set pin_x [expr {$channel_x - $pin_channel / 2 - $pin_centre}]
   } else {
     set orientation R0
-    set x [expr {$x + $sram_width + $pin_channel}]
+    set pin_x [expr {$channel_x + $pin_channel / 2 + $pin_centre}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+  set pin_x [expr {$pin_phase + round(($pin_x - $pin_phase) / $track_pitch) * $track_pitch}]
+  set x [expr {$bank % 2 == 0 ? $pin_x - $sram_width + $pin_centre : $pin_x - $pin_centre}]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $sram_y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 }
 
@@ -101,9 +115,9 @@ set north_edge [ord::microns_to_dbu [expr {$sram_y + $sram_height + 0.54}]]
 set south_edge [ord::microns_to_dbu [expr {$port_y - 0.54}]]
 set column_edge [ord::microns_to_dbu [expr {$port_x - 1.08}]]
 set fences [list \
-  north [list [$core xMin] $north_edge [$core xMax] [$core yMax]] {u_lt_pipe/north_q*} \
-  south [list [$core xMin] [$core yMin] [$core xMax] $south_edge] {u_lt_pipe/south_q*} \
-  free {} {u_clock_ctrl/rst_fanout_q* u_cfg_cdc/cfg_q* u_cfg_cdc/snap_hold_q*}]
+  north [list [$core xMin] $north_edge [$core xMax] [$core yMax]] {u_lt_pipe[./]north_q*} \
+  south [list [$core xMin] [$core yMin] [$core xMax] $south_edge] {u_lt_pipe[./]south_q*} \
+  free {} {u_clock_ctrl[./]rst_fanout_q* u_cfg_cdc[./]cfg_q* u_cfg_cdc[./]snap_hold_q*}]
 
 proc data_gates {inst} {
   set gates {}

@@ -2,25 +2,29 @@ proc port_names {pattern} {
   lmap port [get_ports $pattern] {get_full_name $port}
 }
 
-# north edge: each port's die stream above the west half of its partition, which takes it at its
-# north-west corner
+# north edge: each port's die stream above the channel west of its partition and the partition's
+# west edge, so that its wires come straight down the channel to the partition's north-west corner,
+# where it takes them, and never cross the bus channel over the partition
 # south edge: each port's far acknowledgement below its partition's south-west corner, where the
 # partition takes it, and the PCS stream below the rest of the partition
+set die_reach 10.0
 for {set index 0} {$index < 4} {incr index} {
   set west [expr {$port_x + $index * $port_pitch}]
-  set middle [expr {$west + $port_width / 2}]
   set east [expr {$west + $port_width}]
-  set_io_pin_constraint -pin_names [port_names die${index}_*] -region top:$west-$middle
+  set_io_pin_constraint -pin_names [port_names die${index}_*] \
+    -region top:[expr {$west - ($port_pitch - $port_width) / 2}]-[expr {$west + $die_reach}]
   set_io_pin_constraint -pin_names [port_names far${index}_*] -region bottom:$west-[expr {$west + 6.5}]
   set_io_pin_constraint -pin_names [port_names pcs${index}_*] -region bottom:[expr {$west + 6.5}]-$east
 }
 
 # The pass-through takes a third of its bits down each channel between partitions, in on the north
 # edge and out on the south edge straight below, because the south edge under the partitions is
-# full with the PCS streams.
+# full with the PCS streams. On the north edge it keeps to the west half of the channel, beside the
+# next port's die stream.
 for {set channel 1} {$channel < 4} {incr channel} {
   set west [expr {$port_x + ($channel - 1) * $port_pitch + $port_width}]
   set east [expr {$port_x + $channel * $port_pitch}]
+  set middle [expr {($west + $east) / 2}]
   set low [expr {($channel - 1) * 96}]
   set high [expr {$channel * 96 - 1}]
   set lt_in {}
@@ -29,7 +33,7 @@ for {set channel 1} {$channel < 4} {incr channel} {
     lappend lt_in "lt_in\[$bit\]"
     lappend lt_out "lt_out\[$bit\]"
   }
-  set_io_pin_constraint -pin_names $lt_in -region top:$west-$east
+  set_io_pin_constraint -pin_names $lt_in -region top:$west-$middle
   set_io_pin_constraint -pin_names $lt_out -region bottom:$west-$east
 }
 

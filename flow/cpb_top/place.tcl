@@ -19,6 +19,10 @@ proc join_fences {block} {
   }
 }
 
+# tck is a clock of the shift mode but held in the flow's constraints, so repair would buffer it as
+# data. The tree stage builds its trunk.
+set_dont_touch [get_nets tck]
+
 # first placement, for the scan order
 global_placement -density $density
 source flow/cpb_top/scan_stitch.tcl

@@ -2,6 +2,19 @@
 # south strip up to the north strip. A chain leaves its scan_in pin on the west edge, runs east
 # through the lower half of its band and comes back west through the upper half to its scan_out pin.
 set block [ord::get_db_block]
+
+# the CK_ROOT clock net, on the output of the mux that takes the ck_root pin
+foreach iterm [[$block findNet ck_root] getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+    set root_mux [$iterm getInst]
+  }
+}
+foreach iterm [$root_mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_clock [$iterm getNet]
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -21,10 +34,22 @@ for {set band 0} {$band < 4} {incr band} {
     [lsort -integer -decreasing -index 1 [lrange $members $middle end]]]
   set order [lmap entry $order {lindex $entry 0}]
 
-  # A chain may not end on the first stage of a synchronizer, whose output must feed its second stage alone.
-  if {[string match *sync_stage1_q* [[lindex $order end] getName]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  # The last flop drives scan_out, which the functional mode times against CK_ROOT, so it is the
+  # CK_ROOT register nearest the end. It is never the first stage of a synchronizer, whose output
+  # must feed its second stage alone, nor a divider register, whose output the constraints make a
+  # clock once the tree is built.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $order $index]
+    set name [$flop getName]
+    if {[[$flop findITerm CLK] getNet] eq $root_clock && ![string match *sync_stage1_q* $name]
+        && ![string match u_clock_ctrl?div* $name]} {
+      break
+    }
   }
+  if {$index < 0} {
+    error "chain $chain has no CK_ROOT register to end on"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # scan_in to the first SI, each QN to the next SI
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]

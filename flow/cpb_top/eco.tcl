@@ -1,0 +1,45 @@
+set corners {slow fast}
+source flow/cpb_top/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source flow/cpb_top/clocks.tcl
+set stage $::env(ECO_STAGE)
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# extracted wires of the routed top
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$stage.before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/$stage.before.spef
+}
+timing_report $results/$stage.before.txt
+
+# Only a miss is repaired, and a hold slack under the margin counts as one: sign-off extracts each
+# corner in a session of its own and reads hold a few picoseconds apart from this session.
+set margin 5
+# Electrical repair runs only where a limit is broken, since it also buffers long nets that break
+# none.
+set electrical [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $margin || $electrical}]
+if {$misses} {
+  global_route -start_incremental
+  if {$electrical} {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $margin
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $margin {*}$hold_options
+  set_dont_use [get_lib_cells */HB*]
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $results/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    error "detailed route left [detailed_route_num_drvs] violations, listed in $results/$stage.drc.rpt"
+  }
+}
+puts "$stage: [expr {$misses ? {repaired} : {nothing to repair}}]"
+
+write_db $results/$stage.odb
+write_def $results/$stage.def
