@@ -106,5 +106,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at
      - 0
      - 3,459 (23,403 cells), 55.2%
      - whole sign-off OPEN with only ``record`` open; IR 0.34%, 8.50 mW, hold buffers 4.0%, SLVT 0.18%
+   * - `route-top-1 <route-top-1.rst>`_
+     - routed ``cpb_top`` with the routed partition's views, GDS
+     - +60.0 (all modes and corners)
+     - 0
+     - +4.1
+     - 0 after detailed route
+     - 0
+     - 2,690 own (21,901 cells), 80,479 cells over both levels
+     - whole sign-off: open on IR 2.28% (top share 2%), AHB constants and unread bits, scan-end crossings, record
 
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of the partition (run route-port-2).
