@@ -15,13 +15,16 @@ foreach corner {slow fast} {
 }
 timing_report $results/$stage.before.txt
 
-# Only a miss is repaired, and a hold slack under the margin counts as one: sign-off extracts each
-# corner in a session of its own and reads hold a few picoseconds apart from this session.
+# Only a miss is repaired, and a hold slack under its margin counts as one: sign-off extracts each
+# corner in a session of its own and reads hold on the macro inputs up to 6 ps worse than this
+# session.
 set margin 5
+set hold_margin 10
+
 # Electrical repair runs only where a limit is broken, since it also buffers long nets that break
 # none.
 set electrical [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $margin || $electrical}]
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin || $electrical}]
 if {$misses} {
   global_route -start_incremental
   if {$electrical} {
@@ -29,7 +32,7 @@ if {$misses} {
   }
   repair_timing -setup -setup_margin $margin
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $margin {*}$hold_options
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   set_dont_use [get_lib_cells */HB*]
   detailed_placement
   check_placement -verbose
