@@ -17,7 +17,7 @@ CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/cpb_top/bench/run.*workload*.l
 # final layouts, and the partition's views that the top is built with
 CHECK_PORT_LAYOUT ?= $(BUILD)/cpb_port/6_final.def
 CHECK_TOP_LAYOUT ?= $(BUILD)/cpb_top/6_final.def
-CHECK_PORT_VIEWS ?= $(BUILD)/cpb_port
+CHECK_PORT_VIEWS ?= $(BUILD)/cpb_port/views
 CHECK_PORT_VIEW_LEF = $(CHECK_PORT_VIEWS)/cpb_port.lef
 check_view_lib = $(CHECK_PORT_VIEWS)/cpb_port_$(1).lib
 
