@@ -65,6 +65,23 @@ what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*"]
 reason = "the register block takes every transfer alike, so burst and protection are not used"
 
+# Registers are whole words, so the byte lane and the low size and transfer bits are not decoded.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_htrans[0]"]
+reason = "registers are read and written as whole words: haddr[1:0] select a byte, hsize[0] splits byte from halfword and word from doubleword, and htrans[0] tells SEQ from NONSEQ, which the slave takes alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register field lies in bits 11 to 0 of its word, so the write data above bit 11 is not stored"
+
+# zero wait states and no error response
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block answers every transfer in its data phase with OKAY, so hreadyout is tied high and hresp low"
+
 # Supply bumps 43.2 um apart, VDD and VSS alternating, each fed on the M9 straps of its supply under
 # its 20 um pad, as the layout's grid lays them out.
 [power]
