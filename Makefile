@@ -114,13 +114,35 @@ test:
 
 ci: test
 
-# whole sign-off from a clean checkout: both levels to GDS, the command on each, then the own checks
-.PHONY: signoff
+# whole sign-off from a clean checkout: both levels to GDS, the command on each, the own checks,
+# then the hand-off views
+.PHONY: signoff handoff
 signoff:
 	$(MAKE) port-backend
-	$(MAKE) top-gds
+	$(MAKE) top-backend
 	status=0; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) handoff || status=1; \
 	  exit $$status
+
+# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels, with the
+# cross-ratio skew report that the own checks write
+HANDOFF := $(BUILD)/handoff
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/views/$(1).lef $(foreach corner,slow typical fast,$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/cpb_common.sdc $(HANDOFF)/$(1)/constraints/
+endef
+
+handoff: port-backend top-backend
+	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks first"; exit 1; }
+	rm -rf $(HANDOFF)
+	$(call handoff_level,cpb_port,$(PORT_DIR))
+	$(call handoff_level,cpb_top,$(TOP_DIR))
+	cp $(CHECK_DIR)/cross_ratio_skew.tsv $(CHECK_DIR)/cross_ratio_skew.txt $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

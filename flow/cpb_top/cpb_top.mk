@@ -15,8 +15,8 @@ TOP_VIEW_FILES := $(addprefix $(TOP_PORT_VIEWS)/,cpb_port.lef cpb_port_slow.lib 
 $(TOP_DIR)/%: export FLOW_VIEWS = $(TOP_PORT_VIEWS)
 $(TOP_DIR)/%: export PORT_CLOCKS = $(TOP_DIR)/port_clocks.tcl
 
-.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-gds top-picture top-routed-picture \
-  top-backend top-early
+.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-picture \
+  top-routed-picture top-backend top-early
 
 # floorplan, blocks, pins, power grid and scan flops
 $(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/cpb_top.v $(TOP_VIEW_FILES) \
@@ -129,6 +129,19 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_PORT_GDS) $(TOP_PORT_VIEWS)
 
 top-gds: $(TOP_DIR)/6_final.gds
 
+# abstract and one timing view a corner, each corner in a session of its own
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_VIEWS)/cpb_top_%.lib: export VIEW_CORNER = $*
+$(TOP_VIEWS)/cpb_top_%.lib: export FLOW_SPEF = $(TOP_DIR)/6_final.spef
+$(TOP_VIEWS)/cpb_top_%.lib: $(TOP_DIR)/6_final.spef $(TOP_PORT_VIEWS)/cpb_port_%.lib flow/cpb_top/views.tcl
+	$(call layout,flow/cpb_top/views.tcl,$(TOP_DIR)/6_final.odb,,$(@D),$(@D)/cpb_top_$*.log)
+
+$(TOP_VIEWS)/cpb_top.lef: $(TOP_VIEWS)/cpb_top_slow.lib
+	test -s $@
+
+top-views: $(addprefix $(TOP_VIEWS)/,cpb_top.lef cpb_top_slow.lib cpb_top_typical.lib cpb_top_fast.lib)
+
 # layout pictures
 $(TOP_DIR)/cpb_top.png: $(TOP_DIR)/3_place.odb flow/cpb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_VIEWS=$(TOP_PORT_VIEWS) PICTURE_DEF=$(TOP_DIR)/3_place.def \
@@ -142,7 +155,7 @@ $(TOP_DIR)/cpb_top_routed.png: $(TOP_DIR)/6_final.def flow/cpb_top/picture.tcl
 top-picture: $(TOP_DIR)/cpb_top.png
 top-routed-picture: $(TOP_DIR)/cpb_top_routed.png
 
-top-backend: top-final top-gds top-routed-picture
+top-backend: top-final top-gds top-views top-routed-picture
 
 # sign-off's constraint and tap checks on the placed top
 top-early: $(TOP_DIR)/3_place.odb
