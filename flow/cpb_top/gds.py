@@ -45,5 +45,8 @@ for name in arguments.empty:
     if cell is None or not cell.is_empty():
         sys.exit(f"{arguments.def_file}: {name} was to stay empty but is {'missing' if cell is None else 'drawn'}")
 
-layout.write(arguments.out)
+# without the date, so that the same layout streams to the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(arguments.out, save)
 print(f"{arguments.out}: {layout.cells()} cells, top {arguments.top}, empty {' '.join(arguments.empty) or 'none'}")
