@@ -15,11 +15,11 @@ foreach corner {slow fast} {
 }
 timing_report $results/$stage.before.txt
 
-# Only a miss is repaired, and a hold slack under its margin counts as one: sign-off extracts each
-# corner in a session of its own and reads hold on the macro inputs up to 6 ps worse than this
-# session.
+# Only a miss is repaired, and a hold slack under its margin counts as one. Sign-off extracts each
+# corner in a session of its own and reads hold on the macro inputs about 7 ps worse than this
+# session (+3.3 ps for a margin of 10), so the margin leaves some 10 ps at sign-off.
 set margin 5
-set hold_margin 10
+set hold_margin 18
 
 # Electrical repair runs only where a limit is broken, since it also buffers long nets that break
 # none.
