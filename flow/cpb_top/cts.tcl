@@ -231,6 +231,23 @@ detailed_placement
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 set ::routed 1
+
+# The platform's layer values are correlated to dense signal routing. The partitions' trunks run
+# alone on M6 and M7, where the extraction rules give about half that capacitance, and balanced with
+# the platform's values the branches to the far partitions came out up to 20 ps early on the near
+# one once extracted. These trunks are balanced with half the capacitance on M6 and M7. The macro
+# trunk and the top's own tree run among the signals, and the lead and the tap delay below are set
+# with the platform's values, whose estimates of the partitions, the macros and the top's registers
+# all lie 13 to 21 ps above extraction.
+set rc_file [open $platform/setRC.tcl]
+set rc_text [read $rc_file]
+close $rc_file
+foreach layer {M6 M7} {
+  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
+    error "no values for $layer in the platform's setRC.tcl"
+  }
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance / 2}]
+}
 foreach clock {ck_root tck} {
   if {$clock eq "tck"} {
     unset_case_analysis [get_ports tck]
@@ -243,6 +260,7 @@ foreach clock {ck_root tck} {
     set_case_analysis 0 [get_ports tck]
   }
 }
+source $platform/setRC.tcl
 balance_groups macro_clock $macro_leaves
 
 # The top's CK_ROOT registers are delayed at the tap until they sit as far after the partitions'
