@@ -24,17 +24,17 @@ cpb_top,bench_long_rt_flit_cycles,17.03
 cpb_top,bench_single_vc_flit_cycles,16
 cpb_top,bench_window_end_ns,3679.9
 cpb_top,bench_window_start_ns,824.7
-cpb_top,cell_area_um2,2713.82
+cpb_top,cell_area_um2,2778.04
 cpb_top,core_area_um2,51086.1
 cpb_top,die_area_um2,52095.7
 cpb_top,excepted_endpoints,6418
 cpb_top,exceptions,18
-cpb_top,hold_slack_ns,0.011121
+cpb_top,hold_slack_ns,0.011934
 cpb_top,max_delays_ns,0.8888
 cpb_top,multicycles,7
 cpb_top,period_ns,0.8888
-cpb_top,power_mw,138.898
-cpb_top,setup_slack_ns,0.048487
+cpb_top,power_mw,139.003
+cpb_top,setup_slack_ns,0.041531
 cpb_top,synth_cells,7382
 cpb_top,timed_endpoints,21368
-cpb_top,wire_length_um,463249
+cpb_top,wire_length_um,464619
