@@ -26,7 +26,7 @@ Clocks
      - test controller
      - every register in scan shift, held low in functional operation
 
-``ck_root`` enters on the west edge at y = 66.9 um, level with the partitions' clock pins. The block's clock trees are to reach every CK_ROOT register within 595 ps of the pin and every CK_D2 and CK_D4 register and macro within 714 ps. No tree is built yet, so these are targets.
+``ck_root`` enters on the west edge at y = 66.9 um, level with the partitions' clock pins. In the routed block at the slow corner the latest CK_ROOT register is clocked 387 ps after the pin, and the latest CK_D2 and CK_D4 registers 392 ps and 398 ps after it, against limits of 595 ps and 714 ps. The macros are clocked 58 ps ahead of the partitions' CK_D2 registers. These figures come from the project's flat clock analysis of both levels (run route-top-3).
 
 Every port budget counts from the mean clock arrival at the block's port registers, not from the ``ck_root`` pin. The die adapters, the PCS and the far acknowledgement logic must therefore be clocked with an arrival that matches the block's registers, or the chiplet must charge the difference to its own side of each budget.
 
@@ -109,14 +109,20 @@ The block has 36 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
    * - chains
      - flops
      - output
-   * - 0 to 31, in each partition
-     - 520 or 521
-     - inverted where the length is odd
-   * - 32 to 35, in the top
-     - 613 or 614
-     - inverted where the length is odd
+   * - 0, 1, 3, 4 and 6 of each partition
+     - 520
+     - true
+   * - 2, 5 and 7 of each partition
+     - 521
+     - inverted
+   * - 32 and 34, in the top
+     - 613
+     - inverted
+   * - 33 and 35, in the top
+     - 614
+     - true
 
-ASAP7's scan flop has only an inverting output, so a chain of odd length returns its input inverted. The lengths and polarities above were found by shifting a sequence through every chain of the placed netlists, and they can change in later layout stages. Only shift is a timed mode. Capture with ``scan_en`` low is not constrained, and no test patterns are delivered.
+ASAP7's scan flop has only an inverting output, so a chain of odd length returns its input inverted. The lengths and polarities above were found by shifting a sequence through every chain of the final netlists of both levels (run route-top-3). Only shift is a timed mode. Capture with ``scan_en`` low is not constrained, and no test patterns are delivered.
 
 Power
 -----
@@ -140,61 +146,40 @@ A register written later is held and read back, but it takes effect only at the 
 Hand-off views
 --------------
 
-The views are built by ``make`` from the repository and the installed tools into ``build/``, which is never committed. The flow reaches placement so far.
+``make signoff`` builds both levels from the repository and the installed tools, runs the sign-off command and the project's own checks, and then gathers the hand-off set in ``build/handoff/`` (``make handoff`` gathers it again from a finished build). ``build/`` is never committed. ``build/handoff/SHA256SUMS`` lists every file of the set.
 
-.. list-table:: Views
+.. list-table:: Hand-off set
    :header-rows: 1
 
    * - view
-     - files
-     - make target
-     - state
-   * - RTL and file lists
-     - ``rtl/``, ``designs/cpb_port.json``, ``designs/cpb_top.json``
-     -
-     - committed
+     - ``cpb_port/``
+     - ``cpb_top/``
+   * - layout
+     - ``cpb_port.gds``
+     - ``cpb_top.gds``, with the partition's layout inside and the buffer macros as empty cells
+   * - abstract
+     - ``cpb_port.lef``, M1 to M5 closed over the outline, supply pins on M5
+     - ``cpb_top.lef``, every layer in use closed over the outline, supply pins on M9
+   * - timing views
+     - ``cpb_port_slow.lib``, ``cpb_port_typical.lib``, ``cpb_port_fast.lib``
+     - ``cpb_top_slow.lib``, ``cpb_top_typical.lib``, ``cpb_top_fast.lib``
+   * - netlist and parasitics
+     - ``cpb_port.v``, ``cpb_port.spef``
+     - ``cpb_top.v``, ``cpb_top.spef``, with the partitions and macros as cells
    * - constraints, functional and shift modes
-     - ``constraints/cpb_top.func.sdc``, ``constraints/cpb_top.shift.sdc``, ``constraints/cpb_common.sdc``, and the same for ``cpb_port``
-     -
-     - committed
-   * - synthesized netlists
-     - ``build/synth/cpb_port/cpb_port.v``, ``build/synth/cpb_top/cpb_top.v``
-     - ``synth``
-     - built
-   * - placed netlists and DEF
-     - ``build/cpb_port/3_place.v`` and ``.def``, ``build/cpb_top/3_place.v`` and ``.def``
-     - ``place``, ``top-place``
-     - built
-   * - partition LEF and Liberty of the placed partition
-     - ``build/cpb_top/views/cpb_port.lef``, ``cpb_port_slow.lib``, ``cpb_port_typical.lib``, ``cpb_port_fast.lib``
-     - ``top-views``
-     - built, with ideal clocks
-   * - routed partition
-     - ``build/cpb_port/6_final.def``, ``.gds``, netlist, SPEF, LEF and Liberty
-     -
-     - not built
-   * - routed top
-     - ``build/cpb_top/6_final.def``, ``.gds``, netlist, SPEF, LEF and Liberty
-     -
-     - not built
-   * - clock skew of cross-ratio flop pairs
-     - ``build/checks/cross_ratio_skew.tsv``
-     - ``check-cross-ratio-skew``
-     - needs the routed layouts
-   * - layout pictures
-     - ``build/cpb_port/cpb_port.png``, ``build/cpb_top/cpb_top.png``
-     - ``picture``, ``top-picture``
-     - built from the placed layouts
+     - ``constraints/cpb_port.func.sdc``, ``cpb_port.shift.sdc``, ``cpb_common.sdc``
+     - ``constraints/cpb_top.func.sdc``, ``cpb_top.shift.sdc``, ``cpb_common.sdc``
+
+``cross_ratio_skew.tsv`` beside them gives the clock arrival skew of every flop pair that crosses between CK_ROOT, CK_D2 and CK_D4 (110,996 pairs), at the slow and the fast corner, and ``cross_ratio_skew.txt`` its summary per clock pair.
+
+Each timing view was written in a session of its own corner with the routed parasitics, propagated clocks and no port drivers, derates or uncertainty, so that the chiplet's constraints apply to its arcs. The top's views take every clock of both modes (``ck_root``, ``hclk``, ``tck``) without case analysis. The buffer macro has a typical view only, which stands in at every corner, so the top's arcs through the macros are estimates.
 
 The constraints take the mean clock arrival at the port registers from an SDC procedure of the sign-off command, which must be installed wherever they are read.
 
 Known gaps
 ----------
 
-* The block is not signed off. Both levels are placed but have no clock tree and no routing, so no GDS, SPEF, routed netlist or final timing view exists, and no make target yet gathers the hand-off set.
-* The partition's LEF and Liberty views come from the placed partition with ideal clocks, so the top's timing rests on estimates.
-* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.
 * Full rate holds to a far round trip of 181.3 ns, not 220 ns.
-* The channels between macro groups are 14.384 um wide, over the 12 um limit for top channels.
+* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so their cells in ``cpb_top.gds`` are empty.
 * Capture in scan mode is not timed, and no test patterns exist.
 * The block does not check that the PCS's CK_D4 starts on E3.

@@ -564,7 +564,7 @@ The partitions stand in one row, ``u_port0`` to ``u_port3`` from west to east, a
 
 Each pass-through stage is fenced into its strip together with the gates on its data pins. The rest of the top's logic is fenced into the west column, so that the channels keep their rows for repeaters. Registers that meet a partition pin within the top's 0.30 ns share are left free to land by their partition: the reset fan-out and the CK_ROOT side of the configuration and status crossings.
 
-The four macros of a port form two facing pairs, banks 0 and 1 (bits 0 to 127) on the west and banks 2 and 3 (bits 128 to 255) on the east. In each pair the even bank is placed MY and the odd bank R0, with a 10 um pin channel between them. A group is 2 x (2 x 8.36 + 10) = 53.44 um wide and is centred over its partition, whose buffer pins for each half lie under the pair that stores it. The channels between groups are therefore 14.384 um wide, which is over the 12 um limit for top channels (see Open items).
+The four macros of a port form two facing pairs, banks 0 and 1 (bits 0 to 127) on the west and banks 2 and 3 (bits 128 to 255) on the east. In each pair the even bank is placed MY and the odd bank R0, with a 10 um pin channel between them. A pair is 2 x 8.36 + 10 = 26.72 um wide. Two pairs side by side would leave 14.38 um channels between the groups, over the 12 um limit for top channels, so the pairs of a group stand 2.58 um apart. The group is then 56.02 um wide and centred over its partition, whose buffer pins for each half lie under the pair that stores it, and the channels between groups are 11.816 um wide once each macro is moved to put its pins midway between two M5 tracks.
 
 Pins
 ^^^^
@@ -707,5 +707,4 @@ Open items
 
 * Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency).
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
-* The channels between macro groups are 14.384 um wide, over the 12 um limit for top channels, and the floorplan check of the placed top fails on them.
-* The clock budgets, the macro lead and the static drop are not measured yet, because no layout has a clock tree or routing.
+* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.

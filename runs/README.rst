@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 25 ps setup and 8 ps hold uncertainty and ideal clocks, since no layout has a clock tree yet. Slack is in ps and area in um2. A figure that involves the buffer macros rests on their typical-only timing view and is marked as an estimate. Overflow and DRC count belong to routing. Runs that decided something have a record of their own.
+Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with 5% OCV and 25 ps setup and 8 ps hold uncertainty. Runs up to placement have ideal clocks, and routed runs propagated clocks and extracted parasitics. Slack is in ps and area in um2. A figure that involves the buffer macros rests on their typical-only timing view and is marked as an estimate. Overflow and DRC count belong to routing. Runs that decided something have a record of their own.
 
 .. list-table::
    :header-rows: 1
@@ -116,4 +116,23 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Timing is at
      - 2,690 own (21,901 cells), 80,479 cells over both levels
      - whole sign-off: open on IR 2.28% (top share 2%), AHB constants and unread bits, scan-end crossings, record
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of the partition (run route-port-2).
+   * - `route-top-2 <route-top-2.rst>`_
+     - routed ``cpb_top``, ECO hold margin 18 ps
+     - +48.5 (func SS)
+     - 0
+     - +11.1 (func FF)
+     - 0 after detailed route
+     - 0
+     - 2,714 own (21,846 cells)
+     - whole sign-off PASS; flat CK_D2 skew 96.0 ps and trunk 152.7 ps unchanged
+   * - `route-top-3 <route-top-3.rst>`_
+     - routed ``cpb_top``, trunks balanced on extracted capacitance
+     - +41.5 (func SS)
+     - 0
+     - +11.9 (func FF)
+     - 0 after detailed route
+     - 0
+     - 2,778 own (22,785 cells)
+     - trunk 122 to 133 ps, flat CK_D2 skew 75.9 ps, cross-ratio 79.5 ps, hold cells 7.1%
+
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-2 and route-top-3).
