@@ -187,3 +187,45 @@ Inputs
 The checks read sign-off's output under ``build/signoff`` (``CHECK_SIGNOFF``), the final layouts ``build/cpb_port/6_final.def`` and ``build/cpb_top/6_final.def`` (``CHECK_PORT_LAYOUT``, ``CHECK_TOP_LAYOUT``), and the partition's views in ``build/cpb_port`` (``CHECK_PORT_VIEWS``). Each can be set on the make command line, for example to run a check on a placed layout while the routed one is not built.
 
 The buffer macro has a typical-only timing view, so flat slack, the macro lead and the skew of pairs with a macro are estimates.
+
+Damaged inputs
+--------------
+
+Each check was run once on a damaged input and failed, as listed below. The damaged files were made by hand for that run and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - damaged input
+     - result
+   * - ``check-flat-timing``
+     - a row with an empty slack; a session without the CK_D2 of ``u_port2``
+     - cannot run (unparsed row; no generated clock for CK_D2 of ``u_port2``)
+   * - ``check-clock-tree``
+     - partition arrivals with registers that have no clock; top arrivals without the ``ck_root`` pin
+     - 2 of 26 figures fail; cannot run (no arrival at the clock pin)
+   * - ``check-cross-ratio-skew``
+     - pairs without the macros
+     - cannot run (no CK_D2 pair between a partition and the macros)
+   * - ``check-hold-buffers``, ``check-vt-mix``
+     - a missing LEF; the RVT LEF alone
+     - cannot run (LEF missing; no LEF gives a filler cell)
+   * - ``check-floorplan``
+     - the top placed with the macro pairs side by side (run place-top-1)
+     - 3 of 35 figures fail (channels of 14.384 um between macro groups)
+   * - ``check-ir-total``
+     - a sign-off report without a drop figure; a report of an early run
+     - cannot run
+   * - ``check-bench-figures``
+     - a workload log without ``FIGURE ack_credit_cycles``; a log that ends ``BENCH FAIL``
+     - cannot run
+   * - ``check-fourstate``
+     - ``cpb_ingress`` without the reset of its ready register
+     - 5 of 23 figures fail
+   * - ``check-scan-shift``
+     - the partition's final netlist with the scan input of one flop tied low
+     - chain 6 returns no sequence, 1 of 8 figures fails
+   * - ``check-clock-slew``
+     - a constraint file with ``set_max_transition -clock_path``
+     - 1 of 1 figures fails
