@@ -134,5 +134,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0
      - 2,778 own (22,785 cells)
      - trunk 122 to 133 ps, flat CK_D2 skew 75.9 ps, cross-ratio 79.5 ps, hold cells 7.1%
+   * - `release-1 <release-1.rst>`_
+     - ``make signoff`` from a clean checkout, both levels to GDS and hand-off
+     - +89.5 partition, +41.5 top
+     - 0
+     - +8.5 partition, +11.9 top
+     - 0 after detailed route
+     - 0
+     - as route-port-2 and route-top-3, byte for byte
+     - SIGNOFF PASS at both levels, all own checks pass
 
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-2 and route-top-3).
