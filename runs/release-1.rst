@@ -29,7 +29,7 @@ The repository at the commit that recorded the top's figures of route-top-3 was 
      - all 13 pass
    * - hand-off set
      - under 1 min
-     - 21 files and ``SHA256SUMS`` in ``build/handoff/``
+     - 22 files and ``SHA256SUMS`` in ``build/handoff/``
 
 ::
 
