@@ -479,11 +479,13 @@ Floorplan
 Partition outline
 ^^^^^^^^^^^^^^^^^
 
-The partition is 56 x 119.88 um. Its cells take 3,061 um2 once every flop has been swapped for its scan twin. With a fifth added for growth in layout and placed at 58%, they need a core of 3,061 x 1.2 / 0.58 = 6,334 um2. The core lies 1.08 um inside the outline, so at 56 um wide it is 53.84 x 117.72 um (6,338 um2).
+The partition is 54 x 118.26 um. Its outline is sized from the routed cells of the layout before it (run route-port-2), whose cells and taps took 3,499 um2. At the 58% of the requirements they need a core of 3,499 / 0.58 = 6,033 um2. The core lies 1.08 um inside the outline, so at 54 um wide it is 51.84 um (960 sites) across, and 116.1 um (430 rows) is the even number of rows that comes nearest that area. The core is then 6,018.6 um2 and the outline 6,386 um2.
 
-The width is chosen for the die. A partition 52 um wide, as first estimated, would have to be 129 um tall, and the die would become about 274 x 188 um (1.45:1) against the 1.6:1 of the requirements. At 56 um the die is 289.71 x 179.82 um (1.61:1). The macro group of a port, 53.44 um wide, then fits over its partition, and the 528 buffer pins of the north edge keep two M5 tracks each, 50.7 um of the 56 um edge.
+The first outline, 56 x 119.88 um, had been sized from synthesis, with 3,061 um2 of cells at their scan size grown by a fifth. Layout grew them by 14%, so that partition was only 55.2% utilized once routed.
 
-The placed partition is 53.1% utilized (cells and taps over the core). The clock tree, hold buffers and repair after placement are expected to bring it to about 58%.
+The width is chosen for the die. A partition 56 um wide would be 114.2 um tall, and the die 289.71 x 173.34 um (1.67:1). At 54 um the die is 281.23 x 177.66 um (1.58:1, 49,964 um2), nearer the 1.6:1 of the requirements and smaller. The 528 buffer pins of the north edge keep two M5 tracks each, 50.7 um of the 54 um edge, so the edge has little left to give. A narrower partition would also be taller and take the die further below 1.6:1.
+
+The placed partition is 55.4% utilized and the routed one 57.9% (cells and taps over the core, run route-port-3).
 
 Die
 ^^^
@@ -503,35 +505,35 @@ The partitions stand in one row, ``u_port0`` to ``u_port3`` from west to east, a
      - clock entry and top divider, register block, crossings, phase monitor, HCLK reset synchronizer
    * - ``u_port0``
      - 24.192
-     - 56
+     - 54
      -
    * - channel
-     - 80.192
-     - 11.824
+     - 78.192
+     - 11.664
      - repeaters of wires crossing between the rows
    * - ``u_port1``
-     - 92.016
-     - 56
+     - 89.856
+     - 54
      -
    * - channel
-     - 148.016
-     - 11.824
+     - 143.856
+     - 11.664
      -
    * - ``u_port2``
-     - 159.840
-     - 56
+     - 155.520
+     - 54
      -
    * - channel
-     - 215.840
-     - 11.824
+     - 209.520
+     - 11.664
      -
    * - ``u_port3``
-     - 227.664
-     - 56
+     - 221.184
+     - 54
      -
    * - east margin
-     - 283.664
-     - 6.046
+     - 275.184
+     - 6.048
      -
 
 .. list-table:: Die, south to north (um)
@@ -547,24 +549,24 @@ The partitions stand in one row, ``u_port0`` to ``u_port3`` from west to east, a
      - second pass-through stage
    * - partition row
      - 6.48
-     - 119.88
+     - 118.26
      - the four partitions and the channels between them
    * - bus channel
-     - 126.36
-     - 9.72
+     - 124.74
+     - 9.18
      - buffer buses between partitions and macros
    * - macro row
-     - 136.08
+     - 133.92
      - 33.6
      - sixteen ``fakeregfile_128x64``
    * - north strip
-     - 169.68
+     - 167.52
      - 10.14
      - first pass-through stage
 
 Each pass-through stage is fenced into its strip together with the gates on its data pins. The rest of the top's logic is fenced into the west column, so that the channels keep their rows for repeaters. Registers that meet a partition pin within the top's 0.30 ns share are left free to land by their partition: the reset fan-out and the CK_ROOT side of the configuration and status crossings.
 
-The four macros of a port form two facing pairs, banks 0 and 1 (bits 0 to 127) on the west and banks 2 and 3 (bits 128 to 255) on the east. In each pair the even bank is placed MY and the odd bank R0, with a 10 um pin channel between them. A pair is 2 x 8.36 + 10 = 26.72 um wide. Two pairs side by side would leave 14.38 um channels between the groups, over the 12 um limit for top channels, so the pairs of a group stand 2.58 um apart. The group is then 56.02 um wide and centred over its partition, whose buffer pins for each half lie under the pair that stores it, and the channels between groups are 11.816 um wide once each macro is moved to put its pins midway between two M5 tracks.
+The four macros of a port form two facing pairs, banks 0 and 1 (bits 0 to 127) on the west and banks 2 and 3 (bits 128 to 255) on the east. In each pair the even bank is placed MY and the odd bank R0, with a 10 um pin channel between them. A pair is 2 x 8.36 + 10 = 26.72 um wide. Two pairs side by side would leave 12.22 um channels between the groups, over the 12 um limit for top channels, so the pairs of a group stand 0.42 um apart. The group is then 53.86 um wide and centred over its partition, whose buffer pins for each half lie under the pair that stores it, and the channels between groups are 11.816 um wide once each macro is moved to put its pins midway between two M5 tracks.
 
 Pins
 ^^^^
@@ -611,7 +613,7 @@ Pins
    * - west
      - M4, M6
      - 172
-     - ``ck_root`` level with the partitions' clock pins (y = 66.9 um), ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``tck``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``ck_root`` level with the partitions' clock pins (y = 66.1 um), ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``tck``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
 The pass-through bits cross the die over the channels because the south edge under the partitions is full with the PCS streams.
 
@@ -679,7 +681,7 @@ The requirements limit the insertion delay from the block's clock pin to 595 ps 
      - derived from
    * - trunk, die pin to each ``u_portN/ck_root``
      - at most 155 ps
-     - a balanced trunk across the 228 um from the west pin to ``u_port3``
+     - a balanced trunk across the 221 um from the west pin to ``u_port3``
    * - partition tree, CK_ROOT
      - at most 440 ps from its pin
      - 595 - 155

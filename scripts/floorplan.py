@@ -14,13 +14,12 @@ parser.add_argument("--flow", required=True, help="the level's layout scripts, f
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
-# Utilization of the partition: the specification's 58%, within 3 points on the final layout. The core
-# was sized from synthesis with a fifth allowed for growth in layout, and growth between 8% and 24%
-# moves the final figure by about that much. Before the clock tree and hold repair the partition
-# holds fewer cells, so a placed layout may lie up to 10 points lower.
+# Utilization of the partition: the specification's 58%, within one point on the final layout, since
+# the outline is sized from the routed cells of the last layout. Before the clock tree and hold repair
+# the partition holds about 4% fewer cells, so a placed layout may lie up to 4 points lower.
 UTILIZATION = 58.0
-UTILIZATION_FINAL = (55.0, 61.0)
-UTILIZATION_PLACED = (48.0, 61.0)
+UTILIZATION_FINAL = (57.0, 59.0)
+UTILIZATION_PLACED = (54.0, 59.0)
 
 CHANNEL = 12.0          # widest channel of the top, um
 PIN_CHANNEL = 10.0      # channel between the pins of a facing macro pair, um

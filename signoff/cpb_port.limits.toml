@@ -43,3 +43,9 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# outline at the specification's 58% utilization, from route-port-2's routed cells and taps
+# (3,499 um2) on a 53.84 um wide core inside a 1.08 um ring: 56 x 114.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 6400.0

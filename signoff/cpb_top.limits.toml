@@ -115,3 +115,8 @@ max = 16.0
 [[goal]]
 figure = "bench_ack_credit_cycles"
 max = 11.0
+
+# die with the partitions at 58% utilization, channels and strips as in route-top-3: 289.7 x 174.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 50500.0
