@@ -3,7 +3,7 @@
 PORT_VIEWS := $(PORT_DIR)/views
 PORT_SIGNOFF_SDC := constraints/cpb_port.func.sdc constraints/cpb_common.sdc
 
-.PHONY: port-cts port-route port-eco port-final port-gds port-views port-routed-picture port-backend
+.PHONY: port-cts port-route port-eco port-final port-gds port-views port-sdc port-routed-picture port-backend
 
 # clock tree and timing repair
 $(PORT_DIR)/cts.sha: $(PORT_DIR)/3_place.odb $(PORT_FLOW_SDC) flow/cpb_port/cts.tcl
@@ -103,6 +103,14 @@ $(PORT_VIEWS)/cpb_port.lef: $(PORT_VIEWS)/cpb_port_slow.lib
 
 port-views: $(addprefix $(PORT_VIEWS)/,cpb_port.lef cpb_port_slow.lib cpb_port_typical.lib cpb_port_fast.lib)
 
+# constraints of each mode as the routed session holds them, port delays referred to register pins
+$(PORT_DIR)/sdc/cpb_port.%.sdc: export SDC_NAME = cpb_port.$*.sdc
+$(PORT_DIR)/sdc/cpb_port.%.sdc: export FLOW_SPEF = $(PORT_DIR)/6_final.spef
+$(PORT_DIR)/sdc/cpb_port.%.sdc: $(PORT_DIR)/6_final.spef constraints/cpb_port.%.sdc constraints/cpb_common.sdc flow/cpb_port/sdc.tcl flow/write_sdc.tcl
+	$(call layout,flow/cpb_port/sdc.tcl,$(PORT_DIR)/6_final.odb,constraints/cpb_port.$*.sdc,$(@D),$(@D)/cpb_port.$*.log)
+
+port-sdc: $(PORT_DIR)/sdc/cpb_port.func.sdc $(PORT_DIR)/sdc/cpb_port.shift.sdc
+
 # picture of the routed partition
 $(PORT_DIR)/cpb_port_routed.png: $(PORT_DIR)/6_final.def flow/cpb_port/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ \
@@ -111,4 +119,4 @@ $(PORT_DIR)/cpb_port_routed.png: $(PORT_DIR)/6_final.def flow/cpb_port/picture.t
 
 port-routed-picture: $(PORT_DIR)/cpb_port_routed.png
 
-port-backend: port-final port-gds port-views port-routed-picture
+port-backend: port-final port-gds port-views port-sdc port-routed-picture

@@ -16,7 +16,7 @@ $(TOP_DIR)/%: export FLOW_VIEWS = $(TOP_PORT_VIEWS)
 $(TOP_DIR)/%: export PORT_CLOCKS = $(TOP_DIR)/port_clocks.tcl
 
 .PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-picture \
-  top-routed-picture top-backend top-early
+  top-routed-picture top-sdc top-backend top-early
 
 # floorplan, blocks, pins, power grid and scan flops
 $(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/cpb_top.v $(TOP_VIEW_FILES) \
@@ -142,6 +142,15 @@ $(TOP_VIEWS)/cpb_top.lef: $(TOP_VIEWS)/cpb_top_slow.lib
 
 top-views: $(addprefix $(TOP_VIEWS)/,cpb_top.lef cpb_top_slow.lib cpb_top_typical.lib cpb_top_fast.lib)
 
+# constraints of each mode as the routed session holds them, port delays referred to register pins
+$(TOP_DIR)/sdc/cpb_top.%.sdc: export SDC_NAME = cpb_top.$*.sdc
+$(TOP_DIR)/sdc/cpb_top.%.sdc: export FLOW_SPEF = $(TOP_DIR)/6_final.spef
+$(TOP_DIR)/sdc/cpb_top.%.sdc: $(TOP_DIR)/6_final.spef $(TOP_VIEW_FILES) constraints/cpb_top.%.sdc constraints/cpb_common.sdc \
+    flow/cpb_top/setup.tcl flow/cpb_top/sdc.tcl flow/write_sdc.tcl
+	$(call layout,flow/cpb_top/sdc.tcl,$(TOP_DIR)/6_final.odb,constraints/cpb_top.$*.sdc,$(@D),$(@D)/cpb_top.$*.log)
+
+top-sdc: $(TOP_DIR)/sdc/cpb_top.func.sdc $(TOP_DIR)/sdc/cpb_top.shift.sdc
+
 # layout pictures
 $(TOP_DIR)/cpb_top.png: $(TOP_DIR)/3_place.odb flow/cpb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_VIEWS=$(TOP_PORT_VIEWS) PICTURE_DEF=$(TOP_DIR)/3_place.def \
@@ -155,7 +164,7 @@ $(TOP_DIR)/cpb_top_routed.png: $(TOP_DIR)/6_final.def flow/cpb_top/picture.tcl
 top-picture: $(TOP_DIR)/cpb_top.png
 top-routed-picture: $(TOP_DIR)/cpb_top_routed.png
 
-top-backend: top-final top-gds top-views top-routed-picture
+top-backend: top-final top-gds top-views top-sdc top-routed-picture
 
 # sign-off's constraint and tap checks on the placed top
 top-early: $(TOP_DIR)/3_place.odb
