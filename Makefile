@@ -127,8 +127,9 @@ signoff:
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 
-# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels, with the
-# cross-ratio skew report that the own checks write
+# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels (the source
+# files and those written from the routed session), with the cross-ratio skew report that the own
+# checks write
 HANDOFF := $(BUILD)/handoff
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)/constraints
@@ -137,10 +138,12 @@ define handoff_level
 	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
 	cp $(2)/views/$(1).lef $(foreach corner,slow typical fast,$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/cpb_common.sdc $(HANDOFF)/$(1)/constraints/
+	cp $(2)/sdc/$(1).func.sdc $(2)/sdc/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
 handoff: port-backend top-backend
 	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks first"; exit 1; }
+	grep -q '^handoff_sdc: PASS' $(CHECK_DIR)/handoff_sdc.txt || { echo "handoff: the written constraints have not passed check-handoff-sdc"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(call handoff_level,cpb_port,$(PORT_DIR))
 	$(call handoff_level,cpb_top,$(TOP_DIR))

@@ -60,6 +60,10 @@ Checks
      - Whether the constraints set a slew limit on clock paths.
      - ``constraints/*.sdc``
      - none set
+   * - ``check-handoff-sdc``
+     - The constraints written from each level's routed timing session for the hand-off set, read in a fresh timing session that never defines the source constraints' procedure, and timed beside the source constraints on the same netlist and parasitics with both corners loaded. The worst slack of every clock and through every data port is compared at each corner.
+     - the flow's final netlist and parasitics of each level, the partition's timing views, the written and the source constraints
+     - no message while reading, the procedure still undefined after reading, no setup warning beyond the source's, the same clocks, every check timed on both sides, slack within 3 ps
 
 Timing sessions
 ---------------
@@ -121,7 +125,7 @@ Floorplan rules
      - limit
    * - utilization (cells, taps and blocks over the core)
      - partition
-     - 55 to 61% on a routed layout, 48 to 61% on a placed one
+     - 57 to 59% on a routed layout, 54 to 59% on a placed one
    * - pins of ``buf_*`` on the north edge, ``pcs_tx_*`` on the south edge
      - partition
      - M5
@@ -168,7 +172,7 @@ Floorplan rules
      - both
      - none
 
-The partition's core was sized from its synthesized area with a fifth allowed for growth in layout. Growth between 8% and 24% moves the final utilization by about 3 points either way, so the final layout is held to 58% within 3 points. A placed layout has no clock tree or hold cells yet and may lie up to 10 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF.
+The partition's core is sized from the routed cells and taps of the layout before it, at 58%, so the final layout is held to 58% within one point. A placed layout has no clock tree or hold cells yet, which added about 4% to the cells of the last layout, and may lie up to 4 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF.
 
 Other checks
 ------------
@@ -178,6 +182,10 @@ The IR drops of the two levels are added for each rail, because the partition's 
 The four-state bench leaves every payload, address and unread input unknown and holds every valid, select and transfer input idle. It runs from X for four CK_ROOT cycles, asserts ``rst_n`` and ``hresetn`` together for 16 CK_ROOT cycles and then runs 400 more. ``pcsN_tx_valid`` is checked from the fourth CK_ROOT edge after ``rst_n`` is sampled low, the other die outputs from the fifth, and ``ahb_hreadyout`` and ``ahb_hresp`` from the second HCLK edge after ``hresetn`` falls.
 
 The scan bench holds ``scan_mode`` and ``scan_en`` high, toggles ``tck`` at 100 MHz, and shifts a different 16-bit LFSR sequence into each chain. Because ASAP7's scan flop has only QN, a chain returns the sequence inverted when it holds an odd number of flops, and the check accepts either polarity once the latency is found. At least 256 bits behind the latency must match, and the bench shifts for twice the average chain length of the level plus 512 cycles. The kit models only the RVT cells, and the bench copies those models under the LVT and SLVT names.
+
+The source constraints find the mean clock arrival at the port registers by a procedure of the sign-off command, so that every port budget counts from it. The hand-off set carries, beside them, each level's constraints of each mode written from the routed timing session (``make port-sdc``, ``make top-sdc``), in which each port delay names as its reference pin the register that lies nearest the mean arrival at the slow and the fast corner together. That session reads the parasitics before the constraints, so that the choice rests on extracted arrivals. The check loads both corners in the same way, so that both files name the same registers, and any difference in slack comes from what the written file lost or changed.
+
+One written file serves both corners, while sign-off reads one corner a session and lets the procedure choose a register at each. Read one corner at a time on the route-port-3 and route-top-4 layouts, the written files moved port slack by up to 34.7 ps (partition, shift mode, a hold check with 107 ps of slack) against the source files, through the reference register's clock reconvergence credit. The worst slack of every level, mode and corner stayed within 1.2 ps, and the largest optimistic move on a port with less than 60 ps of slack was 17.5 ps (partition, shift mode, fast corner, ``buf_wr_data[15]`` hold at 48.3 ps). These figures were taken once with a one-corner copy of the check's session and are not repeated by ``make own-checks``.
 
 No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
 
@@ -229,3 +237,6 @@ Each check was run once on a damaged input and failed, as listed below. The dama
    * - ``check-clock-slew``
      - a constraint file with ``set_max_transition -clock_path``
      - 1 of 1 figures fails
+   * - ``check-handoff-sdc``
+     - the partition's written functional constraints with ``die_flit_valid`` misspelled in its two input delays; the same file with the source constraints' procedure file sourced on its first line; the same file with the maximum input delay of ``die_flit_valid`` lowered from 460 to 400 ps
+     - 3 of 8 figures fail (two messages while reading, one input without a delay, the port timed on one side only); 1 of 8 fails (procedure defined after reading); 1 of 8 fails (port slack 60 ps apart)

@@ -43,7 +43,7 @@ check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_LE
   PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$(3))
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-cross-ratio-skew check-hold-buffers check-vt-mix \
-  check-floorplan check-ir-total check-bench-figures check-fourstate check-scan-shift check-clock-slew
+  check-floorplan check-ir-total check-bench-figures check-fourstate check-scan-shift check-clock-slew check-handoff-sdc
 
 .PHONY: own-checks $(CHECK_TARGETS) check-floorplan-port check-floorplan-top check-scan-shift-port check-scan-shift-top check-force
 
@@ -145,3 +145,31 @@ check-scan-shift: check-scan-shift-port check-scan-shift-top
 
 check-clock-slew:
 	python3 -B scripts/clock_slew.py --report $(CHECK_DIR)/clock_slew.txt constraints/*.sdc
+
+# The constraints written from each level's routed session, as handed off, are read in a fresh
+# timing session that never defines the source constraints' procedure, and timed beside the source
+# constraints on the same netlist and parasitics at both corners.
+CHECK_PORT_DIR ?= $(BUILD)/cpb_port
+CHECK_TOP_DIR ?= $(BUILD)/cpb_top
+CHECK_SDC_RUNS := $(foreach level,cpb_port cpb_top,$(foreach mode,func shift,$(level).$(mode)))
+sdc_part = $(word $(1),$(subst ., ,$(2)))
+sdc_dir = $(if $(filter cpb_port,$(1)),$(CHECK_PORT_DIR),$(CHECK_TOP_DIR))
+sdc_file = $(if $(filter written,$(2)),$(call sdc_dir,$(call sdc_part,1,$(1)))/sdc/$(1).sdc,constraints/$(1).sdc)
+
+$(CHECK_DIR)/handoff_sdc/%/source.tsv $(CHECK_DIR)/handoff_sdc/%/written.tsv: check-force
+	$(call check_inputs,handoff_sdc,$(call sdc_file,$*,written) $(call sdc_dir,$(call sdc_part,1,$*))/6_final.v \
+	  $(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef $(call check_view_lib,slow) $(call check_view_lib,fast))
+	mkdir -p $(@D)
+	rm -f $(@D)/source.tsv $(@D)/written.tsv
+	for form in source written; do \
+	  { PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(call sdc_part,1,$*) CHECK_FORM=$$form \
+	    CHECK_NETLIST=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.v CHECK_SPEF=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef \
+	    PORT_VIEW_LIB=$(call check_view_lib,%s) CHECK_SDC=$$(if [ $$form = written ]; then echo $(call sdc_file,$*,written); else echo $(call sdc_file,$*,source); fi) \
+	    CHECK_OUTPUT=$(@D)/$$form.tsv $(CHECK_TIMER) -exit scripts/handoff_sdc.tcl > $(@D)/$$form.log 2>&1 & } ; \
+	done; wait
+
+check-handoff-sdc:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 2 \
+	  $(foreach run,$(CHECK_SDC_RUNS),$(CHECK_DIR)/handoff_sdc/$(run)/written.tsv)
+	python3 -B scripts/handoff_sdc.py --report $(CHECK_DIR)/handoff_sdc.txt \
+	  $(foreach run,$(CHECK_SDC_RUNS),$(subst .,:,$(run)):$(CHECK_DIR)/handoff_sdc/$(run))
