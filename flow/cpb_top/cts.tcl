@@ -91,9 +91,9 @@ proc build_trunk {name stops groups {early {}} {leaf_cell ""}} {
   return $leaves
 }
 
-# Padding one group changes the load on the trunk, so the groups are measured again after each
-# round, and padded again towards the first round's latest, until they lie within the finer delay
-# cell.
+# Padding one group changes the load on the trunk, and a delay cell can overshoot, so the groups are
+# measured again after each round and padded towards the latest so far, until they lie within the
+# finer delay cell.
 proc balance_groups {name leaves} {
   global delay_steps
   set fine [lindex $delay_steps end]
@@ -102,7 +102,7 @@ proc balance_groups {name leaves} {
     update_estimate
     set arrivals [lmap leaf $leaves {corner_arrival [lindex $leaf 1] slow}]
     puts [format "%s: groups at %s ps" $name [join [lmap arrival $arrivals {format %.1f $arrival}] {, }]]
-    if {$target eq ""} {
+    if {$target eq "" || [tcl::mathfunc::max {*}$arrivals] > $target} {
       set target [tcl::mathfunc::max {*}$arrivals]
     }
     if {[tcl::mathfunc::min {*}$arrivals] > $target - $fine / 2} {
@@ -302,9 +302,10 @@ unset_case_analysis [get_ports scan_mode]
 set_case_analysis 0 [get_ports {tck scan_mode}]
 
 # The macros are clocked ahead of the partitions' CK_D2 registers to give their inputs the hold
-# they need. The lead is set near the top of its range at the slow corner, because it shrinks to
-# under half at the fast one, where the macros' typical view keeps its whole hold time.
-set macro_lead 70.0
+# they need. The lead shrinks to under half at the fast corner, where the macros' typical view keeps
+# its whole hold time. On these estimates it is set 15 ps short of the 70 ps wanted, because after
+# extraction the macro trunk along the north strip gains 23 ps and the partitions' trunk only 8 ps.
+set macro_lead 55.0
 set macro_pins [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
 set macro_target [expr {$trunk_arrival + [dict get $port_arrival slow CK_D2] - $macro_lead}]
 pad_until $macro_root $macro_target [list mean_arrival $macro_pins slow] $root_location macro_delay
