@@ -50,8 +50,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
    * - R8
      - At 56 x 126 um a partition is only 40 to 48% utilized, and resized to 58% at that width the die becomes 2:1 rather than 1.6:1.
      - high
-     - Partitions of about 52 x 112 um on a 274 x 170 um die, set again from the first synthesis by cell area.
-     - first synthesis area report; the floorplan check in CI
+     - Partitions set again from the first synthesis by cell area, and then from the routed cells of the first layout at 58%: 54 x 118.26 um on a 281.232 x 177.66 um die (1.58:1).
+     - first synthesis area report; the floorplan check in CI (57 to 59% on the routed partition); runs route-port-3 and route-top-4 with the area goals of the limits
    * - R9
      - The macros need 50 ps of hold plus uncertainty and OCV against about 35 ps of minimum data delay, which would take hold buffers of 13 to 16% of the top's cell area.
      - medium

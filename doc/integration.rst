@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Whirlwind-CPB is delivered as one hard block, ``cpb_top``, of 289.71 x 179.82 um. The four die adapters of the chiplet connect on its north edge, and the four PCS lanes with the sources of their far acknowledgements on its south edge. The link-training bus enters on the north edge and leaves on the south edge through two CK_ROOT register stages. Clocks, resets, the register port and the test ports are on the west edge. This chapter gives what the block needs from the chiplet around it. The ports themselves are specified in the chapter on the interface.
+Whirlwind-CPB is delivered as one hard block, ``cpb_top``, of 281.232 x 177.66 um. The four die adapters of the chiplet connect on its north edge, and the four PCS lanes with the sources of their far acknowledgements on its south edge. The link-training bus enters on the north edge and leaves on the south edge through two CK_ROOT register stages. Clocks, resets, the register port and the test ports are on the west edge. This chapter gives what the block needs from the chiplet around it. The ports themselves are specified in the chapter on the interface.
 
 Clocks
 ------
@@ -26,7 +26,7 @@ Clocks
      - test controller
      - every register in scan shift, held low in functional operation
 
-``ck_root`` enters on the west edge at y = 66.9 um, level with the partitions' clock pins. In the routed block at the slow corner the latest CK_ROOT register is clocked 387 ps after the pin, and the latest CK_D2 and CK_D4 registers 392 ps and 398 ps after it, against limits of 595 ps and 714 ps. The macros are clocked 58 ps ahead of the partitions' CK_D2 registers. These figures come from the project's flat clock analysis of both levels (run route-top-3).
+``ck_root`` enters on the west edge at y = 66.1 um, level with the partitions' clock pins. In the routed block at the slow corner the latest CK_ROOT register is clocked 393.5 ps after the pin, and the latest CK_D2 and CK_D4 registers 398.7 ps and 404.0 ps after it, against limits of 595 ps and 714 ps. The earliest CK_ROOT register is clocked 356.6 ps after the pin. The macros are clocked 65 ps ahead of the partitions' CK_D2 registers on average. These figures come from the project's flat clock analysis of both levels (run route-top-4). The figures assume that ``ck_root`` is driven, like every input, by a BUFx4 LVT cell. A weaker driver lengthens the insertion.
 
 Every port budget counts from the mean clock arrival at the block's port registers, not from the ``ck_root`` pin. The die adapters, the PCS and the far acknowledgement logic must therefore be clocked with an arrival that matches the block's registers, or the chiplet must charge the difference to its own side of each budget.
 
@@ -122,12 +122,30 @@ The block has 36 scan chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
      - 614
      - true
 
-ASAP7's scan flop has only an inverting output, so a chain of odd length returns its input inverted. The lengths and polarities above were found by shifting a sequence through every chain of the final netlists of both levels (run route-top-3). Only shift is a timed mode. Capture with ``scan_en`` low is not constrained, and no test patterns are delivered.
+ASAP7's scan flop has only an inverting output, so a chain of odd length returns its input inverted. The lengths and polarities above were found by shifting a sequence through every chain of the final netlists of both levels (run route-top-4). Only shift is a timed mode. Capture with ``scan_en`` low is not constrained, and no test patterns are delivered.
 
 Power
 -----
 
-The supply pins of the block are its M9 straps, VDD and VSS. The top's grid is sized for bumps of each supply 43.2 um apart over the whole block, and for a static drop of 3% from those pins to every cell, taking each buffer macro at 3 mW. The drop of the chiplet's own grid comes on top of that. Signals use M1 to M7, and M8 and M9 carry the block's supply mesh.
+The supply pins of the block are its M9 straps, VDD and VSS. The top's grid is sized for bumps of each supply 43.2 um apart over the whole block, and the static drop is analysed from source points on the M9 straps under those bumps (listed in ``signoff/cpb_top.toml``), taking each buffer macro at 3 mW. Signals use M1 to M7, and M8 and M9 carry the block's supply mesh.
+
+.. list-table:: Static IR drop from the bump points, run route-top-4
+   :header-rows: 1
+
+   * - rail
+     - partition (share 1%)
+     - top (share 2%)
+     - sum (limit 3%)
+   * - VDD
+     - 0.25%
+     - 1.59%
+     - 1.84%
+   * - VSS
+     - 0.24%
+     - 1.66%
+     - 1.90%
+
+The 3% of the specification is used from the bump points down, so the drop in the package, the bumps and the chiplet's grid above the block is not in it. A chiplet that budgets 3% from its supply to every cell has 1.1% of it left for that part, on each rail. Bumps placed farther apart than 43.2 um, or off the listed points, raise the block's own drop and must be analysed again.
 
 Register programming
 --------------------
@@ -166,7 +184,10 @@ Hand-off views
    * - netlist and parasitics
      - ``cpb_port.v``, ``cpb_port.spef``
      - ``cpb_top.v``, ``cpb_top.spef``, with the partitions and macros as cells
-   * - constraints, functional and shift modes
+   * - constraints as written from the routed session, functional and shift modes
+     - ``cpb_port.func.sdc``, ``cpb_port.shift.sdc``
+     - ``cpb_top.func.sdc``, ``cpb_top.shift.sdc``
+   * - source constraints, functional and shift modes
      - ``constraints/cpb_port.func.sdc``, ``cpb_port.shift.sdc``, ``cpb_common.sdc``
      - ``constraints/cpb_top.func.sdc``, ``cpb_top.shift.sdc``, ``cpb_common.sdc``
 
@@ -174,7 +195,7 @@ Hand-off views
 
 Each timing view was written in a session of its own corner with the routed parasitics, propagated clocks and no port drivers, derates or uncertainty, so that the chiplet's constraints apply to its arcs. The top's views take every clock of both modes (``ck_root``, ``hclk``, ``tck``) without case analysis. The buffer macro has a typical view only, which stands in at every corner, so the top's arcs through the macros are estimates.
 
-The constraints take the mean clock arrival at the port registers from an SDC procedure of the sign-off command, which must be installed wherever they are read.
+The source constraints take the mean clock arrival at the port registers from an SDC procedure of the sign-off command, which must be installed wherever they are read, and they read ``cpb_common.sdc`` by a path relative to the repository. The written constraints stand alone. They hold the clocks, case analysis, derates, uncertainty, exceptions, port drivers and loads of the source files, and refer every port delay to the register pin that lies nearest the mean clock arrival at the slow and the fast corner together (``-reference_pin``). Read with both corners in one session they give the same slack as the source files at every port. Read one corner a session, as the sign-off command reads the source files, a port's slack can differ from sign-off's by the distance of that register from the mean at that corner, together with its clock reconvergence credit. The largest such difference on the released layouts, and the check that compares the two forms, are given in the project's own checks.
 
 Known gaps
 ----------

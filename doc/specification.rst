@@ -471,7 +471,7 @@ Synthesis at the slow corner, with ideal clocks and wires estimated from fan-out
 
 The partition was placed only at ``NUM_VC`` = 4. It then holds 21,882 cells without taps, 4,163 of them scan flops, which is nearest to the 22,000 cells estimated for it. Placement added 3,619 cells, 1,477 of them port buffers and the rest buffers and inverters of timing repair. With the same growth of a fifth, ``NUM_VC`` = 2 and 6 would give about 21,400 and 22,400 placed cells. ``NUM_VC`` therefore stays 4. Fewer channels would lengthen the single-channel round trip but leave the all-channel figure unchanged.
 
-The top's own logic synthesizes to 7,383 cells (1,115 um2, 2,456 registers), far below the estimate of 16,000. Its registers are the configuration and counter crossings (1,664), the two pass-through stages (576), the register block (195) and the clock controller (21). The estimate counted more top logic than the function needs, and no logic is added to reach a size. Placement adds buffers on the top's long wires, so the placed top holds more cells than it synthesizes to (see the run records).
+The top's own logic synthesizes to 7,383 cells (1,115 um2, 2,456 registers), far below the estimate of 16,000. Its registers are the configuration and counter crossings (1,664), the two pass-through stages (576), the register block (195) and the clock controller (21). The estimate counted more top logic than the function needs, and no logic is added to reach a size, so the planned size of the top's own logic is about 7,400 cells. Placement adds buffers on the top's long wires, so the placed top holds more cells than it synthesizes to. On the released layouts (runs route-port-3 and route-top-4) the die holds 4 x 21,901 + 19,832 = 107,436 placed cells without taps, against the about 104,000 of the requirements, and 116,303 once the clock trees and hold cells are in.
 
 Floorplan
 ---------

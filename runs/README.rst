@@ -134,6 +134,24 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0
      - 2,778 own (22,785 cells)
      - trunk 122 to 133 ps, flat CK_D2 skew 75.9 ps, cross-ratio 79.5 ps, hold cells 7.1%
+   * - `route-port-3 <route-port-3.rst>`_
+     - routed ``cpb_port`` on the 54 x 118.26 um outline, GDS and views
+     - +105.1 (func SS)
+     - 0
+     - +9.2 (shift FF)
+     - 0 after detailed route
+     - 0
+     - 3,446 (23,497 cells), 57.9%
+     - whole sign-off PASS with the area goal; IR 0.25%, 8.46 mW, hold cells 3.73%
+   * - `route-top-4 <route-top-4.rst>`_
+     - routed ``cpb_top`` on the 49,964 um2 die, GDS and views
+     - +41.3 (func SS)
+     - 0
+     - +9.1 (shift FF)
+     - 0 after detailed route
+     - 0
+     - 2,751 own (22,315 cells)
+     - whole sign-off PASS with the area goal; the first build failed flat CK_D2 skew, the macro lead and one cross-ratio pair, fixed in the clock tree; flat CK_D2 skew 89.1 ps, cross-ratio 92.5 ps, hold cells 6.76%
    * - `release-1 <release-1.rst>`_
      - ``make signoff`` from a clean checkout, both levels to GDS and hand-off
      - +89.5 partition, +41.5 top
@@ -144,4 +162,4 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - as route-port-2 and route-top-3, byte for byte
      - SIGNOFF PASS at both levels, all own checks pass
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-2 and route-top-3).
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-3 and route-top-4).

@@ -5,36 +5,36 @@ cpb_port,bench_long_rt_flit_cycles,17.03
 cpb_port,bench_single_vc_flit_cycles,16
 cpb_port,bench_window_end_ns,3679.9
 cpb_port,bench_window_start_ns,824.7
-cpb_port,cell_area_um2,3458.67
-cpb_port,core_area_um2,6337.81
-cpb_port,die_area_um2,6713.28
+cpb_port,cell_area_um2,3446.42
+cpb_port,core_area_um2,6018.62
+cpb_port,die_area_um2,6386.04
 cpb_port,excepted_endpoints,2
 cpb_port,exceptions,8
-cpb_port,hold_slack_ns,0.008473
+cpb_port,hold_slack_ns,0.009197
 cpb_port,multicycles,7
 cpb_port,period_ns,0.8888
-cpb_port,power_mw,8.49883
-cpb_port,setup_slack_ns,0.089479
+cpb_port,power_mw,8.46082
+cpb_port,setup_slack_ns,0.105071
 cpb_port,synth_cells,18284
 cpb_port,timed_endpoints,18596
-cpb_port,wire_length_um,158817
+cpb_port,wire_length_um,160337
 cpb_top,bench_ack_credit_cycles,3
 cpb_top,bench_flit_cycles,16
 cpb_top,bench_long_rt_flit_cycles,17.03
 cpb_top,bench_single_vc_flit_cycles,16
 cpb_top,bench_window_end_ns,3679.9
 cpb_top,bench_window_start_ns,824.7
-cpb_top,cell_area_um2,2778.04
-cpb_top,core_area_um2,51086.1
-cpb_top,die_area_um2,52095.7
-cpb_top,excepted_endpoints,6418
+cpb_top,cell_area_um2,2751.35
+cpb_top,core_area_um2,48977.1
+cpb_top,die_area_um2,49963.7
+cpb_top,excepted_endpoints,6406
 cpb_top,exceptions,18
-cpb_top,hold_slack_ns,0.011934
+cpb_top,hold_slack_ns,0.009084
 cpb_top,max_delays_ns,0.8888
 cpb_top,multicycles,7
 cpb_top,period_ns,0.8888
-cpb_top,power_mw,139.003
-cpb_top,setup_slack_ns,0.041531
+cpb_top,power_mw,138.83
+cpb_top,setup_slack_ns,0.041347
 cpb_top,synth_cells,7382
 cpb_top,timed_endpoints,21368
-cpb_top,wire_length_um,464619
+cpb_top,wire_length_um,460365
