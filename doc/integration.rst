@@ -159,7 +159,7 @@ The registers act on a port only at the end of a reset by ``rst_n``, when the po
 5. Release ``rst_n`` together with the PCS.
 6. Poll ``STATUS`` until ``CFG_LOADED`` (bits 3:0) reads 0xF, and check that ``PHASE_ERROR`` (bits 7:4) is 0. Each port then returns its initial credits and raises ``dieN_flit_ready``.
 
-A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are at most about 40 ns old.
+A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are at most about 45 ns old (six HCLK cycles between copies and the time of the copy).
 
 Hand-off views
 --------------

@@ -336,7 +336,76 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
 
 Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel. Software must give each channel at least one slot of its own, or that channel can deadlock behind others.
 
-The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 40 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 45 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. The four ports share one fetch, so the four bits always read the same. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+
+Simultaneous requests
+---------------------
+
+The table gives the outcome wherever two requests can meet on one register, slot, credit or output in the same or in overlapping cycles. Edges E0 to E11 are those defined under Resets, and the test column names the testbench run that exercises the case.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - requests
+     - outcome
+     - test
+   * - Beat 0 of a flit and the verdict on the flit before it
+     - A flit whose beat 0 is taken 1 to 3 CK_ROOT edges after beat 15 of the flit before it arrives before that flit's verdict (see Flit acceptance). One whose beat 0 is taken 4 or more edges after, which is on or after the edge that raises ``dieN_retry_valid`` for a bad flit, is compared with ``expected`` as updated by that verdict.
+     - ``die_errors`` (1 and 7 or more edges)
+   * - Beat 0 of a flit taken 4 edges after beat 15 of a flit that held a slot and fails
+     - When CK_D2 rises 6 edges after that beat 15, the failed flit's slot is still held when the later flit asks for one. The later flit then takes another free slot of its kind, or with none free it is handled as a flit with a bad CRC. From 5 edges on, the slot is free for it.
+     - none
+   * - An initial credit and a credit freed by an ``ACK`` in the same cycle
+     - This cannot occur, because no flit can be acknowledged before the last initial credit has left. The freed credit has priority.
+     - none
+   * - Several flits freed together, of one or several channels
+     - See Credits and Far link.
+     - ``workload``
+   * - ``ACK`` and ``NAK`` in one word
+     - See Far link.
+     - ``far_errors``
+   * - An ``ACK`` during a replay, or of a flit that is being read
+     - See Far link.
+     - ``far_errors``, ``model_cases``
+   * - An ``ACK`` or ``NAK`` word sampled on the CK_D4 edge that transfers beat 0 of the first copy of the flit that it names
+     - That flit is not yet outstanding for the word. An ``ACK_SEQ`` naming it is ignored, and a ``NAK_SEQ`` naming it acknowledges every older flit and replays nothing.
+     - none
+   * - A ``NAK`` word that starts a replay while flits are being sent
+     - At most one flit whose beat 0 has not been transferred by the sampling edge is still sent whole, before the first copy of the replay.
+     - ``far_errors``
+   * - An ``ACK`` or ``NAK`` word sampled from E11 until ``dieN_flit_ready`` rises
+     - No flit is outstanding, so only ``REPLAYS`` can change. The block takes ``LINK_SEQ_INIT`` as 0 until the fetch has loaded it, so a ``NAK`` word whose ``NAK_SEQ`` is 0 or ``LINK_SEQ_INIT`` may or may not be counted.
+     - none
+   * - A read and a write of one buffer slot in the same CK_D2 cycle
+     - This cannot occur. A flit is read only after it has been written whole and committed, and its slot is written again no earlier than 3 CK_D2 edges after its last read.
+     - none
+   * - A read in the data phase after a write to the same address
+     - See Registers.
+     - ``registers``
+   * - A write of 1 to a ``PHASE_ERROR`` bit while a phase mismatch is seen
+     - The bit stays set. The mismatch sets it again on every HCLK edge while it lasts, so a clear takes effect only once the mismatch has been gone for 3 HCLK cycles.
+     - none
+   * - Reads of counters while they count
+     - Each read returns the count that the counter held at one CK_ROOT edge. All twenty counters are copied together every six HCLK cycles, so reads that fall between the same two copies return counts of the same edge.
+     - ``registers``
+   * - A counter counting past 0xFFFFFFFF
+     - See Registers.
+     - none
+   * - A write to a configuration register near the fetch after ``rst_n``
+     - The fetch copies the configuration registers on one HCLK edge. A write that lands before E9 is taken. A later write, up to the read that first returns ``CFG_LOADED`` = 1, may or may not be taken, and if it is taken, so is every write that landed before it.
+     - ``resets``
+   * - Fetches of the four ports after ``rst_n``
+     - The four ports share one handshake. They take their registers from the same HCLK edge, and their ``CFG_LOADED`` bits always read the same.
+     - ``registers``, ``resets``
+   * - Reads of ``STATUS`` or a counter soon after ``rst_n`` falls
+     - ``CFG_LOADED`` reads 0 from 3 HCLK cycles, and the counters read their cleared values from 9 HCLK cycles, after the fourth CK_ROOT edge after ``rst_n`` is first sampled low. Earlier reads can return the values from before the reset.
+     - none
+   * - ``hresetn`` falling during a bus transfer
+     - A write whose data phase ends on an HCLK edge at which ``hresetn`` is low is lost, because every register takes its reset value on that edge.
+     - none
+   * - ``hresetn`` during the fetch, alone or with ``rst_n``
+     - See Resets.
+     - ``resets``
 
 Resets
 ------

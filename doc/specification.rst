@@ -64,7 +64,7 @@ The design has two levels. The port partition ``cpb_port`` is hardened once and 
      - CK_ROOT
      - reset register and equal-depth fan-out, top divider, phase monitor, HCLK reset synchronizer, test clock muxes
 
-Cells that the RTL instantiates stand behind wrappers: ``cpb_sram_1r1w_128x64`` (the platform's ``fakeregfile_128x64``), ``cpb_clock_mux`` (an inverter and AO22), ``cpb_sync`` (two-stage synchronizer) and ``cpb_reset_sync`` (two-stage synchronizer with asynchronous clear). The design has no clock gate.
+Cells that the RTL instantiates stand behind wrappers: ``cpb_sram_1r1w_128x64`` (the platform's ``fakeregfile_128x64``), ``cpb_clock_mux`` (an inverter and AO22), ``cpb_clock_gate`` (the kit's ICG cell, which passes the CK_ROOT pulses of CK_D2 and CK_D4 at each divider), ``cpb_sync`` (two-stage synchronizer) and ``cpb_reset_sync`` (two-stage synchronizer with asynchronous clear). No clock gate is used to save power.
 
 ``NUM_VC`` in ``cpb_pkg`` sets the number of virtual channels. It is a package constant because a hardened block is instantiated without parameter overrides. It is 4, chosen after the first synthesis as described under Size.
 
