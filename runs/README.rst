@@ -161,5 +161,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0
      - as route-port-2 and route-top-3, byte for byte
      - SIGNOFF PASS at both levels, all own checks pass
+   * - `release-1.0 <release-1.0.rst>`_
+     - ``make signoff`` from a clean clone of commit 3f5c1a6, both levels to GDS and hand-off
+     - +105.1 partition, +41.3 top
+     - 0
+     - +9.2 partition, +9.1 top
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - as route-port-3 and route-top-4, byte for byte
+     - SIGNOFF PASS at both levels with the area goals, all own checks pass, 26 hand-off files
 
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-3 and route-top-4).
