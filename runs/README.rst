@@ -171,4 +171,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - as route-port-3 and route-top-4, byte for byte
      - SIGNOFF PASS at both levels with the area goals, all own checks pass, 26 hand-off files
 
+   * - drc-draws
+     - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in each draw
+     - n/a
+     - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
+
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-3 and route-top-4).
