@@ -351,10 +351,10 @@ The table gives the outcome wherever two requests can meet on one register, slot
      - test
    * - Beat 0 of a flit and the verdict on the flit before it
      - A flit whose beat 0 is taken 1 to 3 CK_ROOT edges after beat 15 of the flit before it arrives before that flit's verdict (see Flit acceptance). One whose beat 0 is taken 4 or more edges after, which is on or after the edge that raises ``dieN_retry_valid`` for a bad flit, is compared with ``expected`` as updated by that verdict.
-     - ``die_errors`` (1 and 7 or more edges)
+     - ``die_errors``
    * - Beat 0 of a flit taken 4 edges after beat 15 of a flit that held a slot and fails
      - When CK_D2 rises 6 edges after that beat 15, the failed flit's slot is still held when the later flit asks for one. The later flit then takes another free slot of its kind, or with none free it is handled as a flit with a bad CRC. From 5 edges on, the slot is free for it.
-     - none
+     - ``die_errors``
    * - An initial credit and a credit freed by an ``ACK`` in the same cycle
      - This cannot occur, because no flit can be acknowledged before the last initial credit has left. The freed credit has priority.
      - none
@@ -369,13 +369,13 @@ The table gives the outcome wherever two requests can meet on one register, slot
      - ``far_errors``, ``model_cases``
    * - An ``ACK`` or ``NAK`` word sampled on the CK_D4 edge that transfers beat 0 of the first copy of the flit that it names
      - That flit is not yet outstanding for the word. An ``ACK_SEQ`` naming it is ignored, and a ``NAK_SEQ`` naming it acknowledges every older flit and replays nothing.
-     - none
+     - ``far_errors``
    * - A ``NAK`` word that starts a replay while flits are being sent
      - At most one flit whose beat 0 has not been transferred by the sampling edge is still sent whole, before the first copy of the replay.
      - ``far_errors``
    * - An ``ACK`` or ``NAK`` word sampled from E11 until ``dieN_flit_ready`` rises
      - No flit is outstanding, so only ``REPLAYS`` can change. The block takes ``LINK_SEQ_INIT`` as 0 until the fetch has loaded it, so a ``NAK`` word whose ``NAK_SEQ`` is 0 or ``LINK_SEQ_INIT`` may or may not be counted.
-     - none
+     - ``resets``
    * - A read and a write of one buffer slot in the same CK_D2 cycle
      - This cannot occur. A flit is read only after it has been written whole and committed, and its slot is written again no earlier than 3 CK_D2 edges after its last read.
      - none
@@ -399,10 +399,10 @@ The table gives the outcome wherever two requests can meet on one register, slot
      - ``registers``, ``resets``
    * - Reads of ``STATUS`` or a counter soon after ``rst_n`` falls
      - ``CFG_LOADED`` reads 0 from 3 HCLK cycles, and the counters read their cleared values from 9 HCLK cycles, after the fourth CK_ROOT edge after ``rst_n`` is first sampled low. Earlier reads can return the values from before the reset.
-     - none
+     - ``registers``
    * - ``hresetn`` falling during a bus transfer
      - A write whose data phase ends on an HCLK edge at which ``hresetn`` is low is lost, because every register takes its reset value on that edge.
-     - none
+     - ``resets``
    * - ``hresetn`` during the fetch, alone or with ``rst_n``
      - See Resets.
      - ``resets``

@@ -16,6 +16,7 @@ module cpb_tb;
   real         period_ns = 0.8888;
   int unsigned trace_port = 0;
   bit          four_state = 0;
+  int          counter_age_cycles = 51;
 
   // clocks
   logic ck_root = 1'b0;
@@ -181,8 +182,20 @@ module cpb_tb;
   int unsigned lt_change_every = 1;
   longint lt_checked = 0;
 
-  always @(posedge ck_root)
+  // times of the reset edges that register reads are judged against
+  real    fourth_edge_ns = 0.0;
+  real    e9_ns = 0.0;
+  real    e11_ns = 0.0;
+
+  always @(posedge ck_root) begin
     edge_count++;
+    if (edge_count == r0 + 4)
+      fourth_edge_ns = $realtime;
+    if (e0 >= 0 && edge_count == e0 + 9)
+      e9_ns = $realtime;
+    if (e0 >= 0 && edge_count == e0 + 11)
+      e11_ns = $realtime;
+  end
 
   always @(ck_root or hclk) begin
     now_ns = $realtime;
@@ -395,9 +408,11 @@ module cpb_tb;
     return op;
   endfunction
 
-  // runs transfers back to back; read data and the CK_ROOT edge of each data phase come back
+  // runs transfers back to back and returns the read data, with the CK_ROOT edge and the time in
+  // the middle of each data phase
   bit [31:0] ahb_data [$];
   longint    ahb_cycle [$];
+  real       ahb_time [$];
   bit [31:0] ahb_expect [$];
   int        ahb_kind [$];
 
@@ -405,6 +420,7 @@ module cpb_tb;
     int kind;
     ahb_data.delete();
     ahb_cycle.delete();
+    ahb_time.delete();
     ahb_expect.delete();
     ahb_kind.delete();
     for (int index = 0; index <= ops.size(); index++) begin
@@ -415,6 +431,7 @@ module cpb_tb;
         ahb_kind.push_back(kind);
         ahb_data.push_back(ahb_hrdata);
         ahb_cycle.push_back(edge_count);
+        ahb_time.push_back($realtime);
         shadow_write(ops[index - 1]);
         ahb_hwdata <= ops[index - 1].wdata;
       end
@@ -467,27 +484,28 @@ module cpb_tb;
     case (addr[7:0])
       8'h40: begin
         counter = "FLITS_IN";
-        low = env[port].events_before(env[port].ev_in, cycle - COUNTER_STALE_CYCLES);
+        low = env[port].events_before(env[port].ev_in, cycle - counter_age_cycles);
         high = env[port].events_before(env[port].ev_in, cycle);
       end
       8'h44: begin
         counter = "FLITS_OUT";
-        low = env[port].events_before(env[port].ev_out, cycle - COUNTER_STALE_CYCLES);
+        low = env[port].events_before(env[port].ev_out, cycle - counter_age_cycles);
         high = env[port].events_before(env[port].ev_out, cycle);
       end
       8'h48: begin
         counter = "CRC_ERRORS";
-        low = env[port].events_before(env[port].ev_crc, cycle - COUNTER_STALE_CYCLES);
+        low = env[port].events_before(env[port].ev_crc, cycle - counter_age_cycles);
         high = env[port].events_before(env[port].ev_crc, cycle);
       end
       8'h4C: begin
         counter = "REPLAYS";
-        low = env[port].events_before(env[port].ev_replay, cycle - COUNTER_STALE_CYCLES);
-        high = env[port].events_before(env[port].ev_replay, cycle);
+        low = env[port].events_before(env[port].ev_replay, cycle - counter_age_cycles);
+        high = env[port].events_before(env[port].ev_replay, cycle) +
+               env[port].events_before(env[port].ev_replay_maybe, cycle);
       end
       default: begin
         counter = "LINK_ERRORS";
-        low = env[port].events_before(env[port].ev_link, cycle - COUNTER_STALE_CYCLES);
+        low = env[port].events_before(env[port].ev_link, cycle - counter_age_cycles);
         high = env[port].events_before(env[port].ev_link, cycle);
       end
     endcase
@@ -665,7 +683,7 @@ module cpb_tb;
     for (int port = 0; port < PORTS; port++)
       env[port].final_checks();
     // counters reach the register block by handshake
-    wait_cycles(COUNTER_STALE_CYCLES + 10);
+    wait_cycles(counter_age_cycles + 10);
   endtask
 
   function automatic real slowest_port();
@@ -949,8 +967,170 @@ module cpb_tb;
     endcase
   endtask
 
+  // headers behind a flit that failed with a slot
+  localparam int GAP_CLAIM = 0;
+  localparam int GAP_COPY = 1;
+  localparam int GAP_COPY_SHARED = 2;
+
+  typedef struct packed {
+    int kind;
+    int distance;
+    int align;
+  } gap_case_t;
+
+  function automatic gap_case_t gap_case(int kind, int distance, int align = ALIGN_ANY);
+    gap_case_t chosen;
+    chosen.kind = kind;
+    chosen.distance = distance;
+    chosen.align = align;
+    return chosen;
+  endfunction
+
+  // retry requests and new flits on the far link before the resend, as the interface gives them.
+  // a header 1 to 3 edges behind the failed flit's last beat is early, and at 4 edges the failed
+  // flit's slot is still held when that beat was taken on a CK_D2 edge
+  function automatic void gap_outcome(gap_case_t chosen, output int retries, output int links);
+    bit early;
+    bit slot_free;
+    early = chosen.distance <= 3;
+    slot_free = chosen.distance >= 5 || (chosen.distance == 4 && chosen.align == ALIGN_BETWEEN);
+    case (chosen.kind)
+      GAP_CLAIM: begin
+        retries = early ? 2 : 1;
+        links = 0;
+      end
+      GAP_COPY: begin
+        retries = (!early && !slot_free) ? 2 : 1;
+        links = (!early && slot_free) ? 1 : 0;
+      end
+      default: begin
+        retries = 1;
+        links = early ? 1 : 2;
+      end
+    endcase
+  endfunction
+
+  function automatic string gap_name(gap_case_t chosen);
+    string kinds [3];
+    string align;
+    kinds = '{"new flit behind a bad header", "copy in a one-slot region", "copy in a shared slot"};
+    align = (chosen.align == ALIGN_D2_EDGE) ? ", last beat on CK_D2" : ((chosen.align == ALIGN_BETWEEN) ? ", last beat between CK_D2 edges" : "");
+    return $sformatf("%s %0d edges behind a failed flit%s", kinds[chosen.kind], chosen.distance, align);
+  endfunction
+
+  task automatic wait_quiet(int limit = 1500);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      @(negedge ck_root);
+      waited++;
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (!env[port].quiescent())
+          done = 0;
+    end
+    if (!done)
+      fail("ports did not go quiet between directed cases");
+  endtask
+
+  // GAP_CLAIM: a channel 2 flit whose bad header takes channel 0's only slot, then a new channel 0
+  // flit. GAP_COPY: a bad flit in channel 1's only slot, then a good copy of it. GAP_COPY_SHARED:
+  // the same in a shared slot, behind a channel 1 flit that spent the reserved credit. the die
+  // resends 150 cycles after the retry request, so a copy that was committed reaches the far
+  // side first
+  task automatic gap_cases(gap_case_t cases [$]);
+    gap_case_t chosen [PORTS];
+    bit        active [PORTS];
+    bit        checked [PORTS];
+    int        retry_index [PORTS];
+    int        bad_index [PORTS];
+    longint    new_before [PORTS];
+    int        retries;
+    int        links;
+    int        index;
+    int        waited;
+    longint    last_beat;
+    longint    retry_edge;
+    bit        done;
+
+    for (int round = 0; round * PORTS < cases.size(); round++) begin
+      wait_quiet();
+      for (int port = 0; port < PORTS; port++) begin
+        index = round * PORTS + port;
+        active[port] = index < cases.size();
+        checked[port] = 0;
+        if (!active[port])
+          continue;
+        chosen[port] = cases[index];
+        retry_index[port] = env[port].retry_cycles.size();
+        bad_index[port] = env[port].bad_end_cycles.size();
+        new_before[port] = env[port].next_new;
+        env[port].resend_delay = 150;
+        case (chosen[port].kind)
+          GAP_CLAIM: begin
+            env[port].round_robin = 2;
+            env[port].plan.push_back(plan_step(0, CORRUPT_VC, 0, 0, chosen[port].align));
+            env[port].plan.push_back(plan_step(chosen[port].distance - 1, CORRUPT_NONE));
+            env[port].add_backlog(2, 1, edge_count);
+            env[port].add_backlog(0, 1, edge_count);
+          end
+          GAP_COPY: begin
+            env[port].plan.push_back(plan_step(0, CORRUPT_PAYLOAD, -1, 0, chosen[port].align));
+            env[port].plan.push_back(plan_step(chosen[port].distance - 1, CORRUPT_NONE, -1, 1));
+            env[port].add_backlog(1, 1, edge_count);
+          end
+          default: begin
+            env[port].plan.push_back(plan_step(0, CORRUPT_NONE));
+            env[port].plan.push_back(plan_step(0, CORRUPT_PAYLOAD, -1, 0, chosen[port].align));
+            env[port].plan.push_back(plan_step(chosen[port].distance - 1, CORRUPT_NONE, -1, 1));
+            env[port].add_backlog(1, 2, edge_count);
+          end
+        endcase
+      end
+
+      // judge each port 130 cycles after its first retry request, before the die resends
+      waited = 0;
+      done = 0;
+      while (!done) begin
+        @(negedge ck_root);
+        waited++;
+        done = 1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (!active[port] || checked[port])
+            continue;
+          done = 0;
+          if (env[port].retry_cycles.size() > retry_index[port] &&
+              edge_count >= env[port].retry_cycles[retry_index[port]] + 130) begin
+            checked[port] = 1;
+            gap_outcome(chosen[port], retries, links);
+            expect_count(port, $sformatf("retry requests for a %s", gap_name(chosen[port])),
+                         env[port].retry_cycles.size() - retry_index[port], retries);
+            expect_count(port, $sformatf("new flits on the far link before the resend, %s", gap_name(chosen[port])),
+                         int'(env[port].next_new - new_before[port]), links);
+            if (env[port].bad_end_cycles.size() > bad_index[port]) begin
+              last_beat = env[port].bad_end_cycles[bad_index[port]];
+              retry_edge = env[port].retry_cycles[retry_index[port]];
+              if (retry_edge > last_beat + 4)
+                fail($sformatf("port %0d: retry request on edge %0d, %0d edges after the last beat of the bad flit",
+                               port, retry_edge, retry_edge - last_beat));
+            end
+          end else if (waited > 400) begin
+            checked[port] = 1;
+            fail($sformatf("port %0d: no retry request for a %s", port, gap_name(chosen[port])));
+          end
+        end
+      end
+    end
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      env[port].resend_delay = 0;
+  endtask
+
   // second errors during a die-side retry, then random errors and gaps
   task automatic test_die_errors();
+    gap_case_t cases [$];
     power_up();
 
     // a good flit, a bad channel 2 flit whose header claims channel 0's reserved slot, and a
@@ -974,6 +1154,22 @@ module cpb_tb;
     wait_cycles(200);
     for (int port = 0; port < PORTS; port++)
       expect_count(port, "retry requests for a flit without a slot", env[port].retries_seen, 2);
+
+    // every header distance from 1 to 6 edges behind a flit that failed with a slot
+    for (int distance = 2; distance <= 6; distance++)
+      cases.push_back(gap_case(GAP_CLAIM, distance));
+    cases.push_back(gap_case(GAP_COPY, 1));
+    cases.push_back(gap_case(GAP_COPY, 2));
+    cases.push_back(gap_case(GAP_COPY, 3));
+    cases.push_back(gap_case(GAP_COPY, 4, ALIGN_D2_EDGE));
+    cases.push_back(gap_case(GAP_COPY, 4, ALIGN_BETWEEN));
+    cases.push_back(gap_case(GAP_COPY, 5, ALIGN_D2_EDGE));
+    cases.push_back(gap_case(GAP_COPY, 6, ALIGN_D2_EDGE));
+    cases.push_back(gap_case(GAP_COPY_SHARED, 3));
+    cases.push_back(gap_case(GAP_COPY_SHARED, 4, ALIGN_D2_EDGE));
+    cases.push_back(gap_case(GAP_COPY_SHARED, 4, ALIGN_BETWEEN));
+    cases.push_back(gap_case(GAP_COPY_SHARED, 6));
+    gap_cases(cases);
 
     traffic_all(1, round_trip);
     wait_cycles(300);
@@ -1015,6 +1211,59 @@ module cpb_tb;
     while (env[port].rx_want - env[port].head < count && waited < limit) begin
       @(negedge ck_root);
       waited++;
+    end
+  endtask
+
+  task automatic start_word_case(int kind);
+    int unsigned credits_before [PORTS];
+    longint      head_before [PORTS];
+    int          waited;
+    bit          done;
+    string       label;
+    label = (kind == START_ACK) ? "ACK" : "NAK";
+
+    // far side silent until some flits are outstanding and every freed credit is back
+    for (int port = 0; port < PORTS; port++)
+      env[port].ack_hold = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      waited = 0;
+      while ((env[port].owed.size() > 0 || env[port].rx_want - env[port].head < 3) && waited < 800) begin
+        @(negedge ck_root);
+        waited++;
+      end
+      credits_before[port] = env[port].credits_returned.size();
+      head_before[port] = env[port].head;
+      env[port].start_word_cycle = -1;
+      env[port].start_word_hit = 0;
+      env[port].start_word = kind;
+    end
+
+    waited = 0;
+    done = 0;
+    while (!done && waited < 400) begin
+      @(negedge ck_root);
+      waited++;
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (env[port].start_word_cycle < 0)
+          done = 0;
+    end
+    wait_cycles(80);
+
+    for (int port = 0; port < PORTS; port++) begin
+      env[port].ack_hold = 0;
+      if (!env[port].start_word_hit) begin
+        fail($sformatf("port %0d: the %s word did not meet beat 0 of a new flit", port, label));
+        env[port].start_word = START_NONE;
+        continue;
+      end
+      if (kind == START_ACK)
+        expect_count(port, "credits after an ACK of the flit starting on its edge",
+                     env[port].credits_returned.size() - credits_before[port], 0);
+      else
+        expect_count(port, "credits after a NAK of the flit starting on its edge",
+                     env[port].credits_returned.size() - credits_before[port],
+                     int'(env[port].start_word_link - head_before[port]));
     end
   endtask
 
@@ -1107,6 +1356,12 @@ module cpb_tb;
     end
     wait_cycles(300);
 
+    // an ACK, then a NAK, sampled on the edge that takes beat 0 of the first copy of the flit that
+    // they name. that flit is not yet outstanding, so the ACK is ignored, and the NAK acknowledges
+    // every older flit and replays nothing
+    for (int kind = START_ACK; kind <= START_NAK; kind++)
+      start_word_case(kind);
+
     // random far-side trouble, with ACK and NAK numbers just beyond the flits sent. these name no
     // outstanding flit, and are spread so that every bit of the next new number is seen 0 and 1
     for (int port = 0; port < PORTS; port++) begin
@@ -1152,6 +1407,102 @@ module cpb_tb;
     read_counters();
     drain();
     read_counters();
+  endtask
+
+  function automatic int unsigned counter_count(int port, int which);
+    case (which)
+      0: return env[port].flits_in;
+      1: return env[port].flits_out;
+      2: return env[port].crc_errors;
+      3: return env[port].replays;
+      default: return env[port].link_errors;
+    endcase
+  endfunction
+
+  // STATUS and counter reads of a stream that runs across a reset by rst_n. the interface gives
+  // their times from the fourth CK_ROOT edge after rst_n is sampled low, and a read's time is the
+  // middle of its data phase
+  task automatic check_reads_across_rst(ahb_op_t ops [$], int unsigned counts_before [PORTS][5], bit need_windows = 1);
+    real age;
+    bit loaded;
+    int port;
+    int which;
+    int status_window;
+    int counter_window;
+    bit [31:0] value;
+    loaded = 0;
+    status_window = 0;
+    counter_window = 0;
+    for (int index = 0; index < ops.size(); index++) begin
+      if (ops[index].write)
+        continue;
+      ahb_reads++;
+      value = ahb_data[index];
+      age = ahb_time[index] - fourth_edge_ns;
+      if ($isunknown(value)) begin
+        fail($sformatf("read of %03h returned unknown bits %h", ops[index].addr, value));
+        continue;
+      end
+
+      // CFG_LOADED 0 from 3 HCLK cycles on, until the fetch after rst_n sets it for good
+      if (ops[index].addr == 12'h004) begin
+        if (value[31:4] != 0 || (value[3:0] != 4'h0 && value[3:0] != 4'hF))
+          fail($sformatf("STATUS read %08h around rst_n", value));
+        else if (ahb_cycle[index] > r0 + 4 && age >= 3.0 * HCLK_NS) begin
+          if (ahb_time[index] < e11_ns)
+            status_window++;
+          if (value[3:0] == 4'hF && ahb_time[index] < e11_ns)
+            fail($sformatf("STATUS reads CFG_LOADED 1 at %0.1f ns after the fourth edge of rst_n, before E11", age));
+          else if (value[3:0] == 4'hF)
+            loaded = 1;
+          else if (loaded)
+            fail($sformatf("CFG_LOADED read 0 again at %0.1f ns after the fourth edge of rst_n", age));
+        end
+        continue;
+      end
+
+      // counters cleared from 9 HCLK cycles on, and possibly still old before
+      port = int'(ops[index].addr[11:8]) - 1;
+      which = (int'(ops[index].addr[7:0]) - 'h40) / 4;
+      if (ahb_cycle[index] <= r0 + 4) begin
+        if (value != counts_before[port][which])
+          fail($sformatf("port %0d counter %03h reads %0d before rst_n acts, the bench counts %0d", port,
+                         ops[index].addr, value, counts_before[port][which]));
+      end else if (age >= 9.0 * HCLK_NS) begin
+        counter_window++;
+        check_counter(ops[index].addr, value, ahb_cycle[index]);
+      end else if (value != counts_before[port][which]) begin
+        check_counter(ops[index].addr, value, ahb_cycle[index]);
+      end
+    end
+    if (need_windows && status_window == 0)
+      fail("no STATUS read fell between 3 HCLK cycles after the fourth edge of rst_n and E11");
+    if (need_windows && counter_window == 0)
+      fail("no counter read fell 9 HCLK cycles or more after the fourth edge of rst_n");
+  endtask
+
+  // reads every HCLK cycle, with a rst_n pulse of the given length starting lead HCLK cycles in.
+  // a pulse longer than the minimum keeps E11 after the points that the interface names
+  task automatic reads_across_rst(int lead, int length);
+    ahb_op_t ops [$];
+    int unsigned counts_before [PORTS][5];
+    int offsets [3];
+    offsets = '{'h40, 'h44, 'h48};
+    for (int port = 0; port < PORTS; port++)
+      for (int which = 0; which < 5; which++)
+        counts_before[port][which] = counter_count(port, which);
+    for (int step = 0; step < 24; step++) begin
+      ops.push_back(op_read(12'h004));
+      ops.push_back(op_read(12'('h100 * (step % PORTS + 1) + offsets[step % 3])));
+    end
+    fork
+      ahb_run(ops);
+      begin
+        repeat (lead) @(posedge hclk);
+        rst_pulse(length, -1);
+      end
+    join
+    check_reads_across_rst(ops, counts_before);
   endtask
 
   // every register, writes that must be ignored, programmed configuration, counters
@@ -1300,13 +1651,149 @@ module cpb_tb;
     read_counters();
     read_status(4'hF);
     expect_fetch();
-    rst_pulse(2, -1);
+    reads_across_rst(4, 80);
     wait_ready();
     traffic_all(1, round_trip);
     wait_cycles(1200);
     drain();
     read_counters();
     read_config_registers();
+  endtask
+
+  // a write whose data phase ends with hresetn low is lost, so the register reads its reset value
+  task automatic hreset_in_write(bit [11:0] addr, bit [31:0] data, real fall);
+    ahb_op_t ops [$];
+    @(negedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= addr;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    ahb_hready <= 1'b1;
+
+    // hresetn falls after the edge that takes the address phase
+    @(posedge hclk);
+    fork
+      begin
+        #(fall);
+        hresetn = 1'b0;
+      end
+      begin
+        @(negedge hclk);
+        ahb_hwdata <= data;
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwrite <= 1'b0;
+      end
+    join
+    shadow_reset();
+
+    // low for at least 3 HCLK cycles, then read back from H2
+    repeat (4) @(posedge hclk);
+    #(1.0);
+    hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+    ops.push_back(op_read(addr));
+    ahb_run(ops);
+    ahb_check(ops, 4'h0);
+  endtask
+
+  function automatic bit same_credits(credit_list_t first, credit_list_t second);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[index])
+      if (first[index] != second[index])
+        return 0;
+    return 1;
+  endfunction
+
+  // writes one HCLK cycle apart across the fetch after rst_n, on one port: CREDIT_INIT and the
+  // last channel's REGION in turn, each pair followed by a STATUS read. every prefix of the writes
+  // gives its own initial credits. the fetch must take a prefix that holds every write landed
+  // before E9 and no write after the read that first returns CFG_LOADED 1
+  task automatic fetch_race(int port, int lead);
+    ahb_op_t ops [$];
+    port_cfg_t candidate;
+    port_cfg_t candidates [$];
+    int write_index [$];
+    int unsigned counts_before [PORTS][5];
+    credit_list_t seen;
+    int last;
+    int taken;
+    int must;
+    int may;
+    int first_loaded;
+    bit [11:0] block;
+    block = 12'('h100 * (port + 1));
+    last = NUM_VC - 1;
+
+    // known start: one slot a channel, CREDIT_INIT 10
+    for (int vc = 0; vc < NUM_VC; vc++)
+      ops.push_back(op_write(block + 12'(4 * vc), 32'h100 | 32'(vc)));
+    ops.push_back(op_write(block + 12'h20, 32'd10));
+    ahb_run(ops);
+    candidates.push_back(shadow_cfg(port));
+    expect_fetch();
+
+    ops.delete();
+    for (int group = 0; group < 8; group++) begin
+      ops.push_back(op_write(block + 12'h20, 32'(8 - group)));
+      write_index.push_back(ops.size() - 1);
+      candidate = candidates[candidates.size() - 1];
+      candidate.credit_init = 5'(8 - group);
+      candidates.push_back(candidate);
+      ops.push_back(op_write(block + 12'(4 * last), 32'(last) | (32'(group + 2) << 8)));
+      write_index.push_back(ops.size() - 1);
+      candidate = candidates[candidates.size() - 1];
+      candidate.size[last] = 4'(group + 2);
+      candidates.push_back(candidate);
+      ops.push_back(op_read(12'h004));
+    end
+
+    env[port].traffic_on = 0;
+    env[port].cfg_open = 1;
+    for (int other = 0; other < PORTS; other++)
+      for (int which = 0; which < 5; which++)
+        counts_before[other][which] = counter_count(other, which);
+    fork
+      ahb_run(ops);
+      begin
+        repeat (lead) @(posedge hclk);
+        rst_pulse(2, -1);
+      end
+    join
+    check_reads_across_rst(ops, counts_before, 0);
+    wait_ready();
+    wait_cycles(100);
+
+    // the prefix that the initial credits show, against the bounds from the write times
+    seen = env[port].init_seen;
+    taken = -1;
+    foreach (candidates[index])
+      if (same_credits(initial_credits(candidates[index]), seen))
+        taken = index;
+    must = 0;
+    foreach (write_index[index])
+      if (ahb_time[write_index[index]] + HCLK_NS / 2.0 < e9_ns)
+        must = index + 1;
+    first_loaded = ops.size();
+    for (int index = ops.size() - 1; index >= 0; index--)
+      if (!ops[index].write && ahb_time[index] > e11_ns && ahb_data[index][3:0] == 4'hF)
+        first_loaded = index;
+    may = 0;
+    foreach (write_index[index])
+      if (write_index[index] < first_loaded)
+        may = index + 1;
+    $display("fetch race port %0d: %0d writes landed before E9, %0d before CFG_LOADED read 1, the fetch took %0d",
+             port, must, may, taken);
+    if (taken < 0)
+      fail($sformatf("port %0d: the initial credits after the fetch race fit no prefix of the writes (%0d credits)",
+                     port, seen.size()));
+    else if (taken < must || taken > may)
+      fail($sformatf("port %0d: the fetch took %0d writes, %0d landed before E9 and %0d before CFG_LOADED read 1",
+                     port, taken, must, may));
+    env[port].settle_config(candidates[(taken < 0) ? 0 : taken]);
+    env[port].traffic_on = 1;
   endtask
 
   // resets alone and together, at their minimum lengths, in traffic
@@ -1332,10 +1819,18 @@ module cpb_tb;
       rst_pulse(2, phase);
       if (valid_high_at_r0[phase])
         valid_covered = 1;
-      // a broken word at every CK_D4 edge: ignored in reset, counted at the first edge after it
-      for (int port = 0; port < PORTS; port++)
+      // a broken word at every CK_D4 edge: ignored in reset, counted at the first edge after it.
+      // then, before die ready rises, an ACK and NAKs that name no outstanding flit
+      for (int port = 0; port < PORTS; port++) begin
+        bit [7:0] first;
+        first = env[port].cfg_next.link_seq_init;
         repeat (3)
           env[port].word_plan.push_back(word_entry(1, 0, 0, 0, 1));
+        env[port].word_plan.push_back(word_entry(1, first, 0, 0, 0));
+        env[port].word_plan.push_back(word_entry(0, 0, 1, first + 8'd3, 0));
+        env[port].word_plan.push_back(word_entry(0, 0, 1, first, 0));
+        env[port].word_plan.push_back(word_entry(0, 0, 1, 0, 0));
+      end
       wait (edge_count >= e0);
       ops.delete();
       ops.push_back(op_read(12'h100 * (phase + 1)));
@@ -1362,6 +1857,11 @@ module cpb_tb;
     wait_cycles(400);
     read_counters();
     read_status(4'hF);
+
+    // hresetn falling early and late in the data phase of a write, which is lost
+    hreset_in_write(12'h20C, 32'h0000_0A05, 0.4);
+    hreset_in_write(12'h320, 32'h0000_0007, 4.6);
+    read_config_registers();
 
     // both together: the fetch waits for hresetn and takes the reset values
     programmed_b(cfg);
@@ -1396,6 +1896,12 @@ module cpb_tb;
     wait_ready();
     wait_cycles(500);
 
+    // writes running across the fetch after rst_n, which starts at two points of the stream
+    fetch_race(1, 2);
+    wait_cycles(300);
+    fetch_race(2, 5);
+    wait_cycles(300);
+
     // rst_n during a fetch, right after a write: the fetch at the end of that rst_n must take the
     // written value. the write and the rst_n move through the handshake in steps of 3 cycles
     for (int step = 0; step < 8; step++) begin
@@ -1418,11 +1924,13 @@ module cpb_tb;
     read_status(4'hF);
   endtask
 
-  function automatic plan_t plan_step(int gap, int corrupt, int value = -1);
+  function automatic plan_t plan_step(int gap, int corrupt, int value = -1, bit again = 0, int align = ALIGN_ANY);
     plan_t step;
     step.gap = gap;
     step.corrupt = corrupt;
     step.value = value;
+    step.again = again;
+    step.align = align;
     return step;
   endfunction
 
@@ -1564,6 +2072,7 @@ module cpb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rt=%d", round_trip));
     void'($value$plusargs("period_ns=%f", period_ns));
+    counter_age_cycles = int'($ceil(COUNTER_AGE_NS / period_ns));
     probe = 1'bx;
     four_state = $isunknown(probe);
     bench_rng = new(64'(seed) * 64'h9E37_79B9 + 64'h1234);

@@ -10,12 +10,14 @@ package cpb_tb_pkg;
 
   // bounds of the bench's own choosing
   localparam int RETRY_LATENCY_MAX = 8;
-  localparam int EARLY_WINDOW_LAST = 6;
-  localparam int REPLAY_OLD_ORDER_MAX = 3;
   localparam int INIT_CREDIT_DEADLINE = 400;
+
+  // bounds that the interface gives
+  localparam int EARLY_WINDOW_LAST = 3;
+  localparam int REPLAY_OLD_ORDER_MAX = 1;
   localparam int ACK_CREDIT_MAX = 11;
   localparam int ACK_CREDIT_BACKLOG_MAX = 4;
-  localparam int COUNTER_STALE_CYCLES = 120;
+  localparam real COUNTER_AGE_NS = 45.0;
 
   // error reporting
   int unsigned error_count = 0;
@@ -124,6 +126,41 @@ package cpb_tb_pkg;
     bit [7:0]             link_seq_init;
   } port_cfg_t;
 
+  typedef bit [3:0] credit_list_t [$];
+
+  function automatic void count_slots(port_cfg_t cfg, output int region_slots [NUM_VC], output int shared_slots);
+    bit [15:0] claimed;
+    int size;
+    claimed = '0;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      region_slots[vc] = 0;
+      size = (cfg.size[vc] == 0) ? 1 : int'(cfg.size[vc]);
+      for (int slot = int'(cfg.base[vc]); slot < int'(cfg.base[vc]) + size && slot < SLOTS; slot++) begin
+        if (!claimed[slot]) begin
+          claimed[slot] = 1;
+          region_slots[vc]++;
+        end
+      end
+    end
+    shared_slots = SLOTS - $countones(claimed);
+  endfunction
+
+  // initial credits in the order of the interface: reserved by channel, then shared
+  function automatic credit_list_t initial_credits(port_cfg_t cfg);
+    credit_list_t credits;
+    int region_slots [NUM_VC];
+    int shared_slots;
+    int shared_init;
+    count_slots(cfg, region_slots, shared_slots);
+    shared_init = (int'(cfg.credit_init) < shared_slots) ? int'(cfg.credit_init) : shared_slots;
+    for (int vc = 0; vc < NUM_VC; vc++)
+      for (int count = 0; count < region_slots[vc]; count++)
+        credits.push_back({1'b0, 3'(vc)});
+    for (int count = 0; count < shared_init; count++)
+      credits.push_back(4'b1000);
+    return credits;
+  endfunction
+
   function automatic port_cfg_t default_cfg();
     port_cfg_t cfg;
     for (int vc = 0; vc < NUM_VC; vc++) begin
@@ -207,7 +244,19 @@ package cpb_tb_pkg;
     int gap;
     int corrupt;
     int value;
+    bit again;
+    int align;
   } plan_t;
+
+  // where a planned flit's last beat falls against CK_D2
+  localparam int ALIGN_ANY = 0;
+  localparam int ALIGN_D2_EDGE = 1;
+  localparam int ALIGN_BETWEEN = 2;
+
+  // a far word sampled on the edge that takes beat 0 of a new flit, naming that flit
+  localparam int START_NONE = 0;
+  localparam int START_ACK = 1;
+  localparam int START_NAK = 2;
 
   localparam int CORRUPT_NONE = 0;
   localparam int CORRUPT_PAYLOAD = 1;
@@ -304,7 +353,8 @@ package cpb_tb_pkg;
             keep(next, reading);
           continue;
         end
-        after_nak = start > reading.since[last];
+        // a beat 0 on the edge that samples the NAK is not yet sent for it, as for any far word
+        after_nak = start >= reading.since[last];
         if (link < next_new) begin
           for (int state = 0; state <= last; state++) begin
             if (!(link >= reading.floor[state] && (link == reading.floor[state] || head >= link)))
@@ -380,6 +430,7 @@ package cpb_tb_pkg;
     int unsigned flit_gap_max;
     int unsigned corrupt_pm;
     int unsigned react_flits;
+    int unsigned resend_delay;
     bit          duplicate_resend;
     plan_t       plan [$];
 
@@ -396,11 +447,18 @@ package cpb_tb_pkg;
     bit          nak_next_new_flit;
     bit          repeat_state;
     bit          no_send_after_free;
+    int          start_word;
+    longint      start_word_cycle;
+    longint      start_word_link;
+    bit          start_word_hit;
     far_state_t  state_history [$];
 
-    // configuration of the next fetch, and the one in force
+    // configuration of the next fetch, and the one in force. an open fetch is judged by the test
+    // from the initial credits that arrive
     port_cfg_t cfg_next;
     port_cfg_t cfg;
+    bit        cfg_open;
+    bit [3:0]  init_seen [$];
     int        region_slots [NUM_VC];
     int        shared_slots;
     int        shared_init;
@@ -419,6 +477,7 @@ package cpb_tb_pkg;
     longint    send_seq;
     bit        resend_request;
     longint    resend_from;
+    longint    resend_not_before;
     int        react_left;
     bit        resend_running;
     longint    resend_start;
@@ -437,6 +496,7 @@ package cpb_tb_pkg;
     int        drive_beat;
     bit        ready_last;
     bit        ready_seen;
+    bit        ready_prior;
     bit        ready_early_seen;
     longint    ready_rise_cycle;
     int        round_robin;
@@ -454,6 +514,10 @@ package cpb_tb_pkg;
     int        free_shared;
     bit        prev_valid;
     longint    prev_last_cycle;
+    bit        prev_last_d2;
+    longint    e0_cycle;
+    longint    bad_end_cycles [$];
+    longint    retry_cycles [$];
     bit [FLIT_W-1:0] commit_data [$];
     retry_t    retry_expect [$];
 
@@ -505,6 +569,7 @@ package cpb_tb_pkg;
     longint    ev_crc [$];
     longint    ev_out [$];
     longint    ev_replay [$];
+    longint    ev_replay_maybe [$];
     longint    ev_link [$];
 
     // throughput window
@@ -533,6 +598,7 @@ package cpb_tb_pkg;
       flit_gap_max = 0;
       corrupt_pm = 0;
       react_flits = 0;
+      resend_delay = 0;
       duplicate_resend = 0;
       rt = 200;
       rt_jitter = 0;
@@ -545,6 +611,11 @@ package cpb_tb_pkg;
       nak_next_new_flit = 0;
       repeat_state = 0;
       no_send_after_free = 0;
+      start_word = START_NONE;
+      start_word_cycle = -1;
+      start_word_link = -1;
+      start_word_hit = 0;
+      cfg_open = 0;
       cfg_next = default_cfg();
       cfg = cfg_next;
       window_start = -1;
@@ -568,6 +639,7 @@ package cpb_tb_pkg;
       send_seq = 0;
       resend_request = 0;
       resend_from = 0;
+      resend_not_before = 0;
       react_left = 0;
       resend_running = 0;
       resend_start = 0;
@@ -591,9 +663,13 @@ package cpb_tb_pkg;
       releasing_kind = 0;
       prev_valid = 0;
       prev_last_cycle = 0;
+      prev_last_d2 = 0;
+      bad_end_cycles.delete();
+      retry_cycles.delete();
       commit_data.delete();
       retry_expect.delete();
       init_expected.delete();
+      init_seen.delete();
       init_phase = 0;
       init_count = 0;
       init_start_cycle = -1;
@@ -641,36 +717,23 @@ package cpb_tb_pkg;
       ev_crc.delete();
       ev_out.delete();
       ev_replay.delete();
+      ev_replay_maybe.delete();
       ev_link.delete();
       last_progress = cycle;
     endfunction
 
     // configuration that the port takes at the end of reset
     function void take_config(longint cycle);
-      bit [15:0] claimed;
-      int size;
-      cfg = cfg_next;
-      claimed = '0;
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        region_slots[vc] = 0;
-        size = (cfg.size[vc] == 0) ? 1 : int'(cfg.size[vc]);
-        for (int slot = int'(cfg.base[vc]); slot < int'(cfg.base[vc]) + size && slot < SLOTS; slot++) begin
-          if (!claimed[slot]) begin
-            claimed[slot] = 1;
-            region_slots[vc]++;
-          end
-        end
-      end
-      shared_slots = SLOTS - $countones(claimed);
-      shared_init = (int'(cfg.credit_init) < shared_slots) ? int'(cfg.credit_init) : shared_slots;
-      init_expected.delete();
-      for (int vc = 0; vc < NUM_VC; vc++)
-        for (int count = 0; count < region_slots[vc]; count++)
-          init_expected.push_back({1'b0, 3'(vc)});
-      for (int count = 0; count < shared_init; count++)
-        init_expected.push_back(4'b1000);
-      init_phase = 1;
+      apply_config(cfg_next);
+      init_expected = initial_credits(cfg);
+      init_phase = !cfg_open;
       init_start_cycle = cycle;
+    endfunction
+
+    function void apply_config(port_cfg_t fetched);
+      cfg = fetched;
+      count_slots(cfg, region_slots, shared_slots);
+      shared_init = (int'(cfg.credit_init) < shared_slots) ? int'(cfg.credit_init) : shared_slots;
       for (int vc = 0; vc < NUM_VC; vc++)
         free_reserved[vc] = region_slots[vc];
       free_shared = shared_slots;
@@ -679,6 +742,15 @@ package cpb_tb_pkg;
       freed_upto = next_new;
       rx_want = next_new;
       order.clear();
+    endfunction
+
+    // the fetch that the test judged from the initial credits, with the die's credits kept
+    function void settle_config(port_cfg_t fetched);
+      apply_config(fetched);
+      cfg_next = fetched;
+      cfg_open = 0;
+      init_phase = 0;
+      init_expected.delete();
     endfunction
 
     // link numbers wrap at 8 bits, the bench counts them without wrapping
@@ -774,8 +846,17 @@ package cpb_tb_pkg;
     // the number a header at this edge is compared with
     function longint compare_number(longint header_cycle);
       bit early;
-      early = prev_valid && (header_cycle == prev_last_cycle + 1);
+      early = prev_valid && header_cycle - prev_last_cycle <= longint'(EARLY_WINDOW_LAST);
       return expected + longint'(early && failed_live);
+    endfunction
+
+    // CK_D2 rises on E3, E5 and every second CK_ROOT edge after
+    function bit on_d2_edge(longint cycle);
+      return ((cycle - e0_cycle) % 2) == 1;
+    endfunction
+
+    function bit flit_end_on_d2(longint header_cycle);
+      return on_d2_edge(header_cycle + DIE_BEATS - 1);
     endfunction
 
     function bit new_flit_possible();
@@ -820,10 +901,10 @@ package cpb_tb_pkg;
       bit [FLIT_W-1:0] data;
       plan_t step;
       int kind;
-      int distance;
+      bit again;
       longint compare;
 
-      if (resend_request && (react_left == 0 || !new_flit_possible())) begin
+      if (resend_request && header_cycle >= resend_not_before && (react_left == 0 || !new_flit_possible())) begin
         send_seq = resend_from;
         resend_request = 0;
         resend_running = 1;
@@ -838,7 +919,17 @@ package cpb_tb_pkg;
         end
       end
 
-      resend = send_seq < next_seq;
+      step.gap = 0;
+      step.corrupt = CORRUPT_NONE;
+      step.value = -1;
+      step.again = 0;
+      step.align = ALIGN_ANY;
+      if (plan.size() > 0)
+        step = plan[0];
+
+      // a planned copy of the last new flit, sent before any retry asks for it
+      again = step.again && next_seq > 0;
+      resend = again || send_seq < next_seq;
       if (!resend) begin
         if (!traffic_on)
           return 0;
@@ -846,12 +937,7 @@ package cpb_tb_pkg;
           return 0;
       end
 
-      step.gap = 0;
-      step.corrupt = CORRUPT_NONE;
-      step.value = -1;
-      if (plan.size() > 0)
-        step = plan[0];
-      else if (corrupt_pm > 0 && rng.chance(corrupt_pm)) begin
+      if (plan.size() == 0 && corrupt_pm > 0 && rng.chance(corrupt_pm)) begin
         step.corrupt = CORRUPT_PAYLOAD + int'(rng.below(5));
         step.value = int'(rng.below(NUM_VC));
       end
@@ -860,8 +946,13 @@ package cpb_tb_pkg;
         gap_left = step.gap - 1;
         return 0;
       end
+      if (step.align != ALIGN_ANY && flit_end_on_d2(header_cycle) != (step.align == ALIGN_D2_EDGE))
+        return 0;
 
-      seq = resend ? send_seq : next_seq;
+      if (again)
+        seq = next_seq - 1;
+      else
+        seq = resend ? send_seq : next_seq;
       compare = compare_number(header_cycle);
       kind = step.corrupt;
       // a copy of a committed flit must not claim a slot, so its number only breaks away from
@@ -871,17 +962,12 @@ package cpb_tb_pkg;
       if ((kind == CORRUPT_SHARED || kind == CORRUPT_VC) && claim_unsettled(kind, step.value, vc, shared, resend, seq))
         kind = CORRUPT_PAYLOAD;
 
-      // a header 2 to 6 cycles after the last beat may or may not count as early, and after a
-      // failed flit the two readings differ, so the die waits
-      distance = int'(header_cycle - prev_last_cycle);
-      if (prev_valid && distance >= 2 && distance <= EARLY_WINDOW_LAST && failed_live)
-        return 0;
-
       if (plan.size() > 0)
         void'(plan.pop_front());
       if (resend) begin
         data = die_store[seq % SEQ_MOD];
-        send_seq++;
+        if (!again)
+          send_seq++;
       end else begin
         data = make_flit(seq, vc, shared);
         die_store[seq % SEQ_MOD] = data;
@@ -917,14 +1003,19 @@ package cpb_tb_pkg;
       bit [7:0] seq;
       bit [2:0] vc;
       bit shared;
+      bit slot_held;
       seq = cur_data[SEQ_LSB +: 8];
       vc = cur_data[VC_LSB +: 3];
       shared = cur_data[SHARED_BIT];
       cur_header_cycle = cycle;
-      cur_early = prev_valid && (cycle == prev_last_cycle + 1);
+      cur_early = prev_valid && cycle - prev_last_cycle <= longint'(EARLY_WINDOW_LAST);
       cur_doomed = cur_early && failed_live;
       cur_matched = seq == 8'(expected + longint'(cur_doomed));
-      if (!cur_early && releasing)
+
+      // the slot of a flit that failed is still held one edge past the early window when its last
+      // beat was taken on a CK_D2 edge
+      slot_held = cur_early || (prev_valid && cycle - prev_last_cycle == longint'(EARLY_WINDOW_LAST + 1) && prev_last_d2);
+      if (!slot_held && releasing)
         release_slot();
       cur_stored = 0;
       if (cur_matched) begin
@@ -936,7 +1027,7 @@ package cpb_tb_pkg;
           cur_stored = 1;
         end
       end
-      if (cur_early && releasing)
+      if (releasing)
         release_slot();
     endfunction
 
@@ -961,6 +1052,7 @@ package cpb_tb_pkg;
       if (bad) begin
         crc_errors++;
         ev_crc.push_back(cycle);
+        bad_end_cycles.push_back(cycle);
         request.seq = expected[7:0];
         request.deadline = cycle + RETRY_LATENCY_MAX;
         retry_expect.push_back(request);
@@ -983,6 +1075,7 @@ package cpb_tb_pkg;
       failed_live = cur_matched && cur_stored && bad && !cur_doomed;
       prev_valid = 1;
       prev_last_cycle = cycle;
+      prev_last_d2 = on_d2_edge(cycle);
     endfunction
 
     function void release_slot();
@@ -1006,7 +1099,10 @@ package cpb_tb_pkg;
         fail($sformatf("%s: credit for channel %0d, which does not exist", name, vc));
         return;
       end
-      if (init_phase && init_expected.size() > 0 && init_expected[0] == kind) begin
+      if (cfg_open) begin
+        init_seen.push_back(kind);
+        init_count++;
+      end else if (init_phase && init_expected.size() > 0 && init_expected[0] == kind) begin
         void'(init_expected.pop_front());
         init_count++;
         if (init_expected.size() == 0)
@@ -1050,6 +1146,8 @@ package cpb_tb_pkg;
         shared_held++;
       else
         reserved_held[vc]++;
+      if (cfg_open)
+        return;
       if (shared && shared_held > shared_init)
         fail($sformatf("%s: die holds %0d shared credits, more than the %0d configured", name,
                        shared_held, shared_init));
@@ -1137,6 +1235,12 @@ package cpb_tb_pkg;
         measure = replay_active() ? MEASURE_HELD : MEASURE_YES;
       if (word[NAK_BIT]) begin
         number = unwrap(word[NAK_SEQ_LSB +: 8], head);
+        // until the fetch has loaded LINK_SEQ_INIT the block may take it as 0, so a NAK of either
+        // number may or may not count. nothing is outstanding yet
+        if (!ready_prior && (word[NAK_SEQ_LSB +: 8] == 8'h00 || word[NAK_SEQ_LSB +: 8] == cfg.link_seq_init)) begin
+          ev_replay_maybe.push_back(cycle);
+          return;
+        end
         if (number <= sent) begin
           replays++;
           ev_replay.push_back(cycle);
@@ -1256,6 +1360,18 @@ package cpb_tb_pkg;
         {word_valid_true, word_true} = word_plan.pop_front();
         return;
       end
+      if (start_word != START_NONE && tx_valid_last && ready_true && rx_beat == 0 &&
+          tx_data_last[7:0] == next_new[7:0] && !order.pending()) begin
+        word_valid_true = 1;
+        if (start_word == START_ACK)
+          word_true = make_word(1, next_new[7:0], 0, 8'h00, noise_low, noise_high);
+        else
+          word_true = make_word(0, 8'h00, 1, next_new[7:0], noise_low, noise_high);
+        start_word = START_NONE;
+        start_word_cycle = cycle;
+        start_word_link = next_new;
+        return;
+      end
       if (repeat_state) begin
         // the far side reports its state on every edge, a round trip late
         far_state_t now;
@@ -1372,6 +1488,7 @@ package cpb_tb_pkg;
           take_credit(k.cycle, out.credit_vc, out.credit_shared);
 
         ready = (out.flit_ready === 1'b1);
+        ready_prior = ready_seen;
         // ready rises with the region masks, at most a few cycles ahead of the first initial credit
         if (ready && !ready_seen)
           ready_rise_cycle = k.cycle;
@@ -1387,6 +1504,7 @@ package cpb_tb_pkg;
 
         if (out.retry_valid === 1'b1) begin
           retries_seen++;
+          retry_cycles.push_back(k.cycle);
           if (trace)
             $display("trace %s edge %0d: retry request %0d", name, k.cycle, out.retry_seq);
           if (retry_expect.size() == 0) begin
@@ -1396,8 +1514,10 @@ package cpb_tb_pkg;
               fail($sformatf("%s: retry number %0d, expected %0d", name, out.retry_seq, retry_expect[0].seq));
             void'(retry_expect.pop_front());
           end
-          if (!resend_request)
+          if (!resend_request) begin
             react_left = int'(react_flits);
+            resend_not_before = k.cycle + longint'(resend_delay);
+          end
           resend_request = 1;
           resend_from = unwrap(out.retry_seq, next_seq - SEQ_MOD + 1);
         end
@@ -1420,6 +1540,8 @@ package cpb_tb_pkg;
             if (rx_beat == 0) begin
               rx_start_cycle = k.cycle;
               rx_new_in_flight = tx_data_last[7:0] == next_new[7:0];
+              if (k.cycle == start_word_cycle && rx_new_in_flight)
+                start_word_hit = 1;
               // beats already in the egress FIFO may leave after the credit, so this holds only
               // where the case asks for it
               if (no_send_after_free && !rx_new_in_flight && unwrap_near(tx_data_last[7:0], next_new) < freed_upto)
@@ -1456,6 +1578,8 @@ package cpb_tb_pkg;
       port_in_t in;
       if (k.reset_begin)
         reset_models(k.cycle);
+      if (k.since_e0 >= 0)
+        e0_cycle = k.cycle - longint'(k.since_e0);
       if (k.since_e0 == 11)
         take_config(k.cycle);
 
