@@ -658,6 +658,7 @@ module cpb_tb;
       env[port].stale_pm = 0;
       env[port].ack_hold = 0;
       env[port].ready_pm = 1000;
+      env[port].stall_pm = 0;
       env[port].react_flits = 0;
     end
   endtask
@@ -1128,6 +1129,57 @@ module cpb_tb;
       env[port].resend_delay = 0;
   endtask
 
+  // PCS ready is held low while a shared flit fails, so committed flits wait unread in the shared
+  // slots below its own, and a slot released with it would go to the resend. on odd ports the
+  // first resend fails too. the far side then loses the first flit after the stall, so the replay
+  // reads every slot again
+  task automatic stalled_cases();
+    int retry_index [PORTS];
+    int replays_before [PORTS];
+    int failed_at;
+    int waited;
+    bit done;
+
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++) begin
+      retry_index[port] = env[port].retry_cycles.size();
+      replays_before[port] = env[port].replays;
+      env[port].ready_pm = 0;
+      failed_at = NUM_VC + 3 + 2 * port;
+      for (int index = 0; index < failed_at; index++)
+        env[port].plan.push_back(plan_step(0, CORRUPT_NONE));
+      env[port].plan.push_back(plan_step(0, CORRUPT_PAYLOAD));
+      if (port % 2 == 1) begin
+        env[port].plan.push_back(plan_step(0, CORRUPT_NONE));
+        env[port].plan.push_back(plan_step(0, CORRUPT_CRC));
+      end
+      for (int vc = 0; vc < NUM_VC; vc++)
+        env[port].add_backlog(vc, SLOTS / NUM_VC + int'(vc < SLOTS % NUM_VC), edge_count);
+    end
+
+    // stall until every slot holds a committed flit
+    waited = 0;
+    done = 0;
+    while (!done && waited < 1500) begin
+      @(negedge ck_root);
+      waited++;
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (env[port].commit_data.size() < SLOTS || env[port].cur_active || env[port].plan.size() > 0)
+          done = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      expect_count(port, "committed flits waiting behind the stalled PCS", env[port].commit_data.size(), SLOTS);
+      expect_count(port, "retry requests for a flit failed behind the stalled PCS",
+                   env[port].retry_cycles.size() - retry_index[port], 1 + port % 2);
+      env[port].ready_pm = 1000;
+      env[port].nak_next_new_flit = 1;
+    end
+    wait_quiet(3000);
+    for (int port = 0; port < PORTS; port++)
+      expect_count(port, "replays after the stalled PCS", env[port].replays - replays_before[port], 1);
+  endtask
+
   // second errors during a die-side retry, then random errors and gaps
   task automatic test_die_errors();
     gap_case_t cases [$];
@@ -1170,6 +1222,7 @@ module cpb_tb;
     cases.push_back(gap_case(GAP_COPY_SHARED, 4, ALIGN_BETWEEN));
     cases.push_back(gap_case(GAP_COPY_SHARED, 6));
     gap_cases(cases);
+    stalled_cases();
 
     traffic_all(1, round_trip);
     wait_cycles(300);
@@ -1187,6 +1240,9 @@ module cpb_tb;
       env[port].beat_gap_pm = 60;
       env[port].flit_gap_pm = 300;
       env[port].flit_gap_max = 9;
+      env[port].stall_pm = 12;
+      env[port].stall_max = 40;
+      env[port].far_nak_pm = 10;
     end
     wait_cycles(2000);
     read_counters();
@@ -1265,6 +1321,78 @@ module cpb_tb;
                      env[port].credits_returned.size() - credits_before[port],
                      int'(env[port].start_word_link - head_before[port]));
     end
+  endtask
+
+  // PCS ready is held low from before a NAK, so the replay copy of the flit that it names cannot
+  // leave, and the far side then acknowledges that flit. the die spends the credit at once on a
+  // flit of the same channel, which can only take that flit's slot, so a credit returned before
+  // the read has ended shows as a changed copy. the two rounds give the flit's number all four
+  // values of its low two bits across the ports
+  task automatic stalled_replay_ack();
+    int     vc [PORTS];
+    longint flit_link [PORTS];
+    bit     spent [PORTS];
+    int     waited;
+    bit     done;
+
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < NUM_VC; channel++)
+        env[port].endless[channel] = 0;
+    for (int round = 0; round < 2; round++) begin
+      // padding flits set the number of the flit to acknowledge
+      wait_quiet();
+      for (int port = 0; port < PORTS; port++)
+        env[port].add_backlog(0, int'((longint'(port + 2 * round) - env[port].next_new) & 3), edge_count);
+      wait_quiet();
+
+      for (int port = 0; port < PORTS; port++) begin
+        vc[port] = (port + round) % NUM_VC;
+        flit_link[port] = env[port].next_new;
+        spent[port] = 0;
+        env[port].ack_hold = 1;
+        env[port].add_backlog(vc[port], 2, edge_count);
+      end
+      waited = 0;
+      done = 0;
+      while (!done && waited < 800) begin
+        @(negedge ck_root);
+        waited++;
+        done = 1;
+        for (int port = 0; port < PORTS; port++)
+          if (env[port].next_new < flit_link[port] + 2 || env[port].commit_data.size() > 0 ||
+              env[port].rx_beat != 0 || env[port].tx_valid_last)
+            done = 0;
+      end
+      if (!done)
+        fail("the flits to replay behind the stalled PCS did not all reach the far side");
+
+      for (int port = 0; port < PORTS; port++) begin
+        env[port].ready_pm = 0;
+        env[port].word_plan.push_back(word_entry(0, 0, 1, flit_link[port], 0));
+      end
+      wait_cycles(40);
+      for (int port = 0; port < PORTS; port++)
+        env[port].word_plan.push_back(word_entry(1, flit_link[port], 0, 0, 0));
+      repeat (300) begin
+        @(negedge ck_root);
+        for (int port = 0; port < PORTS; port++) begin
+          if (!spent[port] && env[port].reserved_held[vc[port]] > 0) begin
+            spent[port] = 1;
+            env[port].add_backlog(vc[port], 1, edge_count);
+          end
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        env[port].ready_pm = 1000;
+        env[port].ack_hold = 0;
+        if (!spent[port])
+          env[port].add_backlog(vc[port], 1, edge_count);
+      end
+    end
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      for (int channel = 0; channel < NUM_VC; channel++)
+        env[port].endless[channel] = 1;
   endtask
 
   // replays, acknowledgements during them, stale numbers and broken words
@@ -1361,6 +1489,7 @@ module cpb_tb;
     // every older flit and replays nothing
     for (int kind = START_ACK; kind <= START_NAK; kind++)
       start_word_case(kind);
+    stalled_replay_ack();
 
     // random far-side trouble, with ACK and NAK numbers just beyond the flits sent. these name no
     // outstanding flit, and are spread so that every bit of the next new number is seen 0 and 1
@@ -2054,6 +2183,10 @@ module cpb_tb;
       for (int vc = 0; vc < NUM_VC; vc++)
         env[port].endless[vc] = bench_rng.below(4) != 0;
       env[port].endless[bench_rng.below(NUM_VC)] = 1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      env[port].stall_pm = bench_rng.below(16);
+      env[port].stall_max = 8 + bench_rng.below(40);
     end
     wait_cycles(2500);
     read_counters();

@@ -438,6 +438,9 @@ package cpb_tb_pkg;
     int unsigned rt;
     int unsigned rt_jitter;
     int unsigned ready_pm;
+    int unsigned stall_pm;
+    int unsigned stall_max;
+    int          stall_left;
     int unsigned far_nak_pm;
     int unsigned bad_check_pm;
     int unsigned stale_pm;
@@ -603,6 +606,9 @@ package cpb_tb_pkg;
       rt = 200;
       rt_jitter = 0;
       ready_pm = 1000;
+      stall_pm = 0;
+      stall_max = 0;
+      stall_left = 0;
       far_nak_pm = 0;
       bad_check_pm = 0;
       stale_pm = 0;
@@ -681,6 +687,7 @@ package cpb_tb_pkg;
       shared_held = 0;
       free_shared = 0;
       ready_true = 1;
+      stall_left = 0;
       word_true = '0;
       word_valid_true = 0;
       rx_beat = 0;
@@ -1608,7 +1615,16 @@ package cpb_tb_pkg;
 
       // pcs ready and far word: true values only at CK_D4 edges
       if (k.d4) begin
-        ready_true = (ready_pm >= 1000) || rng.chance(ready_pm);
+        // stretches of ready low
+        if (stall_left > 0) begin
+          stall_left--;
+          ready_true = 0;
+        end else if (stall_pm > 0 && rng.chance(stall_pm)) begin
+          stall_left = int'(rng.below(stall_max));
+          ready_true = 0;
+        end else begin
+          ready_true = (ready_pm >= 1000) || rng.chance(ready_pm);
+        end
         if (k.live) begin
           choose_word(k.cycle);
         end else begin
