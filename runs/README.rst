@@ -162,7 +162,7 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - as route-port-2 and route-top-3, byte for byte
      - SIGNOFF PASS at both levels, all own checks pass
    * - `release-1.0 <release-1.0.rst>`_
-     - ``make signoff`` from a clean clone of commit 3f5c1a6, both levels to GDS and hand-off
+     - ``make signoff`` from a clean clone of commit c3c46aa, both levels to GDS and hand-off
      - +105.1 partition, +41.3 top
      - 0
      - +9.2 partition, +9.1 top

@@ -1,7 +1,7 @@
 release-1.0: make signoff from a clean clone
 =============================================
 
-Commit 3f5c1a6, which holds the layouts and figures of route-port-3 and route-top-4, was cloned into a new folder outside the working copy, its ``build/`` linked to an empty folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=8`` was run once. Nothing else was given to it. Every line of its output was stamped with the time.
+Commit c3c46aa was cloned into a new folder outside the working copy, its ``build/`` linked to an empty folder, and ``make signoff THREADS=8 SIGNOFF_JOBS=8`` was run once. Nothing else was given to it. Every line of its output was stamped with the time. The commit holds the layouts and figures of route-port-3 and route-top-4, and a testbench made stricter after them (the interface's simultaneous requests, and the cases that catch a slot released early).
 
 .. list-table::
    :header-rows: 1
@@ -10,19 +10,19 @@ Commit 3f5c1a6, which holds the layouts and figures of route-port-3 and route-to
      - time
      - result
    * - synthesis, layout, GDS, views and written constraints of ``cpb_port``
-     - 57 s
+     - 1 min 34 s
      - 23,497 routed cells, byte for byte the files of route-port-3
    * - the same for ``cpb_top``
-     - 2 min 10 s
+     - 3 min 7 s
      - 22,315 routed cells, byte for byte the files of route-top-4
    * - sign-off of ``cpb_port``
-     - 6 min 28 s
+     - 9 min 52 s
      - SIGNOFF PASS, 27 passed
    * - sign-off of ``cpb_top``
-     - 12 min 2 s
+     - 15 min 28 s
      - SIGNOFF PASS, 29 passed
    * - own checks
-     - 1 min 10 s
+     - 1 min 12 s
      - all 14 reports pass
    * - hand-off set
      - under 1 s
@@ -33,16 +33,34 @@ Commit 3f5c1a6, which holds the layouts and figures of route-port-3 and route-to
     SIGNOFF PASS cpb_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS cpb_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The goals check passed at both levels, the partition's outline at 6,386 um2 (goal 6,400) and the die at 49,964 um2 (goal 50,500). The record check compared each level's figures with ``runs/signoff.csv`` and passed, 21 items at the partition and 22 at the top. The lock check found no locked limits beside the clone, which lies outside the project's working folder, and had nothing to judge there. In the working copy it passes (runs route-port-3 and route-top-4).
+The goals check passed at both levels, the partition's outline at 6,386 um2 (goal 6,400) and the die at 49,964 um2 (goal 50,500). The record check compared each level's figures with ``runs/signoff.csv`` and passed, 21 items at the partition and 22 at the top. The lock check found no locked limits beside the clone, which lies outside the project's working folder, and had nothing to judge there. In the working copy it passes (runs route-port-3 and route-top-4). The mutant check caught 27 of 30 mutants at the partition, with the three known survivors in the counters' upper halves, and 30 of 30 at the top.
 
-Against the working copy's build of route-port-3 and route-top-4, the DEF, GDS, netlist, parasitics, timing views, abstracts and written constraints of both levels are byte for byte the same, and so are the fourteen reports of the own checks and all 26 files of the hand-off set. Of the sign-off figures only the processor time of the RTL simulation differs (0.58 s against 0.77 s at the partition). The figures of the README's targets table and of the route-port-3 and route-top-4 records are therefore those of this run.
+Against the working copy's build of route-port-3 and route-top-4, the DEF, GDS, netlist, parasitics, timing views, abstracts and written constraints of both levels are byte for byte the same, and so are all 26 files of the hand-off set and thirteen of the fourteen own-check reports. The figures of the README's targets table and of the route-port-3 and route-top-4 records are therefore those of this run. What differs comes from the stricter testbench, whose workload run ends 60 ns earlier and gives the activity for power and IR drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-port-3, route-top-4
+     - release-1.0
+   * - power in the workload, partition and top
+     - 8.461 mW, 138.83 mW
+     - 8.526 mW, 139.12 mW
+   * - static IR drop of the partition, VDD and VSS
+     - 0.247%, 0.240%
+     - 0.249%, 0.243%
+   * - summed IR drop, VDD and VSS (own check)
+     - 1.84%, 1.90%
+     - 1.84%, 1.90%
 
 The DRC deck of the sign-off command checks a draw of 10 um windows, not the whole die: 36 of the partition's 72 windows and 105 of the top's 522 in this run. Both draws found no violation. Further draws are recorded in the runs table.
+
+An earlier run of ``make signoff`` on commit 3f5c1a6, before the testbench was made stricter, had given the same layouts, verdicts and own checks. It was repeated on c3c46aa because the bench is part of the sign-off.
 
 Hand-off set
 ------------
 
-``build/handoff/SHA256SUMS`` of this run::
+``build/handoff/SHA256SUMS`` of this run, the same as on commit 3f5c1a6::
 
     ace635cafd6bf92064460fe10a43dc75f19641f14571f91863672627a183727d  ./cpb_port/constraints/cpb_common.sdc
     e71ffe7ab470331c657beae63816498d52666727aa212297818b66e3c40668df  ./cpb_port/constraints/cpb_port.func.sdc
