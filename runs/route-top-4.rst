@@ -94,25 +94,52 @@ Global route left no overflow. 4.1% of the die is above 100% of what detailed ro
 Configuration, status and pass-through
 --------------------------------------
 
-The worst paths were read in a separate timing session at the slow corner on the flow's final netlist and parasitics, and the routed wires were measured from the DEF against the distance between their pins. Neither script is kept in the repository.
+The worst path of each interface of the top is reported by ``make report-interface-paths`` (``scripts/interface_paths.tcl``), which times the top alone with the partition's timing views in the functional mode. The routed wires are measured against the distance between their pins by ``make report-wire-detours`` (``scripts/wire_detours.py``), which reads the final DEF and states its definitions of length and distance in its report. The figures first given here came from a session on the flow's final netlist and parasitics and from a measurement whose script was not kept. Run on the flow's netlist and parasitics, the timing report gives the same three slacks. On sign-off's netlist and extraction, which are the report's defaults, the same paths have 2 to 14 ps more slack.
 
-.. list-table::
+.. list-table:: Worst setup paths at the slow corner
    :header-rows: 1
 
    * - paths
      - route-top-3
-     - route-top-4
+     - route-top-4, flow's parasitics
+     - route-top-4, sign-off's parasitics
    * - CK_ROOT to the partitions' configuration pins
      - +92.2 ps
-     - +130.3 ps (``u_cfg_cdc.cfg_q[140]`` to ``u_port2/cfg_credit_init[2]``)
+     - +130.3 ps
+     - +132.4 ps (``u_cfg_cdc.cfg_q[140]`` to ``u_port2/cfg_credit_init[2]``)
    * - partitions' status pins to the top
      - +171.1 ps
-     - +164.1 ps (``u_port3/sts_flits_in[6]`` to ``u_cfg_cdc.snap_hold_q[102]``)
+     - +164.1 ps
+     - +177.8 ps (``u_port3/sts_flits_in[6]`` to ``u_cfg_cdc.snap_hold_q[102]``)
    * - pass-through, first stage to second
      - +276.3 ps
      - +275.5 ps
+     - +281.6 ps (``u_lt_pipe.north_q[114]`` to ``u_lt_pipe.south_q[114]``)
 
-None of these paths is critical, so the configuration hold registers were left where the placer put them. The configuration nets that meet a partition pin are routed within 12% of the distance between their pins (median 5%). The pass-through chains, traced from each first-stage flop through its repeaters to the second stage, are within 1% of the flop distance in the median, and 4 of 285 traced bits are more than 20% longer (the worst, bit 251, 268 um for 186 um). Ten of the 109 two-pin status nets of ``u_port0`` detour, by 1.3 to 3.7 times the pin distance (``sts_crc_errors[6]``: 106 um for 28 um). Their capture gates were placed in the bus channel above ``u_port0``, and the routes leave the pins on the partition's east edge, run down on M7 over the partition and come back up to the gates. The first build showed twelve such detours. They cost no timing and were left.
+None of these paths is critical, so the configuration hold registers were left where the placer put them.
+
+.. list-table:: Routed length against pin distance
+   :header-rows: 1
+
+   * - nets
+     - first measurement
+     - ``report-wire-detours``
+   * - configuration nets at a partition pin (184)
+     - within 12%, median 5%
+     - median +1.6%, 6 more than 20% longer, worst 2.40 times (``u_port0/cfg_region_base[13]``, 84.6 um for 35.3 um)
+   * - pass-through chains, first-stage flop to second
+     - 285 bits traced, median within 1%, 4 more than 20% longer, worst bit 251 (268 um for 186 um)
+     - 288 bits traced, median +1.1%, 4 more than 20% longer, worst bit 251 (267.7 um for 185.7 um)
+   * - status nets of ``u_port0``
+     - 10 of 109 two-pin nets detour, 1.3 to 3.7 times
+     - all 162 have two pins, 13 more than 20% longer (1.25 to 3.74 times), 10 of them more than 1.3 times
+   * - ``sts_crc_errors[6]``
+     - 106 um for 28 um
+     - 106.2 um for 28.4 um
+
+The pass-through chains run from each first-stage flop through its buffers and inverters to the second stage, and each chain has one branch off its nets. In 285 chains it ends at a scan input, and in the other 3 (bits 25, 105 and 130) it starts at a second buffer. Without them the count is the 285 bits of the first measurement, which may have stopped at such a fork. The median is +1.1% with or without them.
+
+Twelve of the 13 status detours end at capture gates placed in the bus channel above ``u_port0`` and are routed partly on M7. The routes leave the pins on the partition's east edge, run down on M7 over the partition and come back up to the gates. The first measurement had found twelve such detours on the first build. Three of the configuration detours to ``u_port0`` end at buffers in the same channel and take the same way (``cfg_region_base[13]`` runs down to y = 86 um on M7 and comes back up in the channel east of the partition). The first measurement's configuration figures and its count of 109 two-pin status nets could not be reproduced, and the cause is unknown because that script was not kept. The paths through these nets meet timing at both corners, so the detours were left.
 
 Sign-off
 --------

@@ -8,11 +8,12 @@ CHECK_THREADS ?= 4
 # sign-off's final netlists, extracted parasitics, reports and workload run of each level
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/cpb_port/layout/final.v
-CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/cpb_top/layout/final.v
-check_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
+CHECK_TOP_RUN ?= cpb_top
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/layout/final.v
+check_spef = $(CHECK_SIGNOFF)/$(if $(filter cpb_top,$(1)),$(CHECK_TOP_RUN),$(1))/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
 CHECK_PORT_REPORT ?= $(CHECK_SIGNOFF)/cpb_port/report.json
-CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF)/cpb_top/report.json
-CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/cpb_top/bench/run.*workload*.log)
+CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/report.json
+CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/bench/run.*workload*.log)
 
 # final layouts, and the partition's views that the top is built with
 CHECK_PORT_LAYOUT ?= $(BUILD)/cpb_port/6_final.def
@@ -25,7 +26,8 @@ CHECK_CELL_LEF = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CHECK_LEF = $(CHECK_CELL_LEF) $(CHECK_PORT_VIEW_LEF)
 CHECK_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-CHECK_TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cpb_top.json"))["files"]))')
+CHECK_TOP_DESIGN ?= designs/cpb_top.json
+CHECK_TOP_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_TOP_DESIGN))
 
 # stop at the first input that is missing or empty: $(call check_inputs,CHECK,FILES)
 define check_inputs
@@ -173,3 +175,37 @@ check-handoff-sdc:
 	  $(foreach run,$(CHECK_SDC_RUNS),$(CHECK_DIR)/handoff_sdc/$(run)/written.tsv)
 	python3 -B scripts/handoff_sdc.py --report $(CHECK_DIR)/handoff_sdc.txt \
 	  $(foreach run,$(CHECK_SDC_RUNS),$(subst .,:,$(run)):$(CHECK_DIR)/handoff_sdc/$(run))
+
+# Reports for the run records, outside own-checks. The variables below point them at another layout.
+REPORT_DIR ?= $(BUILD)/reports
+REPORT_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+REPORT_TOP_SPEF_SLOW ?= $(call check_spef,cpb_top,slow)
+REPORT_TOP_SPEF_FAST ?= $(call check_spef,cpb_top,fast)
+REPORT_TOP_LAYOUT ?= $(CHECK_TOP_LAYOUT)
+REPORT_LEF ?= $(CHECK_LEF)
+report_spef = $(if $(filter fast,$(1)),$(REPORT_TOP_SPEF_FAST),$(REPORT_TOP_SPEF_SLOW))
+
+.PHONY: report-interface-paths report-wire-detours
+
+# stop at the first input that is missing or empty: $(call report_inputs,REPORT,FILES)
+define report_inputs
+	@for file in $(2); do \
+	  test -s $$file || { echo "$(1): cannot run, $$file is missing or empty"; exit 1; }; \
+	done
+endef
+
+# worst functional path of each interface group of the top alone, setup at the slow corner and hold at the fast
+$(REPORT_DIR)/interface_paths/%.tsv: check-force
+	$(call report_inputs,interface_paths,$(REPORT_TOP_NETLIST) $(call report_spef,$*) $(CHECK_PORT_VIEW_LEF) $(call check_view_lib,$*))
+	rm -f $@
+	$(call check_session,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=cpb_top CHECK_MODE=func \
+	  CHECK_CORNER=$* CHECK_OUTPUT=$@ TOP_NETLIST=$(REPORT_TOP_NETLIST) TOP_SPEF=$(call report_spef,$*) \
+	  PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$*),scripts/interface_paths.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
+
+report-interface-paths: $(REPORT_DIR)/interface_paths/slow.tsv $(REPORT_DIR)/interface_paths/fast.tsv
+	python3 -B scripts/interface_paths.py --setup $(word 1,$^) --hold $(word 2,$^) --report $(REPORT_DIR)/interface_paths.txt
+
+# routed length of the configuration, pass-through and status wires against their pin distance
+report-wire-detours:
+	python3 -B scripts/wire_detours.py --def $(REPORT_TOP_LAYOUT) --lef $(REPORT_LEF) --report $(REPORT_DIR)/wire_detours.txt \
+	  --nets $(REPORT_DIR)/wire_detours.tsv

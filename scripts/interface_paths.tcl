@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] load_timing.tcl]
+
+# A pattern that names nothing stops the session, so that a renamed port or pin never turns into a
+# group without paths.
+proc objects {kind args} {
+  set found [get_$kind -quiet {*}$args]
+  if {![llength $found]} {
+    error "no $kind match $args"
+  }
+  return $found
+}
+
+set macros [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]
+if {[llength $macros] != 16} {
+  error "expected 16 buffer macros, found [llength $macros]"
+}
+proc macro_pins {names} {
+  set found {}
+  foreach name $names {
+    lappend found {*}[get_pins -of_objects $::macros -filter "name =~ $name"]
+  }
+  if {![llength $found]} {
+    error "no macro pins match $names"
+  }
+  return $found
+}
+
+# interface groups
+# The groups must not overlap, because the timer puts a path into every group that it matches. The
+# scan group takes every path to a scan input, so that the stitching of the chains, which functional
+# mode still times, shows in no other group.
+set groups {}
+proc group {name args} {
+  group_path -name $name {*}$args
+  if {$name ni $::groups} {
+    lappend ::groups $name
+  }
+}
+
+group die_in -from [objects ports {die*_flit_data* die*_flit_valid}]
+group die_out -to [objects ports {die*_flit_ready die*_retry_* die*_credit_*}]
+
+group pcs_far_in -from [objects ports {pcs*_tx_ready far*_ack_*}]
+group pcs_out -to [objects ports {pcs*_tx_data* pcs*_tx_valid}]
+
+group macro_write -through [objects pins u_port*/buf_wr_*] -to [macro_pins {wdata_in* waddr_in* wen_in}]
+group macro_read_data -through [macro_pins rdata_out*] -to [objects pins u_port*/buf_rd_data*]
+group macro_read_address -through [objects pins {u_port*/buf_rd_addr* u_port*/buf_rd_en}] \
+  -to [macro_pins {raddr_in* ren_in}]
+
+group configuration -to [objects pins u_port*/cfg_*]
+group status -through [objects pins u_port*/sts_*]
+set hclk_ends [objects pins -filter "name != SI" [all_registers -clock HCLK -data_pins]]
+group registers -from [objects clocks HCLK] -to [concat $hclk_ends [objects ports -filter "direction == output" ahb_*]]
+
+group pass_in -from [objects ports lt_in*] -to [objects pins u_lt_pipe.north_q*/D]
+group pass_stages -from [objects cells u_lt_pipe.north_q*] -to [objects pins u_lt_pipe.south_q*/D]
+group pass_out -from [objects cells u_lt_pipe.south_q*] -to [objects ports lt_out*]
+
+group scan -from [objects ports scan_in*]
+group scan -to [concat [objects ports scan_out*] [objects pins */SI] [objects pins u_port*/scan_in*]]
+group scan -through [objects pins u_port*/scan_out*]
+
+proc clock_name {clock} {
+  expr {$clock eq "NULL" || $clock eq "" ? "-" : [get_name $clock]}
+}
+proc path_row {check group end} {
+  set launch [clock_name [get_property $end startpoint_clock]]
+  set capture [clock_name [get_property $end endpoint_clock]]
+  return [join [list $check $group [format %.1f [get_property $end slack]] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+    $launch $capture [$end path_group_name]] \t]
+}
+
+# worst path of each group, then of the timer's own groups
+set rows {}
+foreach {check delay} {setup max hold min} {
+  foreach name $groups {
+    set ends [find_timing_paths -path_delay $delay -path_group $name -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      error "$check: group $name has no path"
+    }
+    lappend rows [path_row $check $name [lindex $ends 0]]
+  }
+  set rest {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    if {[$end path_group_name] in $groups} {
+      continue
+    }
+    if {$rest eq "" || [get_property $end slack] < [get_property $rest slack]} {
+      set rest $end
+    }
+  }
+  if {$rest eq ""} {
+    error "$check: no path outside the groups"
+  }
+  lappend rows [path_row $check rest $rest]
+}
+
+set out [open $::env(CHECK_OUTPUT) w]
+puts $out "# netlist $::env(TOP_NETLIST)"
+puts $out "# parasitics $::env(TOP_SPEF)"
+puts $out "# views $::env(PORT_VIEW_LIB)"
+puts $out [join {check group slack_ps startpoint endpoint launch_clock capture_clock path_group} \t]
+puts $out [join $rows \n]
+close $out
