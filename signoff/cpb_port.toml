@@ -78,3 +78,24 @@ output_ns = [0.0, 2.2]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# counter_wrap simulates 932 us, because FLITS_OUT needs 65,536 flits at one per 16 CK_ROOT cycles before
+# its upper half moves. It takes 8 to 14 s of processor time against 0.9 s for the design's twelve runs
+# together, which gate-level simulation repeats from four starts on each netlist, so it counts for
+# coverage and mutants only.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "rtl/cpb_sync.sv",
+  "rtl/cpb_reset_sync.sv",
+  "rtl/cpb_sram_1r1w_128x64.sv",
+  "rtl/cpb_flit_buffer.sv",
+  "rtl/cpb_regs.sv",
+  "rtl/cpb_cfg_cdc.sv",
+  "rtl/cpb_lt_pipe.sv",
+  "rtl/cpb_top_clock_ctrl.sv",
+  "rtl/cpb_top.sv",
+  "tb/cpb_tb_pkg.sv",
+  "tb/cpb_tb.sv"
+]
+plusargs = ["+test=counter_wrap +seed=1"]

@@ -2199,6 +2199,90 @@ module cpb_tb;
     read_counters();
   endtask
 
+  // counter_wrap far side
+  localparam int unsigned WRAP_COUNT = 'h10000;
+  localparam int unsigned WRAP_PAUSE_EDGES = 16;
+
+  bit          wrap_words = 0;
+  bit          wrap_after_d4 = 0;
+  bit          wrap_broken_turn [PORTS];
+  int unsigned wrap_broken [PORTS];
+  int unsigned wrap_pause [PORTS];
+
+  function automatic bit [63:0] wrap_word(int port);
+    longint next_new;
+    bit [63:0] word;
+    int flip;
+    next_new = env[port].next_new + longint'(env[port].rx_new_in_flight);
+    wrap_broken_turn[port] = !wrap_broken_turn[port];
+
+    // with the low half of LINK_ERRORS all ones, only NAKs go out for a while, so FLITS_OUT and
+    // REPLAYS count against a full low half that is not their own
+    if (wrap_broken[port] == WRAP_COUNT - 1 && wrap_pause[port] < WRAP_PAUSE_EDGES) begin
+      wrap_pause[port]++;
+      wrap_broken_turn[port] = 0;
+    end
+
+    // broken words carry a live ACK or NAK, so acting on one shows as a wrong credit or replay
+    if (wrap_broken_turn[port]) begin
+      wrap_broken[port]++;
+      word = make_word(env[port].rng.below(2) == 1, 8'(next_new - 1), env[port].rng.below(2) == 1,
+                       8'(next_new - longint'(env[port].rng.below(2))), 8'h00, 8'h00);
+      flip = 32 + int'(env[port].rng.below(32));
+      word[flip] = ~word[flip];
+      return word;
+    end
+    return make_word(env[port].rng.below(2) == 1, 8'(next_new - 1), 1, 8'(next_new), 8'h00, 8'h00);
+  endfunction
+
+  // a NAK must name exactly the next new number, which the bench knows only once it has taken the
+  // beat of the last CK_D4 edge, so each word is queued on the CK_ROOT edge after that one
+  always @(posedge ck_root) begin
+    if (wrap_words && wrap_after_d4 && live)
+      for (int port = 0; port < PORTS; port++)
+        env[port].word_plan.push_back({1'b1, wrap_word(port)});
+    wrap_after_d4 = tick_next.d4;
+  end
+
+  function automatic bit wrap_words_done();
+    for (int port = 0; port < PORTS; port++)
+      if (env[port].link_errors < WRAP_COUNT + 64 || env[port].replays < WRAP_COUNT + 64)
+        return 0;
+    return 1;
+  endfunction
+
+  // upper halves of the counters: LINK_ERRORS and REPLAYS pass 0x10000 on every port, and
+  // FLITS_OUT passes it on port 0, which takes 65,536 flits at full rate
+  task automatic test_counter_wrap();
+    if (!$test$plusargs("timeout_us"))
+      timeout_us = int'($ceil(1.2e6 * period_ns / 1000.0));
+    power_up();
+    release_rst();
+    wait_ready();
+    lt_change_every = 16;
+    for (int port = 0; port < PORTS; port++) begin
+      wrap_broken_turn[port] = 0;
+      wrap_broken[port] = 0;
+      wrap_pause[port] = 0;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        env[port].endless[vc] = 1;
+      env[port].rt = round_trip;
+      env[port].traffic_on = port == 0;
+    end
+    wrap_words = 1;
+
+    while (!wrap_words_done())
+      wait_cycles(256);
+    read_counters();
+    while (env[0].flits_out < WRAP_COUNT + 8)
+      wait_cycles(256);
+    read_counters();
+
+    wrap_words = 0;
+    drain();
+    read_counters();
+  endtask
+
   initial begin
     logic probe;
     void'($value$plusargs("test=%s", test_name));
@@ -2231,6 +2315,7 @@ module cpb_tb;
       "resets": test_resets();
       "random": test_random();
       "model_cases": test_model_cases();
+      "counter_wrap": test_counter_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
