@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below is a case that fails on the plan as first written, with the fix that the specification now carries and the test or run that covers it. Findings R10 to R14 come from a second reading of the plan and the requirements; they were worked through the specification before the RTL was written.
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan. Each finding below is a case that fails on the plan as first written, with the fix that the specification now carries and the test or run that covers it. Findings R10 to R14 come from a second reading of the plan and the requirements; they were worked through the specification before the RTL was written. Finding R15 comes from a review of release 1.0 and is fixed in release 1.1 by a change of the routed top.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - medium
      - A CK_ROOT register cleared as reset reaches the partition gates ``pcs_tx_valid`` until the functional reset ends.
      - testbench assertion that ``pcsN_tx_valid`` is low through reset and at the first CK_D4 edge
+   * - R15
+     - On any port, ``REGION_1`` is written equal to ``REGION_0`` (``BASE`` 0, ``SIZE`` 1), or any ``REGION_c`` inside the union of the regions below it, and ``rst_n`` is pulsed. After the fetch channel c owns no slot and gets no reserved credit, so its flits depend on shared slots that other channels can hold, and it can deadlock behind them. Release 1.0 left the rule to software.
+     - high
+     - The fetch checks each port on the values that it copies. A port whose regions leave a channel without a slot of its own takes its reset regions and ``CREDIT_INIT``, and its ``CFG_REJECTED`` bit in ``STATUS`` is set (sticky, write 1 to clear). Valid configurations are applied as before. Made as a change of the routed 1.0 top (specification, Release 1.1).
+     - ``registers`` run of the 1.1 testbench: a region inside lower ones for every channel index, valid edges, the status bit, writes during the fetch and traffic on every channel after a rejection; sign-off configuration ``cpb_top-eco1`` (run release-1.1)

@@ -157,14 +157,16 @@ The registers act on a port only at the end of a reset by ``rst_n``, when the po
 3. Read ``ID`` (0x43504201) and ``PARAMS``, whose bits 2:0 give ``NUM_VC``.
 4. For each port p, write ``REGION_c`` at 0x100 x (p + 1) + 4 x c for every channel c, ``CREDIT_INIT`` at offset 0x20 and ``LINK_SEQ_INIT`` at offset 0x24. Every channel must get at least one slot of its own. A ``CREDIT_INIT`` above the number of slots in no region is cut to that number. Writes must be 32 bits wide, because byte and halfword writes are ignored.
 5. Release ``rst_n`` together with the PCS.
-6. Poll ``STATUS`` until ``CFG_LOADED`` (bits 3:0) reads 0xF, and check that ``PHASE_ERROR`` (bits 7:4) is 0. Each port then returns its initial credits and raises ``dieN_flit_ready``.
+6. Poll ``STATUS`` until ``CFG_LOADED`` (bits 3:0) reads 0xF, and check that ``PHASE_ERROR`` (bits 7:4) and ``CFG_REJECTED`` (bits 11:8) are 0. Each port then returns its initial credits and raises ``dieN_flit_ready``.
+
+From release 1.1 a port whose regions leave a channel without a slot of its own is not given them: it runs on its reset regions and ``CREDIT_INIT``, with ``LINK_SEQ_INIT`` as written, and its ``CFG_REJECTED`` bit is set. The die adapter of that port then receives the reset configuration's initial credits (one reserved credit per channel, then 16 - ``NUM_VC`` shared credits), and software must correct the registers and pulse ``rst_n`` again to apply its own configuration. Write 1 to the bit to clear it. Release 1.0 applied such a configuration, and the channel without a slot could deadlock behind the others.
 
 A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are at most about 45 ns old (six HCLK cycles between copies and the time of the copy).
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from the repository and the installed tools, runs the sign-off command and the project's own checks, and then gathers the hand-off set in ``build/handoff/`` (``make handoff`` gathers it again from a finished build). ``build/`` is never committed. ``build/handoff/SHA256SUMS`` lists every file of the set.
+``make signoff`` builds both levels of release 1.0 from the repository and the installed tools, makes the change of release 1.1 on the routed 1.0 top, runs the sign-off command on the partition, the 1.0 top and the 1.1 top, and the project's own checks on the 1.1 layout, and then gathers the hand-off set of release 1.1 in ``build/handoff/`` (``make handoff`` gathers it again from a finished build). The partition's files are those of release 1.0, which release 1.1 does not change, and the top's are those of the 1.1 layout. ``build/`` is never committed. ``build/handoff/SHA256SUMS`` lists every file of the set.
 
 .. list-table:: Hand-off set
    :header-rows: 1

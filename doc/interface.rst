@@ -287,7 +287,7 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
      - ``STATUS``
      - RO, W1C
      - 0
-     - [3:0] ``CFG_LOADED`` per port (RO), [7:4] ``PHASE_ERROR`` per port (sticky, write 1 to clear)
+     - [3:0] ``CFG_LOADED`` per port (RO), [7:4] ``PHASE_ERROR`` per port (sticky, write 1 to clear), [11:8] ``CFG_REJECTED`` per port (sticky, write 1 to clear)
    * - 0x008
      - ``PARAMS``
      - RO
@@ -334,7 +334,11 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
      - 0
      - acknowledgement words discarded for a wrong ``CHECK``
 
-Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel. Software must give each channel at least one slot of its own, or that channel can deadlock behind others.
+Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; a ``SIZE`` of 0 counts as 1. A slot claimed by several regions belongs to the lowest channel, and a channel owns the slots of its region that no lower channel claims. Channel 0 always owns slot ``BASE`` of ``REGION_0``.
+
+Every channel must own at least one slot at every port, because a channel without one depends on shared slots that other channels can hold, and can deadlock behind them. The fetch after ``rst_n`` checks this for each port on the values that it copies. A port whose ``REGION_c`` registers leave some channel without a slot of its own is rejected: it takes the reset values of ``REGION_c`` (``BASE`` = c, ``SIZE`` = 1) and of ``CREDIT_INIT`` (16 - ``NUM_VC``) instead, and its ``CFG_REJECTED`` bit is set. ``LINK_SEQ_INIT`` is taken as written, since the far side numbers flits from it. The other ports are not affected, and the registers keep and read back the values written. A rejected port behaves exactly as after a reset with the reset configuration, and every channel of it can send at full rate.
+
+``CFG_REJECTED`` is set on the HCLK edge at which the fetch copies the registers, so it already reads 1 when ``CFG_LOADED`` first reads 1. It stays set until a write of 1 to it or ``hresetn``, and every later fetch that rejects the port sets it again. A fetch that accepts the port leaves the bit as it was. The check adds no cycle to the fetch.
 
 The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 45 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. The four ports share one fetch, so the four bits always read the same. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
 
@@ -392,8 +396,11 @@ The table gives the outcome wherever two requests can meet on one register, slot
      - See Registers.
      - none
    * - A write to a configuration register near the fetch after ``rst_n``
-     - The fetch copies the configuration registers on one HCLK edge. A write that lands before E9 is taken. A later write, up to the read that first returns ``CFG_LOADED`` = 1, may or may not be taken, and if it is taken, so is every write that landed before it.
-     - ``resets``
+     - The fetch copies the configuration registers on one HCLK edge. A write that lands before E9 is taken. A later write, up to the read that first returns ``CFG_LOADED`` = 1, may or may not be taken, and if it is taken, so is every write that landed before it. The slot ownership check judges exactly the values that the fetch copies, so a port takes either those values or its reset configuration, and ``CFG_REJECTED`` agrees with what it took.
+     - ``resets``, ``registers``
+   * - A write of 1 to a ``CFG_REJECTED`` bit on the HCLK edge at which a fetch rejects that port
+     - The bit stays set.
+     - ``registers``
    * - Fetches of the four ports after ``rst_n``
      - The four ports share one handshake. They take their registers from the same HCLK edge, and their ``CFG_LOADED`` bits always read the same.
      - ``registers``, ``resets``

@@ -50,11 +50,11 @@ The design has two levels. The port partition ``cpb_port`` is hardened once and 
    * - cpb_top
      - ``cpb_regs``
      - HCLK
-     - AHB-Lite slave, configuration and counter registers
+     - AHB-Lite slave, configuration and counter registers, ``CFG_REJECTED`` status (release 1.1)
    * - cpb_top
      - ``cpb_cfg_cdc``
      - HCLK and CK_ROOT
-     - configuration fetch and counter snapshot handshakes
+     - configuration fetch with the slot ownership check (release 1.1), counter snapshot handshakes
    * - cpb_top
      - ``cpb_lt_pipe``
      - CK_ROOT
@@ -703,6 +703,55 @@ CK_ROOT enters at the west pin, level with the partitions' clock pins, and runs 
 A top register clocked from the trunk alone would arrive about 440 ps before the partitions' flops, far past the 100 ps limit across the hierarchy. The top's own CK_ROOT registers are therefore balanced to the partitions' flops and not to the top's pin.
 
 The macros need 50 ps of hold, 55 ps with the derate, plus 8 ps of uncertainty, while the shortest data path from a partition flop is about 35 ps. Hold buffers on the 1,088 macro inputs of the die would take 13 to 16% of the top's cell area against the limit of 10%. The top's CK_D2 tree therefore clocks the macros about 60 ps ahead of the partitions' CK_D2 flops, and the write path pays for it from its setup slack. Below 40 ps the hold buffers return, and above 80 ps the write path loses too much setup. The lead also uses most of the skew across the hierarchy. The CK_D2 skew of the die is the lead plus the spread of the partitions' flops above their mean and of the macros below theirs, so with a 60 ps lead those two spreads together must stay within 40 ps.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the slot ownership check of the chapter on the interface (Registers): a port whose regions would leave a channel without a slot of its own takes its reset configuration, and its ``CFG_REJECTED`` bit is set. The change is made on the routed top of release 1.0. The partitions, their views, the macros, the clock tree, the pass-through stages and the power grid are those of 1.0, the RTL in ``rtl/`` stays as released, and make still rebuilds the 1.0 databases. The RTL and testbench changes are patches in ``eco/``, which the build applies to a copy.
+
+Check
+^^^^^
+
+``cpb_cfg_cdc`` checks the four ports on the HCLK side of the fetch, between the register block and the hold register that the handshake copies into CK_ROOT. For each port and channel c it forms the mask of the slots of ``REGION_c`` and compares it with the union of the masks of channels 0 to c - 1. A channel whose mask lies inside that union owns no slot, and its port is rejected. The hold register then takes the reset values of that port's ``REGION_c`` and ``CREDIT_INIT``, and ``cpb_regs`` sets the port's ``CFG_REJECTED`` bit on the same HCLK edge. The check is combinational within one HCLK cycle, so the fetch keeps its length and ``CFG_LOADED`` its timing. Its paths run from HCLK registers to HCLK registers, which had over 1.6 ns of setup slack in 1.0, and the crossing into CK_ROOT is unchanged.
+
+A check that steps through the 16 slots during the fetch would take fewer gates, but it would add some 17 HCLK registers to the clock tree, a fetch 16 HCLK cycles longer and a change to the handshake that the crossing check and the reset tests of 1.0 cover. The combinational check adds four registers, the ``CFG_REJECTED`` bits, and about 1,100 cells in synthesis (8,514 cells against 7,402).
+
+Change of the routed top
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patched RTL is synthesized with the script and constraints of 1.0. A script (``flow/cpb_top_eco1/cones.py``) then compares the 1.0 and the patched netlists endpoint by endpoint, by simulating both from the same random register outputs and inputs in 65,536 patterns of varied density. It finds the registers and outputs whose function changed: the 148 bits of the hold register that carry regions and ``CREDIT_INIT``, the four ``CFG_REJECTED`` registers and bits 11 to 8 of ``ahb_hrdata``. It copies their fan-in cones from the patched netlist into the routed 1.0 database, taking every function that the database already holds from it, and the equivalence proof of the finished layout checks the result. The new registers are scan flops, placed on the chain after ``PHASE_ERROR`` bit 3, on its HCLK leaf net and scan enable. Logic that drives nothing after the change is removed.
+
+The layout stage (``flow/cpb_top_eco1/eco1.tcl``) places the new cells near the cells that they connect to and legalizes them with every 1.0 cell held, and routes again only the nets whose pins changed. Repair follows in each mode with the margins of 1.0 (5 ps of setup, 18 ps of hold, electrical repair only where a limit is broken), held to the change's cells and nets (``flow/cpb_top_eco1/repair.tcl``). Fill, extraction, the views and the written constraints are made by the 1.0 scripts.
+
+Targets
+^^^^^^^
+
+The change has its own sign-off configuration, ``cpb_top-eco1``, with the limits, modes, corners, constraints and die area goal of the 1.0 top. Its frozen check compares the layout with the routed 1.0 top and names what the change may alter. The goals below are derived from the cone copy, which is known before layout, and from the 1.0 record (run route-top-4).
+
+.. list-table:: Goals of the change
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 2,000
+     - 1,343 cells copied, and repair of the change, which buffers the reused enable nets that gain 150 to 190 loads and the long wires of the copy, within half as many again
+   * - ``cells_removed``
+     - at most 300
+     - the 1.0 logic in front of the 148 hold register bits and the four read data bits, with its hold buffers, which the copy leaves driving nothing
+   * - ``cells_moved``, ``cells_resized``
+     - 0
+     - every 1.0 cell is held
+   * - ``nets_rerouted``
+     - at most 4,500
+     - about 2,100 nets whose pins the copy changes, and twice as many again for the nets that repair splits
+   * - ``setup_slack_ns``
+     - at least 0.036 ns
+     - 1.0 signed off at +41.3 ps, and the change may cost the rest of the top at most 5 ps
+   * - ``hold_slack_ns``
+     - at least 0.004 ns
+     - 1.0 signed off at +9.1 ps, with the same 5 ps
 
 Open items
 ----------
