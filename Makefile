@@ -84,10 +84,14 @@ validate:
 	signoff validate signoff/cpb_top.toml
 	signoff run signoff/cpb_port.toml --only lock,design --out $(BUILD)/signoff/cpb_port.design
 	signoff run signoff/cpb_top.toml --only lock,design --out $(BUILD)/signoff/cpb_top.design
+	signoff validate signoff/cpb_top_eco1.toml
+	$(MAKE) eco1-sources
+	signoff run signoff/cpb_top_eco1.toml --only lock,design --out $(BUILD)/signoff/cpb_top-eco1.design
 
-early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v
+early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v $(BUILD)/eco1/synth/cpb_top.v
 	signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port.early
 	signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/cpb_top/cpb_top.v --out $(BUILD)/signoff/cpb_top.early
+	signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/eco1/synth/cpb_top.v --out $(BUILD)/signoff/cpb_top-eco1.early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PORT_DIR)
@@ -95,6 +99,7 @@ clean:
 # partition back end, top level layout and the project's own checks
 include flow/cpb_port/backend.mk
 include flow/cpb_top/cpb_top.mk
+include flow/cpb_top_eco1/eco1.mk
 include scripts/checks.mk
 
 # protocol models, outside CI
@@ -102,11 +107,14 @@ include scripts/checks.mk
 model:
 	$(MAKE) -C model/murphi
 
-# continuous integration: reference model, bench and mutants, partition through placement with
-# its equivalence proof, early sign-off of both levels, and the floorplan and scan rules
+# continuous integration: reference model, bench and mutants of release 1.0 and of the patched top
+# of release 1.1, partition through placement with its equivalence proof, early sign-off of every
+# configuration, and the floorplan and scan rules
 test:
 	python3 -m pytest -q tests/test_cpb_ref.py
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
+	$(MAKE) eco1-sources
+	signoff run signoff/cpb_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top-eco1.bench
 	signoff run signoff/cpb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port.bench
 	$(MAKE) place equivalence early
 	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
@@ -114,22 +122,34 @@ test:
 
 ci: test
 
-# whole sign-off from a clean checkout: both levels to GDS, the command on each, the own checks,
-# then the hand-off views
-.PHONY: signoff handoff
+# whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the change of release 1.1
+# on the 1.0 top with its equivalence proof, the command on each configuration, the own checks on
+# the 1.1 layout, then the 1.1 hand-off views
+ECO1_CHECKS := CHECK_TOP_RUN=cpb_top-eco1 CHECK_TOP_LAYOUT=$(BUILD)/cpb_top_eco1/6_final.def \
+  CHECK_TOP_DIR=$(BUILD)/cpb_top_eco1 CHECK_TOP_DESIGN=designs/cpb_top_eco1.json
+
+.PHONY: signoff handoff own-checks-eco1
 signoff:
 	$(MAKE) port-backend
 	$(MAKE) top-backend
+	$(MAKE) eco1-backend
 	status=0; \
+	  $(MAKE) eco1-equivalence || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) own-checks || status=1; \
+	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) own-checks-eco1 || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  exit $$status
 
-# GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels (the source
-# files and those written from the routed session), with the cross-ratio skew report that the own
-# checks write
+own-checks-eco1:
+	rm -f $(CHECK_DIR)/top_layout.txt
+	$(MAKE) own-checks $(ECO1_CHECKS)
+	echo $(ECO1_TOP_DIR)/6_final.def > $(CHECK_DIR)/top_layout.txt
+
+# Release 1.1: GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of the 1.0
+# partition and the 1.1 top (the source files and those written from the routed session), with the
+# cross-ratio skew report that the own checks write on the 1.1 layout
 HANDOFF := $(BUILD)/handoff
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)/constraints
@@ -141,11 +161,12 @@ define handoff_level
 	cp $(2)/sdc/$(1).func.sdc $(2)/sdc/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
-handoff: port-backend top-backend
-	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks first"; exit 1; }
+handoff: port-backend eco1-backend
+	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks-eco1 first"; exit 1; }
 	grep -q '^handoff_sdc: PASS' $(CHECK_DIR)/handoff_sdc.txt || { echo "handoff: the written constraints have not passed check-handoff-sdc"; exit 1; }
+	grep -qx '$(ECO1_TOP_DIR)/6_final.def' $(CHECK_DIR)/top_layout.txt || { echo "handoff: the own checks were not run on the 1.1 top"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(call handoff_level,cpb_port,$(PORT_DIR))
-	$(call handoff_level,cpb_top,$(TOP_DIR))
+	$(call handoff_level,cpb_top,$(ECO1_TOP_DIR))
 	cp $(CHECK_DIR)/cross_ratio_skew.tsv $(CHECK_DIR)/cross_ratio_skew.txt $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
