@@ -707,7 +707,7 @@ The macros need 50 ps of hold, 55 ps with the derate, plus 8 ps of uncertainty, 
 Release 1.1
 -----------
 
-Release 1.1 adds the slot ownership check of the chapter on the interface (Registers): a port whose regions would leave a channel without a slot of its own takes its reset configuration, and its ``CFG_REJECTED`` bit is set. The change is made on the routed top of release 1.0. The partitions, their views, the macros, the clock tree, the pass-through stages and the power grid are those of 1.0, the RTL in ``rtl/`` stays as released, and make still rebuilds the 1.0 databases. The RTL and testbench changes are patches in ``eco/``, which the build applies to a copy.
+Release 1.1 adds the slot ownership check of the chapter on the interface (Registers): a port whose regions would leave a channel without a slot of its own takes its reset configuration, and its ``CFG_REJECTED`` bit is set. The change is made on the routed top of release 1.0. The partitions, their views, the macros, the clock tree cells and wires, the pass-through stages and the power grid are those of 1.0, with four registers added on one HCLK leaf net, the RTL in ``rtl/`` stays as released, and make still rebuilds the 1.0 databases. The RTL and testbench changes are patches in ``eco/``, which the build applies to a copy.
 
 Check
 ^^^^^
@@ -721,7 +721,7 @@ Change of the routed top
 
 The patched RTL is synthesized with the script and constraints of 1.0. A script (``flow/cpb_top_eco1/cones.py``) then compares the 1.0 and the patched netlists endpoint by endpoint, by simulating both from the same random register outputs and inputs in 65,536 patterns of varied density. It finds the registers and outputs whose function changed: the 148 bits of the hold register that carry regions and ``CREDIT_INIT``, the four ``CFG_REJECTED`` registers and bits 11 to 8 of ``ahb_hrdata``. It copies their fan-in cones from the patched netlist into the routed 1.0 database, taking every function that the database already holds from it, and the equivalence proof of the finished layout checks the result. The new registers are scan flops, placed on the chain after ``PHASE_ERROR`` bit 3, on its HCLK leaf net and scan enable. Logic that drives nothing after the change is removed.
 
-The layout stage (``flow/cpb_top_eco1/eco1.tcl``) places the new cells near the cells that they connect to and legalizes them with every 1.0 cell held, and routes again only the nets whose pins changed. Repair follows in each mode with the margins of 1.0 (5 ps of setup, 18 ps of hold, electrical repair only where a limit is broken), held to the change's cells and nets (``flow/cpb_top_eco1/repair.tcl``). Fill, extraction, the views and the written constraints are made by the 1.0 scripts.
+The layout stage (``flow/cpb_top_eco1/eco1.tcl``) places the new cells near the cells that they connect to and legalizes them with every 1.0 cell held, and routes again the nets whose pins changed. The router also moves other wires to make way for them, and keeps to a net's wires only while the net is special, so every clock net and every pass-through chain gets a special copy of its wires for the detailed route (``flow/cpb_top_eco1/hold.tcl``). Other signal wires of 1.0 near the change can be moved, and the frozen check counts them among the rerouted nets. Repair follows in each mode with the margins of 1.0 (5 ps of setup, 18 ps of hold, electrical repair only where a limit is broken), held to the change's cells and nets (``flow/cpb_top_eco1/repair.tcl``). Fill, extraction, the views and the written constraints are made by the 1.0 scripts.
 
 Targets
 ^^^^^^^
@@ -745,7 +745,7 @@ The change has its own sign-off configuration, ``cpb_top-eco1``, with the limits
      - every 1.0 cell is held
    * - ``nets_rerouted``
      - at most 4,500
-     - about 2,100 nets whose pins the copy changes, and twice as many again for the nets that repair splits
+     - about 2,100 nets whose pins the copy changes, and as many again for the nets that repair splits and the signal wires that the router moves to make way
    * - ``setup_slack_ns``
      - at least 0.036 ns
      - 1.0 signed off at +41.3 ps, and the change may cost the rest of the top at most 5 ps

@@ -272,14 +272,16 @@ for net, (name, pin) in frozen.driver.items():
         reusable.setdefault(simulate(frozen, net, frozen_values), net)
 
 
+# An input reaches the logic through its port buffer and any hold cells in line with it, and new
+# logic joins it behind them.
 def routed_input(port):
     net = port
-    loads = routed.loads.get(net, [])
-    if len(loads) == 1:
-        name, pin = loads[0]
+    while len(routed.loads.get(net, [])) == 1:
+        name, pin = routed.loads[net][0]
         master, pins = routed.cells[name]
-        if base(master).startswith("BUF"):
-            return pins["Y"]
+        if not base(master).startswith(("BUF", "HB")):
+            break
+        net = pins["Y"]
     return net
 
 

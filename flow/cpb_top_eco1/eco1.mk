@@ -58,7 +58,7 @@ $(ECO1_TOP_DIR)/%: export PORT_CLOCKS = $(TOP_DIR)/port_clocks.tcl
 
 # edits, placement of the new cells with every other cell held, and routing of the changed nets
 $(ECO1_TOP_DIR)/edit.sha: $(TOP_DIR)/6_final.odb $(ECO1_TOP_DIR)/eco1.edits.tsv $(TOP_FLOW_SDC) flow/cpb_top/setup.tcl \
-    flow/cpb_top_eco1/eco1.tcl
+    flow/cpb_top_eco1/eco1.tcl flow/cpb_top_eco1/hold.tcl
 	$(stamp)
 
 $(ECO1_TOP_DIR)/5_5_eco1.odb: export ECO_EDITS = $(ECO1_TOP_DIR)/eco1.edits.tsv
@@ -70,7 +70,7 @@ $(ECO1_TOP_DIR)/5_6_eco.odb $(ECO1_TOP_DIR)/5_7_eco.odb: export ECO_NETS = $(ECO
 $(ECO1_TOP_DIR)/5_6_eco.odb $(ECO1_TOP_DIR)/5_7_eco.odb: export ECO_FROZEN = $(ECO1_TOP_DIR)/eco1.frozen
 
 $(ECO1_TOP_DIR)/repair.sha: $(ECO1_TOP_DIR)/5_5_eco1.odb $(TOP_SIGNOFF_SDC) $(addprefix flow/cpb_top/,setup.tcl clocks.tcl) \
-    flow/cpb_top_eco1/repair.tcl tools/backend_eco1.mk
+    flow/cpb_top_eco1/repair.tcl flow/cpb_top_eco1/hold.tcl tools/backend_eco1.mk
 	$(stamp)
 
 $(ECO1_TOP_DIR)/5_6_eco.odb: export ECO_STAGE = 5_6_eco
@@ -78,7 +78,7 @@ $(ECO1_TOP_DIR)/5_6_eco.odb: $(ECO1_TOP_DIR)/repair.sha
 	$(call layout,flow/cpb_top_eco1/repair.tcl,$(ECO1_TOP_DIR)/5_5_eco1.odb,constraints/cpb_top.func.sdc,$(@D),$(@D)/5_6_eco.log)
 
 $(ECO1_TOP_DIR)/repair_shift.sha: $(ECO1_TOP_DIR)/5_6_eco.odb constraints/cpb_top.shift.sdc constraints/cpb_common.sdc \
-    $(addprefix flow/cpb_top/,setup.tcl clocks.tcl) flow/cpb_top_eco1/repair.tcl tools/backend_eco1.mk
+    $(addprefix flow/cpb_top/,setup.tcl clocks.tcl) flow/cpb_top_eco1/repair.tcl flow/cpb_top_eco1/hold.tcl tools/backend_eco1.mk
 	$(stamp)
 
 $(ECO1_TOP_DIR)/5_7_eco.odb: export ECO_STAGE = 5_7_eco

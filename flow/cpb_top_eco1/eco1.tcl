@@ -234,7 +234,13 @@ set handle [open $results/eco1.nets.txt w]
 puts $handle [join [dict keys $touched] "\n"]
 close $handle
 global_route -end_incremental
-detailed_route -output_drc $results/5_5_eco1.drc.rpt -droute_end_iter 64 -verbose 1
+source flow/cpb_top_eco1/hold.tcl
+set held [hold_wires [held_nets $block $touched]]
+detailed_route -droute_end_iter 64 -verbose 1
+
+# The held copies overlap the wires that they copy, so the rules are checked once they are gone.
+release_wires $held
+detailed_route -check_only -output_drc $results/5_5_eco1.drc.rpt
 if {[detailed_route_num_drvs] > 0} {
   error "detailed route left [detailed_route_num_drvs] violations, listed in $results/5_5_eco1.drc.rpt"
 }

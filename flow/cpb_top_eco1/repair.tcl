@@ -79,7 +79,17 @@ if {$misses} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+  source flow/cpb_top_eco1/hold.tcl
+  set open_nets [dict create]
+  foreach net [$block getNets] {
+    if {![dict exists $frozen_nets [$net getName]] || [dict exists $changed_nets [$net getName]]} {
+      dict set open_nets [$net getName] 1
+    }
+  }
+  set held_wires [hold_wires [held_nets $block $open_nets]]
+  detailed_route -droute_end_iter 64 -verbose 1
+  release_wires $held_wires
+  detailed_route -check_only -output_drc $results/$stage.drc.rpt
   if {[detailed_route_num_drvs] > 0} {
     error "detailed route left [detailed_route_num_drvs] violations, listed in $results/$stage.drc.rpt"
   }
