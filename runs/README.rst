@@ -171,6 +171,42 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - as route-port-3 and route-top-4, byte for byte
      - SIGNOFF PASS at both levels with the area goals, all own checks pass, 26 hand-off files
 
+   * - `eco1-top-1 <eco1-top.rst>`_
+     - change of release 1.1 on the routed 1.0 top, repaired with the 1.0 top's script
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - stopped in detailed route
+     - n/a
+     - repair worked on the whole top (716 cells resized, 1,260 buffers); repair held to the change from then on
+   * - `eco1-top-2 <eco1-top.rst>`_
+     - change of release 1.1, repair held to the change
+     - +41.9 (flow, func SS)
+     - 0
+     - +14.3 (flow, func FF)
+     - 0 after detailed route
+     - 0
+     - not recorded
+     - frozen check failed: 143 held cells and a TCK trunk buffer moved by repair; held cells locked before repair
+   * - `eco1-top-3 <eco1-top.rst>`_
+     - change of release 1.1, whole sign-off of ``cpb_top-eco1``
+     - +42.4 (func SS)
+     - 0
+     - +11.0 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 2,893.6 own (23,854 cells)
+     - failed port buffers on ``ahb_hwdata[11:8]``; the router had moved nine clock nets of 1.0; both fixed
+   * - `eco1-top-4 <eco1-top.rst>`_
+     - change of release 1.1, clock and pass-through wires held, whole sign-off with the record option
+     - +42.2 (func SS)
+     - 0
+     - +10.3 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 2,896.7 own (23,894 cells)
+     - SIGNOFF PASS ``cpb_top-eco1`` with its goals (1,817 cells added, 238 removed, 3,803 nets rerouted), proved equal to the patched RTL, all own checks pass
    * - drc-draws
      - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
      - n/a
@@ -181,4 +217,4 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each level (runs route-port-3 and route-top-4).
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4 and eco1-top-4).

@@ -38,3 +38,23 @@ cpb_top,setup_slack_ns,0.041347
 cpb_top,synth_cells,7382
 cpb_top,timed_endpoints,21368
 cpb_top,wire_length_um,460365
+cpb_top-eco1,bench_ack_credit_cycles,3
+cpb_top-eco1,bench_flit_cycles,16
+cpb_top-eco1,bench_long_rt_flit_cycles,17.03
+cpb_top-eco1,bench_single_vc_flit_cycles,16
+cpb_top-eco1,bench_window_end_ns,3679.9
+cpb_top-eco1,bench_window_start_ns,824.7
+cpb_top-eco1,cell_area_um2,2896.68
+cpb_top-eco1,core_area_um2,48977.1
+cpb_top-eco1,die_area_um2,49963.7
+cpb_top-eco1,excepted_endpoints,6406
+cpb_top-eco1,exceptions,18
+cpb_top-eco1,hold_slack_ns,0.010258
+cpb_top-eco1,max_delays_ns,0.8888
+cpb_top-eco1,multicycles,7
+cpb_top-eco1,period_ns,0.8888
+cpb_top-eco1,power_mw,138.866
+cpb_top-eco1,setup_slack_ns,0.042175
+cpb_top-eco1,synth_cells,8494
+cpb_top-eco1,timed_endpoints,21384
+cpb_top-eco1,wire_length_um,483200
