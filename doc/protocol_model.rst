@@ -111,7 +111,7 @@ What it leaves out
 * Runs with more than two errors, and links deeper than one message.
 * Region configurations other than one reserved slot per channel, ``SIZE`` 0, overlapping regions and a channel with no slot of its own.
 
-The slot ownership check of release 1.1 is not modelled, and the model was not run again for it. The check acts once, in the fetch after ``rst_n``, before any flit, credit or word moves, and it leaves every port with a configuration in which each channel owns a slot: either the registers, which it has then found valid, or the reset configuration, whose one reserved slot per channel is the configuration that the model holds. The protocol that the model checks therefore starts from a configuration of the kind that it already covers. Whether the check judges a configuration correctly is a question of the registers and the fetch, which the ``registers`` run of the testbench tests at the ports.
+The slot ownership check of release 1.1 is not modelled. Both models were run again for release 1.1 unchanged (run model-2). The check acts once, in the fetch after ``rst_n``, before any flit, credit or word moves, and it leaves every port with a configuration in which each channel owns a slot: either the registers, which it has then found valid, or the reset configuration, whose one reserved slot per channel is the configuration that the model holds. The protocol that the model checks therefore starts from a configuration of the kind that it already covers. Whether the check judges a configuration correctly is a question of the registers and the fetch, which the ``registers`` run of the testbench tests at the ports.
 * A die that overruns its credits, words with both ``ACK`` and ``NAK`` set, and a far side that acknowledges flits it has not received.
 * ``LINK_SEQ_INIT``. Link numbers start at 0, which is the same as any start because the ledger subtracts ``LINK_SEQ_INIT`` before it compares.
 * Resets and the counters.

@@ -171,6 +171,15 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - as route-port-3 and route-top-4, byte for byte
      - SIGNOFF PASS at both levels with the area goals, all own checks pass, 26 hand-off files
 
+   * - `model-2 <model-2.rst>`_
+     - both protocol models, for release 1.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no error, every cover point reached, the state spaces of model-1
    * - `eco1-top-1 <eco1-top.rst>`_
      - change of release 1.1 on the routed 1.0 top, repaired with the 1.0 top's script
      - not timed
