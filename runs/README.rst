@@ -216,6 +216,16 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - 2,896.7 own (23,894 cells)
      - SIGNOFF PASS ``cpb_top-eco1`` with its goals (1,817 cells added, 238 removed, 3,803 nets rerouted), proved equal to the patched RTL, all own checks pass
+   * - `release-1.1 <release-1.1.rst>`_
+     - ``make signoff`` from a clean clone of commit de8a389: 1.0 rebuilt, the change of 1.1 on it, three sign-offs and the 1.1 hand-off
+     - +105.1 partition, +42.2 top of 1.1
+     - 0
+     - +9.2 partition, +10.3 top of 1.1
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - as route-port-3, route-top-4 and eco1-top-4, byte for byte
+     - SIGNOFF PASS for ``cpb_port``, ``cpb_top`` and ``cpb_top-eco1``, 1.1 top proved equal to the patched RTL, all own checks pass on the 1.1 layout, 26 hand-off files
+
    * - drc-draws
      - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
      - n/a
