@@ -9,11 +9,17 @@ include tools/flow.mk
 .DEFAULT_GOAL := all
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-PORT_RTL := $(call design_files,designs/cpb_port.json)
-TOP_RTL := $(call design_files,designs/cpb_top.json)
+PORT_DESIGN ?= designs/cpb_port.json
+TOP_DESIGN ?= designs/cpb_top.json
+# CK_ROOT period in ps, for the timing views
+CK_ROOT_PERIOD ?= 888.8
+PORT_SDC_NAME ?= cpb_port
+TOP_SDC_NAME ?= cpb_top
+PORT_RTL := $(call design_files,$(PORT_DESIGN))
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
 MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-PORT_SDC := constraints/cpb_port.func.sdc constraints/cpb_port.shift.sdc constraints/cpb_common.sdc
-TOP_SDC := constraints/cpb_top.func.sdc constraints/cpb_top.shift.sdc constraints/cpb_common.sdc
+PORT_SDC := constraints/$(PORT_SDC_NAME).func.sdc constraints/$(PORT_SDC_NAME).shift.sdc constraints/cpb_common.sdc
+TOP_SDC := constraints/$(TOP_SDC_NAME).func.sdc constraints/$(TOP_SDC_NAME).shift.sdc constraints/cpb_common.sdc
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so that a
 # stage behind it runs again for a change of content and not for a new date alone.
@@ -27,41 +33,41 @@ endef
 all: place picture $(SYNTH_DIR)/cpb_top/cpb_top.v
 
 # synthesis
-$(SYNTH_DIR)/cpb_port/inputs.sha: $(PORT_RTL) $(PORT_SDC) designs/cpb_port.json tools/synth.tcl tools/flow.mk
+$(SYNTH_DIR)/cpb_port/inputs.sha: $(PORT_RTL) $(PORT_SDC) $(PORT_DESIGN) tools/synth.tcl tools/flow.mk
 	$(stamp)
 
 $(SYNTH_DIR)/cpb_port/cpb_port.v: $(SYNTH_DIR)/cpb_port/inputs.sha
-	$(call synthesize,cpb_port,$(@D),constraints/cpb_port.func.sdc,,,$(PORT_RTL))
+	$(call synthesize,cpb_port,$(@D),constraints/$(PORT_SDC_NAME).func.sdc,,,$(PORT_RTL))
 
-$(SYNTH_DIR)/cpb_top/inputs.sha: $(TOP_RTL) $(TOP_SDC) designs/cpb_top.json tools/synth.tcl tools/flow.mk
+$(SYNTH_DIR)/cpb_top/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_DESIGN) tools/synth.tcl tools/flow.mk
 	$(stamp)
 
 $(SYNTH_DIR)/cpb_top/cpb_top.v: $(SYNTH_DIR)/cpb_top/inputs.sha
-	$(call synthesize,cpb_top,$(@D),constraints/cpb_top.func.sdc,cpb_port,$(MACRO_LIB),$(TOP_RTL))
+	$(call synthesize,cpb_top,$(@D),constraints/$(TOP_SDC_NAME).func.sdc,cpb_port,$(MACRO_LIB),$(TOP_RTL))
 
 synth: $(SYNTH_DIR)/cpb_port/cpb_port.v $(SYNTH_DIR)/cpb_top/cpb_top.v
 
 # partition layout through placement
-PORT_FLOW_SDC := constraints/cpb_port.flow.sdc constraints/cpb_port.func.sdc constraints/cpb_common.sdc
+PORT_FLOW_SDC := constraints/$(PORT_SDC_NAME).flow.sdc constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common.sdc
 
 $(PORT_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_port/cpb_port.v $(PORT_FLOW_SDC) \
     $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) tools/flow.mk
 	$(stamp)
 
 $(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/floorplan.sha
-	$(call layout,flow/cpb_port/floorplan.tcl,$(SYNTH_DIR)/cpb_port/cpb_port.v,constraints/cpb_port.flow.sdc,$(@D),$(@D)/1_floorplan.log)
+	$(call layout,flow/cpb_port/floorplan.tcl,$(SYNTH_DIR)/cpb_port/cpb_port.v,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
 
 $(PORT_DIR)/place.sha: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW_SDC) \
     $(addprefix flow/cpb_port/,setup.tcl place.tcl scan_stitch.tcl)
 	$(stamp)
 
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/place.sha
-	$(call layout,flow/cpb_port/place.tcl,$(PORT_DIR)/1_floorplan.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/3_place.log)
+	$(call layout,flow/cpb_port/place.tcl,$(PORT_DIR)/1_floorplan.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/3_place.log)
 
 # timing of the placed partition in each sign-off mode
-$(PORT_DIR)/3_place.%.timing.txt: $(PORT_DIR)/3_place.odb constraints/cpb_port.%.sdc constraints/cpb_common.sdc \
+$(PORT_DIR)/3_place.%.timing.txt: $(PORT_DIR)/3_place.odb constraints/$(PORT_SDC_NAME).%.sdc constraints/cpb_common.sdc \
     flow/cpb_port/setup.tcl flow/cpb_port/report.tcl
-	$(call layout,flow/cpb_port/report.tcl,$(PORT_DIR)/3_place.odb,constraints/cpb_port.$*.sdc,$(@D),$(@D)/3_place.$*.log)
+	$(call layout,flow/cpb_port/report.tcl,$(PORT_DIR)/3_place.odb,constraints/$(PORT_SDC_NAME).$*.sdc,$(@D),$(@D)/3_place.$*.log)
 
 place: $(PORT_DIR)/3_place.odb $(PORT_DIR)/3_place.func.timing.txt $(PORT_DIR)/3_place.shift.timing.txt
 
@@ -87,6 +93,10 @@ validate:
 	signoff validate signoff/cpb_top_eco1.toml
 	$(MAKE) eco1-sources
 	signoff run signoff/cpb_top_eco1.toml --only lock,design --out $(BUILD)/signoff/cpb_top-eco1.design
+	signoff validate signoff/cpb_port_1250.toml
+	signoff validate signoff/cpb_top_1250.toml
+	signoff run signoff/cpb_port_1250.toml --only lock,design --out $(BUILD)/signoff/cpb_port_1250.design
+	signoff run signoff/cpb_top_1250.toml --only lock,design --out $(BUILD)/signoff/cpb_top_1250.design
 
 early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v $(BUILD)/eco1/synth/cpb_top.v
 	signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port.early
@@ -100,6 +110,7 @@ clean:
 include flow/cpb_port/backend.mk
 include flow/cpb_top/cpb_top.mk
 include flow/cpb_top_eco1/eco1.mk
+include flow/grade_1250/grade.mk
 include scripts/checks.mk
 
 # protocol models, outside CI
@@ -109,7 +120,8 @@ model:
 
 # continuous integration: reference model, bench and mutants of release 1.0 and of the patched top
 # of release 1.1, partition through placement with its equivalence proof, early sign-off of every
-# configuration, and the floorplan and scan rules
+# configuration, and the floorplan and scan rules; then the same for the 1,250 MHz grade, whose
+# bench is that of release 1.1
 test:
 	python3 -m pytest -q tests/test_cpb_ref.py
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
@@ -119,12 +131,16 @@ test:
 	$(MAKE) place equivalence early
 	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
 	$(MAKE) check-fourstate
+	signoff run signoff/cpb_port_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_1250.bench
+	signoff run signoff/cpb_top_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_1250.bench
+	$(MAKE) grade-early grade-equivalence
+	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(GRADE_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_1250
 
 ci: test
 
 # whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the change of release 1.1
-# on the 1.0 top with its equivalence proof, the command on each configuration, the own checks on
-# the 1.1 layout, then the 1.1 hand-off views
+# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade, the command on each
+# configuration, the own checks on the 1.1 layout and on the grade's, and the hand-off views of each
 ECO1_CHECKS := CHECK_TOP_RUN=cpb_top-eco1 CHECK_TOP_LAYOUT=$(BUILD)/cpb_top_eco1/6_final.def \
   CHECK_TOP_DIR=$(BUILD)/cpb_top_eco1 CHECK_TOP_DESIGN=designs/cpb_top_eco1.json
 
@@ -133,13 +149,18 @@ signoff:
 	$(MAKE) port-backend
 	$(MAKE) top-backend
 	$(MAKE) eco1-backend
+	$(MAKE) grade-backend
 	status=0; \
 	  $(MAKE) eco1-equivalence || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_port_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_top_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) own-checks-eco1 || status=1; \
 	  $(MAKE) handoff || status=1; \
+	  $(MAKE) own-checks-1250 || status=1; \
+	  $(MAKE) handoff-1250 || status=1; \
 	  exit $$status
 
 own-checks-eco1:

@@ -1,7 +1,7 @@
 # Included after the root Makefile, whose variables, stamp and tool functions it uses.
 
 PORT_VIEWS := $(PORT_DIR)/views
-PORT_SIGNOFF_SDC := constraints/cpb_port.func.sdc constraints/cpb_common.sdc
+PORT_SIGNOFF_SDC := constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common.sdc
 
 .PHONY: port-cts port-route port-eco port-final port-gds port-views port-sdc port-routed-picture port-backend
 
@@ -10,7 +10,7 @@ $(PORT_DIR)/cts.sha: $(PORT_DIR)/3_place.odb $(PORT_FLOW_SDC) flow/cpb_port/cts.
 	$(stamp)
 
 $(PORT_DIR)/4_cts.odb: $(PORT_DIR)/cts.sha
-	$(call layout,flow/cpb_port/cts.tcl,$(PORT_DIR)/3_place.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/4_cts.log)
+	$(call layout,flow/cpb_port/cts.tcl,$(PORT_DIR)/3_place.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/4_cts.log)
 
 port-cts: $(PORT_DIR)/4_cts.odb
 
@@ -20,14 +20,14 @@ $(PORT_DIR)/grt.sha: $(PORT_DIR)/4_cts.odb $(PORT_FLOW_SDC) flow/cpb_port/route.
 
 $(PORT_DIR)/5_1_grt.odb: export ROUTE_STEP = global
 $(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/grt.sha
-	$(call layout,flow/cpb_port/route.tcl,$(PORT_DIR)/4_cts.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/5_1_grt.log)
+	$(call layout,flow/cpb_port/route.tcl,$(PORT_DIR)/4_cts.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/5_1_grt.log)
 
 $(PORT_DIR)/route.sha: $(PORT_DIR)/5_1_grt.odb $(PORT_FLOW_SDC) flow/cpb_port/route.tcl
 	$(stamp)
 
 $(PORT_DIR)/5_2_route.odb: export ROUTE_STEP = detail
 $(PORT_DIR)/5_2_route.odb: $(PORT_DIR)/route.sha
-	$(call layout,flow/cpb_port/route.tcl,$(PORT_DIR)/5_1_grt.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/5_2_route.log)
+	$(call layout,flow/cpb_port/route.tcl,$(PORT_DIR)/5_1_grt.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/5_2_route.log)
 
 port-route: $(PORT_DIR)/5_2_route.odb
 
@@ -37,14 +37,14 @@ $(PORT_DIR)/eco.sha: $(PORT_DIR)/5_2_route.odb $(PORT_FLOW_SDC) flow/cpb_port/ec
 
 $(PORT_DIR)/5_3_eco.odb: export ECO_STAGE = 5_3_eco
 $(PORT_DIR)/5_3_eco.odb: $(PORT_DIR)/eco.sha
-	$(call layout,flow/cpb_port/eco.tcl,$(PORT_DIR)/5_2_route.odb,constraints/cpb_port.flow.sdc,$(@D),$(@D)/5_3_eco.log)
+	$(call layout,flow/cpb_port/eco.tcl,$(PORT_DIR)/5_2_route.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/5_3_eco.log)
 
-$(PORT_DIR)/eco_shift.sha: $(PORT_DIR)/5_3_eco.odb constraints/cpb_port.shift.sdc constraints/cpb_common.sdc flow/cpb_port/eco.tcl
+$(PORT_DIR)/eco_shift.sha: $(PORT_DIR)/5_3_eco.odb constraints/$(PORT_SDC_NAME).shift.sdc constraints/cpb_common.sdc flow/cpb_port/eco.tcl
 	$(stamp)
 
 $(PORT_DIR)/5_4_eco.odb: export ECO_STAGE = 5_4_eco
 $(PORT_DIR)/5_4_eco.odb: $(PORT_DIR)/eco_shift.sha
-	$(call layout,flow/cpb_port/eco.tcl,$(PORT_DIR)/5_3_eco.odb,constraints/cpb_port.shift.sdc,$(@D),$(@D)/5_4_eco.log)
+	$(call layout,flow/cpb_port/eco.tcl,$(PORT_DIR)/5_3_eco.odb,constraints/$(PORT_SDC_NAME).shift.sdc,$(@D),$(@D)/5_4_eco.log)
 
 port-eco: $(PORT_DIR)/5_4_eco.odb
 
@@ -53,7 +53,7 @@ $(PORT_DIR)/final.sha: $(PORT_DIR)/5_4_eco.odb $(PORT_SIGNOFF_SDC) flow/cpb_port
 	$(stamp)
 
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/final.sha
-	$(call layout,flow/cpb_port/finish.tcl,$(PORT_DIR)/5_4_eco.odb,constraints/cpb_port.func.sdc,$(@D),$(@D)/6_final.log)
+	$(call layout,flow/cpb_port/finish.tcl,$(PORT_DIR)/5_4_eco.odb,constraints/$(PORT_SDC_NAME).func.sdc,$(@D),$(@D)/6_final.log)
 
 $(PORT_DIR)/6_final.def $(PORT_DIR)/6_final.v $(PORT_DIR)/6_final.spef $(PORT_DIR)/6_final.timing.txt: $(PORT_DIR)/6_final.odb
 	test -s $@
@@ -94,6 +94,7 @@ port-gds: $(PORT_DIR)/6_final.gds
 
 # abstract and one timing view a corner, each corner in a session of its own
 $(PORT_VIEWS)/cpb_port_%.lib: export VIEW_CORNER = $*
+$(PORT_VIEWS)/cpb_port_%.lib: export VIEW_PERIOD = $(CK_ROOT_PERIOD)
 $(PORT_VIEWS)/cpb_port_%.lib: export FLOW_SPEF = $(PORT_DIR)/6_final.spef
 $(PORT_VIEWS)/cpb_port_%.lib: $(PORT_DIR)/6_final.spef flow/cpb_port/views.tcl
 	$(call layout,flow/cpb_port/views.tcl,$(PORT_DIR)/6_final.odb,,$(@D),$(@D)/cpb_port_$*.log)
@@ -106,8 +107,8 @@ port-views: $(addprefix $(PORT_VIEWS)/,cpb_port.lef cpb_port_slow.lib cpb_port_t
 # constraints of each mode as the routed session holds them, port delays referred to register pins
 $(PORT_DIR)/sdc/cpb_port.%.sdc: export SDC_NAME = cpb_port.$*.sdc
 $(PORT_DIR)/sdc/cpb_port.%.sdc: export FLOW_SPEF = $(PORT_DIR)/6_final.spef
-$(PORT_DIR)/sdc/cpb_port.%.sdc: $(PORT_DIR)/6_final.spef constraints/cpb_port.%.sdc constraints/cpb_common.sdc flow/cpb_port/sdc.tcl flow/write_sdc.tcl
-	$(call layout,flow/cpb_port/sdc.tcl,$(PORT_DIR)/6_final.odb,constraints/cpb_port.$*.sdc,$(@D),$(@D)/cpb_port.$*.log)
+$(PORT_DIR)/sdc/cpb_port.%.sdc: $(PORT_DIR)/6_final.spef constraints/$(PORT_SDC_NAME).%.sdc constraints/cpb_common.sdc flow/cpb_port/sdc.tcl flow/write_sdc.tcl
+	$(call layout,flow/cpb_port/sdc.tcl,$(PORT_DIR)/6_final.odb,constraints/$(PORT_SDC_NAME).$*.sdc,$(@D),$(@D)/cpb_port.$*.log)
 
 port-sdc: $(PORT_DIR)/sdc/cpb_port.func.sdc $(PORT_DIR)/sdc/cpb_port.shift.sdc
 

@@ -14,7 +14,7 @@ source $platform/setRC.tcl
 
 # Both clocks with nothing held, so that the top finds the arcs of both modes. Derates, uncertainty
 # and port drivers are left to the top, which applies them to the view's arcs.
-create_clock -name CK_ROOT -period 888.8 [get_ports ck_root]
+create_clock -name CK_ROOT -period $::env(VIEW_PERIOD) [get_ports ck_root]
 create_clock -name TCK -period 10000 [get_ports tck]
 
 # A clock defined on a gate output stops every other clock there, so TCK, which the gates pass

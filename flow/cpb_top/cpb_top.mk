@@ -3,8 +3,8 @@
 include tools/backend_top.mk
 
 TOP_DIR := $(BUILD)/cpb_top
-TOP_FLOW_SDC := constraints/cpb_top.flow.sdc constraints/cpb_top.func.sdc constraints/cpb_common.sdc
-TOP_SIGNOFF_SDC := constraints/cpb_top.func.sdc constraints/cpb_common.sdc
+TOP_FLOW_SDC := constraints/$(TOP_SDC_NAME).flow.sdc constraints/$(TOP_SDC_NAME).func.sdc constraints/cpb_common.sdc
+TOP_SIGNOFF_SDC := constraints/$(TOP_SDC_NAME).func.sdc constraints/cpb_common.sdc
 
 # The partition's routed database, its GDS and the views written from it.
 TOP_PORT_VIEWS ?= $(PORT_DIR)/views
@@ -24,7 +24,7 @@ $(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/cpb_top.v $(TOP_VIEW_FILES) \
 	$(stamp)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.sha
-	$(call layout,flow/cpb_top/floorplan.tcl,$(SYNTH_DIR)/cpb_top/cpb_top.v,constraints/cpb_top.flow.sdc,$(@D),$(@D)/1_floorplan.log)
+	$(call layout,flow/cpb_top/floorplan.tcl,$(SYNTH_DIR)/cpb_top/cpb_top.v,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -33,26 +33,26 @@ $(TOP_DIR)/place.sha: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW_SDC) $(addprefix flo
 	$(stamp)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sha
-	$(call layout,flow/cpb_top/place.tcl,$(TOP_DIR)/1_floorplan.odb,constraints/cpb_top.flow.sdc,$(@D),$(@D)/3_place.log)
+	$(call layout,flow/cpb_top/place.tcl,$(TOP_DIR)/1_floorplan.odb,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/3_place.log)
 
 # timing of the placed top in each sign-off mode, and the floorplan's figures
-$(TOP_DIR)/3_place.%.timing.txt: $(TOP_DIR)/3_place.odb constraints/cpb_top.%.sdc constraints/cpb_common.sdc \
+$(TOP_DIR)/3_place.%.timing.txt: $(TOP_DIR)/3_place.odb constraints/$(TOP_SDC_NAME).%.sdc constraints/cpb_common.sdc \
     flow/cpb_top/setup.tcl flow/cpb_top/report.tcl
-	$(call layout,flow/cpb_top/report.tcl,$(TOP_DIR)/3_place.odb,constraints/cpb_top.$*.sdc,$(@D),$(@D)/3_place.$*.log)
+	$(call layout,flow/cpb_top/report.tcl,$(TOP_DIR)/3_place.odb,constraints/$(TOP_SDC_NAME).$*.sdc,$(@D),$(@D)/3_place.$*.log)
 
 $(TOP_DIR)/3_place.summary.txt: $(TOP_DIR)/3_place.odb flow/cpb_top/setup.tcl flow/cpb_top/summary.tcl
-	$(call layout,flow/cpb_top/summary.tcl,$(TOP_DIR)/3_place.odb,constraints/cpb_top.func.sdc,$(@D),$(@D)/3_place.summary.log)
+	$(call layout,flow/cpb_top/summary.tcl,$(TOP_DIR)/3_place.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/3_place.summary.log)
 
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.timing.txt $(TOP_DIR)/3_place.shift.timing.txt \
     $(TOP_DIR)/3_place.summary.txt
 
 # mean clock arrivals of the partition's registers, which the top's clocks are balanced against
-$(TOP_DIR)/port_clocks.sha: $(TOP_PORT_LAYOUT) constraints/cpb_port.func.sdc constraints/cpb_common.sdc \
+$(TOP_DIR)/port_clocks.sha: $(TOP_PORT_LAYOUT) constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common.sdc \
     flow/cpb_top/port_clocks.tcl
 	$(stamp)
 
 $(TOP_DIR)/port_clocks.tcl: $(TOP_DIR)/port_clocks.sha
-	$(call layout,flow/cpb_top/port_clocks.tcl,$(TOP_PORT_LAYOUT),constraints/cpb_port.func.sdc,$(@D),$(@D)/port_clocks.log)
+	$(call layout,flow/cpb_top/port_clocks.tcl,$(TOP_PORT_LAYOUT),constraints/$(PORT_SDC_NAME).func.sdc,$(@D),$(@D)/port_clocks.log)
 
 # clock trunks and trees, and timing repair behind them
 TOP_CLOCK_INPUTS := $(TOP_DIR)/port_clocks.tcl $(TOP_FLOW_SDC) $(addprefix flow/cpb_top/,setup.tcl clocks.tcl) \
@@ -62,7 +62,7 @@ $(TOP_DIR)/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CLOCK_INPUTS) flow/cpb_top/cts.
 	$(stamp)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.sha
-	$(call layout,flow/cpb_top/cts.tcl,$(TOP_DIR)/3_place.odb,constraints/cpb_top.flow.sdc,$(@D),$(@D)/4_cts.log)
+	$(call layout,flow/cpb_top/cts.tcl,$(TOP_DIR)/3_place.odb,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/4_cts.log)
 
 top-cts: $(TOP_DIR)/4_cts.odb
 
@@ -72,14 +72,14 @@ $(TOP_DIR)/grt.sha: $(TOP_DIR)/4_cts.odb $(TOP_CLOCK_INPUTS) flow/cpb_top/route.
 
 $(TOP_DIR)/5_1_grt.odb: export ROUTE_STEP = global
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/grt.sha
-	$(call layout,flow/cpb_top/route.tcl,$(TOP_DIR)/4_cts.odb,constraints/cpb_top.flow.sdc,$(@D),$(@D)/5_1_grt.log)
+	$(call layout,flow/cpb_top/route.tcl,$(TOP_DIR)/4_cts.odb,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/5_1_grt.log)
 
 $(TOP_DIR)/route.sha: $(TOP_DIR)/5_1_grt.odb $(TOP_CLOCK_INPUTS) flow/cpb_top/route.tcl
 	$(stamp)
 
 $(TOP_DIR)/5_2_route.odb: export ROUTE_STEP = detail
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.sha
-	$(call layout,flow/cpb_top/route.tcl,$(TOP_DIR)/5_1_grt.odb,constraints/cpb_top.flow.sdc,$(@D),$(@D)/5_2_route.log)
+	$(call layout,flow/cpb_top/route.tcl,$(TOP_DIR)/5_1_grt.odb,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/5_2_route.log)
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
@@ -90,15 +90,15 @@ $(TOP_DIR)/eco.sha: $(TOP_DIR)/5_2_route.odb $(TOP_SIGNOFF_SDC) $(addprefix flow
 
 $(TOP_DIR)/5_3_eco.odb: export ECO_STAGE = 5_3_eco
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.sha
-	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_2_route.odb,constraints/cpb_top.func.sdc,$(@D),$(@D)/5_3_eco.log)
+	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_2_route.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/5_3_eco.log)
 
-$(TOP_DIR)/eco_shift.sha: $(TOP_DIR)/5_3_eco.odb constraints/cpb_top.shift.sdc constraints/cpb_common.sdc \
+$(TOP_DIR)/eco_shift.sha: $(TOP_DIR)/5_3_eco.odb constraints/$(TOP_SDC_NAME).shift.sdc constraints/cpb_common.sdc \
     $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) tools/backend_top.mk
 	$(stamp)
 
 $(TOP_DIR)/5_4_eco.odb: export ECO_STAGE = 5_4_eco
 $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/eco_shift.sha
-	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_3_eco.odb,constraints/cpb_top.shift.sdc,$(@D),$(@D)/5_4_eco.log)
+	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_3_eco.odb,constraints/$(TOP_SDC_NAME).shift.sdc,$(@D),$(@D)/5_4_eco.log)
 
 top-eco: $(TOP_DIR)/5_4_eco.odb
 
@@ -108,7 +108,7 @@ $(TOP_DIR)/final.sha: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/port_clocks.tcl $(TOP_SI
 	$(stamp)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sha
-	$(call layout,flow/cpb_top/finish.tcl,$(TOP_DIR)/5_4_eco.odb,constraints/cpb_top.func.sdc,$(@D),$(@D)/6_final.log)
+	$(call layout,flow/cpb_top/finish.tcl,$(TOP_DIR)/5_4_eco.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/6_final.log)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 	test -s $@
@@ -133,6 +133,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 TOP_VIEWS := $(TOP_DIR)/views
 
 $(TOP_VIEWS)/cpb_top_%.lib: export VIEW_CORNER = $*
+$(TOP_VIEWS)/cpb_top_%.lib: export VIEW_PERIOD = $(CK_ROOT_PERIOD)
 $(TOP_VIEWS)/cpb_top_%.lib: export FLOW_SPEF = $(TOP_DIR)/6_final.spef
 $(TOP_VIEWS)/cpb_top_%.lib: $(TOP_DIR)/6_final.spef $(TOP_PORT_VIEWS)/cpb_port_%.lib flow/cpb_top/views.tcl
 	$(call layout,flow/cpb_top/views.tcl,$(TOP_DIR)/6_final.odb,,$(@D),$(@D)/cpb_top_$*.log)
@@ -145,9 +146,9 @@ top-views: $(addprefix $(TOP_VIEWS)/,cpb_top.lef cpb_top_slow.lib cpb_top_typica
 # constraints of each mode as the routed session holds them, port delays referred to register pins
 $(TOP_DIR)/sdc/cpb_top.%.sdc: export SDC_NAME = cpb_top.$*.sdc
 $(TOP_DIR)/sdc/cpb_top.%.sdc: export FLOW_SPEF = $(TOP_DIR)/6_final.spef
-$(TOP_DIR)/sdc/cpb_top.%.sdc: $(TOP_DIR)/6_final.spef $(TOP_VIEW_FILES) constraints/cpb_top.%.sdc constraints/cpb_common.sdc \
+$(TOP_DIR)/sdc/cpb_top.%.sdc: $(TOP_DIR)/6_final.spef $(TOP_VIEW_FILES) constraints/$(TOP_SDC_NAME).%.sdc constraints/cpb_common.sdc \
     flow/cpb_top/setup.tcl flow/cpb_top/sdc.tcl flow/write_sdc.tcl
-	$(call layout,flow/cpb_top/sdc.tcl,$(TOP_DIR)/6_final.odb,constraints/cpb_top.$*.sdc,$(@D),$(@D)/cpb_top.$*.log)
+	$(call layout,flow/cpb_top/sdc.tcl,$(TOP_DIR)/6_final.odb,constraints/$(TOP_SDC_NAME).$*.sdc,$(@D),$(@D)/cpb_top.$*.log)
 
 top-sdc: $(TOP_DIR)/sdc/cpb_top.func.sdc $(TOP_DIR)/sdc/cpb_top.shift.sdc
 

@@ -51,6 +51,22 @@ for {set band 0} {$band < 4} {incr band} {
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
+  # At a CK_ROOT period of 0.8 ns the first flop is a CK_ROOT register as well. scan_in is timed
+  # against CK_ROOT in functional mode, and an HCLK register there turns it into a crossing whose
+  # bound of one period must hold the input's budget and the hold cells that shift mode adds.
+  if {[info exists ::env(SCAN_FIRST_ROOT)] && $::env(SCAN_FIRST_ROOT)} {
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      set flop [lindex $order $index]
+      if {[[$flop findITerm CLK] getNet] eq $root_clock && ![string match u_clock_ctrl?div* [$flop getName]]} {
+        break
+      }
+    }
+    if {$index == [llength $order] - 1} {
+      error "chain $chain has no CK_ROOT register to start on"
+    }
+    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+  }
+
   # scan_in to the first SI, each QN to the next SI
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $order {

@@ -16,7 +16,7 @@ source $platform/setRC.tcl
 
 # Every clock of both modes with nothing held, no derate, uncertainty or port driver, so that the
 # chip's own constraints apply to the arcs.
-create_clock -name CK_ROOT -period 888.8 [get_ports ck_root]
+create_clock -name CK_ROOT -period $::env(VIEW_PERIOD) [get_ports ck_root]
 create_clock -name HCLK -period 5000 [get_ports hclk]
 create_clock -name TCK -period 10000 [get_ports tck]
 

@@ -105,6 +105,7 @@ $(ECO1_TOP_DIR)/6_final.gds: $(ECO1_TOP_DIR)/6_final.def $(TOP_PORT_GDS) $(TOP_P
 ECO1_VIEWS := $(ECO1_TOP_DIR)/views
 
 $(ECO1_VIEWS)/cpb_top_%.lib: export VIEW_CORNER = $*
+$(ECO1_VIEWS)/cpb_top_%.lib: export VIEW_PERIOD = $(CK_ROOT_PERIOD)
 $(ECO1_VIEWS)/cpb_top_%.lib: export FLOW_SPEF = $(ECO1_TOP_DIR)/6_final.spef
 $(ECO1_VIEWS)/cpb_top_%.lib: $(ECO1_TOP_DIR)/6_final.spef $(TOP_PORT_VIEWS)/cpb_port_%.lib flow/cpb_top/views.tcl
 	$(call layout,flow/cpb_top/views.tcl,$(ECO1_TOP_DIR)/6_final.odb,,$(@D),$(@D)/cpb_top_$*.log)
