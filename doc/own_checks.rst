@@ -61,9 +61,9 @@ Checks
      - ``constraints/*.sdc``
      - none set
    * - ``check-handoff-sdc``
-     - The constraints written from each level's routed timing session for the hand-off set, read in a fresh timing session that never defines the source constraints' procedure, and timed beside the source constraints on the same netlist and parasitics with both corners loaded. The worst slack of every clock and through every data port is compared at each corner.
+     - The constraints written from each level's routed timing session for the hand-off set, read in a fresh timing session that never defines the source constraints' procedure, and timed beside the source constraints on the same netlist and parasitics with the corners loaded that the writing session loaded (both corners, or the one corner of a grade's file). The worst slack of every clock and through every data port is compared at each corner.
      - the flow's final netlist and parasitics of each level, the partition's timing views, the written and the source constraints
-     - no message while reading, the procedure still undefined after reading, no setup warning beyond the source's, the same clocks, every check timed on both sides, slack within 3 ps
+     - no message while reading, the procedure still undefined after reading, no setup warning beyond the source's, the same clocks, every check timed on both sides, slack within 3 ps, or for a file of one corner no move over 0.05 ps in either direction
 
 Timing sessions
 ---------------
@@ -187,6 +187,34 @@ The source constraints find the mean clock arrival at the port registers by a pr
 
 One written file serves both corners, while sign-off reads one corner a session and lets the procedure choose a register at each. Read one corner at a time on the route-port-3 and route-top-4 layouts, the written files moved port slack by up to 34.7 ps (partition, shift mode, a hold check with 107 ps of slack) against the source files, through the reference register's clock reconvergence credit. The worst slack of every level, mode and corner stayed within 1.2 ps, and the largest optimistic move on a port with less than 60 ps of slack was 17.5 ps (partition, shift mode, fast corner, ``buf_wr_data[15]`` hold at 48.3 ps). These figures were taken once with a one-corner copy of the check's session and are not repeated by ``make own-checks``.
 
+The 1,250 MHz grade hands off one written file for each level, mode and corner (``cpb_port.MODE.CORNER.sdc`` and ``cpb_top.MODE.CORNER.sdc`` for the slow, typical and fast corners, made by ``make grade-port-sdc-corners`` and ``make grade-top-sdc-corners``). Each is written from a session that loads its corner alone, so that the procedure chooses the reference registers that it chooses whenever the source constraints are read at that corner. With ``CHECK_SDC_CORNERS`` set, as it is by default when ``CHECK_SDC_SUFFIX`` is set, the check reads each of these files in a session of its own corner, beside the grade's source constraints read in the same way, and judges every clock and port check by the sign of its move. A written slack above the source's is optimistic, and the check fails where it exceeds the source's by more than 0.05 ps, which covers the rounding of the two printed slacks. A pessimistic move is held to the same 0.05 ps. It is safe for the chip, but the file names the source's own reference registers, so a larger move can only come from a changed constraint, and it would take margin from the chiplet that sign-off does not take.
+
+.. list-table:: Largest port slack moves on the grade's routed layouts, at any of the three corners
+   :header-rows: 1
+
+   * - level and mode
+     - file of both corners, optimistic
+     - file of both corners, pessimistic
+     - files of each corner, either direction
+   * - partition, func
+     - 15.37 ps
+     - 15.11 ps
+     - 0.00 ps
+   * - partition, shift
+     - 21.46 ps
+     - 32.54 ps
+     - 0.00 ps
+   * - top, func
+     - 10.79 ps
+     - 10.16 ps
+     - 0.00 ps
+   * - top, shift
+     - 45.44 ps
+     - 43.56 ps
+     - 0.00 ps
+
+The files of both corners were written by ``make port-sdc`` and ``make top-sdc`` in the grade's build folders, and each was read at each corner in turn. Their largest optimistic move on a port with less than 60 ps of slack was 13.50 ps (partition, shift mode, typical corner, ``buf_wr_data[134]`` hold at 58.18 ps). The files of each corner moved no clock or port check at any level, mode or corner.
+
 No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
 
 Inputs
@@ -240,3 +268,6 @@ Each check was run once on a damaged input and failed, as listed below. The dama
    * - ``check-handoff-sdc``
      - the partition's written functional constraints with ``die_flit_valid`` misspelled in its two input delays; the same file with the source constraints' procedure file sourced on its first line; the same file with the maximum input delay of ``die_flit_valid`` lowered from 460 to 400 ps
      - 3 of 8 figures fail (two messages while reading, one input without a delay, the port timed on one side only); 1 of 8 fails (procedure defined after reading); 1 of 8 fails (port slack 60 ps apart)
+   * - ``check-handoff-sdc``, one corner a session
+     - the grade partition's written functional file of the slow corner with the maximum input delay of ``die_flit_valid`` lowered from 460 to 459.9 ps; the same file with it raised to 460.1 ps; the grade's files of both corners read at each corner
+     - 1 of 120 figures fails (optimistic move of 0.10 ps at ``die_flit_valid`` setup); 1 of 120 fails (pessimistic move of 0.10 ps); 36 of 120 fail

@@ -2,16 +2,21 @@ include tools/checks.mk
 
 BUILD ?= build
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
+
+# constraints of the grade: constraints/LEVEL$(CHECK_SDC_SUFFIX).MODE.sdc, CK_ROOT period in ps
+CHECK_SDC_SUFFIX ?=
+CHECK_PERIOD ?= 888.8
 
 # sign-off's final netlists, extracted parasitics, reports and workload run of each level
 CHECK_SIGNOFF ?= $(BUILD)/signoff
-CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/cpb_port/layout/final.v
+CHECK_PORT_RUN ?= cpb_port
+CHECK_PORT_NETLIST ?= $(CHECK_SIGNOFF)/$(CHECK_PORT_RUN)/layout/final.v
 CHECK_TOP_RUN ?= cpb_top
 CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/layout/final.v
-check_spef = $(CHECK_SIGNOFF)/$(if $(filter cpb_top,$(1)),$(CHECK_TOP_RUN),$(1))/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
-CHECK_PORT_REPORT ?= $(CHECK_SIGNOFF)/cpb_port/report.json
+check_spef = $(CHECK_SIGNOFF)/$(if $(filter cpb_top,$(1)),$(CHECK_TOP_RUN),$(CHECK_PORT_RUN))/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
+CHECK_PORT_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_PORT_RUN)/report.json
 CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/report.json
 CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/bench/run.*workload*.log)
 
@@ -39,7 +44,7 @@ define check_inputs
 endef
 
 # environment of a timing session, $(call check_env,LEVEL,MODE,CORNER,OUTPUT)
-check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
+check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
   CHECK_CORNER=$(3) CHECK_OUTPUT=$(4) PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   PORT_SPEF=$(call check_spef,cpb_port,$(3)) TOP_SPEF=$(call check_spef,cpb_top,$(3)) \
   PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$(3))
@@ -69,7 +74,7 @@ $(CHECK_DIR)/flat_timing/%.tsv: check-force
 	$(call check_session,$(call check_env,flat,$(basename $*),$(subst .,,$(suffix $*)),$@),scripts/flat_timing.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
 
 check-flat-timing: $(foreach run,$(CHECK_FLAT_RUNS),$(CHECK_DIR)/flat_timing/$(run).tsv)
-	python3 -B scripts/flat_timing.py --report $(CHECK_DIR)/flat_timing.txt \
+	python3 -B scripts/flat_timing.py --period $(CHECK_PERIOD) --report $(CHECK_DIR)/flat_timing.txt \
 	  $(foreach run,$(CHECK_FLAT_RUNS),$(basename $(run)):$(subst .,,$(suffix $(run))):$(CHECK_DIR)/flat_timing/$(run).tsv)
 
 # clock arrivals of the partition alone, the top with the partition's views, and both levels flat
@@ -150,21 +155,26 @@ check-clock-slew:
 
 # The constraints written from each level's routed session, as handed off, are read in a fresh
 # timing session that never defines the source constraints' procedure, and timed beside the source
-# constraints on the same netlist and parasitics at both corners.
+# constraints on the same netlist and parasitics, with the corners that the writing session loaded.
 CHECK_PORT_DIR ?= $(BUILD)/cpb_port
 CHECK_TOP_DIR ?= $(BUILD)/cpb_top
-CHECK_SDC_RUNS := $(foreach level,cpb_port cpb_top,$(foreach mode,func shift,$(level).$(mode)))
+# The grade hands off one written file a mode and corner (LEVEL.MODE.CORNER.sdc), and each is read
+# in a session of that corner alone, as an integrator reads it.
+CHECK_SDC_CORNERS ?= $(if $(CHECK_SDC_SUFFIX),slow typical fast)
+CHECK_SDC_RUNS := $(foreach level,cpb_port cpb_top,$(foreach mode,func shift,$(or $(addprefix $(level).$(mode).,$(CHECK_SDC_CORNERS)),$(level).$(mode))))
 sdc_part = $(word $(1),$(subst ., ,$(2)))
 sdc_dir = $(if $(filter cpb_port,$(1)),$(CHECK_PORT_DIR),$(CHECK_TOP_DIR))
-sdc_file = $(if $(filter written,$(2)),$(call sdc_dir,$(call sdc_part,1,$(1)))/sdc/$(1).sdc,constraints/$(1).sdc)
+sdc_source = constraints/$(call sdc_part,1,$(1))$(CHECK_SDC_SUFFIX).$(call sdc_part,2,$(1)).sdc
+sdc_file = $(if $(filter written,$(2)),$(call sdc_dir,$(call sdc_part,1,$(1)))/sdc/$(1).sdc,$(call sdc_source,$(1)))
+sdc_corners = $(or $(call sdc_part,3,$(1)),slow fast)
 
 $(CHECK_DIR)/handoff_sdc/%/source.tsv $(CHECK_DIR)/handoff_sdc/%/written.tsv: check-force
 	$(call check_inputs,handoff_sdc,$(call sdc_file,$*,written) $(call sdc_dir,$(call sdc_part,1,$*))/6_final.v \
-	  $(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef $(call check_view_lib,slow) $(call check_view_lib,fast))
+	  $(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef $(foreach corner,$(call sdc_corners,$*),$(call check_view_lib,$(corner))))
 	mkdir -p $(@D)
 	rm -f $(@D)/source.tsv $(@D)/written.tsv
 	for form in source written; do \
-	  { PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(call sdc_part,1,$*) CHECK_FORM=$$form \
+	  { PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(call sdc_part,1,$*) CHECK_CORNERS="$(call sdc_corners,$*)" CHECK_FORM=$$form \
 	    CHECK_NETLIST=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.v CHECK_SPEF=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef \
 	    PORT_VIEW_LIB=$(call check_view_lib,%s) CHECK_SDC=$$(if [ $$form = written ]; then echo $(call sdc_file,$*,written); else echo $(call sdc_file,$*,source); fi) \
 	    CHECK_OUTPUT=$(@D)/$$form.tsv $(CHECK_TIMER) -exit scripts/handoff_sdc.tcl > $(@D)/$$form.log 2>&1 & } ; \
@@ -198,7 +208,7 @@ endef
 $(REPORT_DIR)/interface_paths/%.tsv: check-force
 	$(call report_inputs,interface_paths,$(REPORT_TOP_NETLIST) $(call report_spef,$*) $(CHECK_PORT_VIEW_LEF) $(call check_view_lib,$*))
 	rm -f $@
-	$(call check_session,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=cpb_top CHECK_MODE=func \
+	$(call check_session,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) CHECK_LEVEL=cpb_top CHECK_MODE=func \
 	  CHECK_CORNER=$* CHECK_OUTPUT=$@ TOP_NETLIST=$(REPORT_TOP_NETLIST) TOP_SPEF=$(call report_spef,$*) \
 	  PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$*),scripts/interface_paths.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
 

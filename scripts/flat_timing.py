@@ -6,10 +6,11 @@ from check_table import CannotRun, need, run
 
 parser = argparse.ArgumentParser(description="Judge the flat timing runs of both levels.")
 parser.add_argument("--report", required=True)
+parser.add_argument("--period", type=float, default=888.8, help="CK_ROOT period, ps")
 parser.add_argument("runs", nargs="+", help="MODE:CORNER:FILE for each session")
 arguments = parser.parse_args()
 
-PERIODS = {"CK_D2": 1777.6, "CK_D4": 3555.2}
+PERIODS = {"CK_D2": 2 * arguments.period, "CK_D4": 4 * arguments.period}
 
 
 def read_run(path):

@@ -6,13 +6,19 @@ from check_table import CannotRun, need, run
 
 parser = argparse.ArgumentParser(description="Judge the written constraints of each level and mode against the source ones.")
 parser.add_argument("--report", required=True)
-parser.add_argument("runs", nargs="+", help="LEVEL:MODE:DIR, each DIR holding source and written sessions")
+parser.add_argument("runs", nargs="+", help="LEVEL:MODE:DIR or LEVEL:MODE:CORNER:DIR, each DIR holding source and written sessions")
 arguments = parser.parse_args()
 
-# Both sessions load both corners, as the session that wrote the file did, so that the source
+# Both sessions load the corners that the session writing the file loaded, so that the source
 # constraints choose the same reference register for each port. Slack may then differ only by the
 # rounding of written figures.
 TOLERANCE = 3.0
+# A file written from one corner is read at that corner alone and judged by the sign of each move.
+# A written slack above the source's is optimistic and is allowed only the rounding of the two printed
+# figures. A pessimistic move is held to the same bound, because such a file names the source's own
+# reference registers, so any larger move is a changed constraint that takes margin from the chiplet.
+OPTIMISTIC = 0.05
+PESSIMISTIC = 0.05
 MESSAGE = re.compile(r"^(Warning|Error)\b|^\[(WARNING|ERROR) ")
 LIBRARY_NOTE = re.compile(r"^Warning 1212: .* timing group from output port\.$")
 
@@ -60,10 +66,34 @@ def compare(source, written):
     return worst, where, one_sided
 
 
+def moves(source, written):
+    """Signed moves, written less source slack, of the keys timed on both sides."""
+    return {key: written[key] - source[key] for key in source
+            if source[key] is not None and written.get(key) is not None}
+
+
+def judge_moves(table, name, kind, count, found):
+    optimistic = {key: move for key, move in found.items() if move > OPTIMISTIC}
+    pessimistic = {key: move for key, move in found.items() if -move > PESSIMISTIC}
+    for label, sign, bound, over in (("optimistic", 1, OPTIMISTIC, optimistic), ("pessimistic", -1, PESSIMISTIC, pessimistic)):
+        largest = max([0.0] + [sign * move for move in found.values()])
+        table.add(f"{name}: largest {label} {kind} move ({count} checks)", f"{largest:.2f}", f"<= {bound:.2f}", not over, "ps")
+        if largest > 0:
+            key = max(found, key=lambda key: sign * found[key])
+            table.note(f"{name}: largest {label} {kind} move at {' '.join(key)}")
+        if over:
+            worst = sorted(over, key=lambda key: -sign * over[key])[:5]
+            table.note(f"{name}: {len(over)} {label} {kind} moves over {bound:.2f} ps, first "
+                       + ", ".join(f"{' '.join(key)} {over[key]:+.2f}" for key in worst))
+
+
 def body(table):
     for run_spec in arguments.runs:
-        level, mode, folder = run_spec.split(":", 2)
-        name = f"{level} {mode}"
+        fields = run_spec.split(":")
+        if len(fields) not in (3, 4):
+            raise CannotRun(f"run {run_spec!r} is not LEVEL:MODE:DIR or LEVEL:MODE:CORNER:DIR")
+        level, mode, *corner, folder = fields
+        name = " ".join([level, mode, *corner])
         messages, after = read_log(f"{folder}/written.log")
         procedure, clocks, written = read_output(f"{folder}/written.tsv")
         # The source constraints time the design while they are read, so that a timing update's
@@ -85,6 +115,9 @@ def body(table):
             table.add(f"{name}: {kind}s timed on one side only", len(one_sided), "0", not one_sided)
             if one_sided:
                 table.note(f"{name}: timed on one side only: {', '.join(one_sided[:5])}")
+            if corner:
+                judge_moves(table, name, kind, len(source[kind]), moves(source[kind], written[kind]))
+                continue
             table.add(f"{name}: worst {kind} slack difference ({len(source[kind])} checks)", f"{worst:.2f}",
                       f"<= {TOLERANCE:.0f}", worst <= TOLERANCE, "ps")
             if where:

@@ -2,10 +2,12 @@ set platform $::env(PLATFORM_DIR)
 set level $::env(CHECK_LEVEL)
 set written [expr {$::env(CHECK_FORM) eq "written"}]
 
-# Both corners in one session, as in the session that wrote the constraints, so that the source
+# The corners of the session that wrote the constraints, both or one, so that the source
 # constraints' procedure chooses the same reference registers as it did there.
-define_corners slow fast
-foreach {corner library} {slow SS fast FF} {
+set corners $::env(CHECK_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  set library [dict get {slow SS typical TT fast FF} $corner]
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_${library}_nldm_2{1,2}*.lib*] {
     read_liberty -corner $corner $file
   }
@@ -16,7 +18,7 @@ foreach {corner library} {slow SS fast FF} {
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $level
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $::env(CHECK_SPEF)
 }
 
@@ -44,7 +46,7 @@ proc worst {corner arguments} {
   expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}
 }
 
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     foreach {side check} {max setup min hold} {
       puts $out "clock\t$clock\t$check $corner\t[worst $corner [list -path_group $clock -path_delay $side]]"
@@ -57,7 +59,7 @@ foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
     if {$port in $clock_ports} {
       continue
     }
-    foreach corner {slow fast} {
+    foreach corner $corners {
       foreach {side check} {max setup min hold} {
         puts $out "port\t[get_full_name $port]\t$check $corner\t[worst $corner [list $direction $port -path_delay $side]]"
       }

@@ -24,28 +24,21 @@ switch $level {
   cpb_port {
     read_verilog $::env(PORT_NETLIST)
     link_design cpb_port
-    read_spef $::env(PORT_SPEF)
   }
   cpb_top {
     read_liberty $::env(PORT_VIEW_LIB)
     read_lef $::env(PORT_VIEW_LEF)
     read_verilog $::env(TOP_NETLIST)
     link_design cpb_top
-    read_spef $::env(TOP_SPEF)
   }
   flat {
     read_verilog $::env(PORT_NETLIST)
     read_verilog $::env(TOP_NETLIST)
     link_design -hier cpb_top
-    read_spef $::env(TOP_SPEF)
-    set partitions {u_port0 u_port1 u_port2 u_port3}
-    foreach partition $partitions {
+    foreach partition {u_port0 u_port1 u_port2 u_port3} {
       if {![llength [get_cells -quiet $partition]]} {
         error "the flat design has no partition $partition"
       }
-    }
-    foreach partition $partitions {
-      read_spef -path $partition $::env(PORT_SPEF)
     }
   }
   merged {
@@ -57,6 +50,27 @@ switch $level {
     error "no level $level"
   }
 }
+
+# The constraints' procedure picks each port's reference register from the extracted arrivals, so
+# the parasitics come first. They are read again after the constraints, because a load set after
+# them is timed wrongly until then.
+proc read_parasitics {} {
+  switch $::level {
+    cpb_port {
+      read_spef $::env(PORT_SPEF)
+    }
+    cpb_top {
+      read_spef $::env(TOP_SPEF)
+    }
+    flat {
+      read_spef $::env(TOP_SPEF)
+      foreach partition {u_port0 u_port1 u_port2 u_port3} {
+        read_spef -path $partition $::env(PORT_SPEF)
+      }
+    }
+  }
+}
+read_parasitics
 
 # Every loaded net must carry extracted parasitics, or its wire would be timed as ideal. Outputs
 # that drive nothing, such as an adder's unused carry, are left out. A merged design is read for
@@ -98,6 +112,7 @@ if {$level ne "merged"} {
 # constraints of the mode, as sign-off reads them behind the clock tree
 set ::clock_tree_built 1
 set sdc_level [expr {$level eq "cpb_port" ? "cpb_port" : "cpb_top"}]
-read_sdc constraints/$sdc_level.$mode.sdc
+read_sdc constraints/$sdc_level$::env(CHECK_SDC_SUFFIX).$mode.sdc
 set_propagated_clock [all_clocks]
+read_parasitics
 puts "loaded $level, $mode mode, $::env(CHECK_CORNER) corner: [llength [get_cells -hierarchical *]] cells"

@@ -33,6 +33,7 @@ grade-top-backend: grade-port-backend
 	$(MAKE) --no-print-directory top-backend $(GRADE_VARS)
 
 grade-backend: grade-top-backend
+	$(MAKE) --no-print-directory grade-port-sdc-corners grade-top-sdc-corners
 
 # sign-off's constraint and tap checks on the placed partition and the synthesized top
 grade-early: grade-place
@@ -54,8 +55,8 @@ own-checks-1250:
 	echo $(GRADE_TOP_DIR)/6_final.def > $(GRADE_CHECK_DIR)/top_layout.txt
 
 # The grade's hand-off set: GDS, LEF, Liberty of each corner, netlist, parasitics and source
-# constraints of both levels, the constraints written from the routed sessions, and the cross-ratio
-# skew report of the grade's own checks.
+# constraints of both levels, the constraints written from the routed sessions one mode and corner
+# a file, and the cross-ratio skew report of the grade's own checks.
 GRADE_HANDOFF := $(BUILD)/handoff_1250
 define grade_handoff_level
 	mkdir -p $(GRADE_HANDOFF)/$(1)/constraints
@@ -64,7 +65,7 @@ define grade_handoff_level
 	cp $(2)/6_final.spef $(GRADE_HANDOFF)/$(1)/$(1).spef
 	cp $(2)/views/$(1).lef $(foreach corner,slow typical fast,$(2)/views/$(1)_$(corner).lib) $(GRADE_HANDOFF)/$(1)/
 	cp constraints/$(1)_1250.func.sdc constraints/$(1)_1250.shift.sdc constraints/cpb_common.sdc $(GRADE_HANDOFF)/$(1)/constraints/
-	cp $(2)/sdc/$(1).*.sdc $(GRADE_HANDOFF)/$(1)/
+	cp $(2)/sdc/$(1).*.*.sdc $(GRADE_HANDOFF)/$(1)/
 endef
 
 handoff-1250: grade-backend
