@@ -223,6 +223,30 @@ clock_tree_synthesis -clk_nets [list [output_net $root_tap] [output_net $bus_mux
   -tree_buf $leaf_cell -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_gate_clones
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# In the grade's top the tree put a BUFx12f in a pin channel of the macro row, where only the
+# rails feed it, and its drop broke the top's share on VSS. Tree buffers there move to the nearer
+# edge of the row, and the routed balancing below takes up the longer wires.
+if {[info exists ::env(CTS_CLEAR_MACRO_ROW)] && $::env(CTS_CLEAR_MACRO_ROW)} {
+  set row_bottom [tcl::mathfunc::min {*}[lmap macro $macros {[[$block findInst [get_full_name $macro]] getBBox] yMin}]]
+  set row_top [tcl::mathfunc::max {*}[lmap macro $macros {[[$block findInst [get_full_name $macro]] getBBox] yMax}]]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $row_bottom || [$box yMin] >= $row_top} {
+      continue
+    }
+    if {[$box yMin] + [$box yMax] < $row_bottom + $row_top} {
+      set y [expr {$row_bottom - [$box getDY]}]
+    } else {
+      set y $row_top
+    }
+    $inst setLocation [$box xMin] $y
+    puts "moved [$inst getName] out of the macro row to y [microns $y]"
+  }
+}
 detailed_placement
 
 # balancing on routed wires

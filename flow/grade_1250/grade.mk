@@ -8,7 +8,7 @@ GRADE_TOP_DIR := $(BUILD)/cpb_top_1250
 GRADE_SYNTH_DIR := $(BUILD)/synth_1250
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
   PORT_DESIGN=designs/cpb_port_1250.json TOP_DESIGN=designs/cpb_top_1250.json \
-  PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1
+  PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1 CTS_CLEAR_MACRO_ROW=1
 
 .PHONY: grade-synth grade-place grade-equivalence grade-port-backend grade-top-place grade-top-backend grade-backend grade-early
 
