@@ -338,7 +338,7 @@ Region ``c`` holds slots ``BASE`` to ``BASE`` + ``SIZE`` - 1 that lie below 16; 
 
 Every channel must own at least one slot at every port, because a channel without one depends on shared slots that other channels can hold, and can deadlock behind them. The fetch after ``rst_n`` checks this for each port on the values that it copies. A port whose ``REGION_c`` registers leave some channel without a slot of its own is rejected: it takes the reset values of ``REGION_c`` (``BASE`` = c, ``SIZE`` = 1) and of ``CREDIT_INIT`` (16 - ``NUM_VC``) instead, and its ``CFG_REJECTED`` bit is set. ``LINK_SEQ_INIT`` is taken as written, since the far side numbers flits from it. The other ports are not affected, and the registers keep and read back the values written. A rejected port behaves exactly as after a reset with the reset configuration, and every channel of it can send at full rate.
 
-``CFG_REJECTED`` is set on the HCLK edge at which the fetch copies the registers, so it already reads 1 when ``CFG_LOADED`` first reads 1. It stays set until a write of 1 to it or ``hresetn``, and every later fetch that rejects the port sets it again. A fetch that accepts the port leaves the bit as it was. The check adds no cycle to the fetch.
+``CFG_REJECTED`` is set on the HCLK edge at which the fetch copies the registers, so it already reads 1 when ``CFG_LOADED`` first reads 1. It stays set until a write of 1 to it or ``hresetn``, and every later fetch that rejects the port sets it again. A fetch that accepts the port leaves the bit as it was. Since ``hresetn`` leaves every port on the configuration that it fetched last, a rejected port keeps its reset configuration after ``hresetn`` while its bit reads 0, until the next ``rst_n``. The check adds no cycle to the fetch.
 
 The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 45 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. The four ports share one fetch, so the four bits always read the same. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
 
@@ -413,6 +413,9 @@ The table gives the outcome wherever two requests can meet on one register, slot
    * - ``hresetn`` during the fetch, alone or with ``rst_n``
      - See Resets.
      - ``resets``
+   * - ``hresetn`` during a fetch that rejects a port
+     - Unless the registers are written again between ``hresetn`` and the copy, the port runs on the reset values of ``REGION_c`` and ``CREDIT_INIT`` until the next ``rst_n``, and its ``CFG_REJECTED`` bit reads 0 from the first transfer after ``hresetn``. If the register block is held in reset on the HCLK edge at which the fetch copies the registers or earlier, the fetch copies them after ``hresetn`` instead and finds their reset values. If the copy comes first, it has already taken the reset values in place of the written ones, and ``hresetn`` clears the bit that it set, so the rejection does not show in ``STATUS``.
+     - ``registers``
 
 Resets
 ------

@@ -712,7 +712,7 @@ Release 1.1 adds the slot ownership check of the chapter on the interface (Regis
 Check
 ^^^^^
 
-``cpb_cfg_cdc`` checks the four ports on the HCLK side of the fetch, between the register block and the hold register that the handshake copies into CK_ROOT. For each port and channel c it forms the mask of the slots of ``REGION_c`` and compares it with the union of the masks of channels 0 to c - 1. A channel whose mask lies inside that union owns no slot, and its port is rejected. The hold register then takes the reset values of that port's ``REGION_c`` and ``CREDIT_INIT``, and ``cpb_regs`` sets the port's ``CFG_REJECTED`` bit on the same HCLK edge. The check is combinational within one HCLK cycle, so the fetch keeps its length and ``CFG_LOADED`` its timing. Its paths run from HCLK registers to HCLK registers, which had over 1.6 ns of setup slack in 1.0, and the crossing into CK_ROOT is unchanged.
+``cpb_cfg_cdc`` checks the four ports on the HCLK side of the fetch, between the register block and the hold register that the handshake copies into CK_ROOT. For each port and channel c it forms the mask of the slots of ``REGION_c`` and compares it with the union of the masks of channels 0 to c - 1. A channel whose mask lies inside that union owns no slot, and its port is rejected. The hold register then takes the reset values of that port's ``REGION_c`` and ``CREDIT_INIT``, and ``cpb_regs`` sets the port's ``CFG_REJECTED`` bit on the same HCLK edge. The check is combinational within one HCLK cycle, so the fetch keeps its length and ``CFG_LOADED`` its timing. In both releases the fetch copies the registers on the third HCLK edge after E11, raises ``cfg_valid`` on the third CK_ROOT edge after the sixth HCLK edge and sets ``CFG_LOADED`` on the eighth, so with the clocks of this specification ``dieN_flit_ready`` rises 46 to 52 CK_ROOT cycles after E0, depending on the phase of HCLK. The ``registers`` run of the testbench measures these edges over the whole HCLK cycle and finds the same figures on the RTL of 1.0 and 1.1. Its paths run from HCLK registers to HCLK registers, which had over 1.6 ns of setup slack in 1.0, and the crossing into CK_ROOT is unchanged.
 
 A check that steps through the 16 slots during the fetch would take fewer gates, but it would add some 17 HCLK registers to the clock tree, a fetch 16 HCLK cycles longer and a change to the handshake that the crossing check and the reset tests of 1.0 cover. The combinational check adds four registers, the ``CFG_REJECTED`` bits, and about 1,100 cells in synthesis (8,514 cells against 7,402).
 

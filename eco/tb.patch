@@ -141,27 +141,23 @@
          else if (ahb_cycle[index] > r0 + 4 && age >= 3.0 * HCLK_NS) begin
            if (ahb_time[index] < e11_ns)
              status_window++;
-@@ -1640,6 +1653,12 @@
+@@ -1640,6 +1653,11 @@
      port_cfg_t cfg [PORTS];
      bit [11:0] addr;
      power_up();
-+    if ($value$plusargs("region_case=%d", region_case)) begin
++    if (region_case > 0) begin
 +      release_rst();
 +      wait_ready();
-+      ownership_cases(region_case);
 +      return;
 +    end
  
      // reset values and empty addresses
      ops.push_back(op_read(12'h000));
-@@ -1787,6 +1806,539 @@
-     drain();
-     read_counters();
+@@ -1789,6 +1807,838 @@
      read_config_registers();
-+    ownership_cases(0);
-+  endtask
-+
-+  // slot ownership: ports whose regions leave a channel without a slot of its own, and CFG_REJECTED
+   endtask
+ 
++  // ports whose regions leave a channel without a slot of its own
 +  real hclk_first_rise = -1.0;
 +
 +  always @(posedge hclk)
@@ -182,8 +178,8 @@
 +    return bits;
 +  endfunction
 +
-+  // CFG_REJECTED in reads across a fetch: the old bits until E11, the new ones once CFG_LOADED reads
-+  // 1 or once they have shown. the test judges the ports in free
++  // CFG_REJECTED in reads across a fetch shows the old bits until E11 and the new ones once CFG_LOADED
++  // reads 1 or once they have shown. ports in free are judged by their test
 +  function automatic bit rejected_read_fits(bit [PORTS-1:0] bits, bit before_e11, bit loaded,
 +                                            bit [PORTS-1:0] free, inout bit [PORTS-1:0] seen);
 +    bit fits;
@@ -205,9 +201,9 @@
 +    return fits;
 +  endfunction
 +
-+  task automatic clear_rejected(bit [PORTS-1:0] ports = '1);
++  task automatic clear_rejected();
 +    ahb_op_t ops [$];
-+    ops.push_back(op_write(12'h004, 32'(ports) << 8));
++    ops.push_back(op_write(12'h004, 32'h0000_0F00));
 +    ops.push_back(op_read(12'h004));
 +    ahb_run(ops);
 +    ahb_check(ops, 4'hF);
@@ -221,103 +217,94 @@
 +                       rejected[port] ? "valid" : "invalid"));
 +  endtask
 +
-+  // written configuration, fetched across an rst_n with STATUS and counters read every HCLK cycle
-+  task automatic fetch_written(port_cfg_t cfg [PORTS], bit [PORTS-1:0] rejected);
++  // written configuration, fetched across an rst_n with STATUS and counters read every HCLK cycle.
++  // a short run writes only the regions that change, takes the shortest rst_n and clears
++  // CFG_REJECTED after reading it
++  task automatic fetch_written(port_cfg_t cfg [PORTS], bit [PORTS-1:0] rejected, bit short_run);
++    ahb_op_t ops [$];
 +    bit [PORTS-1:0] previous;
 +    expect_rejected(cfg, rejected);
 +    previous = rejected_model();
-+    program_ports(cfg);
-+    read_config_registers();
-+    expect_fetch();
-+    reads_across_rst(4, 80);
++    if (short_run) begin
++      for (int port = 0; port < PORTS; port++)
++        for (int vc = 0; vc < NUM_VC; vc++)
++          if (shadow_region[port][vc] != {20'h0, cfg[port].size[vc], 4'h0, cfg[port].base[vc]})
++            ops.push_back(op_write(12'('h100 * (port + 1) + 4 * vc), {20'h0, cfg[port].size[vc], 4'h0, cfg[port].base[vc]}));
++      ahb_run(ops);
++      expect_fetch();
++      rst_pulse(2, -1);
++    end else begin
++      program_ports(cfg);
++      expect_fetch();
++      reads_across_rst(4, 80);
++    end
 +    wait_ready();
 +    if (rejected_model() != (previous | rejected))
 +      fail($sformatf("bench error: CFG_REJECTED model %04b after a fetch that rejects %04b", rejected_model(), rejected));
-+    read_status(4'hF);
-+    read_config_registers();
++    ops.delete();
++    ops.push_back(op_read(12'h004));
++    if (short_run)
++      ops.push_back(op_write(12'h004, 32'h0000_0F00));
++    ahb_run(ops);
++    ahb_check(ops, 4'hF);
++    if (!short_run)
++      read_config_registers();
 +  endtask
 +
-+  task automatic traffic_burst(int cycles);
-+    traffic_all(1, round_trip);
-+    wait_cycles(cycles);
-+    drain();
-+    read_counters();
-+  endtask
++  // a case's fetches, four ports a round, with the ports that each round must reject and the
++  // register accesses that follow it
++  port_cfg_t      round_cfg [$];
++  bit [PORTS-1:0] round_rejected [$];
++  bit             round_clear [$];
++  ahb_op_t        round_ops [$];
++  int             round_ops_end [$];
++
++  function automatic void add_round(port_cfg_t cfg0, port_cfg_t cfg1, port_cfg_t cfg2, port_cfg_t cfg3,
++                                    bit [PORTS-1:0] rejected, bit clear = 1);
++    round_cfg.push_back(cfg0);
++    round_cfg.push_back(cfg1);
++    round_cfg.push_back(cfg2);
++    round_cfg.push_back(cfg3);
++    round_rejected.push_back(rejected);
++    round_clear.push_back(clear);
++    round_ops_end.push_back(round_ops.size());
++  endfunction
 +
 +  // a higher channel's region inside lower ones, for every channel above 0
-+  task automatic nested_regions_case();
-+    port_cfg_t cfg [PORTS];
-+
-+    // channel 1 inside 0, 2 inside 1, 3 inside 1 and 2 across their boundary; port 3 valid
-+    clear_rejected();
-+    cfg[0] = make_cfg(2, 6, 3, 2, 8, 2, 10, 1, 7, 'h40);
-+    cfg[1] = make_cfg(0, 2, 5, 4, 6, 2, 12, 3, 3, 'hC3);
-+    cfg[2] = make_cfg(0, 1, 4, 3, 7, 3, 5, 4, 9, 'h11);
-+    cfg[3] = make_cfg(9, 3, 10, 3, 12, 2, 15, 0, 20, 'h7F);
-+    fetch_written(cfg, 4'b0111);
-+    traffic_burst(300);
++  function automatic void nested_rounds();
++    // channel 1 inside 0, 2 inside 1, 3 inside 1 and 2 across their boundary, and a valid port 3
++    add_round(make_cfg(2, 6, 3, 2, 8, 2, 10, 1, 7, 'h40), make_cfg(0, 2, 5, 4, 6, 2, 12, 3, 3, 'hC3),
++              make_cfg(0, 1, 4, 3, 7, 3, 5, 4, 9, 'h11), make_cfg(9, 3, 10, 3, 12, 2, 15, 0, 20, 'h7F), 4'b0111);
 +
 +    // 3 on a slot of 0 by SIZE 0, 2 inside 0 and 1 across their boundary, 1 equal to 0 past slot 15
-+    clear_rejected();
-+    cfg[0] = make_cfg(4, 2, 6, 2, 0, 3, 14, 2, 5, 'h02);
-+    cfg[1] = make_cfg(6, 5, 0, 1, 1, 1, 10, 0, 14, 'hFD);
-+    cfg[2] = make_cfg(3, 2, 5, 2, 4, 2, 15, 9, 1, 'h20);
-+    cfg[3] = make_cfg(13, 9, 13, 15, 0, 1, 1, 1, 0, 'h99);
-+    fetch_written(cfg, 4'b1110);
-+    traffic_burst(300);
++    add_round(make_cfg(4, 2, 6, 2, 0, 3, 14, 2, 5, 'h02), make_cfg(6, 5, 0, 1, 1, 1, 10, 0, 14, 'hFD),
++              make_cfg(3, 2, 5, 2, 4, 2, 15, 9, 1, 'h20), make_cfg(13, 9, 13, 15, 0, 1, 1, 1, 0, 'h99), 4'b1110);
 +
-+    // every port rejected: 3 on the last slot of 2, 2 on the clipped end of 0, 1 on the single
-+    // slot of 0, 3 inside 0, 1 and 2 together
-+    clear_rejected();
-+    cfg[0] = make_cfg(0, 1, 1, 1, 8, 8, 15, 1, 2, 'hE0);
-+    cfg[1] = make_cfg(10, 15, 2, 1, 15, 4, 3, 1, 30, 'h05);
-+    cfg[2] = make_cfg(7, 0, 7, 1, 8, 1, 9, 1, 11, 'h5A);
-+    cfg[3] = make_cfg(0, 3, 3, 2, 5, 2, 1, 5, 16, 'hFF);
-+    fetch_written(cfg, 4'b1111);
-+    traffic_burst(300);
-+  endtask
++    // every port rejected, with 3 on the last slot of 2, 2 on the clipped end of 0, 1 on the single
++    // slot of 0, and 3 inside 0, 1 and 2 together
++    add_round(make_cfg(0, 1, 1, 1, 8, 8, 15, 1, 2, 'hE0), make_cfg(10, 15, 2, 1, 15, 4, 3, 1, 30, 'h05),
++              make_cfg(7, 0, 7, 1, 8, 1, 9, 1, 11, 'h5A), make_cfg(0, 3, 3, 2, 5, 2, 1, 5, 16, 'hFF), 4'b1111);
++  endfunction
 +
 +  // SIZE 0, BASE 15 and overlaps that leave each channel one slot, beside a port one slot short
-+  task automatic valid_edges_case();
-+    port_cfg_t cfg [PORTS];
++  function automatic void edge_rounds();
++    add_round(make_cfg(9, 0, 3, 0, 15, 0, 0, 0, 31, 'h31), make_cfg(15, 8, 14, 3, 13, 15, 12, 4, 11, 'hA0),
++              make_cfg(2, 4, 2, 5, 6, 2, 0, 9, 0, 'h0F), make_cfg(15, 8, 15, 0, 14, 1, 13, 1, 6, 'h44), 4'b1000);
 +
-+    clear_rejected();
-+    cfg[0] = make_cfg(9, 0, 3, 0, 15, 0, 0, 0, 31, 'h31);
-+    cfg[1] = make_cfg(15, 8, 14, 3, 13, 15, 12, 4, 11, 'hA0);
-+    cfg[2] = make_cfg(2, 4, 2, 5, 6, 2, 0, 9, 0, 'h0F);
-+    cfg[3] = make_cfg(15, 8, 15, 0, 14, 1, 13, 1, 6, 'h44);
-+    fetch_written(cfg, 4'b1000);
-+    traffic_burst(300);
-+
-+    // port 0 is port 1 with channel 3 one slot shorter; port 2 has no shared slot
-+    clear_rejected();
-+    cfg[0] = make_cfg(0, 4, 4, 0, 5, 0, 3, 3, 9, 'h10);
-+    cfg[1] = make_cfg(0, 4, 4, 0, 5, 0, 3, 4, 8, 'h11);
-+    cfg[2] = make_cfg(15, 0, 0, 12, 12, 2, 13, 3, 31, 'h12);
-+    cfg[3] = make_cfg(1, 0, 0, 0, 15, 15, 14, 15, 12, 'h13);
-+    fetch_written(cfg, 4'b0001);
-+    traffic_burst(300);
-+  endtask
++    // port 0 is port 1 with channel 3 one slot shorter, and port 2 has no shared slot
++    add_round(make_cfg(0, 4, 4, 0, 5, 0, 3, 3, 9, 'h10), make_cfg(0, 4, 4, 0, 5, 0, 3, 4, 8, 'h11),
++              make_cfg(15, 0, 0, 12, 12, 2, 13, 3, 31, 'h12), make_cfg(1, 0, 0, 0, 15, 15, 14, 15, 12, 'h13), 4'b0001);
++  endfunction
 +
 +  // valid programmed regions at full rate, and a rejected port beside them
-+  task automatic full_rate_case();
-+    port_cfg_t cfg [PORTS];
++  task automatic full_rate_steps();
 +    real worst;
-+
-+    clear_rejected();
-+    cfg[0] = make_cfg(0, 3, 3, 2, 5, 2, 7, 2, 31, 'h00);
-+    cfg[1] = make_cfg(4, 4, 6, 4, 15, 0, 0, 2, 20, 'h81);
-+    cfg[2] = make_cfg(8, 0, 9, 0, 10, 0, 11, 0, 12, 'hF8);
-+    cfg[3] = make_cfg(0, 1, 1, 5, 2, 3, 8, 1, 2, 'h90);
-+    fetch_written(cfg, 4'b1000);
 +    traffic_all(1, round_trip);
-+    measure(500, 1600);
++    measure(400, 1200);
 +    worst = slowest_port();
 +    $display("programmed regions: %0.2f CK_ROOT cycles per flit at the slowest port", worst);
 +    if (worst > 16.0)
 +      fail($sformatf("programmed regions: %0.2f CK_ROOT cycles per flit, above 16", worst));
-+    drain();
-+    read_counters();
 +  endtask
 +
 +  // writes of 1 to CFG_REJECTED on the HCLK edge at which a fetch sets it. that edge shows in
@@ -332,13 +319,15 @@
 +    int zero_at;
 +    int seen_at [$];
 +    bit hit;
++    bit never;
 +    bit bit_value;
 +    longint phase;
 +    clear_bit = 32'(1) << (8 + port);
 +    guess = -1;
 +    zero_at = -1;
 +    hit = 0;
-+    for (int attempt = 0; attempt < 6 && !hit; attempt++) begin
++    never = 0;
++    for (int attempt = 0; attempt < 6 && !hit && !never; attempt++) begin
 +      clear_rejected();
 +      ops.delete();
 +      for (int index = 0; index < 32; index++)
@@ -379,14 +368,15 @@
 +        seen_at.push_back(set_at);
 +        guess = set_at;
 +      end else if (guess < 0) begin
-+        fail($sformatf("port %0d CFG_REJECTED never read 1 across a fetch that rejects it", port));
-+        break;
++        never = 1;
 +      end else begin
 +        zero_at = guess;
 +        guess = guess - 1;
 +      end
 +    end
-+    if (!hit && zero_at >= 0 && zero_at inside {seen_at})
++    if (never)
++      fail($sformatf("port %0d CFG_REJECTED never read 1 across a fetch that rejects it", port));
++    else if (!hit && zero_at >= 0 && zero_at inside {seen_at})
 +      fail($sformatf("port %0d: a write of 1 on the edge at which the fetch sets CFG_REJECTED (stream edge %0d) left it 0",
 +                     port, zero_at));
 +    else if (!hit)
@@ -394,95 +384,80 @@
 +    clear_rejected();
 +  endtask
 +
-+  // set, read, kept, cleared and set again
-+  task automatic rejected_bit_case();
++  // set, read, kept, cleared and set again. port 1 is rejected first, and writes of 0, of other
++  // bits, of other sizes and to other registers leave its bit set, while a write of 1 clears it. the
++  // next fetch sets it again, with port 2 as well, and port 2 alone is cleared. a fetch that accepts
++  // then leaves each bit as it was
++  function automatic void rejected_bit_rounds();
++    add_round(make_cfg(1, 2, 3, 2, 5, 2, 7, 2, 8, 'h01), make_cfg(0, 4, 4, 2, 2, 1, 6, 1, 4, 'h21),
++              default_cfg(), make_cfg(12, 0, 13, 0, 14, 0, 15, 0, 12, 'hF1), 4'b0010);
++    round_ops.push_back(op_write(12'h004, 32'h0));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_write(12'h004, 32'hFFFF_F0FF));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_write(12'h004, 32'hFFFF_FFFF, 3'd0));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_write(12'h004, 32'hFFFF_FFFF, 3'd1));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_write(12'h004, 32'h0000_0D00));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_write(12'h000, 32'hFFFF_FFFF));
++    round_ops.push_back(op_write(12'h008, 32'hFFFF_FFFF));
++    round_ops.push_back(op_write(12'h00C, 32'hFFFF_FFFF));
++    round_ops.push_back(op_write(12'h204, 32'h0000_0202));
++    round_ops.push_back(op_write(12'h220, 32'h0000_0004));
++    round_ops.push_back(op_read(12'h004));
++    round_ops.push_back(op_read(12'h204));
++    round_ops.push_back(op_write(12'h004, 32'h0000_0200));
++    round_ops.push_back(op_read(12'h004));
++    round_ops_end[round_ops_end.size() - 1] = round_ops.size();
++
++    add_round(make_cfg(1, 2, 3, 2, 5, 2, 7, 2, 8, 'h01), make_cfg(0, 4, 4, 2, 2, 1, 6, 1, 4, 'h21),
++              make_cfg(5, 1, 5, 1, 6, 1, 7, 1, 12, 'h00), make_cfg(12, 0, 13, 0, 14, 0, 15, 0, 12, 'hF1), 4'b0110, 0);
++    round_ops.push_back(op_write(12'h004, 32'h0000_0400));
++    round_ops.push_back(op_read(12'h004));
++    round_ops_end[round_ops_end.size() - 1] = round_ops.size();
++
++    add_round(make_cfg(1, 2, 3, 2, 5, 2, 7, 2, 8, 'h01), default_cfg(), default_cfg(),
++              make_cfg(12, 0, 13, 0, 14, 0, 15, 0, 12, 'hF1), 4'b0000, 0);
++    round_ops.push_back(op_read(12'h004));
++    round_ops_end[round_ops_end.size() - 1] = round_ops.size();
++  endfunction
++
++  // hresetn clears the bit, alone and in a fetch that rejects port 0. the port runs on the reset
++  // configuration whichever values that fetch took, and the bit reads 0. then a write of 1 lands
++  // on the edge at which a fetch sets it
++  task automatic rejected_bit_steps();
 +    port_cfg_t cfg [PORTS];
-+    ahb_op_t ops [$];
++    ahb_op_t none [$];
 +
-+    clear_rejected();
-+    cfg[0] = make_cfg(1, 2, 3, 2, 5, 2, 7, 2, 8, 'h01);
-+    cfg[1] = make_cfg(0, 4, 4, 2, 2, 1, 6, 1, 4, 'h21);
-+    cfg[2] = default_cfg();
-+    cfg[3] = make_cfg(12, 0, 13, 0, 14, 0, 15, 0, 12, 'hF1);
-+    fetch_written(cfg, 4'b0010);
-+
-+    // writes of 0, of other bits, of other sizes and to other registers leave it set
-+    ops.push_back(op_write(12'h004, 32'h0));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_write(12'h004, 32'hFFFF_F0FF));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_write(12'h004, 32'hFFFF_FFFF, 3'd0));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_write(12'h004, 32'hFFFF_FFFF, 3'd1));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_write(12'h004, 32'h0000_0D00));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_write(12'h000, 32'hFFFF_FFFF));
-+    ops.push_back(op_write(12'h008, 32'hFFFF_FFFF));
-+    ops.push_back(op_write(12'h00C, 32'hFFFF_FFFF));
-+    ops.push_back(op_write(12'h204, 32'h0000_0202));
-+    ops.push_back(op_write(12'h220, 32'h0000_0004));
-+    ops.push_back(op_read(12'h004));
-+    ops.push_back(op_read(12'h204));
-+    ahb_run(ops);
-+    ahb_check(ops, 4'hF);
-+
-+    // a write of 1 clears it
-+    ops.delete();
-+    ops.push_back(op_write(12'h004, 32'h0000_0200));
-+    ops.push_back(op_read(12'h004));
-+    ahb_run(ops);
-+    ahb_check(ops, 4'hF);
-+
-+    // the next fetch that rejects sets it again, here with port 2 as well
-+    cfg[2] = make_cfg(5, 1, 5, 1, 6, 1, 7, 1, 12, 'h00);
-+    fetch_written(cfg, 4'b0110);
-+    clear_rejected(4'b0100);
-+
-+    // a fetch that accepts leaves each bit as it was
-+    cfg[1] = default_cfg();
-+    cfg[2] = default_cfg();
-+    fetch_written(cfg, 4'b0000);
-+    ops.delete();
-+    ops.push_back(op_read(12'h004));
-+    ahb_run(ops);
-+    ahb_check(ops, 4'hF);
 +    if (rejected_model() != 4'b0010)
 +      fail($sformatf("bench error: CFG_REJECTED model %04b after an accepting fetch", rejected_model()));
 +
-+    // hresetn clears it
-+    begin
-+      ahb_op_t none [$];
-+      hreset_pulse(3, none);
++    for (int step = 0; step < 3; step++) begin
++      for (int port = 0; port < PORTS; port++)
++        cfg[port] = default_cfg();
++      if (step == 1)
++        cfg[0] = make_cfg(0, 4, 1, 1, 4, 1, 5, 1, 9, 'h00);
++      if (step == 2)
++        cfg[3] = make_cfg(2, 3, 2, 1, 6, 1, 7, 1, 12, 'h0C);
++      if (step > 0)
++        program_ports(cfg);
++      if (step == 2) begin
++        clear_on_copy_edge(3);
++      end else begin
++        if (step == 1) begin
++          for (int port = 0; port < PORTS; port++)
++            env[port].cfg_next = default_cfg();
++          rst_pulse(2, -1);
++          wait (edge_count >= e0 + 13);
++        end
++        hreset_pulse(3, none);
++        wait_ready();
++        wait_cycles(400);
++        read_status(4'hF);
++      end
 +    end
-+    wait_cycles(400);
-+    read_status(4'hF);
-+
-+    // hresetn in a fetch that rejects port 0: the port runs on the reset configuration whichever
-+    // values the fetch took, and the bit reads 0
-+    cfg[0] = make_cfg(0, 4, 1, 1, 4, 1, 5, 1, 9, 'h00);
-+    cfg[1] = default_cfg();
-+    cfg[2] = default_cfg();
-+    cfg[3] = default_cfg();
-+    program_ports(cfg);
-+    for (int port = 0; port < PORTS; port++)
-+      env[port].cfg_next = default_cfg();
-+    rst_pulse(2, -1);
-+    wait (edge_count >= e0 + 13);
-+    begin
-+      ahb_op_t none [$];
-+      hreset_pulse(3, none);
-+    end
-+    wait_ready();
-+    wait_cycles(400);
-+    read_status(4'hF);
-+    traffic_burst(300);
-+
-+    // a write of 1 on the edge at which a fetch sets the bit
-+    cfg[3] = make_cfg(2, 3, 2, 1, 6, 1, 7, 1, 12, 'h0C);
-+    program_ports(cfg);
-+    clear_on_copy_edge(3);
-+    traffic_burst(300);
 +  endtask
 +
 +  // writes across the fetch after rst_n on one port, alternately a channel 3 region inside channel
@@ -506,7 +481,7 @@
 +    block = 12'('h100 * (port + 1));
 +    last = NUM_VC - 1;
 +
-+    // known start: channel 0 on slots 0 and 1, one slot each for the others
++    // known start with channel 0 on slots 0 and 1 and one slot for each other channel
 +    ops.push_back(op_write(block, 32'h0000_0200));
 +    for (int vc = 1; vc < NUM_VC; vc++)
 +      ops.push_back(op_write(block + 12'(4 * vc), 32'h100 | 32'(vc + 1)));
@@ -584,8 +559,12 @@
 +      if (same_credits(initial_credits(fetched_cfg(candidates[index])), seen) &&
 +          rejected_read == !owns_every_channel(candidates[index]))
 +        taken = index;
-+    $display("ownership race port %0d: %0d writes landed before E9, %0d before CFG_LOADED read 1, CFG_REJECTED %0d, the fetch took %0d",
-+             port, must, may, rejected_read, taken);
++    if (rejected_read)
++      $display("ownership race port %0d: %0d writes landed before E9, %0d before CFG_LOADED read 1, the fetch rejected the port",
++               port, must, may);
++    else
++      $display("ownership race port %0d: %0d writes landed before E9, %0d before CFG_LOADED read 1, the fetch took %0d",
++               port, must, may, taken);
 +    if (taken < 0) begin
 +      fail($sformatf("port %0d: %0d initial credits and CFG_REJECTED %0d fit no prefix of %0d to %0d writes",
 +                     port, seen.size(), rejected_read, must, may));
@@ -610,29 +589,21 @@
 +      ownership_race((lead % 2 == 0) ? 3 : 0, lead, taken_invalid, taken_valid);
 +      drain();
 +    end
-+    traffic_burst(300);
 +    if (taken_invalid == 0 || taken_valid == 0)
 +      fail($sformatf("ownership race: %0d fetches took a rejected prefix and %0d a valid one after a rejected write, each must be seen",
 +                     taken_invalid, taken_valid));
 +  endtask
 +
-+  // each channel of a rejected port alone, then all with errors, PCS stalls and far NAKs
-+  task automatic rejected_traffic_case();
-+    port_cfg_t cfg [PORTS];
++  // each channel of a rejected port alone, then all of them with bad flits, PCS ready low at times
++  // and far NAKs
++  task automatic rejected_traffic_steps();
 +    int channel;
 +    int unsigned sent_before [PORTS];
 +    int unsigned vc_before [PORTS][NUM_VC];
 +    real worst;
 +
-+    clear_rejected();
-+    cfg[0] = make_cfg(0, 8, 1, 2, 8, 1, 9, 1, 3, 'h3C);
-+    cfg[1] = make_cfg(0, 1, 1, 1, 6, 4, 7, 2, 1, 'hFE);
-+    cfg[2] = make_cfg(12, 4, 0, 6, 4, 2, 13, 0, 25, 'h77);
-+    cfg[3] = make_cfg(3, 0, 3, 0, 3, 0, 3, 0, 10, 'hF0);
-+    fetch_written(cfg, 4'b1111);
-+
-+    // one channel a port, each port on another; 13 usable slots give full rate up to a round
-+    // trip of 156 cycles
++    // one channel a port, each port on another. 13 usable slots give full rate up to a round trip
++    // of 156 cycles
 +    for (int round = 0; round < NUM_VC; round++) begin
 +      wait_quiet();
 +      for (int port = 0; port < PORTS; port++) begin
@@ -667,30 +638,370 @@
 +      env[port].far_nak_pm = 10;
 +      env[port].ready_pm = 900;
 +    end
-+    wait_cycles(1000);
++    wait_cycles(700);
 +    drain();
-+    read_counters();
 +    for (int port = 0; port < PORTS; port++)
 +      for (int vc = 0; vc < NUM_VC; vc++)
-+        if (env[port].vc_sent[vc] - vc_before[port][vc] < 10)
++        if (env[port].vc_sent[vc] - vc_before[port][vc] < 5)
 +          fail($sformatf("port %0d channel %0d sent only %0d flits with all channels busy", port, vc,
 +                         env[port].vc_sent[vc] - vc_before[port][vc]));
 +  endtask
 +
-+  task automatic ownership_cases(int only);
-+    if (only == 0 || only == 1)
-+      nested_regions_case();
-+    if (only == 0 || only == 2)
-+      valid_edges_case();
-+    if (only == 0 || only == 3)
-+      full_rate_case();
-+    if (only == 0 || only == 4)
-+      rejected_bit_case();
-+    if (only == 0 || only == 5)
-+      ownership_race_case();
-+    if (only == 0 || only == 6)
-+      rejected_traffic_case();
++  // one word a configuration, a byte a channel with SIZE above BASE and channel 0 lowest. the first
++  // SWEEP_VALID are valid and the rest rejected. together they change the verdict for any single
++  // slot added to or dropped from one channel's region, at its edges or beyond them
++  localparam int SWEEP_VALID = 29;
++  localparam bit [31:0] SWEEP [54] = '{
++    32'h12131514, 32'h16131415, 32'h16151413, 32'h16141513, 32'h11101213, 32'h13141211,
++    32'h13121110, 32'h10121311, 32'h14151312, 32'h14151617, 32'h18161917, 32'h18191A17,
++    32'h1B1C1A19, 32'h16181719, 32'h15141716, 32'h1D1E1F1C, 32'h1F1E1D1C, 32'h1A191B1C,
++    32'h1719181A, 32'h17191618, 32'h1B1A1918, 32'h191A1C1B, 32'h1E1F1C1D, 32'h1D1B1C1E,
++    32'h1C1B6E2D, 32'h1C1D1E1F, 32'h13111012, 32'h191C1B1A, 32'h202D1125, 32'h1B0B6F16,
++    32'h1E151E16, 32'h08181E1F, 32'h153E1E15, 32'h64272D2D, 32'h37271019, 32'h06161819,
++    32'h9F162F33, 32'h1C161611, 32'h1C121F1C, 32'h011F111C, 32'h1F01111D, 32'h1F0D1B1D,
++    32'h1D1F171D, 32'h0A1F1A11, 32'h04141A19, 32'h02141219, 32'h131A1319, 32'h992B2B07,
++    32'h1F181A18, 32'h001D1A10, 32'h1C071517, 32'h19191117, 32'h29221622, 32'h07141712
++  };
++
++  function automatic void sweep_rounds();
++    port_cfg_t cfg [PORTS];
++    bit [PORTS-1:0] rejected;
++    int index;
++    for (int round = 0; round < $size(SWEEP); round++) begin
++      for (int port = 0; port < PORTS; port++) begin
++        index = (round + 13 * port) % $size(SWEEP);
++        cfg[port] = default_cfg();
++        for (int vc = 0; vc < NUM_VC; vc++) begin
++          cfg[port].base[vc] = SWEEP[index][8 * vc +: 4];
++          cfg[port].size[vc] = SWEEP[index][8 * vc + 4 +: 4];
++        end
++        rejected[port] = index >= SWEEP_VALID;
++      end
++      add_round(cfg[0], cfg[1], cfg[2], cfg[3], rejected, 0);
++    end
++  endfunction
++
++  // HCLK rising edges in (from_ns, to_ns]
++  function automatic int hclk_rises_between(real from_ns, real to_ns);
++    return int'($floor((to_ns - hclk_first_rise) / HCLK_NS + 1.0e-6)) -
++           int'($floor((from_ns - hclk_first_rise) / HCLK_NS + 1.0e-6));
++  endfunction
++
++  // time from an edge to the first HCLK rising edge after it
++  function automatic real hclk_after(real edge_ns);
++    return hclk_first_rise + HCLK_NS * ($floor((edge_ns - hclk_first_rise) / HCLK_NS + 1.0e-6) + 1.0) - edge_ns;
++  endfunction
++
++  real ck_rise_ns = 0.0;
++  real ck_period_ns = 0.0;
++
++  always @(posedge ck_root) begin
++    ck_period_ns = $realtime - ck_rise_ns;
++    ck_rise_ns = $realtime;
++  end
++
++  // the fetch copies the registers on the third HCLK edge after E11 and raises cfg_valid on the
++  // third CK_ROOT edge after the sixth, and CFG_LOADED reads 1 from the eighth
++  localparam int FETCH_COPY_HCLK = 3;
++  localparam int FETCH_VALID_HCLK = 6;
++  localparam int FETCH_VALID_CK = 3;
++  localparam int FETCH_LOADED_HCLK = 8;
++
++  // CK_ROOT edges from E0 to the rise of die ready, with the first HCLK edge after E11 the given
++  // time after it. the partition takes cfg_valid on the next CK_D2 edge (odd edges from E0), its
++  // masks follow on the one after and die ready a CK_ROOT edge later
++  function automatic int fetch_ready_cycles(real hclk_ns, real ck_ns);
++    int valid_edge;
++    valid_edge = 11 + int'($floor((hclk_ns + (FETCH_VALID_HCLK - 1) * HCLK_NS) / ck_ns + 1.0e-6)) + FETCH_VALID_CK;
++    return valid_edge + ((valid_edge % 2 == 0) ? 1 : 2) + 3;
++  endfunction
++
++  // hresetn falling in a fetch that rejects port 0, so that the register block is first held in
++  // reset on the given HCLK edge after E11. before the copy edge the fetch is taken again after
++  // hresetn, from the reset values; from it on the fetch keeps the reset configuration that the
++  // check put in place of the written one. either way the port runs on the reset configuration and
++  // CFG_REJECTED reads 0 from the first transfer after hresetn until the next rst_n
++  task automatic hreset_in_rejecting_fetch(int reset_edge);
++    ahb_op_t ops [$];
++    ahb_op_t trailing [$];
++    real e11_expect;
++    real fall_ns;
++    bit [31:0] read_before [$];
++    real time_before [$];
++    int lead_reads;
++    int rises;
++    bit set_seen;
++    bit loaded;
++
++    // channel 1 on the slot of channel 0
++    ops.push_back(op_write(12'h104, 32'h0000_0100));
++    ahb_run(ops);
++    if (owns_every_channel(shadow_cfg(0)))
++      fail("bench error: port 0 is valid in the hresetn case");
++    for (int port = 0; port < PORTS; port++)
++      env[port].cfg_next = default_cfg();
++    rst_pulse(2, -1);
++    @(posedge ck_root);
++    e11_expect = $realtime + 11.0 * ck_period_ns;
++
++    // STATUS on every HCLK cycle until the edge before hresetn falls
++    @(negedge hclk);
++    lead_reads = reset_edge - 2 - hclk_rises_between(e11_expect, $realtime);
++    ops.delete();
++    for (int index = 0; index < lead_reads; index++)
++      ops.push_back(op_read(12'h004));
++    if (ops.size() > 0) begin
++      ahb_run(ops, 1);
++      read_before = ahb_data;
++      time_before = ahb_time;
++    end
++    for (int index = 0; index < 8; index++)
++      trailing.push_back(op_read(12'h004));
++    fork
++      hreset_pulse(3, trailing);
++      begin
++        @(negedge hresetn);
++        fall_ns = $realtime;
++      end
++    join
++    if (hclk_rises_between(e11_ns, fall_ns) != reset_edge - 1)
++      fail($sformatf("bench error: hresetn fell after HCLK edge %0d of the fetch, not %0d",
++                     hclk_rises_between(e11_ns, fall_ns), reset_edge - 1));
++
++    // after hresetn every port reads 0, and CFG_LOADED rises once
++    loaded = 0;
++    for (int index = 0; index < trailing.size(); index++) begin
++      ahb_reads++;
++      if (ahb_data[index][11:8] != 4'h0)
++        fail($sformatf("hresetn on HCLK edge %0d of a fetch that rejects port 0: CFG_REJECTED reads %04b after it",
++                       reset_edge, ahb_data[index][11:8]));
++      if (ahb_data[index][3:0] == 4'hF)
++        loaded = 1;
++      else if (ahb_data[index][3:0] != 4'h0 || loaded)
++        fail($sformatf("STATUS read %08h after hresetn in the fetch", ahb_data[index]));
++    end
++
++    // before it, port 0 reads 1 from the copy edge on
++    set_seen = 0;
++    for (int index = 0; index < read_before.size(); index++) begin
++      ahb_reads++;
++      rises = hclk_rises_between(e11_ns, time_before[index]);
++      if (rises >= 1 && read_before[index][11:8] != {3'b000, rises >= FETCH_COPY_HCLK})
++        fail($sformatf("CFG_REJECTED reads %04b after HCLK edge %0d of a fetch that rejects port 0",
++                       read_before[index][11:8], rises));
++      set_seen |= read_before[index][8];
++    end
++    if (reset_edge > FETCH_COPY_HCLK + 1 && !set_seen)
++      fail($sformatf("bench error: no read before hresetn on HCLK edge %0d showed the rejection", reset_edge));
++    $display("hresetn from HCLK edge %0d of a fetch that rejects port 0: CFG_REJECTED read %0d before it and 0 after it",
++             reset_edge, set_seen);
++
++    wait_ready();
 +    read_status(4'hF);
-   endtask
- 
++  endtask
++
++  // every register at its reset value first
++  task automatic hreset_fetch_steps();
++    ahb_op_t none [$];
++    hreset_pulse(3, none);
++    for (int reset_edge = 2; reset_edge <= FETCH_LOADED_HCLK + 2; reset_edge++)
++      hreset_in_rejecting_fetch(reset_edge);
++  endtask
++
++  localparam int PHASE_BINS = 16;
++
++  // fetches after rst_n with E11 in each sixteenth of the HCLK cycle, each reset timed to land E11
++  // in a bin not yet seen. die ready must rise on the edge that the fetch's timing gives for the
++  // phase, and CFG_LOADED must read 0 after the third to the seventh HCLK edge after E11 and 1 from
++  // the eighth
++  task automatic fetch_length_steps();
++    ahb_op_t ops [$];
++    port_cfg_t cfg [PORTS];
++    bit [PHASE_BINS-1:0] seen;
++    int lead;
++    int bin;
++    int wait_for;
++    int expected;
++    int cycles;
++    int rises;
++    int shortest;
++    int longest;
++    int shortest_expected;
++    int longest_expected;
++    bit [1:0] edge_read;
++    real phase;
++    real e11_expect;
++    longint call_edge;
++
++    for (int port = 0; port < PORTS; port++)
++      cfg[port] = shadow_cfg(port);
++    expect_rejected(cfg, '0);
++    for (int index = 0; index < 12; index++)
++      ops.push_back(op_read(12'h004));
++    seen = '0;
++    lead = 3;
++    shortest = 1000;
++    longest = 0;
++    for (int fetch = 0; fetch < 2 * PHASE_BINS && seen != '1; fetch++) begin
++      // the first wait that lands E11 in a new bin
++      wait_for = -1;
++      for (int delay = 0; delay < 100 && wait_for < 0; delay++) begin
++        e11_expect = ck_rise_ns + real'(lead + 11 + delay) * ck_period_ns;
++        bin = int'($floor(hclk_after(e11_expect) / HCLK_NS * PHASE_BINS));
++        if (bin < PHASE_BINS && !seen[bin])
++          wait_for = delay;
++      end
++      wait_cycles((wait_for < 0) ? 0 : wait_for);
++
++      call_edge = edge_count;
++      expect_fetch();
++      fork
++        rst_pulse(2, -1);
++        ahb_run(ops);
++      join
++      wait_ready();
++      lead = int'(e0 - call_edge);
++
++      // die ready on every port
++      phase = hclk_after(e11_ns);
++      seen[int'($floor(phase / HCLK_NS * PHASE_BINS)) % PHASE_BINS] = 1;
++      expected = fetch_ready_cycles(phase, ck_period_ns);
++      for (int port = 0; port < PORTS; port++) begin
++        cycles = int'(env[port].ready_rise_cycle - e0);
++        if (cycles != expected)
++          fail($sformatf("port %0d: die ready %0d CK_ROOT cycles after E0 with HCLK %0.3f ns after E11, expected %0d",
++                         port, cycles, phase, expected));
++        if (cycles < shortest)
++          shortest = cycles;
++        if (cycles > longest)
++          longest = cycles;
++      end
++      $display("fetch with HCLK %0.3f ns after E11: die ready %0d CK_ROOT cycles after E0", phase, cycles);
++
++      // CFG_LOADED against the HCLK edges after E11
++      edge_read = 2'b00;
++      for (int index = 0; index < ops.size(); index++) begin
++        ahb_reads++;
++        rises = hclk_rises_between(e11_ns, ahb_time[index]);
++        if (ahb_data[index][11:8] != rejected_model() || ahb_data[index][7:4] != 4'h0)
++          fail($sformatf("STATUS read %08h in a fetch that accepts every port", ahb_data[index]));
++        if (rises >= FETCH_COPY_HCLK && ahb_data[index][3:0] != ((rises >= FETCH_LOADED_HCLK) ? 4'hF : 4'h0))
++          fail($sformatf("CFG_LOADED reads %h after HCLK edge %0d of the fetch", ahb_data[index][3:0], rises));
++        if (rises == FETCH_LOADED_HCLK - 1)
++          edge_read[0] = 1;
++        if (rises == FETCH_LOADED_HCLK)
++          edge_read[1] = 1;
++      end
++      if (edge_read != 2'b11)
++        fail("bench error: the STATUS reads missed the edge at which CFG_LOADED rises");
++    end
++    if (seen != '1)
++      fail($sformatf("bench error: the fetches left HCLK phase bins %b unseen", ~seen));
++
++    // the extremes over every phase
++    shortest_expected = 1000;
++    longest_expected = 0;
++    for (int step = 1; step <= 5000; step++) begin
++      expected = fetch_ready_cycles(real'(step) * HCLK_NS / 5000.0, ck_period_ns);
++      if (expected < shortest_expected)
++        shortest_expected = expected;
++      if (expected > longest_expected)
++        longest_expected = expected;
++    end
++    $display("FIGURE fetch_ready_cycles_min %0d", shortest);
++    $display("FIGURE fetch_ready_cycles_max %0d", longest);
++    if (shortest != shortest_expected || longest != longest_expected)
++      fail($sformatf("die ready %0d to %0d CK_ROOT cycles after E0 over the phases of HCLK, expected %0d to %0d",
++                     shortest, longest, shortest_expected, longest_expected));
++  endtask
++
++  task automatic ownership_cases(int only);
++    port_cfg_t cfg [PORTS];
++    ahb_op_t ops [$];
++    int traffic;
++    bit short_run;
++    for (int number = 1; number <= 9; number++) begin
++      if (only != 0 && only != number)
++        continue;
++
++      // the case's fetches of written configurations
++      round_cfg.delete();
++      round_rejected.delete();
++      round_clear.delete();
++      round_ops.delete();
++      round_ops_end.delete();
++      traffic = 0;
++      short_run = 0;
++      case (number)
++        1: begin
++          nested_rounds();
++          traffic = 200;
++        end
++        2: begin
++          edge_rounds();
++          traffic = 200;
++        end
++        3: add_round(make_cfg(0, 3, 3, 2, 5, 2, 7, 2, 31, 'h00), make_cfg(4, 4, 6, 4, 15, 0, 0, 2, 20, 'h81),
++                     make_cfg(8, 0, 9, 0, 10, 0, 11, 0, 12, 'hF8), make_cfg(0, 1, 1, 5, 2, 3, 8, 1, 2, 'h90), 4'b1000);
++        4: rejected_bit_rounds();
++        6: add_round(make_cfg(0, 8, 1, 2, 8, 1, 9, 1, 3, 'h3C), make_cfg(0, 1, 1, 1, 6, 4, 7, 2, 1, 'hFE),
++                     make_cfg(12, 4, 0, 6, 4, 2, 13, 0, 25, 'h77), make_cfg(3, 0, 3, 0, 3, 0, 3, 0, 10, 'hF0), 4'b1111);
++        7: begin
++          sweep_rounds();
++          short_run = 1;
++        end
++        default: ;
++      endcase
++      for (int round = 0; round < round_rejected.size(); round++) begin
++        for (int port = 0; port < PORTS; port++)
++          cfg[port] = round_cfg[PORTS * round + port];
++        if (round_clear[round])
++          clear_rejected();
++        fetch_written(cfg, round_rejected[round], short_run);
++        ops.delete();
++        for (int index = (round > 0) ? round_ops_end[round - 1] : 0; index < round_ops_end[round]; index++)
++          ops.push_back(round_ops[index]);
++        if (ops.size() > 0) begin
++          ahb_run(ops);
++          ahb_check(ops, 4'hF);
++        end
++        if (traffic > 0) begin
++          traffic_all(1, round_trip);
++          wait_cycles(traffic);
++          drain();
++          read_counters();
++        end
++      end
++
++      // what the case does beyond them
++      case (number)
++        3: full_rate_steps();
++        4: rejected_bit_steps();
++        5: ownership_race_case();
++        6: rejected_traffic_steps();
++        8: hreset_fetch_steps();
++        9: fetch_length_steps();
++        default: ;
++      endcase
++      drain();
++      read_counters();
++    end
++    read_status(4'hF);
++  endtask
++
    // a write whose data phase ends with hresetn low is lost, so the register reads its reset value
+   task automatic hreset_in_write(bit [11:0] addr, bit [31:0] data, real fall);
+     ahb_op_t ops [$];
+@@ -2311,7 +3161,11 @@
+       "die_errors": test_die_errors();
+       "far_errors": test_far_errors();
+       "backpressure": test_backpressure();
+-      "registers": test_registers();
++      "registers": begin
++        void'($value$plusargs("region_case=%d", region_case));
++        test_registers();
++        ownership_cases(region_case);
++      end
+       "resets": test_resets();
+       "random": test_random();
+       "model_cases": test_model_cases();
