@@ -18,6 +18,27 @@ cpb_port,setup_slack_ns,0.105071
 cpb_port,synth_cells,18284
 cpb_port,timed_endpoints,18596
 cpb_port,wire_length_um,160337
+cpb_port_1250,bench_ack_credit_cycles,3
+cpb_port_1250,bench_fetch_ready_cycles_max,56
+cpb_port_1250,bench_fetch_ready_cycles_min,50
+cpb_port_1250,bench_flit_cycles,16
+cpb_port_1250,bench_long_rt_flit_cycles,17.03
+cpb_port_1250,bench_single_vc_flit_cycles,16
+cpb_port_1250,bench_window_end_ns,3324
+cpb_port_1250,bench_window_start_ns,751.2
+cpb_port_1250,cell_area_um2,3465.55
+cpb_port_1250,core_area_um2,6018.62
+cpb_port_1250,die_area_um2,6386.04
+cpb_port_1250,excepted_endpoints,2
+cpb_port_1250,exceptions,8
+cpb_port_1250,hold_slack_ns,0.007231
+cpb_port_1250,multicycles,7
+cpb_port_1250,period_ns,0.8
+cpb_port_1250,power_mw,9.47095
+cpb_port_1250,setup_slack_ns,0.023743
+cpb_port_1250,synth_cells,18326
+cpb_port_1250,timed_endpoints,18596
+cpb_port_1250,wire_length_um,157251
 cpb_top,bench_ack_credit_cycles,3
 cpb_top,bench_flit_cycles,16
 cpb_top,bench_long_rt_flit_cycles,17.03
@@ -39,6 +60,8 @@ cpb_top,synth_cells,7382
 cpb_top,timed_endpoints,21368
 cpb_top,wire_length_um,460365
 cpb_top-eco1,bench_ack_credit_cycles,3
+cpb_top-eco1,bench_fetch_ready_cycles_max,52
+cpb_top-eco1,bench_fetch_ready_cycles_min,46
 cpb_top-eco1,bench_flit_cycles,16
 cpb_top-eco1,bench_long_rt_flit_cycles,17.03
 cpb_top-eco1,bench_single_vc_flit_cycles,16
@@ -58,3 +81,25 @@ cpb_top-eco1,setup_slack_ns,0.042175
 cpb_top-eco1,synth_cells,8494
 cpb_top-eco1,timed_endpoints,21384
 cpb_top-eco1,wire_length_um,483200
+cpb_top_1250,bench_ack_credit_cycles,3
+cpb_top_1250,bench_fetch_ready_cycles_max,56
+cpb_top_1250,bench_fetch_ready_cycles_min,50
+cpb_top_1250,bench_flit_cycles,16
+cpb_top_1250,bench_long_rt_flit_cycles,17.03
+cpb_top_1250,bench_single_vc_flit_cycles,16
+cpb_top_1250,bench_window_end_ns,3324
+cpb_top_1250,bench_window_start_ns,751.2
+cpb_top_1250,cell_area_um2,2857.46
+cpb_top_1250,core_area_um2,48977.1
+cpb_top_1250,die_area_um2,49963.7
+cpb_top_1250,excepted_endpoints,6390
+cpb_top_1250,exceptions,18
+cpb_top_1250,hold_slack_ns,0.014353
+cpb_top_1250,max_delays_ns,0.8
+cpb_top_1250,multicycles,7
+cpb_top_1250,period_ns,0.8
+cpb_top_1250,power_mw,148.763
+cpb_top_1250,setup_slack_ns,0.013635
+cpb_top_1250,synth_cells,8521
+cpb_top_1250,timed_endpoints,21384
+cpb_top_1250,wire_length_um,458365
