@@ -753,9 +753,128 @@ The change has its own sign-off configuration, ``cpb_top-eco1``, with the limits
      - at least 0.004 ns
      - 1.0 signed off at +9.1 ps, with the same 5 ps
 
+Speed grade 1,250 MHz
+---------------------
+
+The 1,250 MHz grade runs CK_ROOT at 0.8 ns, CK_D2 at 1.6 ns and CK_D4 at 3.2 ns. HCLK stays at 5 ns and TCK at 10 ns. The grade is the function of release 1.1 (``rtl/`` with ``eco/rtl.patch``), with ``NUM_VC`` = 4 and the sixteen ``fakeregfile_128x64`` macros, on the same partition outline, die, pin map of both levels, macro placement and routing layers, so that chip integration can place it in place of release 1.1. It is a new implementation of both levels, ``cpb_port_1250`` and ``cpb_top_1250``, built by the stage scripts of release 1.1 with the grade's own constraints (``constraints/cpb_port_1250.*.sdc``, ``constraints/cpb_top_1250.*.sdc``) in build folders of its own (``make grade-backend``). Module names stay ``cpb_port`` and ``cpb_top``.
+
+The port delays of the top keep their absolute values, because the neighbours' clock-to-output and wire delays do not scale with the grade. So do the uncertainty, skew and insertion limits, the hold cell, Vt, IR drop, utilization and channel limits, the throughput of one flit per 16 CK_ROOT cycles and the far acknowledgement to die credit latency of at most 11 CK_ROOT cycles. The far round trip at full rate is the same 204 CK_ROOT cycles, 163 ns at this grade (see Open items).
+
+Re-timing of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed layouts of release 1.1 (route-port-3 and eco1-top-4) were first timed at the grade's periods with the grade's constraints, with no new layout (run grade-1250-retime). The partition met every check of its own sign-off (worst setup +16.3 ps, allocator region to ledger count, hold +9.2 ps), and so did the top except for three of its 8,222 endpoints:
+
+.. list-table:: Classes of paths that the grade's periods break or nearly break on the 1.1 layouts, slow corner
+   :header-rows: 1
+
+   * - class
+     - worst setup
+     - cause
+   * - ``scan_in`` to the first flop of a top chain, functional mode
+     - -46.6 ps (3 endpoints)
+     - the chain starts on an HCLK register, so the path is a crossing bounded by one CK_ROOT period, which must hold the input's 240 ps budget, the clock arrival it counts from and the hold cells of shift mode
+   * - pass-through in, ``lt_in`` to the north stage
+     - +3.0 ps
+     - the input's budget of 420 ps against a period of 800 ps
+   * - flat timing of both levels, CK_ROOT
+     - -22.6 ps at ``lt_out[16]`` (4 endpoints), own check
+     - the output's budget of 420 ps; sign-off of the top alone reads this path with margin
+   * - HCLK crossings in flat timing
+     - -53.2 ps, the ``scan_in`` paths above
+     - as the first row
+
+Every other interface group kept at least 42 ps (``make report-interface-paths`` on the re-timed top). Hold does not depend on the period and is unchanged.
+
+Port budgets
+^^^^^^^^^^^^
+
+The top's budgets at the die pins are absolute, so the partition's share of each keeps its absolute value as well. Only the write side of the buffer buses is split again, because the partition keeps the same 0.35 ns for its port register and output buffer and the CK_D2 period is 177.6 ps shorter.
+
+.. list-table:: Budgets of the partition ports at 1,250 MHz
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - partition budget
+     - left inside
+     - change from 1.1
+   * - ``die_flit_data``, ``die_flit_valid``
+     - CK_ROOT
+     - in 460 ps
+     - 340 ps
+     - none
+   * - ``die_flit_ready``, ``die_retry_*``, ``die_credit_*``
+     - CK_ROOT
+     - out 420 ps
+     - 380 ps
+     - none
+   * - ``pcs_tx_data``, ``pcs_tx_valid``, ``pcs_tx_ready``
+     - CK_D4
+     - out and in 1.66 ns
+     - 1.54 ns
+     - none
+   * - ``far_ack_word``, ``far_ack_valid``
+     - CK_D4
+     - in 2.01 ns
+     - 1.19 ns
+     - none
+   * - ``buf_wr_*``, ``buf_rd_addr``, ``buf_rd_en``
+     - CK_D2
+     - out 1.25 ns
+     - 0.35 ns
+     - 1.43 ns in 1.1
+   * - ``buf_rd_data``
+     - CK_D2
+     - in 0.40 ns
+     - 1.20 ns
+     - none
+   * - ``cfg_*``, ``rst_sync_n``, ``sts_*``, scan ends in functional mode
+     - CK_ROOT
+     - 0.30 ns
+     - 0.50 ns
+     - none
+   * - scan ports, shift mode
+     - TCK
+     - 2.2 ns
+     - 7.8 ns
+     - none
+
+In the top's own timing, where the partition's buffer ports are CK_ROOT arcs, the write wire has 800 - 25 - 55 - 60 - 350 = 310 ps, against 400 ps in 1.1. The re-timed 1.1 top left 268 ps of it unused.
+
+Clock latency
+^^^^^^^^^^^^^
+
+The limits of insertion from the block pin (595 ps, 714 ps), skew (80 ps within a level, 100 ps across) and the cross-ratio pairs are absolute, so the budgets of the chapter on the clock tree stand unchanged: the trunk within 155 ps, the partition's trees within 440 ps and 560 ps of its pin, the top's own registers balanced to the partitions' flops, and the macros clocked 40 to 80 ps ahead of the partitions' CK_D2 flops. The write path pays for the macro lead from its setup slack, which is still over 250 ps at this grade, so the lead stays at about 60 ps.
+
+Vt mix
+^^^^^^
+
+Synthesis maps to LVT, SLVT and RVT with the same price on leakage as in 1.1, and timing repair may change a cell's Vt, so SLVT goes only where synthesis or repair needs the speed. With re-timing giving at least 16 ps of setup in the partition, the grade was expected to need a few times the SLVT of 1.1 (0.26% of the partition's cells, 0.90% of the top's) and far less than the allowance of 32%, so no share is reserved for any unit and no SLVT is forced anywhere.
+
+Long wires and the pass-through
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die ports keep the top's 60 ps share for their port buffer and the wire of up to 90 um from the north edge past the macro row, as in 1.1, since neither the budget nor the wire changes. The pass-through's first stage is fenced into the north strip beneath the ``lt_in`` pins, which leaves 800 - 420 - 25 ps, less the flop's setup, for a wire of a few microns. The stage-to-stage path crosses the die on M6 and M7 with repeaters in the channels and had 193 ps to spare at 0.8 ns. The second stage sits in the south strip above the ``lt_out`` pins with 355 ps for its clock to output and wire. The placement and fences of 1.1 are therefore kept.
+
+Two layout changes follow from the grade and apply to its top alone, so that the scripts still rebuild release 1.1 as it was:
+
+* Each of the top's four chains starts on a CK_ROOT register as well as ending on one (``SCAN_FIRST_ROOT``), which removes the ``scan_in`` crossings of the first table.
+* Clock tree buffers that the tree builder puts in the macro row are moved to the nearer edge of the row before the tree is balanced on routed wires (``CTS_CLEAR_MACRO_ROW``). Only the rails feed the cells in the macros' pin channels, and one BUFx12f there gave 14.6 mV (2.09%) of drop on VSS against the top's share of 2% (run top-1250-2).
+
+RTL
+^^^
+
+No path needed an RTL change: every class above closed by layout, so the grade's RTL is the release 1.1 RTL.
+
+Result
+^^^^^^
+
+Both levels of the grade end SIGNOFF PASS, and every own check passes on its layouts (run grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the pass-through inputs at +16.5 ps of setup, the flat CK_ROOT setup at +9.5 ps and the partition's hold at +7.2 ps. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst).
+
 Open items
 ----------
 
-* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency).
+* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns.
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.

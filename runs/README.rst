@@ -225,6 +225,51 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - as route-port-3, route-top-4 and eco1-top-4, byte for byte
      - SIGNOFF PASS for ``cpb_port``, ``cpb_top`` and ``cpb_top-eco1``, 1.1 top proved equal to the patched RTL, all own checks pass on the 1.1 layout, 26 hand-off files
+   * - `grade-1250-retime <grade-1250-retime.rst>`_
+     - the 1.1 layouts of route-port-3 and eco1-top-4 timed with the constraints of the 1,250 MHz grade, no new layout
+     - +16.3 partition, -46.6 top (func SS)
+     - -0.1025 top
+     - as 1.1
+     - n/a
+     - n/a
+     - as route-port-3 and eco1-top-4
+     - three ``scan_in`` paths into the HCLK registers that head the top's chains fail; pass-through input at +3.0; flat timing also fails ``lt_out[16]`` at -22.6
+   * - `port-1250-1 <grade-1250.rst>`_
+     - ``cpb_port_1250`` synthesized at 0.8 ns and taken to GDS, whole sign-off with the record option
+     - +23.7 (func SS)
+     - 0
+     - +7.2 (shift FF)
+     - 178 at global route, 0 after detailed route
+     - 0 (sampled windows)
+     - 3,465.5 (23,895 cells, 58.2%)
+     - SIGNOFF PASS ``cpb_port_1250``
+   * - `top-1250-1 <grade-1250.rst>`_
+     - ``cpb_top_1250`` on the grade partition's views with the 1.1 scripts, to the flow's final timing
+     - -55.4 (flow, func SS)
+     - -135.3 (flow)
+     - +18.0 (flow)
+     - 2 at global route
+     - n/a
+     - n/a
+     - ``scan_in`` to the HCLK heads of the chains through shift-mode hold cells; stopped, and every chain now starts on a CK_ROOT register
+   * - `top-1250-2 <grade-1250.rst>`_
+     - as top-1250-1 with the new chain heads, whole sign-off
+     - +26.0 (func SS)
+     - 0
+     - +14.7 (func FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 2,871.0 own (23,597 cells)
+     - fails static IR on VSS, 2.09% at a BUFx12f clock buffer in a pin channel of the macro row
+   * - `top-1250-3 <grade-1250.rst>`_
+     - as top-1250-2 with tree buffers kept out of the macro row, whole sign-off with the record option
+     - +13.6 (func SS)
+     - 0
+     - +14.4 (func and shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 2,857.5 own (23,475 cells)
+     - SIGNOFF PASS ``cpb_top_1250``, VSS drop 1.84%, all own checks pass on the grade's layouts
 
    * - drc-draws
      - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
@@ -236,4 +281,4 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4 and eco1-top-4).
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-1 and top-1250-3). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
