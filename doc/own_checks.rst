@@ -189,7 +189,7 @@ One written file serves both corners, while sign-off reads one corner a session 
 
 The 1,250 MHz grade hands off one written file for each level, mode and corner (``cpb_port.MODE.CORNER.sdc`` and ``cpb_top.MODE.CORNER.sdc`` for the slow, typical and fast corners, made by ``make grade-port-sdc-corners`` and ``make grade-top-sdc-corners``). Each is written from a session that loads its corner alone, so that the procedure chooses the reference registers that it chooses whenever the source constraints are read at that corner. With ``CHECK_SDC_CORNERS`` set, as it is by default when ``CHECK_SDC_SUFFIX`` is set, the check reads each of these files in a session of its own corner, beside the grade's source constraints read in the same way, and judges every clock and port check by the sign of its move. A written slack above the source's is optimistic, and the check fails where it exceeds the source's by more than 0.05 ps, which covers the rounding of the two printed slacks. A pessimistic move is held to the same 0.05 ps. It is safe for the chip, but the file names the source's own reference registers, so a larger move can only come from a changed constraint, and it would take margin from the chiplet that sign-off does not take.
 
-.. list-table:: Largest port slack moves on the grade's routed layouts, at any of the three corners
+.. list-table:: Largest port slack moves on the grade's routed layouts (runs port-1250-1 and top-1250-1), at any of the three corners
    :header-rows: 1
 
    * - level and mode
@@ -213,7 +213,7 @@ The 1,250 MHz grade hands off one written file for each level, mode and corner (
      - 43.56 ps
      - 0.00 ps
 
-The files of both corners were written by ``make port-sdc`` and ``make top-sdc`` in the grade's build folders, and each was read at each corner in turn. Their largest optimistic move on a port with less than 60 ps of slack was 13.50 ps (partition, shift mode, typical corner, ``buf_wr_data[134]`` hold at 58.18 ps). The files of each corner moved no clock or port check at any level, mode or corner.
+The files of both corners were written by ``make port-sdc`` and ``make top-sdc`` in the grade's build folders, and each was read at each corner in turn. Their largest optimistic move on a port with less than 60 ps of slack was 13.50 ps (partition, shift mode, typical corner, ``buf_wr_data[134]`` hold at 58.18 ps). The files of each corner moved no clock or port check at any level, mode or corner, and they moved none on the top of run top-1250-3 either (``make own-checks-1250``).
 
 No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
 
