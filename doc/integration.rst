@@ -199,12 +199,12 @@ Each timing view was written in a session of its own corner with the routed para
 
 The source constraints take the mean clock arrival at the port registers from an SDC procedure of the sign-off command, which must be installed wherever they are read, and they read ``cpb_common.sdc`` by a path relative to the repository. The written constraints stand alone. They hold the clocks, case analysis, derates, uncertainty, exceptions, port drivers and loads of the source files, and refer every port delay to the register pin that lies nearest the mean clock arrival at the slow and the fast corner together (``-reference_pin``). Read with both corners in one session they give the same slack as the source files at every port. Read one corner a session, as the sign-off command reads the source files, a port's slack can differ from sign-off's by the distance of that register from the mean at that corner, together with its clock reconvergence credit. The largest such difference on the released layouts, and the check that compares the two forms, are given in the project's own checks.
 
-The hand-off set of the 1,250 MHz grade (``make handoff-1250``, in ``build/handoff_1250/``) carries its written constraints per corner. Each level has one file for each mode and corner (``cpb_port.func.slow.sdc`` to ``cpb_port.shift.fast.sdc`` and the same six for ``cpb_top``, at the slow, typical and fast corners), written from a session that loaded that corner alone. In each file the port delays name the register that lies nearest the mean arrival at that corner, as the source constraints choose it there. Read in a session of its own corner, each file gives the slack of the source files at every clock and port to within 0.01 ps, and it must not be read at another corner.
+The 1,250 MHz grade has the outline, pins, supply pins and macro placement of release 1.1, so its LEF views take the place of those of 1.1 unchanged in the chiplet's floorplan, while its Liberty views carry the arcs of the grade's own layout. Its source constraints (``cpb_port_1250.*.sdc``, ``cpb_top_1250.*.sdc``) give CK_ROOT a period of 0.8 ns and bound the HCLK crossings and ``hresetn`` to 0.8 ns, and keep every port delay of 1.1. The hand-off set of the grade (``make handoff-1250``, in ``build/handoff_1250/``) carries its written constraints per corner. Each level has one file for each mode and corner (``cpb_port.func.slow.sdc`` to ``cpb_port.shift.fast.sdc`` and the same six for ``cpb_top``, at the slow, typical and fast corners), written from a session that loaded that corner alone. In each file the port delays name the register that lies nearest the mean arrival at that corner, as the source constraints choose it there. Read in a session of its own corner, each file gives the slack of the source files at every clock and port to within 0.01 ps, and it must not be read at another corner.
 
 Known gaps
 ----------
 
-* Full rate holds to a far round trip of 181.3 ns, not 220 ns.
+* Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so their cells in ``cpb_top.gds`` are empty.
 * Capture in scan mode is not timed, and no test patterns exist.
 * The block does not check that the PCS's CK_D4 starts on E3.
