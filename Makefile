@@ -51,7 +51,7 @@ synth: $(SYNTH_DIR)/cpb_port/cpb_port.v $(SYNTH_DIR)/cpb_top/cpb_top.v
 PORT_FLOW_SDC := constraints/$(PORT_SDC_NAME).flow.sdc constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common.sdc
 
 $(PORT_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_port/cpb_port.v $(PORT_FLOW_SDC) \
-    $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) tools/flow.mk
+    $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) tools/flow.mk $(PORT_PIN_MAP) $(if $(PORT_PIN_MAP),flow/pin_map.tcl)
 	$(stamp)
 
 $(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/floorplan.sha

@@ -35,4 +35,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set east_pins [lmap port [get_ports {cfg_* sts_* rst_sync_n tck scan_mode scan_en}] {get_full_name $port}]
 set_io_pin_constraint -pin_names $east_pins -region right:*
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 0.5
+# A speed grade takes the pins of release 1.1 as they are.
+if {[info exists ::env(PORT_PIN_MAP)]} {
+  set pin_map $::env(PORT_PIN_MAP)
+  source flow/pin_map.tcl
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 0.5
+}

@@ -20,7 +20,7 @@ $(TOP_DIR)/%: export PORT_CLOCKS = $(TOP_DIR)/port_clocks.tcl
 
 # floorplan, blocks, pins, power grid and scan flops
 $(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/cpb_top.v $(TOP_VIEW_FILES) \
-    $(addprefix flow/cpb_top/,setup.tcl floorplan.tcl pins.tcl grid.tcl) flow/cpb_port/scan_swap.tcl tools/flow.mk
+    $(addprefix flow/cpb_top/,setup.tcl floorplan.tcl pins.tcl grid.tcl) flow/cpb_port/scan_swap.tcl tools/flow.mk $(TOP_PIN_MAP) $(if $(TOP_PIN_MAP),flow/pin_map.tcl)
 	$(stamp)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.sha

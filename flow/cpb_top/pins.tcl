@@ -44,4 +44,10 @@ set_io_pin_constraint -pin_names ck_root -region left:[expr {$trunk - 0.5}]-[exp
 set west_pins [port_names {rst_n hclk hresetn ahb_* tck scan_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.08
+# A speed grade takes the pins of release 1.1 as they are.
+if {[info exists ::env(TOP_PIN_MAP)]} {
+  set pin_map $::env(TOP_PIN_MAP)
+  source flow/pin_map.tcl
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.08
+}

@@ -6,9 +6,14 @@ include tools/backend_1250.mk
 GRADE_PORT_DIR := $(BUILD)/cpb_port_1250
 GRADE_TOP_DIR := $(BUILD)/cpb_top_1250
 GRADE_SYNTH_DIR := $(BUILD)/synth_1250
+
+# The grade keeps the pins of release 1.1, taken from the floorplans of its layouts.
+GRADE_PORT_PINS := $(BUILD)/cpb_port/1_floorplan.def
+GRADE_TOP_PINS := $(BUILD)/cpb_top/1_floorplan.def
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
   PORT_DESIGN=designs/cpb_port_1250.json TOP_DESIGN=designs/cpb_top_1250.json \
-  PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1 CTS_CLEAR_MACRO_ROW=1
+  PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1 CTS_CLEAR_MACRO_ROW=1 \
+  PORT_PIN_MAP=$(GRADE_PORT_PINS) TOP_PIN_MAP=$(GRADE_TOP_PINS)
 
 .PHONY: grade-synth grade-place grade-equivalence grade-port-backend grade-top-place grade-top-backend grade-backend grade-early
 
@@ -16,20 +21,20 @@ GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(
 grade-synth: eco1-sources
 	$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
-grade-place: eco1-sources
+grade-place: eco1-sources $(BUILD)/cpb_port/1_floorplan.odb
 	$(MAKE) --no-print-directory place $(GRADE_VARS)
 
 # the placed partition against the patched RTL
 grade-equivalence: grade-place
 	$(MAKE) --no-print-directory equivalence $(GRADE_VARS)
 
-grade-port-backend: eco1-sources
+grade-port-backend: eco1-sources $(BUILD)/cpb_port/1_floorplan.odb
 	$(MAKE) --no-print-directory port-backend $(GRADE_VARS)
 
-grade-top-place: grade-port-backend
+grade-top-place: grade-port-backend $(BUILD)/cpb_top/1_floorplan.odb
 	$(MAKE) --no-print-directory top-place $(GRADE_VARS)
 
-grade-top-backend: grade-port-backend
+grade-top-backend: grade-port-backend $(BUILD)/cpb_top/1_floorplan.odb
 	$(MAKE) --no-print-directory top-backend $(GRADE_VARS)
 
 grade-backend: grade-top-backend
