@@ -102,13 +102,33 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/eco_shift.sha
 
 top-eco: $(TOP_DIR)/5_4_eco.odb
 
+# A second round of both modes, for a build whose shift-mode hold cells cost functional setup. The
+# final stage reads the last round that the build asks for.
+TOP_FINAL_INPUT ?= $(TOP_DIR)/5_4_eco.odb
+
+$(TOP_DIR)/eco2.sha: $(TOP_DIR)/5_4_eco.odb $(TOP_SIGNOFF_SDC) $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) \
+    tools/backend_top.mk
+	$(stamp)
+
+$(TOP_DIR)/5_5_eco.odb: export ECO_STAGE = 5_5_eco
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/eco2.sha
+	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_4_eco.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/5_5_eco.log)
+
+$(TOP_DIR)/eco2_shift.sha: $(TOP_DIR)/5_5_eco.odb constraints/$(TOP_SDC_NAME).shift.sdc constraints/cpb_common.sdc \
+    $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) tools/backend_top.mk
+	$(stamp)
+
+$(TOP_DIR)/5_6_eco.odb: export ECO_STAGE = 5_6_eco
+$(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/eco2_shift.sha
+	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_5_eco.odb,constraints/$(TOP_SDC_NAME).shift.sdc,$(@D),$(@D)/5_6_eco.log)
+
 # fill, final database, DEF, netlist and parasitics, and the extracted timing and clocks
-$(TOP_DIR)/final.sha: $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/port_clocks.tcl $(TOP_SIGNOFF_SDC) \
+$(TOP_DIR)/final.sha: $(TOP_FINAL_INPUT) $(TOP_DIR)/port_clocks.tcl $(TOP_SIGNOFF_SDC) \
     $(addprefix flow/cpb_top/,setup.tcl clocks.tcl finish.tcl)
 	$(stamp)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.sha
-	$(call layout,flow/cpb_top/finish.tcl,$(TOP_DIR)/5_4_eco.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/6_final.log)
+	$(call layout,flow/cpb_top/finish.tcl,$(TOP_FINAL_INPUT),constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/6_final.log)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 	test -s $@
