@@ -857,10 +857,12 @@ Long wires and the pass-through
 
 The die ports keep the top's 60 ps share for their port buffer and the wire of up to 90 um from the north edge past the macro row, as in 1.1, since neither the budget nor the wire changes. The pass-through's first stage is fenced into the north strip beneath the ``lt_in`` pins, which leaves 800 - 420 - 25 ps, less the flop's setup, for a wire of a few microns. The stage-to-stage path crosses the die on M6 and M7 with repeaters in the channels and had 193 ps to spare at 0.8 ns. The second stage sits in the south strip above the ``lt_out`` pins with 355 ps for its clock to output and wire. The placement and fences of 1.1 are therefore kept.
 
-Two layout changes follow from the grade and apply to its top alone, so that the scripts still rebuild release 1.1 as it was:
+Four layout settings follow from the grade and apply to it alone, so that the scripts still rebuild release 1.1 as it was:
 
+* Every signal pin of both levels is taken from the floorplan of release 1.1 (``PORT_PIN_MAP``, ``TOP_PIN_MAP``, read by ``flow/pin_map.tcl``). Given the grade's netlists, the pin placer put 2,705 of the top's 3,640 signal pins elsewhere (runs top-1250-1 to top-1250-3), and the grade must have the pins of 1.1.
 * Each of the top's four chains starts on a CK_ROOT register as well as ending on one (``SCAN_FIRST_ROOT``), which removes the ``scan_in`` crossings of the first table.
 * Clock tree buffers that the tree builder puts in the macro row are moved to the nearer edge of the row before the tree is balanced on routed wires (``CTS_CLEAR_MACRO_ROW``). Only the rails feed the cells in the macros' pin channels, and one BUFx12f there gave 14.6 mV (2.09%) of drop on VSS against the top's share of 2% (run top-1250-2).
+* The top's repair runs a second round of both modes (``TOP_FINAL_INPUT``). With the pins of 1.1, the shift mode's hold repair put a hold cell of the weakest drive at the start of a die input's wire, which left -43.5 ps of functional setup, and the second functional round rebuffers it (run top-1250-4).
 
 RTL
 ^^^

@@ -1,7 +1,7 @@
 grade-1250: both levels built again at 1,250 MHz
 ================================================
 
-The 1,250 MHz grade (doc/specification.rst, Speed grade 1,250 MHz) was built with the stage scripts of release 1.1 and the grade's constraints, ``make grade-backend THREADS=8``, in ``build/cpb_port_1250`` and ``build/cpb_top_1250``. One partition build and three top builds decided something: port-1250-1, top-1250-1, top-1250-2 and top-1250-3.
+The 1,250 MHz grade (doc/specification.rst, Speed grade 1,250 MHz) was built with the stage scripts of release 1.1 and the grade's constraints, ``make grade-backend THREADS=8``, in ``build/cpb_port_1250`` and ``build/cpb_top_1250``. Two partition builds and four top builds decided something: port-1250-1 and port-1250-2, top-1250-1 to top-1250-4.
 
 port-1250-1
 -----------
@@ -14,6 +14,13 @@ Synthesis at 0.8 ns gave 18,326 cells and 2,744.0 um2, against 18,284 cells and 
     SIGNOFF PASS cpb_port_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The worst setup path is +23.7 ps and the worst hold +7.2 ps (shift mode, FF), against +105.1 ps and +9.2 ps for 1.1.
+
+port-1250-2
+-----------
+
+The partition of port-1250-1 had its pins where the pin placer put them for the grade's netlist, and its abstract's pins differed from those of 1.1 (the count was not kept), so it could not take the place of that of 1.1. The tops of top-1250-1 to top-1250-3 likewise had 2,705 of their 3,640 signal pins elsewhere than the 1.1 top. Every signal pin of both levels is now taken from the floorplan of 1.1 (``flow/pin_map.tcl``), and the abstract's pins equal those of 1.1 shape for shape. With those pins the partition met +38.1 ps of setup and +5.2 ps of hold (shift mode, FF), 57.8% utilized with 23,390 cells, and its whole sign-off passed again with the record option::
+
+    SIGNOFF PASS cpb_port_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 top-1250-1
 ----------

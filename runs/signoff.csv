@@ -26,19 +26,19 @@ cpb_port_1250,bench_long_rt_flit_cycles,17.03
 cpb_port_1250,bench_single_vc_flit_cycles,16
 cpb_port_1250,bench_window_end_ns,3324
 cpb_port_1250,bench_window_start_ns,751.2
-cpb_port_1250,cell_area_um2,3465.55
+cpb_port_1250,cell_area_um2,3442.05
 cpb_port_1250,core_area_um2,6018.62
 cpb_port_1250,die_area_um2,6386.04
 cpb_port_1250,excepted_endpoints,2
 cpb_port_1250,exceptions,8
-cpb_port_1250,hold_slack_ns,0.007231
+cpb_port_1250,hold_slack_ns,0.005229
 cpb_port_1250,multicycles,7
 cpb_port_1250,period_ns,0.8
-cpb_port_1250,power_mw,9.47095
-cpb_port_1250,setup_slack_ns,0.023743
+cpb_port_1250,power_mw,9.38187
+cpb_port_1250,setup_slack_ns,0.038129
 cpb_port_1250,synth_cells,18326
 cpb_port_1250,timed_endpoints,18596
-cpb_port_1250,wire_length_um,157251
+cpb_port_1250,wire_length_um,157687
 cpb_top,bench_ack_credit_cycles,3
 cpb_top,bench_flit_cycles,16
 cpb_top,bench_long_rt_flit_cycles,17.03
@@ -89,17 +89,17 @@ cpb_top_1250,bench_long_rt_flit_cycles,17.03
 cpb_top_1250,bench_single_vc_flit_cycles,16
 cpb_top_1250,bench_window_end_ns,3324
 cpb_top_1250,bench_window_start_ns,751.2
-cpb_top_1250,cell_area_um2,2857.46
+cpb_top_1250,cell_area_um2,2872.57
 cpb_top_1250,core_area_um2,48977.1
 cpb_top_1250,die_area_um2,49963.7
-cpb_top_1250,excepted_endpoints,6390
+cpb_top_1250,excepted_endpoints,6382
 cpb_top_1250,exceptions,18
-cpb_top_1250,hold_slack_ns,0.014353
+cpb_top_1250,hold_slack_ns,0.015556
 cpb_top_1250,max_delays_ns,0.8
 cpb_top_1250,multicycles,7
 cpb_top_1250,period_ns,0.8
-cpb_top_1250,power_mw,148.763
-cpb_top_1250,setup_slack_ns,0.013635
+cpb_top_1250,power_mw,148.51
+cpb_top_1250,setup_slack_ns,0.015085
 cpb_top_1250,synth_cells,8521
 cpb_top_1250,timed_endpoints,21384
-cpb_top_1250,wire_length_um,458365
+cpb_top_1250,wire_length_um,458166
