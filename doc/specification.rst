@@ -872,7 +872,7 @@ No path needed an RTL change: every class above closed by layout, so the grade's
 Result
 ^^^^^^
 
-Both levels of the grade end SIGNOFF PASS, and every own check passes on its layouts (run grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the pass-through inputs at +16.5 ps of setup, the flat CK_ROOT setup at +9.5 ps and the partition's hold at +7.2 ps. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst).
+Both levels of the grade end SIGNOFF PASS, and every own check passes on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst).
 
 Open items
 ----------

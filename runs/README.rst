@@ -239,7 +239,7 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - +23.7 (func SS)
      - 0
      - +7.2 (shift FF)
-     - 178 at global route, 0 after detailed route
+     - 178 tracks at global route, 133 after its repair, 0 after detailed route
      - 0 (sampled windows)
      - 3,465.5 (23,895 cells, 58.2%)
      - SIGNOFF PASS ``cpb_port_1250``
@@ -269,7 +269,25 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 after detailed route
      - 0 (sampled windows)
      - 2,857.5 own (23,475 cells)
-     - SIGNOFF PASS ``cpb_top_1250``, VSS drop 1.84%, all own checks pass on the grade's layouts
+     - SIGNOFF PASS ``cpb_top_1250``, VSS drop 1.84%, all own checks pass; its pins and the partition's are where the pin placer put them, not those of 1.1
+   * - `port-1250-2 <grade-1250.rst>`_
+     - as port-1250-1 with every pin taken from the 1.1 floorplan, whole sign-off with the record option
+     - +38.1 (func SS)
+     - 0
+     - +5.2 (shift FF)
+     - 450 tracks at global route, 231 after its repair, 0 after detailed route
+     - 0 (sampled windows)
+     - 3,442.0 (23,390 cells, 57.8%)
+     - SIGNOFF PASS ``cpb_port_1250``, abstract pins equal to those of 1.1
+   * - `top-1250-4 <grade-1250.rst>`_
+     - as top-1250-3 with the pins of 1.1 and a second repair round of both modes, whole sign-off with the record option
+     - +15.1 (func SS)
+     - 0
+     - +15.6 (shift FF)
+     - 1 at global route, 0 after detailed route
+     - 0 (sampled windows)
+     - 2,872.6 own (23,675 cells)
+     - SIGNOFF PASS ``cpb_top_1250``, die pins equal to those of 1.1, all own checks pass; before the second round a die input missed by 43.5 ps
 
    * - drc-draws
      - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
@@ -281,4 +299,4 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-1 and top-1250-3). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2 and top-1250-4). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.

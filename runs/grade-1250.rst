@@ -18,7 +18,7 @@ The worst setup path is +23.7 ps and the worst hold +7.2 ps (shift mode, FF), ag
 port-1250-2
 -----------
 
-The partition of port-1250-1 had its pins where the pin placer put them for the grade's netlist, and its abstract's pins differed from those of 1.1 (the count was not kept), so it could not take the place of that of 1.1. The tops of top-1250-1 to top-1250-3 likewise had 2,705 of their 3,640 signal pins elsewhere than the 1.1 top. Every signal pin of both levels is now taken from the floorplan of 1.1 (``flow/pin_map.tcl``), and the abstract's pins equal those of 1.1 shape for shape. With those pins the partition met +38.1 ps of setup and +5.2 ps of hold (shift mode, FF), 57.8% utilized with 23,390 cells, and its whole sign-off passed again with the record option::
+The partition of port-1250-1 had its pins where the pin placer put them for the grade's netlist, and its abstract's pins differed from those of 1.1 (the count was not kept), so it could not take the place of that of 1.1. The tops of top-1250-1 to top-1250-3 likewise had 2,705 of their 3,640 signal pins elsewhere than the 1.1 top. Every signal pin of both levels is now taken from the floorplan of 1.1 (``flow/pin_map.tcl``), and the abstract's pins equal those of 1.1 shape for shape. Global route left 450 overflowed tracks and 231 after its repair, which detailed routing cleared. With those pins the partition met +38.1 ps of setup and +5.2 ps of hold (shift mode, FF), 57.8% utilized with 23,390 cells, and its whole sign-off passed again with the record option::
 
     SIGNOFF PASS cpb_port_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
@@ -50,19 +50,29 @@ The sign-off's VSS map, taken in 20 um squares, read 14.64 mV in the square of t
 top-1250-3
 ----------
 
-The whole sign-off passed, run with the record option::
+With the tree buffers out of the macro row, the whole sign-off passed with the record option (SIGNOFF PASS ``cpb_top_1250``, setup +13.6 ps, hold +14.4 ps, VSS drop 1.84%), and every own check passed. This top still had the pins that the pin placer chose, so it was built again as top-1250-4.
+
+top-1250-4
+----------
+
+With the pins of 1.1 the shift mode's hold repair put HB1 cells on the die inputs, one of them at the start of the 90 um wire of ``die0_flit_data[72]`` to its partition pin, and the functional setup of that input fell to -43.5 ps::
+
+    hold21017/Y (HB1xp67_ASAP7_75t_R)   fanout 1, 11.54 fF, slew 265.64 ps, delay 135.40 ps
+    u_port0/die_flit_data[72] (cpb_port)                  -43.53 (VIOLATED)
+
+The repair of each mode sees only its own constraints. The top now runs a second round of both modes for the grade (stages ``5_5_eco`` and ``5_6_eco``): the functional round rebuffered that wire, and the shift round then added one hold cell elsewhere. The whole sign-off passed with the record option::
 
     PASS  slack        42 of 42 items passed
     PASS  ir           2 of 2 items passed
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS cpb_top_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every own check passed on the grade's layouts (``make own-checks-1250``), the hand-off constraints of each mode and corner among them, which moved no slack against the source constraints read one corner a session.
+Every own check passed on the layouts of port-1250-2 and top-1250-4 (``make own-checks-1250``), the hand-off constraints of each mode and corner among them, which moved no slack against the source constraints read one corner a session.
 
 Release 1.1 against the grade
 -----------------------------
 
-The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of port-1250-1 and top-1250-3. Setup is at SS and hold at FF, from the sign-off command unless an own check is named.
+The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of port-1250-2 and top-1250-4. Setup is at SS and hold at FF, from the sign-off command unless an own check is named.
 
 .. list-table::
    :header-rows: 1
@@ -74,19 +84,19 @@ The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of p
    * - partition setup, hold
      - at least 0
      - +105.1 ps, +9.2 ps
-     - +23.7 ps, +7.2 ps
+     - +38.1 ps, +5.2 ps
    * - top setup, hold
      - at least 0
      - +42.2 ps, +10.3 ps
-     - +13.6 ps, +14.4 ps
+     - +15.1 ps, +15.6 ps
    * - flat timing, worst setup (own check)
      - at least 0
      - +35.6 ps (HCLK)
-     - +9.5 ps (CK_ROOT)
+     - +2.1 ps (CK_ROOT, a die input)
    * - flat timing, worst hold func and shift (own check)
      - at least 0
      - +9.7 ps, +7.8 ps
-     - +10.2 ps, +10.2 ps
+     - +6.9 ps, +4.2 ps
    * - throughput, ack to credit
      - 16 cycles a flit, 11 cycles
      - 16.00, 3
@@ -98,59 +108,59 @@ The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of p
    * - insertion from the die pin, flat (own check)
      - 595 ps, 714 ps
      - 393.5, 398.7, 404.0 ps
-     - 398.8, 399.9, 404.0 ps
+     - 393.7, 401.4, 400.3 ps
    * - trunk to the partition pins (own check)
      - 155 ps
      - 126.1 to 140.0 ps
-     - 126.4 to 139.7 ps
+     - 125.5 to 141.2 ps
    * - skew within a level: partition, top
      - 80 ps
      - 8.2 ps, 32.4 ps
-     - 8.3 ps, 39.7 ps
+     - 10.9 ps, 29.5 ps
    * - skew across the hierarchy: CK_ROOT, CK_D2, CK_D4, HCLK
      - 100 ps
      - 36.9, 89.1, 21.5, 7.0 ps
-     - 39.7, 91.5, 20.9, 5.5 ps
+     - 46.0, 88.8, 23.5, 8.3 ps
    * - cross-ratio pairs within, across (own check)
      - 80 ps, 100 ps
      - 17.1 ps, 92.5 ps
-     - 14.0 ps, 94.0 ps
+     - 17.3 ps, 84.7 ps
    * - macro lead on the partitions' CK_D2 flops
      - 40 to 80 ps
      - 65.4 ps
-     - 66.3 ps
+     - 71.7 ps
    * - hold cells: partition, top
      - under 10% of cell area
      - 3.73%, 6.42%
-     - 4.54%, 7.30%
+     - 3.24%, 7.20%
    * - SLVT share: partition, top, die
      - at most 32%
      - 0.26%, 0.90%, 0.39%
-     - 1.73%, 3.11%, 2.00%
+     - 1.56%, 3.00%, 1.85%
    * - partition utilization, routed
      - 58%
      - 57.9%
-     - 58.2%
+     - 57.8%
    * - static IR drop summed, VDD and VSS (own check)
      - 3%
      - 1.84%, 1.90%
-     - 1.95%, 2.14%
+     - 2.02%, 2.04%
    * - top's own IR drop, partition's
      - 2%, 1%
      - 1.66%, 0.25%
-     - 1.84%, 0.30%
+     - 1.75%, 0.33%
    * - cell area: partition, top's own
      - none
      - 3,446.4 um2, 2,896.7 um2
-     - 3,465.5 um2, 2,857.5 um2
+     - 3,442.0 um2, 2,872.6 um2
    * - cells: partition placed and routed, top routed
      - about 22,000 placed
      - 21,901 and 23,497, 23,894
-     - 21,809 and 23,895, 23,475
+     - 21,939 and 23,390, 23,675
    * - workload power: partition, top with everything below it
      - none
      - 8.53 mW, 138.9 mW
-     - 9.47 mW, 148.8 mW
+     - 9.38 mW, 148.5 mW
 
 The power figures come from the sign-off command's workload run of each configuration at its own clock (the grade's bench runs at ``+period_ns=0.8``), without glitches, with each macro at the 3 mW of the specification. They are estimates because of the macros. The top's figure holds the four partitions at their own figure.
 
@@ -164,80 +174,80 @@ The power figures come from the sign-off command's workload run of each configur
      - grade hold
    * - die inputs
      - +131.4
-     - +52.3
+     - +31.9
      - +66.6
-     - +60.4
+     - +70.0
    * - die outputs
      - +71.9
-     - +46.9
+     - +41.0
      - +64.6
-     - +52.2
+     - +52.6
    * - PCS and far inputs
      - +1,035.3
-     - +853.0
+     - +816.4
      - +68.9
-     - +63.7
+     - +71.4
    * - PCS outputs
      - +1,446.0
-     - +1,123.6
+     - +1,107.5
      - +24.2
-     - +20.4
+     - +25.9
    * - macro write
      - +356.7
-     - +296.2
+     - +288.8
      - +17.4
-     - +16.5
+     - +17.1
    * - macro read data
      - +427.2
-     - +337.1
+     - +351.8
      - +184.6
-     - +182.4
+     - +177.8
    * - macro read address
      - +402.0
-     - +308.7
+     - +298.0
      - +23.1
-     - +17.4
+     - +33.6
    * - configuration
      - +132.4
-     - +102.2
+     - +136.9
      - +86.6
-     - +92.6
+     - +81.1
    * - status
      - +177.9
-     - +112.8
+     - +85.1
      - +18.9
-     - +15.6
+     - +17.7
    * - registers (HCLK)
      - +1,874.4
-     - +2,009.1
+     - +1,989.2
      - +23.6
-     - +25.5
+     - +21.9
    * - pass-through in
      - +94.4
-     - +16.5
+     - +17.6
      - +44.7
-     - +43.8
+     - +40.7
    * - pass-through stages
      - +281.6
-     - +282.8
+     - +193.0
      - +86.3
-     - +81.6
+     - +83.0
    * - pass-through out
      - +99.3
-     - +106.1
+     - +84.5
      - +45.6
-     - +45.2
+     - +48.9
    * - scan
      - +44.5
-     - +69.6
+     - +59.0
      - +17.3
-     - +14.4
+     - +16.7
    * - other CK_ROOT paths
      - +111.5
-     - +32.6
+     - +51.1
      - +21.0
-     - +28.1
+     - +19.9
 
-The thinnest margins of the grade are the pass-through inputs (+16.5 ps), whose 420 ps budget takes over half the period, and the flat CK_ROOT setup (+9.5 ps). The own sessions that time port paths choose the register a budget counts from among a different set of registers than the sign-off command does, so their port figures can read up to about 50 ps apart from it (run grade-1250-retime).
+The thinnest margins of the grade are the flat CK_ROOT setup (+2.1 ps, ``die3_flit_data[31]`` into ``u_port3``) and the flat hold in scan shift (+4.2 ps at ``lt_out[122]``), both own checks, the partition's hold (+5.2 ps) and the pass-through inputs (+17.6 ps), whose 420 ps budget takes over half the period. The own sessions that time port paths choose the register a budget counts from among a different set of registers than the sign-off command does, so their port figures can read up to about 50 ps apart from it (run grade-1250-retime).
 
 What was not run: no gate-level simulation with delays, no capture-mode timing of scan, and the DRC deck ran on the command's draw of windows only (36 of the partition's 72, 105 of the top's 522).
