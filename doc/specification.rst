@@ -756,7 +756,7 @@ The change has its own sign-off configuration, ``cpb_top-eco1``, with the limits
 Speed grade 1,250 MHz
 ---------------------
 
-The 1,250 MHz grade runs CK_ROOT at 0.8 ns, CK_D2 at 1.6 ns and CK_D4 at 3.2 ns. HCLK stays at 5 ns and TCK at 10 ns. The grade is the function of release 1.1 (``rtl/`` with ``eco/rtl.patch``), with ``NUM_VC`` = 4 and the sixteen ``fakeregfile_128x64`` macros, on the same partition outline, die, pin map of both levels, macro placement and routing layers, so that chip integration can place it in place of release 1.1. It is a new implementation of both levels, ``cpb_port_1250`` and ``cpb_top_1250``, built by the stage scripts of release 1.1 with the grade's own constraints (``constraints/cpb_port_1250.*.sdc``, ``constraints/cpb_top_1250.*.sdc``) in build folders of its own (``make grade-backend``). Module names stay ``cpb_port`` and ``cpb_top``.
+The 1,250 MHz grade runs CK_ROOT at 0.8 ns, CK_D2 at 1.6 ns and CK_D4 at 3.2 ns. HCLK stays at 5 ns and TCK at 10 ns. The grade is the function of release 1.1 (``rtl/`` with ``eco/rtl.patch``), with ``NUM_VC`` = 4 and the sixteen ``fakeregfile_128x64`` macros, on the same partition outline, die, pin map of both levels, macro placement and routing layers, so that chip integration can use it in place of release 1.1. It is a new implementation of both levels, ``cpb_port_1250`` and ``cpb_top_1250``, built by the stage scripts of release 1.1 with the grade's own constraints (``constraints/cpb_port_1250.*.sdc``, ``constraints/cpb_top_1250.*.sdc``) in build folders of its own (``make grade-backend``). Module names stay ``cpb_port`` and ``cpb_top``.
 
 The port delays of the top keep their absolute values, because the neighbours' clock-to-output and wire delays do not scale with the grade. So do the uncertainty, skew and insertion limits, the hold cell, Vt, IR drop, utilization and channel limits, the throughput of one flit per 16 CK_ROOT cycles and the far acknowledgement to die credit latency of at most 11 CK_ROOT cycles. The far round trip at full rate is the same 204 CK_ROOT cycles, 163 ns at this grade (see Open items).
 
