@@ -101,6 +101,10 @@ The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of p
      - 16 cycles a flit, 11 cycles
      - 16.00, 3
      - 16.00, 3
+   * - full rate over a far round trip
+     - about 220 ns
+     - 181 ns (204 cycles), not met
+     - 163 ns (204 cycles), not met
    * - rst_n release to die ready (fetch)
      - none
      - 46 to 52 CK_ROOT cycles
@@ -157,6 +161,18 @@ The 1.1 figures are those of route-port-3 and eco1-top-4, the grade's those of p
      - about 22,000 placed
      - 21,901 and 23,497, 23,894
      - 21,939 and 23,390, 23,675
+   * - top's own cells synthesized, die cells placed and routed
+     - about 16,000; about 104,000 placed
+     - 8,494; 107,436 placed in 1.0 and 117,882 routed in 1.1
+     - 8,521; 108,803 and 117,235
+   * - partition outline, die
+     - 6,400 um2, 50,500 um2
+     - 6,386 um2, 49,964 um2
+     - the same
+   * - top channels: between partitions, between macro groups, below the macro row
+     - at most 12 um
+     - 11.664, 11.816, 9.18 um
+     - the same
    * - workload power: partition, top with everything below it
      - none
      - 8.53 mW, 138.9 mW
