@@ -225,6 +225,15 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - as route-port-3, route-top-4 and eco1-top-4, byte for byte
      - SIGNOFF PASS for ``cpb_port``, ``cpb_top`` and ``cpb_top-eco1``, 1.1 top proved equal to the patched RTL, all own checks pass on the 1.1 layout, 26 hand-off files
+   * - `release-1.2 <release-1.2.rst>`_
+     - ``make signoff`` from a clean clone of commit 8119398 with the locked limits beside it: 1.0, the change of 1.1 and both levels of the grade rebuilt, five sign-offs, own checks and hand-off of 1.1 and of the grade
+     - +38.1 partition, +15.1 top of the grade
+     - 0
+     - +5.2 partition, +15.6 top of the grade
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - as route-port-3, route-top-4, eco1-top-4, port-1250-2 and top-1250-4, byte for byte
+     - SIGNOFF PASS for all five configurations with the lock check judged, all own checks pass on both layouts, the 1.1 hand-off set unchanged and the grade's of 34 files
    * - `grade-1250-retime <grade-1250-retime.rst>`_
      - the 1.1 layouts of route-port-3 and eco1-top-4 timed with the constraints of the 1,250 MHz grade, no new layout
      - +16.3 partition, -46.6 top (func SS)
