@@ -784,7 +784,7 @@ The routed layouts of release 1.1 (route-port-3 and eco1-top-4) were first timed
      - -53.2 ps, the ``scan_in`` paths above
      - as the first row
 
-Every other interface group kept at least 42 ps (``make report-interface-paths`` on the re-timed top). Hold does not depend on the period and is unchanged.
+In the interface report of the re-timed top (``make report-interface-paths``) every other group kept at least 22.7 ps (``rst_n``), except the die outputs, which that report reads at -16.9 ps and sign-off at +36.1 ps (run grade-1250-retime). Hold does not depend on the period and is unchanged.
 
 Port budgets
 ^^^^^^^^^^^^
