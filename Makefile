@@ -111,6 +111,7 @@ include flow/cpb_port/backend.mk
 include flow/cpb_top/cpb_top.mk
 include flow/cpb_top_eco1/eco1.mk
 include flow/grade_1250/grade.mk
+include flow/d32/d32.mk
 include scripts/checks.mk
 
 # protocol models, outside CI
