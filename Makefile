@@ -14,6 +14,12 @@ TOP_DESIGN ?= designs/cpb_top.json
 # CK_ROOT period in ps, for the timing views
 CK_ROOT_PERIOD ?= 888.8
 PORT_SDC_NAME ?= cpb_port
+# names of the hardened modules, which the 32-flit derivative changes
+PORT_MODULE ?= cpb_port
+TOP_MODULE ?= cpb_top
+export PORT_MODULE TOP_MODULE
+PORT_OUTLINE ?= flow/cpb_port/outline.tcl
+export PORT_OUTLINE
 TOP_SDC_NAME ?= cpb_top
 PORT_RTL := $(call design_files,$(PORT_DESIGN))
 TOP_RTL := $(call design_files,$(TOP_DESIGN))
@@ -30,32 +36,32 @@ define stamp
 endef
 
 .PHONY: all synth place picture equivalence early validate clean
-all: place picture $(SYNTH_DIR)/cpb_top/cpb_top.v
+all: place picture $(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v
 
 # synthesis
 $(SYNTH_DIR)/cpb_port/inputs.sha: $(PORT_RTL) $(PORT_SDC) $(PORT_DESIGN) tools/synth.tcl tools/flow.mk
 	$(stamp)
 
-$(SYNTH_DIR)/cpb_port/cpb_port.v: $(SYNTH_DIR)/cpb_port/inputs.sha
-	$(call synthesize,cpb_port,$(@D),constraints/$(PORT_SDC_NAME).func.sdc,,,$(PORT_RTL))
+$(SYNTH_DIR)/cpb_port/$(PORT_MODULE).v: $(SYNTH_DIR)/cpb_port/inputs.sha
+	$(call synthesize,$(PORT_MODULE),$(@D),constraints/$(PORT_SDC_NAME).func.sdc,,,$(PORT_RTL))
 
 $(SYNTH_DIR)/cpb_top/inputs.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_DESIGN) tools/synth.tcl tools/flow.mk
 	$(stamp)
 
-$(SYNTH_DIR)/cpb_top/cpb_top.v: $(SYNTH_DIR)/cpb_top/inputs.sha
-	$(call synthesize,cpb_top,$(@D),constraints/$(TOP_SDC_NAME).func.sdc,cpb_port,$(MACRO_LIB),$(TOP_RTL))
+$(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v: $(SYNTH_DIR)/cpb_top/inputs.sha
+	$(call synthesize,$(TOP_MODULE),$(@D),constraints/$(TOP_SDC_NAME).func.sdc,$(PORT_MODULE),$(MACRO_LIB),$(TOP_RTL))
 
-synth: $(SYNTH_DIR)/cpb_port/cpb_port.v $(SYNTH_DIR)/cpb_top/cpb_top.v
+synth: $(SYNTH_DIR)/cpb_port/$(PORT_MODULE).v $(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v
 
 # partition layout through placement
 PORT_FLOW_SDC := constraints/$(PORT_SDC_NAME).flow.sdc constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common.sdc
 
-$(PORT_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_port/cpb_port.v $(PORT_FLOW_SDC) \
-    $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) tools/flow.mk $(PORT_PIN_MAP) $(if $(PORT_PIN_MAP),flow/pin_map.tcl)
+$(PORT_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_port/$(PORT_MODULE).v $(PORT_FLOW_SDC) \
+    $(addprefix flow/cpb_port/,setup.tcl floorplan.tcl pins.tcl grid.tcl scan_swap.tcl) $(PORT_OUTLINE) tools/flow.mk $(PORT_PIN_MAP) $(if $(PORT_PIN_MAP),flow/pin_map.tcl)
 	$(stamp)
 
 $(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/floorplan.sha
-	$(call layout,flow/cpb_port/floorplan.tcl,$(SYNTH_DIR)/cpb_port/cpb_port.v,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
+	$(call layout,flow/cpb_port/floorplan.tcl,$(SYNTH_DIR)/cpb_port/$(PORT_MODULE).v,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
 
 $(PORT_DIR)/place.sha: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW_SDC) \
     $(addprefix flow/cpb_port/,setup.tcl place.tcl scan_stitch.tcl)
@@ -80,7 +86,7 @@ picture: $(PORT_DIR)/cpb_port.png
 
 # the placed partition against its RTL
 $(PORT_DIR)/equivalence/equivalence.log: $(PORT_DIR)/3_place.odb
-	$(call equivalence,cpb_port,$(PORT_DIR)/equivalence,$(PORT_DIR)/3_place.v,$(SYNTH_DIR)/cpb_port/stages,$(PORT_RTL))
+	$(call equivalence,$(PORT_MODULE),$(PORT_DIR)/equivalence,$(PORT_DIR)/3_place.v,$(SYNTH_DIR)/cpb_port/stages,$(PORT_RTL))
 
 equivalence: $(PORT_DIR)/equivalence/equivalence.log
 

@@ -12,9 +12,10 @@ foreach port [get_ports {buf_wr_data* buf_rd_data*}] {
   }
 }
 set controls [lmap port [get_ports {buf_wr_addr* buf_wr_en buf_rd_addr* buf_rd_en}] {get_full_name $port}]
-set_io_pin_constraint -pin_names $low_words -region top:0-[expr {$middle - 0.8}]
-set_io_pin_constraint -pin_names $controls -region top:[expr {$middle - 0.8}]-[expr {$middle + 0.8}]
-set_io_pin_constraint -pin_names $high_words -region top:[expr {$middle + 0.8}]-$die_width
+set control_half [expr {max(0.8, [llength $controls] * 0.05)}]
+set_io_pin_constraint -pin_names $low_words -region top:0-[expr {$middle - $control_half}]
+set_io_pin_constraint -pin_names $controls -region top:[expr {$middle - $control_half}]-[expr {$middle + $control_half}]
+set_io_pin_constraint -pin_names $high_words -region top:[expr {$middle + $control_half}]-$die_width
 
 # south edge (M5): PCS stream
 set_io_pin_constraint -pin_names [lmap port [get_ports pcs_tx_*] {get_full_name $port}] -region bottom:*

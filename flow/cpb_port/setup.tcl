@@ -18,7 +18,7 @@ if {[string match *.odb $::env(FLOW_INPUT)]} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_verilog $::env(FLOW_INPUT)
-  link_design cpb_port
+  link_design $::env(PORT_MODULE)
 }
 
 source $platform/setRC.tcl

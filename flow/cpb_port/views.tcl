@@ -30,7 +30,7 @@ foreach {name edges} {D2 {1 2 5} D4 {1 2 9}} {
 read_spef $::env(FLOW_SPEF)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name cpb_port_$corner -cell_name cpb_port $results/cpb_port_$corner.lib
+write_timing_model -library_name $::env(PORT_MODULE)_$corner -cell_name $::env(PORT_MODULE) $results/cpb_port_$corner.lib
 
 # The partition routes up to M5, so the abstract closes M1 to M5 over its whole outline.
 if {$corner eq "slow"} {

@@ -89,7 +89,7 @@ proc pad_until {pin target measure location name} {
 # arrivals from port_arrival.
 proc clock_report {file} {
   global port_arrival
-  set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == cpb_port" *] -filter "name == ck_root"]
+  set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(PORT_MODULE)" *] -filter "name == ck_root"]
   set macro_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_128x64" *] \
     -filter "name == rclk || name == wclk"]
   set report [open $file w]

@@ -19,12 +19,12 @@ $(TOP_DIR)/%: export PORT_CLOCKS = $(TOP_DIR)/port_clocks.tcl
   top-routed-picture top-sdc top-backend top-early
 
 # floorplan, blocks, pins, power grid and scan flops
-$(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/cpb_top.v $(TOP_VIEW_FILES) \
+$(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v $(TOP_VIEW_FILES) \
     $(addprefix flow/cpb_top/,setup.tcl floorplan.tcl pins.tcl grid.tcl) flow/cpb_port/scan_swap.tcl tools/flow.mk $(TOP_PIN_MAP) $(if $(TOP_PIN_MAP),flow/pin_map.tcl)
 	$(stamp)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.sha
-	$(call layout,flow/cpb_top/floorplan.tcl,$(SYNTH_DIR)/cpb_top/cpb_top.v,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
+	$(call layout,flow/cpb_top/floorplan.tcl,$(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
 
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
@@ -143,7 +143,7 @@ TOP_LAYOUTS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_PORT_GDS) $(TOP_PORT_VIEWS)/cpb_port.lef flow/cpb_top/gds.py
 	python3 -B flow/cpb_top/gds.py --def $< --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_LEF) \
-	  --layouts $(TOP_LAYOUTS) --empty fakeregfile_128x64 --top cpb_top --out $(TOP_DIR)/6_final.new.gds > $(TOP_DIR)/gds.log 2>&1 \
+	  --layouts $(TOP_LAYOUTS) --empty fakeregfile_128x64 --top $(TOP_MODULE) --out $(TOP_DIR)/6_final.new.gds > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	mv $(TOP_DIR)/6_final.new.gds $@
 

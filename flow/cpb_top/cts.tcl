@@ -121,7 +121,7 @@ proc balance_groups {name leaves} {
 # macros' clock pins, so that the macro clock reaches both ends of the row in three stages. The
 # top's tree starts there too. The bus clock's mux stays by its pin.
 set ports [lsort -real -index 1 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpb_port"} {
+  if {[[$inst getMaster] getName] ne $::env(PORT_MODULE)} {
     continue
   }
   list $inst [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
@@ -132,13 +132,13 @@ foreach left [lrange $ports 0 end-1] right [lrange $ports 1 end] {
 }
 set middle [expr {[llength $channels] / 2}]
 set macros [get_cells -filter "ref_name == fakeregfile_128x64" *]
-set north_y [expr {[microns [[[$block findInst [get_full_name [lindex $macros 0]]] getBBox] yMax]] + 2.0}]
+set north_y [expr {[microns [tcl::mathfunc::max {*}[lmap macro $macros {[[$block findInst [get_full_name $macro]] getBBox] yMax}]]] + 2.0}]
 set root_x [expr {[lindex $channels $middle] + 2.0}]
 set root_location [list $root_x [expr {$north_y + 2.0}]]
 
-set partition_cells [get_cells -filter "ref_name == cpb_port" *]
+set partition_cells [get_cells -filter "ref_name == $::env(PORT_MODULE)" *]
 set root_mux [get_cells -of_objects [get_pins -of_objects [get_nets ck_root] -filter "direction == input"] \
-  -filter "ref_name != cpb_port"]
+  -filter "ref_name != $::env(PORT_MODULE)"]
 set bus_mux [get_cells -of_objects [get_pins -of_objects [get_nets hclk] -filter "direction == input"]]
 set macro_gate [get_cells -of_objects [get_property [get_clocks CK_D2] sources]]
 if {[llength $root_mux] != 1 || [llength $bus_mux] != 1 || [llength $macro_gate] != 1} {
@@ -202,8 +202,24 @@ set root_tap [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_load
 # branches east and west along the north strip to a buffer above each macro. A macro's two clock
 # pins take 50 fF, which a leaf of the largest kind drives within the slew limit.
 set macro_net [output_net $macro_gate]
+
+# Registers on the macro clock, the bank selects of a two-bank buffer, switch the read mux for the
+# partitions' capture edge, so they leave the macro trunk for a tap of their own and are delayed
+# to the partitions' CK_D2 registers below.
+set select_pins [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
+  expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64" ? [continue] : $pin}
+}]
+set select_tap {}
+if {[llength $select_pins]} {
+  set select_tap [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $select_pins -location $root_location \
+    -buffer_name select_tap -net_name select_tap]
+}
+
 set groups {}
 foreach cell [lsort -unique [get_cells -of_objects [get_pins -of_objects $macro_net -filter "direction == input"]]] {
+  if {$cell eq $select_tap} {
+    continue
+  }
   set pins [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
     expr {[get_cells -of_objects $pin] eq $cell ? $pin : [continue]}
   }]
@@ -212,14 +228,20 @@ foreach cell [lsort -unique [get_cells -of_objects [get_pins -of_objects $macro_
 set stops [list [list [expr {$root_x + 3.0}] $north_y -1] \
   [list [lindex $channels [expr {$middle - 1}]] $north_y 0] [list [lindex $channels [expr {$middle + 1}]] $north_y 0]]
 set macro_leaves [build_trunk macro_clock $stops $groups {} $spine_cell]
-set macro_root [lindex [get_pins -of_objects $macro_net -filter "direction == input"] 0]
+set macro_root [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
+  expr {[get_cells -of_objects $pin] eq $select_tap ? [continue] : $pin}
+}]
 set_dont_touch [concat $root_cells $root_tap]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $root_cells -filter "direction == output"]]
 detailed_placement
 
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [list [output_net $root_tap] [output_net $bus_mux]] -root_buf $spine_cell \
+set tree_nets [list [output_net $root_tap] [output_net $bus_mux]]
+if {$select_tap ne ""} {
+  lappend tree_nets [output_net $select_tap]
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $spine_cell \
   -tree_buf $leaf_cell -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_gate_clones
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -329,6 +351,12 @@ set_case_analysis 0 [get_ports {tck scan_mode}]
 # they need. The lead shrinks to under half at the fast corner, where the macros' typical view keeps
 # its whole hold time. On these estimates it is set 15 ps short of the 70 ps wanted, because after
 # extraction the macro trunk along the north strip gains 23 ps and the partitions' trunk only 8 ps.
+if {$select_tap ne ""} {
+  set select_clock_pins [get_pins -of_objects [get_cells -of_objects $select_pins] -filter "name == CLK"]
+  pad_until [get_pins -of_objects $select_tap -filter "direction == input"] \
+    [expr {$trunk_arrival + [dict get $port_arrival slow CK_D2]}] [list mean_arrival $select_clock_pins slow] \
+    $root_location select_delay
+}
 set macro_lead 55.0
 set macro_pins [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
 set macro_target [expr {$trunk_arrival + [dict get $port_arrival slow CK_D2] - $macro_lead}]

@@ -17,12 +17,20 @@ proc snap {value step {direction nearest}} {
 }
 
 # block sizes, from the partition's abstract and the macro's LEF
-set port_master [$db findMaster cpb_port]
+set port_master [$db findMaster $::env(PORT_MODULE)]
 set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set sram_master [$db findMaster fakeregfile_128x64]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# one macro row for each bank of the buffers, bank 0 next to the partitions
+set banks 1
+foreach inst [$block getInsts] {
+  if {[regexp {[./]g_bank\[(\d+)\][./]} [$inst getName] -> bank]} {
+    set banks [expr {max($banks, $bank + 1)}]
+  }
+}
 
 # outline
 # West to east: the column of top logic, the four partitions with channels between them, a margin.
@@ -39,7 +47,9 @@ set port_pitch [snap [expr {$port_width + $channel}] $grid_x down]
 set port_y [snap $south_strip $grid_y up]
 set sram_y [snap [expr {$port_y + $port_height + $bus_channel}] $grid_y up]
 set die_width [snap [expr {$port_x + 3 * $port_pitch + $port_width + $east_margin}] 0.054 up]
-set die_height [snap [expr {$sram_y + $sram_height + $north_strip}] 0.27 up]
+set bank_pitch [snap $sram_height $grid_y up]
+set rows_top [expr {$sram_y + ($banks - 1) * $bank_pitch + $sram_height}]
+set die_height [snap [expr {$rows_top + $north_strip}] 0.27 up]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -49,7 +59,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # partitions, all R0, west to east by index
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpb_port"} {
+  if {[[$inst getMaster] getName] ne $::env(PORT_MODULE)} {
     continue
   }
   regexp {^u_port(\d)$} [$inst getName] -> index
@@ -79,7 +89,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
   }
-  regexp {^u_buffer(\d)[./]u_sram(\d)[./]u_macro$} [string map {\\ {}} [$inst getName]] -> index bank
+  set bank_row 0
+  regexp {^u_buffer(\d)[./](?:g_bank\[(\d)\][./])?u_sram(\d)[./]u_macro$} [string map {\\ {}} [$inst getName]] -> index bank_row bank
+  if {$bank_row eq ""} {
+    set bank_row 0
+  }
   set group_x [expr {$port_x + $index * $port_pitch + ($port_width - $group_width) / 2}]
   set channel_x [expr {$group_x + ($bank / 2) * $pair_pitch + $sram_width + $pin_channel / 2}]
   if {$bank % 2 == 0} {
@@ -91,7 +105,8 @@ foreach inst [$block getInsts] {
   }
   set pin_x [expr {$pin_phase + round(($pin_x - $pin_phase) / $track_pitch) * $track_pitch}]
   set x [expr {$bank % 2 == 0 ? $pin_x - $sram_width + $pin_centre : $pin_x - $pin_centre}]
-  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $sram_y] -orientation $orientation -exact
+  set y [format %.3f [expr {$sram_y + $bank_row * $bank_pitch}]]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $y] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
 }
 
@@ -111,7 +126,7 @@ source flow/cpb_port/scan_swap.tcl
 # partition pin within the top's 300 ps share of a CK_ROOT cycle stay free to land by their
 # partition: the reset fan-out and the CK_ROOT side of the configuration and status crossings.
 set core [$block getCoreArea]
-set north_edge [ord::microns_to_dbu [expr {$sram_y + $sram_height + 0.54}]]
+set north_edge [ord::microns_to_dbu [expr {$rows_top + 0.54}]]
 set south_edge [ord::microns_to_dbu [expr {$port_y - 0.54}]]
 set column_edge [ord::microns_to_dbu [expr {$port_x - 1.08}]]
 set fences [list \

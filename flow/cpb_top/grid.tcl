@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # partitions: the M6 straps land on their M5 supply pins. The core's M5 straps stop half a micron
 # short of the partitions, the rows' margin, because the bus and PCS pins fill their north and south
 # edges on M5 at two tracks' pitch, and a strap ending beside them leaves their wires no room.
-define_pdn_grid -name partitions -macro -cells cpb_port -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
+define_pdn_grid -name partitions -macro -cells $::env(PORT_MODULE) -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # buffer macros: M5 straps across their M4 rails, under the M6 straps

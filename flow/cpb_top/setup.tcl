@@ -37,7 +37,7 @@ if {[string match *.odb $::env(FLOW_INPUT)]} {
   read_lef $platform/lef/fakeregfile_128x64.lef
   read_lef $views/cpb_port.lef
   read_verilog $::env(FLOW_INPUT)
-  link_design cpb_top
+  link_design $::env(TOP_MODULE)
 }
 
 source $platform/setRC.tcl

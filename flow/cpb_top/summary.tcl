@@ -14,16 +14,19 @@ set srams {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  switch [[$inst getMaster] getName] {
-    cpb_port {lappend ports $entry}
-    fakeregfile_128x64 {lappend srams $entry}
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(PORT_MODULE)} {
+    lappend ports $entry
+  } elseif {$master eq "fakeregfile_128x64"} {
+    lappend srams $entry
   }
 }
 set ports [lsort -integer -index 1 $ports]
-set srams [lsort -integer -index 1 $srams]
+set srams [lsort -integer -index 2 [lsort -integer -index 1 $srams]]
 lassign [lindex $ports 0] - west port_bottom - port_top
 lassign [lindex $ports end] - - - east
-lassign [lindex $srams 0] - - sram_bottom - sram_top
+lassign [lindex $srams 0] - - sram_bottom
+lassign [lindex $srams end] - - - - sram_top
 puts $out "west column: [um [expr {$west - [$die xMin]}]] um, east margin: [um [expr {[$die xMax] - $east}]] um"
 puts $out "south strip: [um [expr {$port_bottom - [$die yMin]}]] um, bus channel: [um [expr {$sram_bottom - $port_top}]] um,\
   macro row: [um [expr {$sram_top - $sram_bottom}]] um, north strip: [um [expr {[$die yMax] - $sram_top}]] um"
@@ -40,16 +43,18 @@ foreach entry $ports {
   set previous $x1
 }
 
-# macros, and the pin channel inside each facing pair
+# macros row by row, and the pin channel inside each facing pair
 set previous {}
+set previous_y {}
 foreach entry $srams {
   lassign $entry inst x0 y0 x1 y1
   set line "[string map {\\ {}} [$inst getName]]: ([um $x0], [um $y0]), [$inst getOrient], [$inst getPlacementStatus]"
-  if {[$inst getOrient] eq "R0" && $previous ne ""} {
+  if {[$inst getOrient] eq "R0" && $previous ne "" && $y0 == $previous_y} {
     append line ", pin channel [um [expr {$x0 - $previous}]] um"
   }
   puts $out $line
   set previous $x1
+  set previous_y $y0
 }
 
 # signal pins by edge and layer

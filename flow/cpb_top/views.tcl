@@ -28,7 +28,7 @@ create_generated_clock -name TCK_D2 -add -master_clock TCK -source [get_ports tc
 read_spef $::env(FLOW_SPEF)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name cpb_top_$corner -cell_name cpb_top $results/cpb_top_$corner.lib
+write_timing_model -library_name $::env(TOP_MODULE)_$corner -cell_name $::env(TOP_MODULE) $results/cpb_top_$corner.lib
 
 # The top routes up to M7 and its supply mesh reaches M9, so the abstract closes every layer in use.
 if {$corner eq "slow"} {
