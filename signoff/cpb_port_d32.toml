@@ -6,7 +6,7 @@ design = "designs/cpb_port_d32.json"
 port_dir = "build/cpb_port_d32"
 
 [files]
-synth = "build/synth_d32/cpb_port/cpb_port.v"
+synth = "build/synth_d32/cpb_port/cpb_port_d32.v"
 def = "$port_dir/6_final.def"
 gds = "$port_dir/6_final.gds"
 
@@ -47,7 +47,7 @@ input_ns = [0.0, 2.01]
 [[timing.port]]
 name = ["buf_rd_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = ["buf_wr*", "buf_rd_addr*", "buf_rd_en"]

@@ -7,7 +7,7 @@ port_dir = "build/cpb_port_d32"
 top_dir = "build/cpb_top_d32"
 
 [files]
-synth = "build/synth_d32/cpb_top/cpb_top.v"
+synth = "build/synth_d32/cpb_top/cpb_top_d32.v"
 def = "$top_dir/6_final.def"
 gds = "$top_dir/6_final.gds"
 
