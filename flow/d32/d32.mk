@@ -58,3 +58,5 @@ d32-early: d32-place
 	$(MAKE) --no-print-directory $(D32_SYNTH_DIR)/cpb_top/cpb_top_d32.v $(D32_VARS)
 	signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port_d32.early
 	signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_SYNTH_DIR)/cpb_top/cpb_top_d32.v --out $(BUILD)/signoff/cpb_top_d32.early
+
+include flow/d32/checks.mk

@@ -1,0 +1,1 @@
+# the project's own checks on the derivative's layouts
