@@ -27,7 +27,7 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 # one macro row for each bank of the buffers, bank 0 next to the partitions
 set banks 1
 foreach inst [$block getInsts] {
-  if {[regexp {[./]g_bank\[(\d+)\][./]} [$inst getName] -> bank]} {
+  if {[regexp {[./]g_bank\[(\d+)\][./]} [string map {\\ {}} [$inst getName]] -> bank]} {
     set banks [expr {max($banks, $bank + 1)}]
   }
 }
@@ -171,6 +171,41 @@ foreach {name box patterns} $fences {
     }
   }
   puts "$name: $count cells"
+}
+
+# With two banks the top decodes the bank into the macros' enables and muxes their read data. Those
+# gates and the bank-select registers stay free to land between the macros and their partition.
+if {$banks > 1} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[string match {u_buffer*bank_q*} $inst_name]} {
+      set members [concat [list $inst] [data_gates $inst]]
+    } elseif {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      set members {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach neighbour [$net getITerms] {
+          set gate [$neighbour getInst]
+          if {[[$gate getMaster] getType] eq "CORE" && ![[$gate getMaster] isSequential]} {
+            lappend members $gate
+          }
+        }
+      }
+    } else {
+      continue
+    }
+    foreach member $members {
+      if {![dict exists $placed $member]} {
+        dict set placed $member free
+        incr count
+      }
+    }
+  }
+  puts "bank logic: $count cells"
 }
 
 set region [odb::dbRegion_create $block west]
