@@ -52,11 +52,36 @@ d32-top-backend: d32-port-backend
 	$(MAKE) --no-print-directory top-backend $(D32_VARS)
 
 d32-backend: d32-top-backend
+	$(MAKE) --no-print-directory d32-port-sdc-corners d32-top-sdc-corners
+
+$(eval $(call corner_sdc_rules,d32,$(D32_PORT_DIR),$(D32_TOP_DIR),cpb_port_d32,cpb_top_d32))
 
 # sign-off's constraint and tap checks on the placed partition and the synthesized top
 d32-early: d32-place
 	$(MAKE) --no-print-directory $(D32_SYNTH_DIR)/cpb_top/cpb_top_d32.v $(D32_VARS)
 	signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port_d32.early
 	signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_SYNTH_DIR)/cpb_top/cpb_top_d32.v --out $(BUILD)/signoff/cpb_top_d32.early
+
+# The derivative's views for an integrator: GDS, LEF, Liberty of each corner, netlist, parasitics and
+# source constraints of both levels, and the written constraints one mode and corner a file, each
+# named after its hardened module.
+D32_HANDOFF := $(BUILD)/handoff_d32
+define d32_handoff_level
+	mkdir -p $(D32_HANDOFF)/$(1)/constraints
+	cp $(2)/6_final.gds $(D32_HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(D32_HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(D32_HANDOFF)/$(1)/$(1).spef
+	cp $(2)/views/$(3).lef $(D32_HANDOFF)/$(1)/$(1).lef
+	for corner in slow typical fast; do cp $(2)/views/$(3)_$$$$corner.lib $(D32_HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/cpb_common.sdc $(D32_HANDOFF)/$(1)/constraints/
+	for file in $(2)/sdc/$(3).*.*.sdc; do cp $$$$file $(D32_HANDOFF)/$(1)/$$$$(basename $$$$file | sed 's/^$(3)\./$(1)./') || exit 1; done
+endef
+
+.PHONY: handoff-d32
+handoff-d32: d32-backend
+	rm -rf $(D32_HANDOFF)
+	$(call d32_handoff_level,cpb_port_d32,$(D32_PORT_DIR),cpb_port)
+	$(call d32_handoff_level,cpb_top_d32,$(D32_TOP_DIR),cpb_top)
+	cd $(D32_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 include flow/d32/checks.mk
