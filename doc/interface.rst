@@ -444,3 +444,30 @@ Scan
 ----
 
 With ``scan_mode`` high every register is clocked by ``tck``. ``scan_en`` high selects shift. Chains ``scan_in[8p+7:8p]`` to ``scan_out[8p+7:8p]`` lie in partition ``u_portp``, and chains 32 to 35 in the top. Chains hold no reset synchronizer of ``hresetn``. ``scan_mode`` must be low in functional operation.
+
+32-flit derivative
+------------------
+
+The derivative ``cpb_top_d32`` has exactly the die ports, clocks, resets, scan ports and port timing of ``cpb_top``, and the behaviour given above, with 32 slots a port in place of 16. Everything in this chapter that counts slots counts 32 there: a region holds the slots of ``REGION_c`` that lie below 32, at most 32 flits are outstanding on the far link, and a rejected port takes ``CREDIT_INIT`` = 32 - ``NUM_VC`` (28). Its registers differ from those of release 1.1 only in the fields below, and every other register, field, reset value and access rule is as in the register map above.
+
+.. list-table:: Registers of the 32-flit derivative that differ from release 1.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset
+     - fields
+   * - 0x008
+     - ``PARAMS``
+     - 0x00002004 (``NUM_VC`` | 32 << 8)
+     - [2:0] ``NUM_VC``, [13:8] slots per port
+   * - 0x100 x (p+1) + 4 x c
+     - ``REGION_c``, c < ``NUM_VC``
+     - ``BASE`` = c, ``SIZE`` = 1
+     - [4:0] ``BASE``, [12:8] ``SIZE``
+   * - 0x100 x (p+1) + 0x20
+     - ``CREDIT_INIT``
+     - 28
+     - [5:0] shared credits issued after reset
+
+Software can tell the two builds apart by ``PARAMS``, since ``ID`` is the same. Write data above bit 12 is not stored, as above bit 11 in release 1.1.
