@@ -9,6 +9,15 @@ CHECK_THREADS ?= 4
 CHECK_SDC_SUFFIX ?=
 CHECK_PERIOD ?= 888.8
 
+# module names of both levels, and macro rows of each buffer, one a bank
+CHECK_PORT_MODULE ?= cpb_port
+CHECK_TOP_MODULE ?= cpb_top
+CHECK_BANKS ?= 1
+
+# the plan's clock budget: trunk, and the partition's tree for CK_ROOT and for CK_D2 and CK_D4, in ps
+CHECK_TRUNK ?= 155
+CHECK_PORT_INSERTION ?= 440 560
+
 # sign-off's final netlists, extracted parasitics, reports and workload run of each level
 CHECK_SIGNOFF ?= $(BUILD)/signoff
 CHECK_PORT_RUN ?= cpb_port
@@ -18,7 +27,8 @@ CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/layout/final.v
 check_spef = $(CHECK_SIGNOFF)/$(if $(filter cpb_top,$(1)),$(CHECK_TOP_RUN),$(CHECK_PORT_RUN))/parasitics/$(if $(filter fast,$(2)),FF,SS).spef
 CHECK_PORT_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_PORT_RUN)/report.json
 CHECK_TOP_REPORT ?= $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/report.json
-CHECK_WORKLOAD_LOG ?= $(wildcard $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/bench/run.*workload*.log)
+CHECK_WORKLOAD_PATTERN = $(CHECK_SIGNOFF)/$(CHECK_TOP_RUN)/bench/run.*workload*.log
+CHECK_WORKLOAD_LOG ?= $(or $(wildcard $(CHECK_WORKLOAD_PATTERN)),$(CHECK_WORKLOAD_PATTERN))
 
 # final layouts, and the partition's views that the top is built with
 CHECK_PORT_LAYOUT ?= $(BUILD)/cpb_port/6_final.def
@@ -44,7 +54,8 @@ define check_inputs
 endef
 
 # environment of a timing session, $(call check_env,LEVEL,MODE,CORNER,OUTPUT)
-check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
+check_modules = CHECK_PORT_MODULE=$(CHECK_PORT_MODULE) CHECK_TOP_MODULE=$(CHECK_TOP_MODULE) CHECK_BANKS=$(CHECK_BANKS)
+check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) $(check_modules) CHECK_LEVEL=$(1) CHECK_MODE=$(2) \
   CHECK_CORNER=$(3) CHECK_OUTPUT=$(4) PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   PORT_SPEF=$(call check_spef,cpb_port,$(3)) TOP_SPEF=$(call check_spef,cpb_top,$(3)) \
   PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$(3))
@@ -85,7 +96,8 @@ $(CHECK_DIR)/clock_tree/%.tsv: check-force
 	$(call check_session,$(call check_env,$(basename $*),func,$(subst .,,$(suffix $*)),$@),scripts/clock_arrivals.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
 
 check-clock-tree: $(addprefix $(CHECK_DIR)/clock_tree/,cpb_port.slow.tsv cpb_top.slow.tsv flat.slow.tsv)
-	python3 -B scripts/clock_tree.py --port $(word 1,$^) --top $(word 2,$^) --flat $(word 3,$^) --report $(CHECK_DIR)/clock_tree.txt
+	python3 -B scripts/clock_tree.py --port $(word 1,$^) --top $(word 2,$^) --flat $(word 3,$^) --report $(CHECK_DIR)/clock_tree.txt \
+	  --trunk $(CHECK_TRUNK) --port-insertion $(CHECK_PORT_INSERTION) --banks $(CHECK_BANKS)
 
 # cross-ratio pairs from the merged netlists, skews from the flat arrivals at both corners
 $(CHECK_DIR)/cross_ratio/pairs.tsv: check-force
@@ -95,7 +107,7 @@ $(CHECK_DIR)/cross_ratio/pairs.tsv: check-force
 
 check-cross-ratio-skew: $(CHECK_DIR)/cross_ratio/pairs.tsv $(CHECK_DIR)/clock_tree/flat.slow.tsv $(CHECK_DIR)/clock_tree/flat.fast.tsv
 	python3 -B scripts/cross_ratio_skew.py --pairs $(word 1,$^) --arrivals slow:$(word 2,$^) fast:$(word 3,$^) \
-	  --handoff $(CHECK_DIR)/cross_ratio_skew.tsv --report $(CHECK_DIR)/cross_ratio_skew.txt
+	  --handoff $(CHECK_DIR)/cross_ratio_skew.tsv --report $(CHECK_DIR)/cross_ratio_skew.txt --banks $(CHECK_BANKS)
 
 # cell counts of the final layouts
 check-hold-buffers:
@@ -103,17 +115,17 @@ check-hold-buffers:
 	  cpb_port:$(CHECK_PORT_LAYOUT) cpb_top:$(CHECK_TOP_LAYOUT)
 
 check-vt-mix:
-	python3 -B scripts/vt_mix.py --lef $(CHECK_LEF) --copies cpb_port:4 --report $(CHECK_DIR)/vt_mix.txt \
+	python3 -B scripts/vt_mix.py --lef $(CHECK_LEF) --copies cpb_port:$(CHECK_PORT_MODULE) --report $(CHECK_DIR)/vt_mix.txt \
 	  cpb_port:$(CHECK_PORT_LAYOUT) cpb_top:$(CHECK_TOP_LAYOUT)
 
 # floorplan and scan targets, which CI checks on the placed partition given as CHECK_PORT_LAYOUT
 check-floorplan-port:
 	python3 -B scripts/floorplan.py --level cpb_port --def $(CHECK_PORT_LAYOUT) --lef $(CHECK_CELL_LEF) --flow flow/cpb_port \
-	  --report $(CHECK_DIR)/floorplan_port.txt
+	  --port-module $(CHECK_PORT_MODULE) --report $(CHECK_DIR)/floorplan_port.txt
 
 check-floorplan-top:
 	python3 -B scripts/floorplan.py --level cpb_top --def $(CHECK_TOP_LAYOUT) --lef $(CHECK_LEF) --flow flow/cpb_top \
-	  --report $(CHECK_DIR)/floorplan_top.txt
+	  --port-module $(CHECK_PORT_MODULE) --banks $(CHECK_BANKS) --report $(CHECK_DIR)/floorplan_top.txt
 
 check-floorplan: check-floorplan-port check-floorplan-top
 
@@ -124,17 +136,26 @@ check-ir-total:
 check-bench-figures:
 	python3 -B scripts/bench_figures.py --report $(CHECK_DIR)/bench_figures.txt --log $(CHECK_WORKLOAD_LOG)
 
-# four-state run of the RTL from X through both resets
+# Four-state run of the RTL from X through both resets. The bench is copied with the top module's
+# name in its one instance, and the copy must hold exactly that instance.
 check-fourstate:
+	mkdir -p $(CHECK_DIR)/fourstate
+	@for file in $(CHECK_TOP_RTL); do \
+	  test -s $$file || { echo "fourstate: FAIL, cannot run: $$file is missing; the check needs the RTL of $(CHECK_TOP_DESIGN)" \
+	    | tee $(CHECK_DIR)/fourstate.txt; exit 1; }; \
+	done
+	sed -E 's/^(\s*)cpb_top( +dut \()/\1$(CHECK_TOP_MODULE)\2/' tests/fourstate/cpb_fourstate_tb.sv > $(CHECK_DIR)/fourstate/cpb_fourstate_tb.sv
+	test "$$(grep -cE '^\s*$(CHECK_TOP_MODULE) +dut \(' $(CHECK_DIR)/fourstate/cpb_fourstate_tb.sv)" = 1 || \
+	  { echo "fourstate: FAIL, cannot run: the bench instantiates no $(CHECK_TOP_MODULE)" | tee $(CHECK_DIR)/fourstate.txt; exit 1; }
 	$(call check_simulation,cpb_fourstate_tb,$(CHECK_MODELS) rtl/fakeregfile_128x64.sv $(CHECK_TOP_RTL) \
-	  tests/fourstate/cpb_fourstate_tb.sv,$(CHECK_DIR)/fourstate/sim.log)
+	  $(CHECK_DIR)/fourstate/cpb_fourstate_tb.sv,$(CHECK_DIR)/fourstate/sim.log)
 	python3 -B scripts/fourstate.py --log $(CHECK_DIR)/fourstate/sim.log --status $(CHECK_DIR)/fourstate/sim.log.status \
 	  --report $(CHECK_DIR)/fourstate.txt
 
 # scan shift through every chain of the partition alone, then of the die with its four partitions
 check-scan-shift-port:
 	$(call check_inputs,scan_shift,$(CHECK_PORT_NETLIST))
-	python3 -B scripts/scan_bench.py --top cpb_port --netlist $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --chains 8 \
+	python3 -B scripts/scan_bench.py --top $(CHECK_PORT_MODULE) --netlist $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) --chains 8 \
 	  --out $(CHECK_DIR)/scan_port
 	$(call check_simulation,scan_tb,$(CHECK_NETLIST_OPTIONS) -f $(CHECK_DIR)/scan_port/files.f,$(CHECK_DIR)/scan_port/sim.log)
 	python3 -B scripts/scan_shift.py --level cpb_port --chains 8 --log $(CHECK_DIR)/scan_port/sim.log \
@@ -142,7 +163,7 @@ check-scan-shift-port:
 
 check-scan-shift-top:
 	$(call check_inputs,scan_shift,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST))
-	python3 -B scripts/scan_bench.py --top cpb_top --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) \
+	python3 -B scripts/scan_bench.py --top $(CHECK_TOP_MODULE) --netlist $(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) --models $(CHECK_MODELS) \
 	  --extra rtl/fakeregfile_128x64.sv --chains 36 --out $(CHECK_DIR)/scan_top
 	$(call check_simulation,scan_tb,$(CHECK_NETLIST_OPTIONS) -f $(CHECK_DIR)/scan_top/files.f,$(CHECK_DIR)/scan_top/sim.log)
 	python3 -B scripts/scan_shift.py --level cpb_top --chains 36 --log $(CHECK_DIR)/scan_top/sim.log \
@@ -167,6 +188,7 @@ sdc_dir = $(if $(filter cpb_port,$(1)),$(CHECK_PORT_DIR),$(CHECK_TOP_DIR))
 sdc_source = constraints/$(call sdc_part,1,$(1))$(CHECK_SDC_SUFFIX).$(call sdc_part,2,$(1)).sdc
 sdc_file = $(if $(filter written,$(2)),$(call sdc_dir,$(call sdc_part,1,$(1)))/sdc/$(1).sdc,$(call sdc_source,$(1)))
 sdc_corners = $(or $(call sdc_part,3,$(1)),slow fast)
+sdc_module = $(if $(filter cpb_port,$(call sdc_part,1,$(1))),$(CHECK_PORT_MODULE),$(CHECK_TOP_MODULE))
 
 $(CHECK_DIR)/handoff_sdc/%/source.tsv $(CHECK_DIR)/handoff_sdc/%/written.tsv: check-force
 	$(call check_inputs,handoff_sdc,$(call sdc_file,$*,written) $(call sdc_dir,$(call sdc_part,1,$*))/6_final.v \
@@ -174,7 +196,7 @@ $(CHECK_DIR)/handoff_sdc/%/source.tsv $(CHECK_DIR)/handoff_sdc/%/written.tsv: ch
 	mkdir -p $(@D)
 	rm -f $(@D)/source.tsv $(@D)/written.tsv
 	for form in source written; do \
-	  { PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(call sdc_part,1,$*) CHECK_CORNERS="$(call sdc_corners,$*)" CHECK_FORM=$$form \
+	  { PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=$(call sdc_part,1,$*) CHECK_MODULE=$(call sdc_module,$*) CHECK_CORNERS="$(call sdc_corners,$*)" CHECK_FORM=$$form \
 	    CHECK_NETLIST=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.v CHECK_SPEF=$(call sdc_dir,$(call sdc_part,1,$*))/6_final.spef \
 	    PORT_VIEW_LIB=$(call check_view_lib,%s) CHECK_SDC=$$(if [ $$form = written ]; then echo $(call sdc_file,$*,written); else echo $(call sdc_file,$*,source); fi) \
 	    CHECK_OUTPUT=$(@D)/$$form.tsv $(CHECK_TIMER) -exit scripts/handoff_sdc.tcl > $(@D)/$$form.log 2>&1 & } ; \
@@ -208,7 +230,7 @@ endef
 $(REPORT_DIR)/interface_paths/%.tsv: check-force
 	$(call report_inputs,interface_paths,$(REPORT_TOP_NETLIST) $(call report_spef,$*) $(CHECK_PORT_VIEW_LEF) $(call check_view_lib,$*))
 	rm -f $@
-	$(call check_session,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) CHECK_LEVEL=cpb_top CHECK_MODE=func \
+	$(call check_session,PLATFORM_DIR=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC_SUFFIX=$(CHECK_SDC_SUFFIX) $(check_modules) CHECK_LEVEL=cpb_top CHECK_MODE=func \
 	  CHECK_CORNER=$* CHECK_OUTPUT=$@ TOP_NETLIST=$(REPORT_TOP_NETLIST) TOP_SPEF=$(call report_spef,$*) \
 	  PORT_VIEW_LEF=$(CHECK_PORT_VIEW_LEF) PORT_VIEW_LIB=$(call check_view_lib,$*),scripts/interface_paths.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
 

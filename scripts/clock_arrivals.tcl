@@ -23,10 +23,12 @@ foreach pin $pins {
   }
   dict set seen $name 1
   set master [get_property [get_cells -of_objects $pin] ref_name]
-  switch $master {
-    fakeregfile_128x64 {set kind macro}
-    cpb_port {set kind block}
-    default {set kind flop}
+  if {$master eq "fakeregfile_128x64"} {
+    set kind macro
+  } elseif {$master eq $::env(CHECK_PORT_MODULE)} {
+    set kind block
+  } else {
+    set kind flop
   }
   set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
   set arrival [get_property $pin arrival_max_rise]

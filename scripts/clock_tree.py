@@ -11,13 +11,17 @@ parser.add_argument("--port", required=True, help="arrivals of the partition alo
 parser.add_argument("--top", required=True, help="arrivals of the top with the partition's views")
 parser.add_argument("--flat", required=True, help="arrivals of both levels linked flat")
 parser.add_argument("--report", required=True)
+parser.add_argument("--trunk", type=float, default=155.0, help="the plan's trunk budget, ps")
+parser.add_argument("--port-insertion", type=float, nargs=2, default=[440.0, 560.0], metavar=("ROOT", "DIVIDED"),
+                    help="the plan's share of the partition's tree for CK_ROOT and for CK_D2 and CK_D4, ps")
+parser.add_argument("--banks", type=int, default=1, help="banks of each buffer; two or more have bank-select registers")
 arguments = parser.parse_args()
 
 # insertion from the level's own clock pin, in ps: the specification's limits from the die pin, and the
-# plan's share of them for each partition's tree behind a trunk of at most 155 ps
+# plan's share of them for each partition's tree behind the trunk
 DIE_INSERTION = {"CK_ROOT": 595.0, "CK_D2": 714.0, "CK_D4": 714.0}
-PARTITION_INSERTION = {"CK_ROOT": 440.0, "CK_D2": 560.0, "CK_D4": 560.0}
-TRUNK = 155.0
+PARTITION_INSERTION = {"CK_ROOT": arguments.port_insertion[0], "CK_D2": arguments.port_insertion[1], "CK_D4": arguments.port_insertion[1]}
+TRUNK = arguments.trunk
 LEVEL_SKEW = 80.0
 HIERARCHY_SKEW = 100.0
 
@@ -26,11 +30,16 @@ HIERARCHY_SKEW = 100.0
 # than the plan allows while the pair skew nears the 100 ps limit.
 MACRO_LEAD = (40.0, 80.0)
 
+# The bank-select registers switch the read mux for the partitions' capture edge, so they take the
+# partitions' CK_D2 timing. At the macros' lead their output would change inside the capture's hold
+# window, so their mean must stay under the least macro lead.
+SELECT_LEAD = MACRO_LEAD[0]
+
 PARTITIONS = ["u_port0", "u_port1", "u_port2", "u_port3"]
 
 
 def read(path):
-    sinks, ports, blocks, unclocked = {}, {}, {}, []
+    sinks, ports, blocks, unclocked, selects = {}, {}, {}, [], []
     with open(need(path, "clock arrivals")) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             if None in row.values() or row["kind"] not in ("flop", "macro", "block", "port"):
@@ -47,9 +56,12 @@ def read(path):
                 for clock in row["clocks"].split(","):
                     domain = re.sub(r"_P\d+$", "", clock)
                     sinks.setdefault(domain, []).append((arrival, row["pin"], row["kind"], row["owner"]))
+                # registers of the top on the macros' own CK_D2, which only the bank selects use
+                if row["kind"] == "flop" and row["owner"] == "top" and "CK_D2" in row["clocks"].split(","):
+                    selects.append((arrival, row["pin"]))
     if "ck_root" not in ports:
         raise CannotRun(f"{path} gives no arrival at the clock pin ck_root")
-    return sinks, ports["ck_root"], blocks, unclocked
+    return sinks, ports["ck_root"], blocks, unclocked, selects
 
 
 def domain_rows(table, level, sinks, origin, insertion, skew, domains):
@@ -69,7 +81,7 @@ def domain_rows(table, level, sinks, origin, insertion, skew, domains):
 
 def body(table):
     for level, path in (("cpb_port", arguments.port), ("cpb_top", arguments.top), ("flat", arguments.flat)):
-        sinks, origin, blocks, unclocked = read(path)
+        sinks, origin, blocks, unclocked, selects = read(path)
         table.add(f"{level} registers without a clock", len(unclocked), "0", not unclocked)
         if level == "cpb_port":
             domain_rows(table, level, sinks, origin, PARTITION_INSERTION, LEVEL_SKEW, ["CK_ROOT", "CK_D2", "CK_D4"])
@@ -89,6 +101,21 @@ def body(table):
             lead = statistics.mean(flops) - statistics.mean(macros)
             table.add("flat macro lead on partition CK_D2 flops (means)", f"{lead:.1f}",
                       f"{MACRO_LEAD[0]:.0f} to {MACRO_LEAD[1]:.0f}", MACRO_LEAD[0] <= lead <= MACRO_LEAD[1], "ps")
+            if arguments.banks > 1:
+                select_rows(table, selects, flops)
+            elif selects:
+                raise CannotRun(f"flat: a buffer of one bank has registers on the macros' CK_D2, such as {selects[0][1]}")
+
+
+def select_rows(table, selects, flops):
+    buffers = sorted({re.match(r"(u_buffer\d+)[./]", pin).group(1) for _, pin in selects if re.match(r"u_buffer\d+[./]", pin)})
+    table.add("flat buffers with bank-select registers", " ".join(buffers), "u_buffer0 to u_buffer3",
+              buffers == ["u_buffer0", "u_buffer1", "u_buffer2", "u_buffer3"])
+    lead = statistics.mean(flops) - statistics.mean(arrival for arrival, _ in selects)
+    table.add(f"flat bank-select lead on partition CK_D2 flops (means, {len(selects)} registers)", f"{lead:.1f}",
+              f"< {SELECT_LEAD:.0f}", lead < SELECT_LEAD, "ps")
+    earliest = min(selects)
+    table.note(f"flat bank select: earliest {earliest[1]} {earliest[0]:.1f} ps")
 
 
 run("clock_tree", arguments.report, body)

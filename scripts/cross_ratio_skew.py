@@ -10,6 +10,7 @@ parser.add_argument("--pairs", required=True, help="launch and capture clock pin
 parser.add_argument("--arrivals", required=True, nargs="+", help="CORNER:FILE of the flat clock arrivals")
 parser.add_argument("--handoff", required=True, help="table of every pair, written for the hand-off")
 parser.add_argument("--report", required=True)
+parser.add_argument("--banks", type=int, default=1, help="banks of each buffer; two or more have bank-select registers")
 arguments = parser.parse_args()
 
 # the specification's skew limits, in ps
@@ -20,6 +21,12 @@ PARTITIONS = ["u_port0", "u_port1", "u_port2", "u_port3"]
 def owner(pin):
     match = re.match(r"(u_port\d+)/", pin)
     return match.group(1) if match else "top"
+
+
+def select_of(pin):
+    """Index of the buffer whose bank-select register holds the pin, or None for any other pin."""
+    match = re.match(r"u_buffer(\d+)[./](?!.*u_macro/)", pin)
+    return match.group(1) if match else None
 
 
 def ratio(clock):
@@ -47,7 +54,7 @@ def body(table):
         raise CannotRun(f"{arguments.pairs} holds no pair or an unparsed row")
 
     groups = {}
-    macro_pairs = set()
+    macro_pairs, select_pairs = set(), set()
     rows = []
     for pair in pairs:
         launch, capture = pair["launch"], pair["capture"]
@@ -69,8 +76,13 @@ def body(table):
         for side, other in ((launch, capture), (capture, launch)):
             if "u_macro/" in side and owner(other) in PARTITIONS:
                 macro_pairs.add((owner(other), side == launch))
+            elif select_of(side) and owner(other) == f"u_port{select_of(side)}":
+                select_pairs.add((owner(other), side == launch))
     missing = [f"{partition} {'from' if read else 'to'} the macros" for partition in PARTITIONS
                for read in (True, False) if (partition, read) not in macro_pairs]
+    if arguments.banks > 1:
+        missing += [f"{partition} {'from' if read else 'to'} its bank-select register" for partition in PARTITIONS
+                    for read in (True, False) if (partition, read) not in select_pairs]
     if missing:
         raise CannotRun(f"no CK_D2 pair found for {', '.join(missing)}")
     header = ["launch", "launch_clock", "capture", "capture_clock", "relation", *[f"skew_{corner}_ps" for corner, _ in corners]]

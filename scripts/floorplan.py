@@ -11,6 +11,8 @@ parser.add_argument("--level", required=True, choices=["cpb_port", "cpb_top"])
 parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF of the level")
 parser.add_argument("--lef", required=True, nargs="+")
 parser.add_argument("--flow", required=True, help="the level's layout scripts, for their routing layers")
+parser.add_argument("--port-module", required=True, help="module and block name of the partition")
+parser.add_argument("--banks", type=int, default=1, help="macro rows of each buffer, one for each bank")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -44,6 +46,7 @@ PINS = {
     ],
 }
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+MACRO = re.compile(r"u_buffer(\d)[./](?:g_bank\[(\d)\][./])?u_sram(\d)[./]u_macro")
 FIRST_STAGE = re.compile(r"(sync|reset)_stage1_q")
 
 
@@ -168,19 +171,28 @@ def check_placement(table, layout, level, masters, routed):
         table.add(f"utilization ({stage}, target {UTILIZATION:.0f}%)", f"{share:.1f}", f"{low:.0f} to {high:.0f}",
                   low <= share <= high, "%")
     else:
-        check_blocks(table, blocks)
+        check_blocks(table, blocks, arguments.banks)
 
 
-def group_of(name):
-    match = re.match(r"(u_buffer\d+)[./]", name)
-    if not match:
-        raise CannotRun(f"the macro {name} belongs to no buffer")
-    return match.group(1)
+def buffer_macros(blocks, banks):
+    """{(buffer, bank, macro): (name, orientation, box)}; a one-bank buffer names no bank."""
+    found = {}
+    for name, master, _, orientation, box in blocks:
+        if master != "fakeregfile_128x64":
+            continue
+        match = MACRO.fullmatch(name)
+        if not match:
+            raise CannotRun(f"the macro {name} belongs to no buffer")
+        if (match.group(2) is None) != (banks == 1) or int(match.group(2) or 0) >= banks:
+            raise CannotRun(f"the macro {name} is not named as a macro of a buffer with {banks} banks")
+        found[(int(match.group(1)), int(match.group(2) or 0), int(match.group(3)))] = (name, orientation, box)
+    return found
 
 
-def check_blocks(table, blocks):
-    partitions = sorted((entry for entry in blocks if entry[1] == "cpb_port"), key=lambda entry: entry[4][0])
-    macros = [entry for entry in blocks if entry[1] == "fakeregfile_128x64"]
+def check_blocks(table, blocks, banks):
+    partitions = sorted((entry for entry in blocks if entry[1] == arguments.port_module), key=lambda entry: entry[4][0])
+    if not partitions:
+        raise CannotRun(f"the top places no block {arguments.port_module}")
     names = [entry[0] for entry in partitions]
     table.add("partitions west to east", " ".join(names), "u_port0 to u_port3", names == ["u_port0", "u_port1", "u_port2", "u_port3"])
     wrong = [entry[0] for entry in partitions if entry[3] != "N"]
@@ -191,37 +203,63 @@ def check_blocks(table, blocks):
         gap = east[4][0] - west[4][2]
         table.add(f"channel {west[0]} to {east[0]}", f"{gap:.3f}", f"<= {CHANNEL:.0f}", gap <= CHANNEL + 1e-3, "um")
 
-    table.add("buffer macros", len(macros), "16", len(macros) == 16)
-    row_bottom = min(entry[4][1] for entry in macros)
-    row_tops = {round(entry[4][1], 3) for entry in macros}
-    table.add("macros in one row above the partitions", "yes" if len(row_tops) == 1 else "no", "yes",
-              len(row_tops) == 1 and row_bottom >= max(entry[4][3] for entry in partitions))
-    channel = row_bottom - max(entry[4][3] for entry in partitions)
-    table.add("channel between partitions and macros", f"{channel:.3f}", f"<= {CHANNEL:.0f}", channel <= CHANNEL + 1e-3, "um")
-    row = sorted(macros, key=lambda entry: entry[4][0])
-    for west, east in zip(row, row[1:]):
-        gap = east[4][0] - west[4][2]
-        west_group, east_group = group_of(west[0]), group_of(east[0])
-        if west_group != east_group:
-            table.add(f"channel {west_group} to {east_group} in the macro row", f"{gap:.3f}",
-                      f"<= {CHANNEL:.0f}", gap <= CHANNEL + 1e-3, "um")
+    macros = buffer_macros(blocks, banks)
+    table.add("buffer macros", len(macros), str(16 * banks), len(macros) == 16 * banks)
+    if not macros:
+        raise CannotRun("the top has no buffer macros")
+
+    # one row of macros for each bank, bank 0 above the partitions and each further bank above the one before
+    below = max(entry[4][3] for entry in partitions)
+    for bank in range(banks):
+        row = sorted((entry for key, entry in macros.items() if key[1] == bank), key=lambda entry: entry[2][0])
+        if not row:
+            raise CannotRun(f"no macro of bank {bank}")
+        bottom = min(box[1] for _, _, box in row)
+        level = len({round(box[1], 3) for _, _, box in row}) == 1
+        place = "in one row above the partitions" if bank == 0 else f"in one row above bank {bank - 1}"
+        label = f"macros {place}" if banks == 1 else f"bank {bank} macros {place}"
+        table.add(label, "yes" if level else "no", "yes", level and bottom >= below)
+        channel = bottom - below
+        label = "channel between partitions and macros" if bank == 0 else f"channel between the macro rows of banks {bank - 1} and {bank}"
+        table.add(label, f"{channel:.3f}", f"<= {CHANNEL:.0f}", channel <= CHANNEL + 1e-3, "um")
+        below = max(box[3] for _, _, box in row)
+
+        # With two rows the pairs of a group are spread over its pitch, so the channel between them
+        # is held to the same width. In one row the pairs abut.
+        where = "in the macro row" if banks == 1 else f"in macro row {bank}"
+        for (west, _, west_box), (east, _, east_box) in zip(row, row[1:]):
+            west_key, east_key = MACRO.fullmatch(west), MACRO.fullmatch(east)
+            gap = east_box[0] - west_box[2]
+            if west_key.group(1) != east_key.group(1):
+                table.add(f"channel u_buffer{west_key.group(1)} to u_buffer{east_key.group(1)} {where}", f"{gap:.3f}",
+                          f"<= {CHANNEL:.0f}", gap <= CHANNEL + 1e-3, "um")
+            elif banks > 1 and int(west_key.group(3)) // 2 != int(east_key.group(3)) // 2:
+                table.add(f"channel between the pairs of u_buffer{west_key.group(1)} {where}", f"{gap:.3f}",
+                          f"<= {CHANNEL:.0f}", gap <= CHANNEL + 1e-3, "um")
 
     for index, partition in enumerate(partitions):
-        group = {}
-        for name, _, _, orientation, box in macros:
-            match = re.fullmatch(rf"u_buffer{index}[./]u_sram(\d)[./]u_macro", name)
-            if match:
-                group[int(match.group(1))] = (orientation, box)
-        if sorted(group) != [0, 1, 2, 3]:
-            raise CannotRun(f"u_buffer{index} has banks {sorted(group)}, not 0 to 3")
+        group = {(bank, macro): entry[1:] for (buffer, bank, macro), entry in macros.items() if buffer == index}
+        for bank in range(banks):
+            present = sorted(macro for row, macro in group if row == bank)
+            if present != [0, 1, 2, 3]:
+                raise CannotRun(f"u_buffer{index} has macros {present} in bank {bank}, not 0 to 3")
         above = all(partition[4][0] - CHANNEL <= box[0] and box[2] <= partition[4][2] + CHANNEL for _, box in group.values())
         table.add(f"u_buffer{index} above {partition[0]}", "yes" if above else "no", "yes", above)
-        for first in (0, 2):
-            (west_orientation, west_box), (east_orientation, east_box) = group[first], group[first + 1]
-            gap = east_box[0] - west_box[2]
-            faces = west_orientation == "FN" and east_orientation == "N" and abs(gap - PIN_CHANNEL) <= GRID
-            shown = f"{ORIENTATIONS.get(west_orientation, west_orientation)}/{ORIENTATIONS.get(east_orientation, east_orientation)}, {gap:.3f} um"
-            table.add(f"u_buffer{index} banks {first} and {first + 1} facing", shown, f"MY/R0, {PIN_CHANNEL:.0f} um", faces)
+        for bank in range(banks):
+            for first in (0, 2):
+                (west_orientation, west_box), (east_orientation, east_box) = group[(bank, first)], group[(bank, first + 1)]
+                gap = east_box[0] - west_box[2]
+                faces = west_orientation == "FN" and east_orientation == "N" and abs(gap - PIN_CHANNEL) <= GRID
+                shown = f"{ORIENTATIONS.get(west_orientation, west_orientation)}/{ORIENTATIONS.get(east_orientation, east_orientation)}, {gap:.3f} um"
+                label = f"u_buffer{index} banks {first} and {first + 1} facing" if banks == 1 \
+                    else f"u_buffer{index} bank {bank} macros {first} and {first + 1} facing"
+                table.add(label, shown, f"MY/R0, {PIN_CHANNEL:.0f} um", faces)
+                if bank:
+                    # the pin channel must lie exactly over bank 0's, so that the buses run straight through both rows
+                    base_west, base_east = group[(0, first)][1][2], group[(0, first + 1)][1][0]
+                    offset = max(abs(west_box[2] - base_west), abs(east_box[0] - base_east))
+                    table.add(f"u_buffer{index} bank {bank} pin channel of macros {first} and {first + 1} on bank 0's",
+                              f"{offset:.3f}", f"<= {GRID}", offset <= GRID + 1e-6, "um")
 
 
 def check_chains(table, layout, level, masters):
@@ -251,7 +289,7 @@ def check_chains(table, layout, level, masters):
                     raise CannotRun(f"net {current} reaches {owner}, which is no component")
                 if master.startswith("SDFH") and pin == "SI":
                     found.append((owner, pin))
-                elif master == "cpb_port" and pin.startswith("scan_in["):
+                elif master == arguments.port_module and pin.startswith("scan_in["):
                     found.append((owner, pin))
                 elif masters[master][0].startswith("CORE") and signal_pins(master, "INPUT") == [pin]:
                     for output in signal_pins(master, "OUTPUT"):
@@ -283,7 +321,7 @@ def check_chains(table, layout, level, masters):
                 else:
                     complete.add(chain)
                 break
-            if kinds[owner] == "cpb_port":
+            if kinds[owner] == arguments.port_module:
                 partition = int(re.fullmatch(r"u_port(\d)", owner).group(1))
                 if chain != 8 * partition + int(re.search(r"\d+", pin).group()):
                     faults.append(f"chain {chain} enters {owner} at {pin}")

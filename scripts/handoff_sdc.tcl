@@ -17,7 +17,7 @@ foreach corner $corners {
   }
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design $level
+link_design $::env(CHECK_MODULE)
 foreach corner $corners {
   read_spef -corner $corner $::env(CHECK_SPEF)
 }

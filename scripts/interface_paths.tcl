@@ -10,9 +10,10 @@ proc objects {kind args} {
   return $found
 }
 
+set banks $::env(CHECK_BANKS)
 set macros [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]
-if {[llength $macros] != 16} {
-  error "expected 16 buffer macros, found [llength $macros]"
+if {[llength $macros] != 16 * $banks} {
+  error "expected [expr {16 * $banks}] buffer macros, found [llength $macros]"
 }
 proc macro_pins {names} {
   set found {}
@@ -47,6 +48,22 @@ group macro_write -through [objects pins u_port*/buf_wr_*] -to [macro_pins {wdat
 group macro_read_data -through [macro_pins rdata_out*] -to [objects pins u_port*/buf_rd_data*]
 group macro_read_address -through [objects pins {u_port*/buf_rd_addr* u_port*/buf_rd_en}] \
   -to [macro_pins {raddr_in* ren_in}]
+
+# The bank selects are the top's only registers on the macros' CK_D2. They take the partitions'
+# address and drive the read mux into the partitions' capture registers.
+set selects [get_cells -quiet -filter "ref_name != fakeregfile_128x64" [all_registers -cells -clock CK_D2]]
+if {$banks > 1} {
+  foreach buffer {0 1 2 3} {
+    if {![llength [lsearch -all -glob [lmap cell $selects {get_full_name $cell}] u_buffer$buffer.*]]} {
+      error "u_buffer$buffer has no bank-select register on CK_D2"
+    }
+  }
+  group bank_select -from $selects -to [objects pins u_port*/buf_rd_data*]
+  group bank_select -through [objects pins {u_port*/buf_rd_addr* u_port*/buf_rd_en}] \
+    -to [get_pins -of_objects $selects -filter "name == D"]
+} elseif {[llength $selects]} {
+  error "a buffer of one bank has registers on CK_D2, such as [get_full_name [lindex $selects 0]]"
+}
 
 group configuration -to [objects pins u_port*/cfg_*]
 group status -through [objects pins u_port*/sts_*]

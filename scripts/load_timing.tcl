@@ -20,34 +20,52 @@ if {$level ne "cpb_port"} {
 }
 
 # netlists and parasitics
+set port_module $::env(CHECK_PORT_MODULE)
+set top_module $::env(CHECK_TOP_MODULE)
 switch $level {
   cpb_port {
     read_verilog $::env(PORT_NETLIST)
-    link_design cpb_port
+    link_design $port_module
   }
   cpb_top {
     read_liberty $::env(PORT_VIEW_LIB)
     read_lef $::env(PORT_VIEW_LEF)
     read_verilog $::env(TOP_NETLIST)
-    link_design cpb_top
+    link_design $top_module
   }
   flat {
     read_verilog $::env(PORT_NETLIST)
     read_verilog $::env(TOP_NETLIST)
-    link_design -hier cpb_top
-    foreach partition {u_port0 u_port1 u_port2 u_port3} {
-      if {![llength [get_cells -quiet $partition]]} {
-        error "the flat design has no partition $partition"
-      }
-    }
+    link_design -hier $top_module
   }
   merged {
     read_verilog $::env(PORT_NETLIST)
     read_verilog $::env(TOP_NETLIST)
-    link_design cpb_top
+    link_design $top_module
   }
   default {
     error "no level $level"
+  }
+}
+
+# Each partition must be the partition module. The hierarchical link names every copy after the
+# first MODULE_INSTANCE, and a merged link keeps no partition instance, only the cells inside it.
+if {$level ne "cpb_port"} {
+  foreach partition {u_port0 u_port1 u_port2 u_port3} {
+    if {$level eq "merged"} {
+      if {![llength [get_cells -quiet $partition/*]]} {
+        error "the merged design has no cells in partition $partition"
+      }
+      continue
+    }
+    set cell [get_cells -quiet $partition]
+    if {![llength $cell]} {
+      error "the $level design has no partition $partition"
+    }
+    set module [get_property $cell ref_name]
+    if {$module ni [list $port_module ${port_module}_$partition]} {
+      error "$partition of the $level design is a $module, not a $port_module"
+    }
   }
 }
 

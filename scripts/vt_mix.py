@@ -7,7 +7,7 @@ from layout_cells import level_inputs, logic_cells, read_components, read_master
 
 parser = argparse.ArgumentParser(description="Share of SLVT cells at each level and over the die.")
 parser.add_argument("--lef", required=True, nargs="+")
-parser.add_argument("--copies", action="append", default=[], help="LEVEL:N, how often a level is placed on the die")
+parser.add_argument("--copies", action="append", default=[], help="LEVEL:MASTER, a level placed on the die as often as the layouts hold MASTER")
 parser.add_argument("--report", required=True)
 parser.add_argument("levels", nargs="+", help="LEVEL:DEF of each level's final layout")
 arguments = parser.parse_args()
@@ -25,11 +25,17 @@ def flavour(master):
 
 def body(table):
     masters = read_masters(arguments.lef)
-    copies = {level: int(count) for level, count in (spec.split(":") for spec in arguments.copies)}
+    layouts = [(level, read_components(path)) for level, path in level_inputs(arguments.levels)]
+    copies = {}
+    for spec in arguments.copies:
+        level, _, block = spec.partition(":")
+        copies[level] = sum(master == block for _, components in layouts for _, master in components)
+        if not copies[level]:
+            raise CannotRun(f"no layout places {block}, which stands for {level}")
     die_cells = die_slvt = 0
-    for level, path in level_inputs(arguments.levels):
+    for level, components in layouts:
         counts = {"SLVT": 0, "LVT": 0, "RVT": 0}
-        for _, master, _ in logic_cells(read_components(path), masters):
+        for _, master, _ in logic_cells(components, masters):
             counts[flavour(master)] += 1
         cells = sum(counts.values())
         share = 100.0 * counts["SLVT"] / cells
