@@ -93,8 +93,11 @@ proc build_trunk {name stops groups {early {}} {leaf_cell ""}} {
 
 # Padding one group changes the load on the trunk, and a delay cell can overshoot, so the groups are
 # measured again after each round and padded towards the latest so far, until they lie within the
-# finer delay cell.
-proc balance_groups {name leaves} {
+# finer delay cell. Each round reroutes the padded nets, and on the derivative's 32 macro groups the
+# latest so far crept 20 ps over the first round's latest, which cost the macros their lead. With
+# first_latest set, the first round's latest stays the target, and a group that overshoots it is
+# left as it is.
+proc balance_groups {name leaves {first_latest 0}} {
   global delay_steps
   set fine [lindex $delay_steps end]
   set target {}
@@ -102,7 +105,7 @@ proc balance_groups {name leaves} {
     update_estimate
     set arrivals [lmap leaf $leaves {corner_arrival [lindex $leaf 1] slow}]
     puts [format "%s: groups at %s ps" $name [join [lmap arrival $arrivals {format %.1f $arrival}] {, }]]
-    if {$target eq "" || [tcl::mathfunc::max {*}$arrivals] > $target} {
+    if {$target eq "" || ([tcl::mathfunc::max {*}$arrivals] > $target && !$first_latest)} {
       set target [tcl::mathfunc::max {*}$arrivals]
     }
     if {[tcl::mathfunc::min {*}$arrivals] > $target - $fine / 2} {
@@ -307,7 +310,7 @@ foreach clock {ck_root tck} {
   }
 }
 source $platform/setRC.tcl
-balance_groups macro_clock $macro_leaves
+balance_groups macro_clock $macro_leaves [expr {[info exists ::env(CTS_BALANCE_FIRST_LATEST)] && $::env(CTS_BALANCE_FIRST_LATEST)}]
 
 # The top's CK_ROOT registers are delayed at the tap until they sit as far after the partitions'
 # registers at one corner as before them at the other. The top's clock paths carry more wire than
