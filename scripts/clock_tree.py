@@ -108,6 +108,8 @@ def body(table):
 
 
 def select_rows(table, selects, flops):
+    if not selects:
+        raise CannotRun("flat: no register of the top is on the macros' CK_D2, so the buffers have no bank selects")
     buffers = sorted({re.match(r"(u_buffer\d+)[./]", pin).group(1) for _, pin in selects if re.match(r"u_buffer\d+[./]", pin)})
     table.add("flat buffers with bank-select registers", " ".join(buffers), "u_buffer0 to u_buffer3",
               buffers == ["u_buffer0", "u_buffer1", "u_buffer2", "u_buffer3"])

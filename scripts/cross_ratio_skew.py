@@ -84,7 +84,7 @@ def body(table):
         missing += [f"{partition} {'from' if read else 'to'} its bank-select register" for partition in PARTITIONS
                     for read in (True, False) if (partition, read) not in select_pairs]
     if missing:
-        raise CannotRun(f"no CK_D2 pair found for {', '.join(missing)}")
+        raise CannotRun(f"no cross-ratio pair found for {', '.join(missing)}")
     header = ["launch", "launch_clock", "capture", "capture_clock", "relation", *[f"skew_{corner}_ps" for corner, _ in corners]]
     with open(arguments.handoff, "w") as handoff:
         handoff.write("\n".join(["\t".join(header), *rows]) + "\n")

@@ -184,7 +184,7 @@ def buffer_macros(blocks, banks):
         if not match:
             raise CannotRun(f"the macro {name} belongs to no buffer")
         if (match.group(2) is None) != (banks == 1) or int(match.group(2) or 0) >= banks:
-            raise CannotRun(f"the macro {name} is not named as a macro of a buffer with {banks} banks")
+            raise CannotRun(f"the macro {name} is not named as a macro of a buffer of {banks} bank{'s' if banks > 1 else ''}")
         found[(int(match.group(1)), int(match.group(2) or 0), int(match.group(3)))] = (name, orientation, box)
     return found
 
