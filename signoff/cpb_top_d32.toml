@@ -27,9 +27,9 @@ model = ["rtl/fakeregfile_128x64.sv"]
 # the hardened port partition, placed four times
 [[macro]]
 name = "cpb_port_d32"
-lef = "$port_dir/views/cpb_port_d32.lef"
+lef = "$port_dir/views/cpb_port.lef"
 gds = "$port_dir/6_final.gds"
-lib = { slow = "$port_dir/views/cpb_port_d32_slow.lib", typical = "$port_dir/views/cpb_port_d32_typical.lib", fast = "$port_dir/views/cpb_port_d32_fast.lib" }
+lib = { slow = "$port_dir/views/cpb_port_slow.lib", typical = "$port_dir/views/cpb_port_typical.lib", fast = "$port_dir/views/cpb_port_fast.lib" }
 
 # Scan is added in the layout: each flop becomes its scan twin and the chains are stitched by place.
 [[inserted]]
