@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release.
+Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release. ``make own-checks-1250`` runs them on the 1,250 MHz grade and ``make own-checks-d32`` on the 32-flit derivative (``cpb_port_d32`` and ``cpb_top_d32``), each with its own constraints, sign-off runs and report folder (``build/checks_1250``, ``build/checks_d32``). ``make report-interface-paths-d32`` gives the worst path of each interface group of the derivative's top, the bank selects among them, in ``build/reports_d32``.
 
 The timing sessions run in the layout tool, one corner a session, with the constraints that sign-off reads and every clock propagated. The judging is done by short Python scripts. Command lines of the tools are kept in ``tools/checks.mk``.
 
@@ -21,7 +21,7 @@ Checks
      - sign-off's final netlists and extracted parasitics of both levels, the top's constraints
      - slack at least 0 ps
    * - ``check-clock-tree``
-     - Insertion delay per clock from the level's own clock pin, skew per clock domain within each level and across the hierarchy, trunk delay from the die pin to each partition pin, and the lead of the macros' CK_D2 over the partitions' CK_D2 flops.
+     - Insertion delay per clock from the level's own clock pin, skew per clock domain within each level and across the hierarchy, trunk delay from the die pin to each partition pin, and the lead of the macros' CK_D2 over the partitions' CK_D2 flops. With two banks, also the lead of the bank-select registers.
      - as above, and the partition's timing views for the top alone
      - see the table of clock limits
    * - ``check-cross-ratio-skew``
@@ -37,7 +37,7 @@ Checks
      - final DEF of each level, cell and block LEF
      - at most 32%
    * - ``check-floorplan-port``, ``check-floorplan-top``
-     - Utilization of the partition, channel widths, keep-outs, pin edges and layers, partition and macro placement and orientation, routing layers of the layout and of the layout scripts, and the scan chains traced through the DEF.
+     - Utilization of the partition, channel widths, keep-outs, pin edges and layers, partition and macro placement and orientation, one macro row for each bank, routing layers of the layout and of the layout scripts, and the scan chains traced through the DEF.
      - the level's DEF (placed or final), cell and block LEF, ``flow/cpb_port`` or ``flow/cpb_top``
      - see the table of floorplan rules
    * - ``check-ir-total``
@@ -104,10 +104,46 @@ Clock arrivals are late rising-edge arrivals at register clock pins and at the m
    * - macro lead
      - mean arrival of the partitions' CK_D2 flops less that of the macros
      - 40 to 80 ps
+   * - bank-select lead (two banks)
+     - mean arrival of the partitions' CK_D2 flops less that of the bank-select registers
+     - under 40 ps
 
 The partition's 440 ps and 560 ps are its share of the die's 595 ps and 714 ps behind a trunk of at most 155 ps. The macros are clocked about 60 ps ahead of the partitions' CK_D2 flops to give their inputs the hold that they need. Below 40 ps those inputs need rows of hold buffers again, and above 80 ps the write path loses more setup than the plan allows while the pair skew nears the 100 ps limit.
 
+In the derivative the clock pin of ``u_port3`` lies about 36 um farther from the die pin, so its plan gives the trunk 165 ps and each partition's tree 430 ps (CK_ROOT) and 549 ps (CK_D2, CK_D4). ``make own-checks-d32`` holds the derivative to these shares, and the limits from the die pin stay as they are. Its bank-select registers (``u_bufferN.bank_q``) are the top's only registers on the macros' CK_D2. They switch the read mux for the partitions' capture edge, so they take the partitions' CK_D2 timing and must not lead them by as much as the macros do. At the macros' lead the mux would switch inside the hold window of the capture. The hold of the mux paths themselves is judged by the flat timing at the fast corner, and the cross-ratio check fails where a partition has no pair to or from its bank-select register.
+
 A cross-ratio pair is a launch register and a capture register or macro input whose clocks differ in ratio (CK_ROOT, CK_D2, CK_D4), or are of one ratio from different dividers, such as a partition's CK_D2 flop and a macro. Its skew is the capture arrival less the launch arrival. A pair inside one partition is held to 80 ps and any other pair to 100 ps. The hand-off table gives for each pair its launch and capture pins and clocks, whether it lies within a level or across, and its skew at each corner. ``build/checks/cross_ratio_skew.txt`` summarizes it by corner, relation and ratio.
+
+Reference registers of the port budgets
+---------------------------------------
+
+Every port delay of the source constraints counts from a register that the sign-off command's procedure ``at_mean_arrival`` chooses in the session that reads them. The procedure takes the clock pins of the clock's registers, leaves out macros, block views and cells whose output is a clock (dividers, clock gates), takes each pin's arrival midway between its early and late arrival, and chooses the pin whose largest distance from the mean over the loaded corners is least, the lower name first. In the sign-off command's own timer it averages every register that the timer lists, at its active edge, and chooses among those that the clock reaches on a rising edge. In the layout tool, which runs the own sessions, it averages and chooses among the clock's rising-edge-triggered registers alone. The larger difference is the set of registers, which is that of the design as it is linked:
+
+- Sign-off times the top alone, with each partition as its Liberty view, so its mean is that of the top's own registers. In the grade these are 1,422 of the 4,738 registers that the procedure counts for CK_ROOT on the die, and 2,476 of the 19,128 for TCK.
+- The flat sessions of ``check-flat-timing`` link both levels as netlists, so their mean is that of every register of the die. The top-alone sessions of ``check-handoff-sdc`` and of the interface path report choose from the top's own registers, as sign-off does.
+
+The flat figures of the die's port groups rest on the flat sessions' choice, and that choice is the one that holds for the chip. The chiplet times the die's ports against the die's register pins, flat across both levels, and every port budget counts from the mean clock arrival at the block's registers (Integration, section Clocks). Most of these registers are in the partitions, which sign-off does not see, among them every register that captures a die input (``u_portN/u_ingress.beat_q``). A reference register inside a partition also shares little or none of its clock path with the top's launch registers (none on the hold path below), so a port check takes little clock reconvergence credit from it, as for a register of the chiplet, which shares none of the die's tree. Sign-off's port figures of the top count from the top's own registers, and they are not used in place of the flat figures. The written constraints of the hand-off set are written from the top alone as well, so a flat read of them refers every port to one of the top's registers (+14.4 ps and +57.2 ps on the two paths below).
+
+.. list-table:: The grade's thinnest port checks, flat, with each reference register (runs port-1250-2 and top-1250-4, sign-off's netlists and parasitics)
+   :header-rows: 1
+
+   * - path
+     - reference register of the flat session
+     - reference register of sign-off
+     - flat slack
+     - flat slack with sign-off's register
+   * - ``die3_flit_data[31]`` to ``u_port3/u_ingress.beat_q[31]``, setup, func, slow corner
+     - ``u_port2/u_credit_ledger.count_q[0][18]``, 374.5 ps
+     - ``u_lt_pipe.south_q[271]``, 361.7 ps
+     - +2.1 ps
+     - +14.9 ps
+   * - ``u_lt_pipe.south_q[122]`` to ``lt_out[122]``, hold, scan shift, fast corner
+     - ``u_port1/u_read_scheduler.ring_slot_q[13][2]``, 257.0 ps
+     - ``u_cfg_cdc.snap_hold_q[244]``, 225.2 ps
+     - +4.2 ps
+     - +57.5 ps
+
+The arrivals are late arrivals at each register's clock pin. The setup check moves by the 12.8 ps between the two arrivals. The hold check moves by the 31.8 ps between them and by the 21.5 ps of reconvergence credit that sign-off's register, on the top's own tree, shares with the launch register, 53.3 ps in all. Over the die's 3,602 data ports the largest move is 61.5 ps in the func mode (``lt_out[271]`` hold, slow corner) and 105.0 ps in scan shift (``pcs0_tx_data[242]`` setup, slow corner, with 7.6 ns of slack). On a port with less than 60 ps of slack either way it is 91.2 ps (``lt_out[105]``, shift hold, slow corner, +44.5 ps flat against +135.7 ps). The moves go both ways. With sign-off's register the thinnest port check of scan shift at the fast corner would be the hold of ``die2_flit_data[34]`` at +23.0 ps, which the flat session gives as +46.9 ps. These figures were taken once, each mode and corner in a flat session of the check, in which a copy of the grade's constraints outside the repository named sign-off's register from its constraints as read in place of the procedure's choice. ``make own-checks-1250`` does not repeat them.
 
 Cell counts
 -----------
@@ -153,13 +189,22 @@ Floorplan rules
    * - partitions ``u_port0`` to ``u_port3`` west to east in one row, in R0
      - top
      -
-   * - sixteen macros in one row above the partitions, each ``u_bufferN`` above ``u_portN``
+   * - sixteen macros in one row above the partitions, each ``u_bufferN`` above ``u_portN`` (one bank)
      - top
      -
-   * - banks 0 and 1, and 2 and 3, of each buffer facing as MY and R0 across a pin channel
+   * - 32 macros in two rows, bank 0 (``u_bufferN.g_bank[0]``) above the partitions and bank 1 above bank 0, each ``u_bufferN`` above ``u_portN`` (two banks)
+     - top
+     -
+   * - macros 0 and 1, and 2 and 3, of each buffer and bank facing as MY and R0 across a pin channel
      - top
      - 10 um, within 0.1 um
-   * - channels between partitions, between the partition row and the macro row, and between macro groups
+   * - each pin channel of bank 1 over the pin channel of the same pair in bank 0
+     - top
+     - within 0.1 um
+   * - channels between partitions, between the partition row and the macro row, between macro rows, and between macro groups
+     - top
+     - 12 um
+   * - channel between the two pairs of a group, with two banks
      - top
      - 12 um
    * - scan chains from ``scan_in[k]`` to ``scan_out[k]`` through buffers and inverters, every scan flop on one
@@ -171,6 +216,8 @@ Floorplan rules
    * - last flop of a chain on a synchronizer's first stage
      - both
      - none
+
+With one bank the report calls the macros of a pair banks, as release 1.1 did. With two banks the pairs of a group are spread over the group's pitch, about 11 um apart, so the channel between them is held to the same 12 um. In one row they abut (0.44 um) and the report lists no such channel. Both banks' pins of a pair face the same channel, so that the decode and read mux below it reach both.
 
 The partition's core is sized from the routed cells and taps of the layout before it, at 58%, so the final layout is held to 58% within one point. A placed layout has no clock tree or hold cells yet, which added about 4% to the cells of the last layout, and may lie up to 4 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF.
 
@@ -220,7 +267,7 @@ No constraint limits the slew on clock paths, so no clock slew is measured beyon
 Inputs
 ------
 
-The checks read sign-off's output under ``build/signoff`` (``CHECK_SIGNOFF``), the final layouts ``build/cpb_port/6_final.def`` and ``build/cpb_top/6_final.def`` (``CHECK_PORT_LAYOUT``, ``CHECK_TOP_LAYOUT``), and the partition's views in ``build/cpb_port`` (``CHECK_PORT_VIEWS``). Each can be set on the make command line, for example to run a check on a placed layout while the routed one is not built.
+The checks read sign-off's output under ``build/signoff`` (``CHECK_SIGNOFF``), the final layouts ``build/cpb_port/6_final.def`` and ``build/cpb_top/6_final.def`` (``CHECK_PORT_LAYOUT``, ``CHECK_TOP_LAYOUT``), and the partition's views in ``build/cpb_port`` (``CHECK_PORT_VIEWS``). Each can be set on the make command line, for example to run a check on a placed layout while the routed one is not built. The module names of both levels (``CHECK_PORT_MODULE``, ``CHECK_TOP_MODULE``), the banks of each buffer (``CHECK_BANKS``) and the plan's clock shares (``CHECK_TRUNK``, ``CHECK_PORT_INSERTION``) are settings as well. Files and reports keep the role names ``cpb_port`` and ``cpb_top`` at every setting. Every timing session stops where a ``u_portN`` of the top is not the partition module, and ``make own-checks-d32`` stops before any check, naming the first missing layout, view or sign-off file, until the derivative is built and signed off.
 
 The buffer macro has a typical-only timing view, so flat slack, the macro lead and the skew of pairs with a macro are estimates.
 
@@ -268,6 +315,21 @@ Each check was run once on a damaged input and failed, as listed below. The dama
    * - ``check-handoff-sdc``
      - the partition's written functional constraints with ``die_flit_valid`` misspelled in its two input delays; the same file with the source constraints' procedure file sourced on its first line; the same file with the maximum input delay of ``die_flit_valid`` lowered from 460 to 400 ps
      - 3 of 8 figures fail (two messages while reading, one input without a delay, the port timed on one side only); 1 of 8 fails (procedure defined after reading); 1 of 8 fails (port slack 60 ps apart)
+   * - ``check-floorplan``, two banks
+     - the derivative's routed top with one bank 1 macro moved 1.08 um north; with the eight macros of ``u_buffer3`` moved 0.5 um east; with the two bank 1 macros of one pair moved 0.2 um east; with macros 2 and 3 of one bank 0 group moved 1.5 um east; read as a top of ``cpb_port``, or of one bank
+     - 2 of 65 figures fail (bank 1 not in one row, and the keep-outs); 3 of 65 (channels of 12.268 um between ``u_buffer2`` and ``u_buffer3`` in both rows, and the keep-outs); 2 of 65 (pin channel 0.200 um off bank 0's, and the keep-outs); 3 of 65 (12.308 um between the pairs of ``u_buffer1``, pin channel 1.500 um off, and the keep-outs); cannot run (no block ``cpb_port``; a macro not named for one bank)
+   * - ``check-flat-timing``, ``check-clock-tree``, ``check-handoff-sdc``, ``check-scan-shift``, ``check-vt-mix``
+     - the derivative's netlists read with the partition module ``cpb_port``, or with the top module ``cpb_top``
+     - cannot run (``u_port0`` of the flat or the top design is a ``cpb_port_d32``; no top module; no module ``cpb_port`` in the written constraints' session or in the scan netlist; no layout places ``cpb_port``)
+   * - ``check-clock-tree``, two banks
+     - the derivative's flat arrivals with the four bank-select registers 60 ps earlier; the grade's arrivals judged as two banks; the derivative's judged as one
+     - 1 of 28 figures fails (bank-select lead 67.9 ps); cannot run (no bank-select register); cannot run (registers on the macros' CK_D2)
+   * - ``check-cross-ratio-skew``, two banks
+     - the derivative's pairs without those from ``u_buffer1.bank_q`` into ``u_port1``; the grade's pairs judged as two banks
+     - cannot run (no pair for ``u_port1`` from its bank-select register; none for any partition)
+   * - ``check-fourstate``
+     - the derivative's RTL with the bench's instance named ``cpb_top``; a list of RTL files with one missing
+     - cannot run (the simulator finds no module ``cpb_top``; the missing file named)
    * - ``check-handoff-sdc``, one corner a session
      - the grade partition's written functional file of the slow corner with the maximum input delay of ``die_flit_valid`` lowered from 460 to 459.9 ps; the same file with it raised to 460.1 ps; the grade's files of both corners read at each corner
      - 1 of 120 figures fails (optimistic move of 0.10 ps at ``die_flit_valid`` setup); 1 of 120 fails (pessimistic move of 0.10 ps); 36 of 120 fail
