@@ -56,7 +56,7 @@ $(TOP_DIR)/port_clocks.tcl: $(TOP_DIR)/port_clocks.sha
 
 # clock trunks and trees, and timing repair behind them
 TOP_CLOCK_INPUTS := $(TOP_DIR)/port_clocks.tcl $(TOP_FLOW_SDC) $(addprefix flow/cpb_top/,setup.tcl clocks.tcl) \
-  tools/backend_top.mk
+  tools/backend_top.mk $(FLOW_SETTINGS)
 
 $(TOP_DIR)/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CLOCK_INPUTS) flow/cpb_top/cts.tcl
 	$(stamp)
@@ -85,7 +85,7 @@ top-route: $(TOP_DIR)/5_2_route.odb
 
 # repair of what extraction still finds on the routed top, in each sign-off mode in turn
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/5_2_route.odb $(TOP_SIGNOFF_SDC) $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) \
-    tools/backend_top.mk
+    tools/backend_top.mk $(FLOW_SETTINGS)
 	$(stamp)
 
 $(TOP_DIR)/5_3_eco.odb: export ECO_STAGE = 5_3_eco
@@ -93,7 +93,7 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/eco.sha
 	$(call layout,flow/cpb_top/eco.tcl,$(TOP_DIR)/5_2_route.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/5_3_eco.log)
 
 $(TOP_DIR)/eco_shift.sha: $(TOP_DIR)/5_3_eco.odb constraints/$(TOP_SDC_NAME).shift.sdc constraints/cpb_common.sdc \
-    $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) tools/backend_top.mk
+    $(addprefix flow/cpb_top/,setup.tcl clocks.tcl eco.tcl) tools/backend_top.mk $(ECO_SHIFT_SDC) $(FLOW_SETTINGS)
 	$(stamp)
 
 $(TOP_DIR)/5_4_eco.odb: export ECO_STAGE = 5_4_eco

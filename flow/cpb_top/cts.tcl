@@ -360,7 +360,7 @@ if {$select_tap ne ""} {
     [expr {$trunk_arrival + [dict get $port_arrival slow CK_D2]}] [list mean_arrival $select_clock_pins slow] \
     $root_location select_delay
 }
-set macro_lead 55.0
+set macro_lead [expr {[info exists ::env(CTS_MACRO_LEAD)] ? $::env(CTS_MACRO_LEAD) : 55.0}]
 set macro_pins [get_pins -of_objects $macros -filter "name == rclk || name == wclk"]
 set macro_target [expr {$trunk_arrival + [dict get $port_arrival slow CK_D2] - $macro_lead}]
 pad_until $macro_root $macro_target [list mean_arrival $macro_pins slow] $root_location macro_delay

@@ -3,6 +3,11 @@ source flow/cpb_top/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# a build's own additions to the shift constraints, for the repair alone
+if {[info exists ::env(ECO_SHIFT_SDC)] && [string match *.shift.sdc $::env(FLOW_SDC)]} {
+  source $::env(ECO_SHIFT_SDC)
+}
 source flow/cpb_top/clocks.tcl
 set stage $::env(ECO_STAGE)
 set_routing_layers -signal M2-M7 -clock M6-M7

@@ -25,10 +25,7 @@ include tools/backend_d32.mk
 D32_PORT_DIR := $(BUILD)/cpb_port_d32
 D32_TOP_DIR := $(BUILD)/cpb_top_d32
 D32_SYNTH_DIR := $(BUILD)/synth_d32
-D32_VARS := SYNTH_DIR=$(D32_SYNTH_DIR) PORT_DIR=$(D32_PORT_DIR) TOP_DIR=$(D32_TOP_DIR) \
-  PORT_DESIGN=designs/cpb_port_d32.json TOP_DESIGN=designs/cpb_top_d32.json \
-  PORT_SDC_NAME=cpb_port_d32 TOP_SDC_NAME=cpb_top_d32 PORT_MODULE=cpb_port_d32 TOP_MODULE=cpb_top_d32 \
-  PORT_OUTLINE=flow/d32/port_outline.tcl CTS_CLEAR_MACRO_ROW=1 CTS_BALANCE_FIRST_LATEST=1
+include flow/d32/settings.mk
 
 .PHONY: d32-synth d32-place d32-equivalence d32-port-backend d32-top-place d32-top-backend d32-backend d32-early
 
