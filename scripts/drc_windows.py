@@ -13,13 +13,12 @@ parser.add_argument("--rst", action="store_true", help="print the summary as a r
 parser.add_argument("runs", nargs="+", help="SEED:FOLDER of each drc run, with 0 for the default draw")
 arguments = parser.parse_args()
 
-# the sign-off command's window edge on ASAP7
-WINDOW_UM = 10.0
+# the sign-off command's window edge and margin on ASAP7
+WINDOW_UM, MARGIN_UM = 10.0, 0.6
 
-# The deck's window files hold every shape that touches the window or its 0.6 um margin, and the
-# nearest tap. The window is the grid square that holds the first corner of most shapes, and it must
-# hold at least this many times as many as any other square, or the file is refused.
-LEAD = 3.0
+# A window file holds every shape whose box touches the window with its margin, and the shapes of
+# the nearest tap. Every eighth shape is read to keep a top folder near a minute.
+EVERY = 8
 
 BOUNDARY, PATH, SREF, AREF, TEXT, XY, ENDEL, BOX, UNITS, BGNSTR = 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x10, 0x11, 0x2D, 0x03, 0x05
 
@@ -33,11 +32,11 @@ def gds_real(data):
     return -value if data[0] & 0x80 else value
 
 
-def shape_corners(path):
-    """First corner of each shape of a flat GDS file, in um."""
+def shape_boxes(path):
+    """Box of every eighth shape of a flat GDS file, in um."""
     data = path.read_bytes()
-    header, point = struct.Struct(">HB").unpack_from, struct.Struct(">ii").unpack_from
-    at, size, micron, structures, corners, shape = 0, len(data), None, 0, [], False
+    header = struct.Struct(">HB").unpack_from
+    at, size, micron, structures, boxes, shape, seen = 0, len(data), None, 0, [], False, 0
     while at < size:
         if at + 4 > size:
             raise Refused(f"{path} ends inside a record")
@@ -45,8 +44,11 @@ def shape_corners(path):
         if length < 4 or at + length > size:
             raise Refused(f"{path} has a bad record at byte {at}")
         if kind == XY:
-            if shape:
-                corners.append(point(data, at + 4))
+            seen += shape
+            if shape and seen % EVERY == 0:
+                points = struct.unpack_from(f">{(length - 4) // 4}i", data, at + 4)
+                xs, ys = points[0::2], points[1::2]
+                boxes.append((min(xs), min(ys), max(xs), max(ys)))
         elif kind in (BOUNDARY, PATH, BOX):
             shape = True
         elif kind in (ENDEL, TEXT):
@@ -58,9 +60,9 @@ def shape_corners(path):
         elif kind in (SREF, AREF):
             raise Refused(f"{path} places cells, and only flat window files are read")
         at += length
-    if micron is None or structures != 1:
-        raise Refused(f"{path} is no GDS file of one cell")
-    return [(x * micron, y * micron) for x, y in corners]
+    if micron is None or structures != 1 or not boxes:
+        raise Refused(f"{path} is no GDS file of one cell with shapes")
+    return [tuple(value * micron for value in box) for box in boxes]
 
 
 def die_area(definition):
@@ -109,14 +111,25 @@ class Grid:
 
 
 def window_of(grid, path):
+    """The square whose zone every shape touches, the tap's aside."""
+    boxes = shape_boxes(path)
     votes = {}
-    for x, y in shape_corners(path):
-        if (square := grid.square(x, y)) is not None:
+    for left, bottom, right, top in boxes:
+        if (square := grid.square((left + right) / 2, (bottom + top) / 2)) is not None:
             votes[square] = votes.get(square, 0) + 1
-    ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if not ranked or len(ranked) > 1 and ranked[0][1] < LEAD * ranked[1][1]:
-        raise Refused(f"cannot tell which window {path} holds ({ranked[:2]} shape corners)")
-    return ranked[0][0]
+    misses = []
+    for square in sorted(votes, key=lambda square: -votes[square])[:9]:
+        left, bottom, right, top = grid.box(square)
+        reach = MARGIN_UM + 1e-6
+        outside = sum(box[2] < left - reach or box[0] > right + reach or box[3] < bottom - reach or box[1] > top + reach
+                      for box in boxes)
+        misses.append((outside, square))
+    misses.sort()
+
+    # the tap's few shapes may lie outside; any other square must miss a tenth of the shapes
+    if not misses or misses[0][0] > len(boxes) / 100 or len(misses) > 1 and misses[1][0] < len(boxes) / 10:
+        raise Refused(f"cannot tell which window {path} holds (shapes outside the best zones: {misses[:2]} of {len(boxes)})")
+    return misses[0][1]
 
 
 class Run:
@@ -152,18 +165,20 @@ class Run:
                 raise Refused(f"{markers} is missing")
             if not log.is_file() or "DECK FINISHED" not in log.read_text(errors="replace"):
                 raise Refused(f"{log} does not show the deck finished")
+        self.files, self.items = files, items
 
+    def read_windows(self):
         self.windows = {}
-        for path in files:
+        for path in self.files:
             square = window_of(self.grid, path)
             if square in self.windows:
                 raise Refused(f"{path} and {self.windows[square]} hold the same window {square}")
             self.windows[square] = path
-        self.violations = self.read_violations(items)
+        self.violations = self.read_violations()
 
-    def read_violations(self, items):
+    def read_violations(self):
         """Markers of each broken rule, with the windows that hold them."""
-        rules = [name[5:] for name, item in items.items() if name.startswith("rule/") and item["status"] != "pass"]
+        rules = [name[5:] for name, item in self.items.items() if name.startswith("rule/") and item["status"] != "pass"]
         found = {rule: set() for rule in rules}
         if not rules:
             return found
@@ -174,7 +189,8 @@ class Run:
             rule, *box = line.split()
             if rule in found:
                 left, bottom, right, top = map(float, box)
-                found[rule].add(self.grid.square((left + right) / 2, (bottom + top) / 2))
+                if (square := self.grid.square((left + right) / 2, (bottom + top) / 2)) is not None:
+                    found[rule].add(square)
         return found
 
 
@@ -194,7 +210,14 @@ def read_runs():
         folder = Path(folder).resolve()
         if any(run.folder == folder for run in runs):
             raise Refused(f"{folder} is given twice")
-        runs.append(Run(int(seed), folder))
+        run = Run(int(seed), folder)
+        for other in runs:
+            if (other.name, other.gds) == (run.name, run.gds) and other.grid != run.grid:
+                raise Refused(f"{run.folder} has the grid {run.grid.text()} over the die {run.grid.die}, "
+                              f"but {other.folder} of the same layout has {other.grid.text()} over {other.grid.die}")
+        runs.append(run)
+    for run in runs:
+        run.read_windows()
     return runs
 
 
@@ -205,10 +228,6 @@ def summarize(runs):
     rows = []
     for (name, gds), group in layouts.items():
         grid = group[0].grid
-        for run in group[1:]:
-            if run.grid != grid:
-                raise Refused(f"{run.folder} has the grid {run.grid.text()} over {run.grid.die}, "
-                              f"but {group[0].folder} has {grid.text()} over {grid.die}")
         draws = {}
         for run in group:
             if run.seed in draws and set(draws[run.seed]) != set(run.windows):
@@ -258,6 +277,9 @@ try:
     rows = summarize(read_runs())
 except Refused as error:
     print(f"drc_windows: FAIL, {error}", file=sys.stderr)
+    sys.exit(2)
+except (OSError, ValueError, KeyError, TypeError) as error:
+    print(f"drc_windows: FAIL, {type(error).__name__}: {error}", file=sys.stderr)
     sys.exit(2)
 print_table(rows)
 
