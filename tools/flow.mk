@@ -73,3 +73,6 @@ tool-versions:
 define simulate
 	$(SIM_TOOL) sim --top $(1) --seed $(3) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
+
+# equivalence proofs of mutants of the patched top
+include tools/mutant_proofs.mk
