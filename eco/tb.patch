@@ -61,7 +61,15 @@
        init_start_cycle = cycle;
 --- a/tb/cpb_tb.sv
 +++ b/tb/cpb_tb.sv
-@@ -17,6 +17,7 @@
+@@ -5,6 +5,7 @@
+   import cpb_tb_pkg::*;
+ 
+   localparam real HCLK_NS = 5.0;
++  localparam real TCK_NS = 10.0;
+   localparam bit [31:0] ID_VALUE = 32'h4350_4201;
+   localparam bit [31:0] PARAMS_VALUE = 32'(NUM_VC) | (32'(SLOTS) << 8);
+ 
+@@ -17,12 +18,14 @@
    int unsigned trace_port = 0;
    bit          four_state = 0;
    int          counter_age_cycles = 51;
@@ -69,7 +77,30 @@
  
    // clocks
    logic ck_root = 1'b0;
-@@ -324,6 +325,8 @@
+   logic hclk = 1'b0;
+-  // scan is off in every run, so the test clock stays still
++  // the test clock runs only while a case holds scan_mode high
+   logic tck = 1'b0;
++  bit   tck_on = 0;
+   bit   clocks_on = 0;
+ 
+   initial begin
+@@ -36,6 +39,14 @@
+     forever #(HCLK_NS / 2.0) hclk = ~hclk;
+   end
+ 
++  initial begin
++    forever begin
++      wait (tck_on);
++      #(TCK_NS / 2.0) tck = 1'b1;
++      #(TCK_NS / 2.0) tck = 1'b0;
++    end
++  end
++
+   // design
+   logic             rst_n = 1'b0;
+   logic             hresetn = 1'b0;
+@@ -324,6 +335,8 @@
          shadow_region[port][vc] = 32'h100 | 32'(vc);
        shadow_credit_init[port] = 32'(SLOTS - NUM_VC);
        shadow_link_seq_init[port] = 32'h0;
@@ -78,7 +109,7 @@
      end
    endfunction
  
-@@ -350,7 +353,7 @@
+@@ -350,7 +363,7 @@
          return ID_VALUE;
        if (offset == 'h04) begin
          kind = 2;
@@ -87,7 +118,7 @@
        end
        if (offset == 'h08)
          return PARAMS_VALUE;
-@@ -378,6 +381,10 @@
+@@ -378,6 +391,10 @@
        return;
      block = int'(op.addr[11:8]);
      offset = int'(op.addr[7:0]);
@@ -98,7 +129,7 @@
      if (block < 1 || block > PORTS)
        return;
      if (offset < 4 * NUM_VC && offset % 4 == 0)
-@@ -468,8 +475,8 @@
+@@ -468,8 +485,8 @@
          fail($sformatf("read of %03h returned unknown bits %h", ops[index].addr, ahb_data[index]));
        else if (kind == 0 && ahb_data[index] != value)
          fail($sformatf("read of %03h returned %08h, expected %08h", ops[index].addr, ahb_data[index], value));
@@ -109,7 +140,7 @@
        else if (kind == 1)
          check_counter(ops[index].addr, ahb_data[index], ahb_cycle[index]);
      end
-@@ -1551,7 +1558,9 @@
+@@ -1551,7 +1568,9 @@
    // STATUS and counter reads of a stream that runs across a reset by rst_n. the interface gives
    // their times from the fourth CK_ROOT edge after rst_n is sampled low, and a read's time is the
    // middle of its data phase
@@ -120,7 +151,7 @@
      real age;
      bit loaded;
      int port;
-@@ -1560,6 +1569,7 @@
+@@ -1560,6 +1579,7 @@
      int counter_window;
      bit [31:0] value;
      loaded = 0;
@@ -128,7 +159,7 @@
      status_window = 0;
      counter_window = 0;
      for (int index = 0; index < ops.size(); index++) begin
-@@ -1575,8 +1585,11 @@
+@@ -1575,8 +1595,11 @@
  
        // CFG_LOADED 0 from 3 HCLK cycles on, until the fetch after rst_n sets it for good
        if (ops[index].addr == 12'h004) begin
@@ -141,7 +172,7 @@
          else if (ahb_cycle[index] > r0 + 4 && age >= 3.0 * HCLK_NS) begin
            if (ahb_time[index] < e11_ns)
              status_window++;
-@@ -1640,6 +1653,11 @@
+@@ -1640,6 +1663,11 @@
      port_cfg_t cfg [PORTS];
      bit [11:0] addr;
      power_up();
@@ -153,7 +184,7 @@
  
      // reset values and empty addresses
      ops.push_back(op_read(12'h000));
-@@ -1789,6 +1807,838 @@
+@@ -1789,6 +1817,838 @@
      read_config_registers();
    endtask
  
@@ -992,7 +1023,113 @@
    // a write whose data phase ends with hresetn low is lost, so the register reads its reset value
    task automatic hreset_in_write(bit [11:0] addr, bit [31:0] data, real fall);
      ahb_op_t ops [$];
-@@ -2311,7 +3161,11 @@
+@@ -1925,6 +2785,95 @@
+     env[port].traffic_on = 1;
+   endtask
+ 
++  // transfers on tck in scan mode. each address phase is driven a quarter period before a rising
++  // edge of tck and its read data is taken a quarter period after it, so that a register block
++  // clocked on the falling edge returns the data of the transfer before
++  task automatic scan_ahb_run(input ahb_op_t ops [$]);
++    int kind;
++    ahb_data.delete();
++    ahb_cycle.delete();
++    ahb_time.delete();
++    ahb_expect.delete();
++    ahb_kind.delete();
++    for (int index = 0; index <= ops.size(); index++) begin
++      @(negedge tck);
++      #(TCK_NS / 4.0);
++      if (index > 0)
++        ahb_hwdata <= ops[index - 1].wdata;
++      if (index < ops.size()) begin
++        ahb_hsel <= ops[index].sel;
++        ahb_haddr <= ops[index].addr;
++        ahb_htrans <= ops[index].trans;
++        ahb_hwrite <= ops[index].write;
++        ahb_hsize <= ops[index].size;
++        ahb_hready <= ops[index].ready_in;
++        @(posedge tck);
++        #(TCK_NS / 4.0);
++        ahb_expect.push_back(register_value(ops[index].addr, kind));
++        ahb_kind.push_back(kind);
++        ahb_data.push_back(ahb_hrdata);
++        ahb_cycle.push_back(edge_count);
++        ahb_time.push_back($realtime);
++        shadow_write(ops[index]);
++      end else begin
++        ahb_hsel <= 1'b0;
++        ahb_htrans <= 2'b00;
++        ahb_hwrite <= 1'b0;
++      end
++    end
++    @(posedge tck);
++    #(TCK_NS / 4.0);
++  endtask
++
++  // scan_mode changes only while ck_root, hclk and tck are all low, so that no clock of the
++  // design sees an extra edge
++  task automatic set_scan_mode(bit on);
++    @(negedge hclk);
++    @(negedge ck_root);
++    #(0.1);
++    scan_mode = on;
++  endtask
++
++  // register accesses on the test clock while rst_n holds every port in reset. the registers
++  // written here are fetched when rst_n ends
++  task automatic scan_registers();
++    ahb_op_t ops [$];
++    rst_force_low = 1;
++    wait_cycles(12);
++    set_scan_mode(1);
++    tck_on = 1;
++    repeat (4) @(posedge tck);
++
++    ops.push_back(op_read(12'h000));
++    ops.push_back(op_read(12'h008));
++    ops.push_back(op_read(12'h100));
++    ops.push_back(op_write(12'h104, 32'h0000_0205));
++    ops.push_back(op_read(12'h104));
++    ops.push_back(op_read(12'h000));
++    ops.push_back(op_write(12'h320, 32'h0000_0009));
++    ops.push_back(op_read(12'h320));
++    ops.push_back(op_read(12'h004));
++    ops.push_back(op_write(12'h424, 32'h0000_00A5));
++    ops.push_back(op_read(12'h008));
++    ops.push_back(op_read(12'h424));
++    ops.push_back(op_read(12'h104));
++    scan_ahb_run(ops);
++    ahb_check(ops, 4'h0);
++    $display("scan mode: %0d transfers on tck with every port in reset", ops.size());
++
++    // the clock stops low at the end of its current cycle
++    tck_on = 0;
++    #(TCK_NS + 0.1);
++    set_scan_mode(0);
++    release_rst();
++    wait_ready();
++    read_config_registers();
++    traffic_all(1, round_trip);
++    wait_cycles(400);
++    drain();
++    read_counters();
++  endtask
++
+   // resets alone and together, at their minimum lengths, in traffic
+   task automatic test_resets();
+     ahb_op_t ops [$];
+@@ -2051,6 +3000,9 @@
+     drain();
+     read_counters();
+     read_status(4'hF);
++
++    // register block on the test clock
++    scan_registers();
+   endtask
+ 
+   function automatic plan_t plan_step(int gap, int corrupt, int value = -1, bit again = 0, int align = ALIGN_ANY);
+@@ -2311,7 +3263,11 @@
        "die_errors": test_die_errors();
        "far_errors": test_far_errors();
        "backpressure": test_backpressure();
