@@ -59,6 +59,17 @@ d32-early: d32-place
 	signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port_d32.early
 	signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) --early $(D32_SYNTH_DIR)/cpb_top/cpb_top_d32.v --out $(BUILD)/signoff/cpb_top_d32.early
 
+# whole sign-off of the derivative: both levels built, the command on each, and the own checks on
+# its layouts, each run even where another fails
+.PHONY: d32-signoff
+d32-signoff:
+	$(MAKE) --no-print-directory d32-backend
+	status=0; \
+	  signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks-d32 || status=1; \
+	  exit $$status
+
 # The derivative's views for an integrator: GDS, LEF, Liberty of each corner, netlist, parasitics and
 # source constraints of both levels, and the written constraints one mode and corner a file, each
 # named after its hardened module.
