@@ -60,18 +60,18 @@
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload +rt=204",
-      "+test=single_vc +rt=156",
-      "+test=long_rt +rt=220",
-      "+test=die_errors +seed=1 +rt=204",
+      "+test=workload +rt=460",
+      "+test=single_vc +rt=412",
+      "+test=long_rt +rt=476",
+      "+test=rt220 +rt=248",
+      "+test=rt220_single_vc +rt=248",
+      "+test=die_errors +seed=1 +rt=460",
       "+test=far_errors +seed=1",
       "+test=backpressure +seed=1",
-      "+test=registers +seed=1 +rt=204",
-      "+test=resets +seed=1 +rt=204",
-      "+test=model_cases +seed=1 +rt=204",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=resets +seed=2 +rt=160"
+      "+test=registers +seed=1 +rt=460 +timeout_us=60",
+      "+test=resets +seed=1 +rt=460",
+      "+test=model_cases +seed=1 +rt=460",
+      "+test=random +seed=1"
     ],
     "data": [
       "tests/cases/crc_vectors.hex"

@@ -103,3 +103,22 @@ files = [
   "build/d32/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=counter_wrap +seed=1"]
+
+# The derivative's bench adds rt220 and rt220_single_vc to a list that already had the twelve runs
+# that sign-off allows, so the second seeds of random and resets move here, for coverage and mutants only.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/d32/rtl/cpb_sync.sv",
+  "build/d32/rtl/cpb_reset_sync.sv",
+  "build/d32/rtl/cpb_sram_1r1w_128x64.sv",
+  "build/d32/rtl/cpb_flit_buffer.sv",
+  "build/d32/rtl/cpb_regs.sv",
+  "build/d32/rtl/cpb_cfg_cdc.sv",
+  "build/d32/rtl/cpb_lt_pipe.sv",
+  "build/d32/rtl/cpb_top_clock_ctrl.sv",
+  "build/d32/rtl/cpb_top.sv",
+  "build/d32/tb/cpb_tb_pkg.sv",
+  "build/d32/tb/cpb_tb.sv"
+]
+plusargs = ["+test=random +seed=2", "+test=resets +seed=2 +rt=160"]

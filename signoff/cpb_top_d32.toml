@@ -92,3 +92,14 @@ reason = "the register block answers every transfer in its data phase with OKAY,
 [power]
 sources.VDD = [["M9", 13.080, 21.600], ["M9", 19.080, 21.600], ["M9", 25.080, 21.600], ["M9", 31.080, 21.600], ["M9", 13.080, 108.000], ["M9", 19.080, 108.000], ["M9", 25.080, 108.000], ["M9", 31.080, 108.000], ["M9", 13.080, 194.400], ["M9", 19.080, 194.400], ["M9", 25.080, 194.400], ["M9", 31.080, 194.400], ["M9", 55.080, 64.800], ["M9", 61.080, 64.800], ["M9", 67.080, 64.800], ["M9", 73.080, 64.800], ["M9", 55.080, 151.200], ["M9", 61.080, 151.200], ["M9", 67.080, 151.200], ["M9", 73.080, 151.200], ["M9", 103.080, 21.600], ["M9", 109.080, 21.600], ["M9", 115.080, 21.600], ["M9", 103.080, 108.000], ["M9", 109.080, 108.000], ["M9", 115.080, 108.000], ["M9", 103.080, 194.400], ["M9", 109.080, 194.400], ["M9", 115.080, 194.400], ["M9", 145.080, 64.800], ["M9", 151.080, 64.800], ["M9", 157.080, 64.800], ["M9", 145.080, 151.200], ["M9", 151.080, 151.200], ["M9", 157.080, 151.200], ["M9", 187.080, 21.600], ["M9", 193.080, 21.600], ["M9", 199.080, 21.600], ["M9", 187.080, 108.000], ["M9", 193.080, 108.000], ["M9", 199.080, 108.000], ["M9", 187.080, 194.400], ["M9", 193.080, 194.400], ["M9", 199.080, 194.400], ["M9", 229.080, 64.800], ["M9", 235.080, 64.800], ["M9", 241.080, 64.800], ["M9", 247.080, 64.800], ["M9", 229.080, 151.200], ["M9", 235.080, 151.200], ["M9", 241.080, 151.200], ["M9", 247.080, 151.200], ["M9", 271.080, 21.600], ["M9", 277.080, 21.600], ["M9", 283.080, 21.600], ["M9", 289.080, 21.600], ["M9", 271.080, 108.000], ["M9", 277.080, 108.000], ["M9", 283.080, 108.000], ["M9", 289.080, 108.000], ["M9", 271.080, 194.400], ["M9", 277.080, 194.400], ["M9", 283.080, 194.400], ["M9", 289.080, 194.400]]
 sources.VSS = [["M9", 16.080, 64.800], ["M9", 22.080, 64.800], ["M9", 28.080, 64.800], ["M9", 16.080, 151.200], ["M9", 22.080, 151.200], ["M9", 28.080, 151.200], ["M9", 58.080, 21.600], ["M9", 64.080, 21.600], ["M9", 70.080, 21.600], ["M9", 58.080, 108.000], ["M9", 64.080, 108.000], ["M9", 70.080, 108.000], ["M9", 58.080, 194.400], ["M9", 64.080, 194.400], ["M9", 70.080, 194.400], ["M9", 100.080, 64.800], ["M9", 106.080, 64.800], ["M9", 112.080, 64.800], ["M9", 100.080, 151.200], ["M9", 106.080, 151.200], ["M9", 112.080, 151.200], ["M9", 142.080, 21.600], ["M9", 148.080, 21.600], ["M9", 154.080, 21.600], ["M9", 160.080, 21.600], ["M9", 142.080, 108.000], ["M9", 148.080, 108.000], ["M9", 154.080, 108.000], ["M9", 160.080, 108.000], ["M9", 142.080, 194.400], ["M9", 148.080, 194.400], ["M9", 154.080, 194.400], ["M9", 160.080, 194.400], ["M9", 190.080, 64.800], ["M9", 196.080, 64.800], ["M9", 202.080, 64.800], ["M9", 190.080, 151.200], ["M9", 196.080, 151.200], ["M9", 202.080, 151.200], ["M9", 232.080, 21.600], ["M9", 238.080, 21.600], ["M9", 244.080, 21.600], ["M9", 232.080, 108.000], ["M9", 238.080, 108.000], ["M9", 244.080, 108.000], ["M9", 232.080, 194.400], ["M9", 238.080, 194.400], ["M9", 244.080, 194.400], ["M9", 274.080, 64.800], ["M9", 280.080, 64.800], ["M9", 286.080, 64.800], ["M9", 274.080, 151.200], ["M9", 280.080, 151.200], ["M9", 286.080, 151.200]]
+
+# The derivative's bench adds rt220 and rt220_single_vc to a list that already had the twelve runs
+# that sign-off allows, so the second seeds of random and resets move here. They count for coverage
+# and mutants but are not simulated on the netlists and do not count at a release.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/d32/tb/cpb_tb_pkg.sv",
+  "build/d32/tb/cpb_tb.sv"
+]
+plusargs = ["+test=random +seed=2", "+test=resets +seed=2 +rt=160"]
