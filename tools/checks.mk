@@ -1,9 +1,9 @@
 CHECK_TIMER ?= laypnr
 CHECK_SIMULATOR ?= poppy
 
-# Messages that make a timing session fail although it ran: a constraint that names nothing or is
-# dropped, and nets timed without parasitics. A merged session reads no parasitics at all.
-CHECK_UNMATCHED := STA-(0349|0351|0354|0361|0363|0366|0471|3294)
+# Messages that make a timing session fail although it ran: a constraint or path group that names
+# nothing or is dropped, and nets timed without parasitics. A merged session reads no parasitics at all.
+CHECK_UNMATCHED := STA-(0349|0351|0354|0361|0363|0366|0471|3294|3440)
 CHECK_BARE_NETS := STA-3366
 
 # One timing session: $(call check_session,ENVIRONMENT,SCRIPT,LOG,MESSAGES).
