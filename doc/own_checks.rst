@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release. ``make own-checks-1250`` runs them on the 1,250 MHz grade and ``make own-checks-d32`` on the 32-flit derivative (``cpb_port_d32`` and ``cpb_top_d32``), each with its own constraints, sign-off runs and report folder (``build/checks_1250``, ``build/checks_d32``). ``make report-interface-paths-d32`` gives the worst path of each interface group of the derivative's top, the bank selects among them, in ``build/reports_d32``.
+Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release. ``make own-checks-1250`` runs them on the 1,250 MHz grade and ``make own-checks-d32`` on the 32-flit derivative (``cpb_port_d32`` and ``cpb_top_d32``), each with its own constraints, sign-off runs and report folder (``build/checks_1250``, ``build/checks_d32``). ``make report-interface-paths-d32`` gives the worst path of each interface group of the derivative's top, the bank selects among them, in ``build/reports_d32``, and ``make report-interface-paths-flat-d32`` gives the groups with a die port from both levels flat (section Reference registers of the port budgets).
 
 The timing sessions run in the layout tool, one corner a session, with the constraints that sign-off reads and every clock propagated. The judging is done by short Python scripts. Command lines of the tools are kept in ``tools/checks.mk``.
 
@@ -144,6 +144,195 @@ The flat figures of the die's port groups rest on the flat sessions' choice, and
      - +57.5 ps
 
 The arrivals are late arrivals at each register's clock pin. The setup check moves by the 12.8 ps between the two arrivals. The hold check moves by the 31.8 ps between them and by the 21.5 ps of reconvergence credit that sign-off's register, on the top's own tree, shares with the launch register, 53.3 ps in all. Over the die's 3,602 data ports the largest move is 61.5 ps in the func mode (``lt_out[271]`` hold, slow corner) and 105.0 ps in scan shift (``pcs0_tx_data[242]`` setup, slow corner, with 7.6 ns of slack). On a port with less than 60 ps of slack either way it is 91.2 ps (``lt_out[105]``, shift hold, slow corner, +44.5 ps flat against +135.7 ps). The moves go both ways. With sign-off's register the thinnest port check of scan shift at the fast corner would be the hold of ``die2_flit_data[34]`` at +23.0 ps, which the flat session gives as +46.9 ps. These figures were taken once, each mode and corner in a flat session of the check, in which a copy of the grade's constraints outside the repository named sign-off's register from its constraints as read in place of the procedure's choice. ``make own-checks-1250`` does not repeat them.
+
+Interface paths of the die's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-interface-paths`` gives the worst setup path at the slow corner and the worst hold path at the fast corner of each interface group in the func mode, with the top alone and the partitions as Liberty views, as sign-off links them. ``make report-interface-paths-flat`` times the groups that have a die port in the flat session of ``check-flat-timing``, from the sign-off netlists and parasitics of both levels, in the func mode and in scan shift. It reads the same group definitions as the top-alone report: die inputs (``die_in``), die outputs (``die_out``), PCS and far inputs (``pcs_far_in``), PCS outputs (``pcs_out``), the pass-through ports (``pass_in``, ``pass_out``) and the scan ports (``scan``). The top-alone report leaves ``rst_n`` among the rest, and the flat report gives it a group of its own (``reset``). The groups between the top and the partitions or macros, the pass-through stages and the AHB register port, whose HCLK registers are all in the top, stay in the top-alone report. Each row gives the slack, startpoint, endpoint and clocks of the path.
+
+The flat report is written to ``build/reports/interface_paths_flat.txt``, a table for each mode. ``make report-interface-paths-flat-d32`` writes the derivative's to ``build/reports_d32``. The grade's is made with its settings on the command line (``CHECK_PORT_RUN=cpb_port_1250 CHECK_TOP_RUN=cpb_top_1250 CHECK_SDC_SUFFIX=_1250 REPORT_DIR=build/reports_1250``). Both reports fail where an input is missing, where a group's pattern matches nothing or a group has no path, and where a pin that a group must end at can end no path. In the flat link the scan group takes the scan inputs of the top's own flops and the chains through the partitions' scan pins, as the top-alone group does, and the chain hops inside the partitions fall in the rest.
+
+The margins of the die's port groups are taken from the flat figures. The top-alone figures are those of sign-off's view of the top and are shown for comparison only. The top-alone report has no shift mode.
+
+.. list-table:: The derivative's die groups, flat and with the top alone (runs port-d32-2 and top-d32-3, sign-off's netlists, parasitics and the partition's views)
+   :header-rows: 1
+
+   * - group
+     - check
+     - func, flat
+     - func, top alone
+     - shift, flat
+   * - ``die_in``
+     - setup SS
+     - +86.7 (``die0_flit_data[76]``)
+     - +124.6 (``die0_flit_data[76]``)
+     - +7591.1 (``die3_flit_data[55]``)
+   * - ``die_in``
+     - hold FF
+     - +42.9 (``die3_flit_data[89]``)
+     - +57.5 (``die3_flit_data[89]``)
+     - +35.2 (``die3_flit_data[89]``)
+   * - ``die_out``
+     - setup SS
+     - +61.0 (``die3_retry_seq[5]``)
+     - +35.1 (``die3_retry_seq[5]``)
+     - +7536.4 (``die1_flit_ready``)
+   * - ``die_out``
+     - hold FF
+     - +88.7 (``die0_retry_seq[3]``)
+     - +84.4 (``die0_retry_seq[4]``)
+     - +97.4 (``die0_retry_seq[3]``)
+   * - ``pcs_far_in``
+     - setup SS
+     - +1269.8 (``far3_ack_word[0]``)
+     - +1307.2 (``far3_ack_word[0]``)
+     - +7319.7 (``pcs2_tx_ready``)
+   * - ``pcs_far_in``
+     - hold FF
+     - +33.5 (``far2_ack_word[63]``)
+     - +48.0 (``far3_ack_word[9]``)
+     - +23.1 (``far1_ack_word[48]``)
+   * - ``pcs_out``
+     - setup SS
+     - +1496.4 (``pcs3_tx_data[340]``)
+     - +1468.1 (``pcs3_tx_data[340]``)
+     - +7551.3 (``pcs3_tx_data[340]``)
+   * - ``pcs_out``
+     - hold FF
+     - +30.0 (``pcs0_tx_data[326]``)
+     - +24.1 (``pcs0_tx_data[378]``)
+     - +38.7 (``pcs0_tx_data[326]``)
+   * - ``pass_in``
+     - setup SS
+     - +110.5 (``lt_in[19]``)
+     - +130.0 (``lt_in[19]``)
+     - +7605.2 (``lt_in[19]``)
+   * - ``pass_in``
+     - hold FF
+     - +18.1 (``lt_in[237]``)
+     - +23.2 (``lt_in[237]``)
+     - +31.3 (``lt_in[237]``)
+   * - ``pass_out``
+     - setup SS
+     - +93.9 (``lt_out[250]``)
+     - +114.2 (``lt_out[250]``)
+     - +7656.1 (``lt_out[250]``)
+   * - ``pass_out``
+     - hold FF
+     - +44.0 (``lt_out[254]``)
+     - +63.5 (``lt_out[254]``)
+     - +24.8 (``lt_out[254]``)
+   * - ``scan``
+     - setup SS
+     - +82.7 (``scan_in[33]``)
+     - +102.1 (``scan_in[33]``)
+     - +7427.7 (``scan_in[29]``)
+   * - ``scan``
+     - hold FF
+     - +16.7 (chain hop in ``u_lt_pipe``)
+     - +16.7 (the same hop)
+     - +16.7 (the same hop)
+   * - ``reset``
+     - setup SS
+     - +156.4 (``rst_n``)
+     - +175.9 (``rst_n``, in the rest)
+     - +7631.1 (``rst_n``)
+   * - ``reset``
+     - hold FF
+     - +29.3 (``rst_n``)
+     - not reported (the rest's worst is +31.7)
+     - +42.5 (``rst_n``)
+
+.. list-table:: The grade's die groups, flat and with the top alone (runs port-1250-2 and top-1250-4, sign-off's netlists, parasitics and the partition's views)
+   :header-rows: 1
+
+   * - group
+     - check
+     - func, flat
+     - func, top alone
+     - shift, flat
+   * - ``die_in``
+     - setup SS
+     - +2.1 (``die3_flit_data[31]``)
+     - +31.9 (``die3_flit_data[106]``)
+     - +7590.5 (``die3_flit_data[31]``)
+   * - ``die_in``
+     - hold FF
+     - +58.0 (``die3_flit_data[83]``)
+     - +70.0 (``die3_flit_data[83]``)
+     - +46.8 (``die2_flit_data[34]``)
+   * - ``die_out``
+     - setup SS
+     - +59.7 (``die0_retry_seq[6]``)
+     - +41.0 (``die1_retry_seq[6]``)
+     - +7615.4 (``die1_retry_seq[6]``)
+   * - ``die_out``
+     - hold FF
+     - +56.9 (``die0_retry_seq[3]``)
+     - +52.6 (``die0_retry_seq[3]``)
+     - +62.2 (``die0_retry_seq[3]``)
+   * - ``pcs_far_in``
+     - setup SS
+     - +773.6 (``pcs1_tx_ready``)
+     - +816.4 (``pcs1_tx_ready``)
+     - +7166.1 (``pcs3_tx_ready``)
+   * - ``pcs_far_in``
+     - hold FF
+     - +59.3 (``far3_ack_word[36]``)
+     - +71.4 (``far3_ack_word[36]``)
+     - +49.1 (``far2_ack_word[35]``)
+   * - ``pcs_out``
+     - setup SS
+     - +1136.1 (``pcs3_tx_data[299]``)
+     - +1107.5 (``pcs3_tx_data[299]``)
+     - +7531.1 (``pcs3_tx_data[299]``)
+   * - ``pcs_out``
+     - hold FF
+     - +30.2 (``pcs0_tx_data[304]``)
+     - +25.9 (``pcs0_tx_data[304]``)
+     - +35.4 (``pcs0_tx_data[304]``)
+   * - ``pass_in``
+     - setup SS
+     - +5.4 (``lt_in[68]``)
+     - +17.6 (``lt_in[68]``)
+     - +7581.8 (``lt_in[68]``)
+   * - ``pass_in``
+     - hold FF
+     - +38.0 (``lt_in[171]``)
+     - +40.7 (``lt_in[171]``)
+     - +57.1 (``lt_in[171]``)
+   * - ``pass_out``
+     - setup SS
+     - +55.3 (``lt_out[129]``)
+     - +84.5 (``lt_out[129]``)
+     - +7707.0 (``lt_out[129]``)
+   * - ``pass_out``
+     - hold FF
+     - +28.6 (``lt_out[122]``)
+     - +48.9 (``lt_out[122]``)
+     - +4.2 (``lt_out[122]``)
+   * - ``scan``
+     - setup SS
+     - +83.4 (``scan_out[27]``)
+     - +59.0 (``scan_out[27]``)
+     - +7518.4 (``scan_out[27]``)
+   * - ``scan``
+     - hold FF
+     - +16.7 (chain hop in ``u_lt_pipe``)
+     - +16.7 (the same hop)
+     - +16.7 (the same hop)
+   * - ``reset``
+     - setup SS
+     - +38.9 (``rst_n``)
+     - +51.1 (``rst_n``, in the rest)
+     - +7595.4 (``rst_n``)
+   * - ``reset``
+     - hold FF
+     - +44.9 (``rst_n``)
+     - not reported (the rest's worst is +19.9)
+     - +63.9 (``rst_n``)
+
+Slacks are in ps, each with the die port of its path. The grade's flat die-input setup and its flat shift hold at ``lt_out[122]`` are the +2.1 ps and +4.2 ps of the table of the thinnest port checks above. The shift hold of ``die2_flit_data[34]`` is 46.845 ps, which the report prints as +46.8 ps and the paragraph above rounds to +46.9 ps. The worst hold of the scan group is a chain hop between two pass-through flops of the top (``u_lt_pipe.south_q[281]`` to ``u_lt_pipe.south_q[212]`` in the grade, ``u_lt_pipe.north_q[127]`` to ``u_lt_pipe.north_q[206]`` in the derivative), so it reads the same in every session. Its paths from the scan inputs and to the scan outputs have at least that slack. In the flat func mode the PCS and far ports are timed against the partitions' CK_D4 registers, which the partitions' views show as CK_ROOT arcs.
 
 Cell counts
 -----------
@@ -333,3 +522,6 @@ Each check was run once on a damaged input and failed, as listed below. The dama
    * - ``check-handoff-sdc``, one corner a session
      - the grade partition's written functional file of the slow corner with the maximum input delay of ``die_flit_valid`` lowered from 460 to 459.9 ps; the same file with it raised to 460.1 ps; the grade's files of both corners read at each corner
      - 1 of 120 figures fails (optimistic move of 0.10 ps at ``die_flit_valid`` setup); 1 of 120 fails (pessimistic move of 0.10 ps); 36 of 120 fail
+   * - ``report-interface-paths-flat``
+     - the grade's sign-off runs without the partition's fast-corner parasitics; the grade's top netlist and both parasitics files with the pass-through output registers renamed (``u_lt_pipe.exit_q``); the scan group, in a copy of the script, ending at the partitions' ``scan_in`` pins as the top-alone group does
+     - cannot run (the missing file named); cannot run (no cells match ``u_lt_pipe.south_q*``); fails (a group pin can end no path in the flat link)

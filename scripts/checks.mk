@@ -217,7 +217,7 @@ REPORT_TOP_LAYOUT ?= $(CHECK_TOP_LAYOUT)
 REPORT_LEF ?= $(CHECK_LEF)
 report_spef = $(if $(filter fast,$(1)),$(REPORT_TOP_SPEF_FAST),$(REPORT_TOP_SPEF_SLOW))
 
-.PHONY: report-interface-paths report-wire-detours
+.PHONY: report-interface-paths report-interface-paths-flat report-wire-detours
 
 # stop at the first input that is missing or empty: $(call report_inputs,REPORT,FILES)
 define report_inputs
@@ -236,6 +236,26 @@ $(REPORT_DIR)/interface_paths/%.tsv: check-force
 
 report-interface-paths: $(REPORT_DIR)/interface_paths/slow.tsv $(REPORT_DIR)/interface_paths/fast.tsv
 	python3 -B scripts/interface_paths.py --setup $(word 1,$^) --hold $(word 2,$^) --report $(REPORT_DIR)/interface_paths.txt
+
+# The same groups, those with a die port, with both levels flat as check-flat-timing links them, so
+# that each port budget counts from the register that the die's flat arrivals choose. Setup at the
+# slow corner and hold at the fast, in each mode.
+REPORT_FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+report_flat_corner = $(subst .,,$(suffix $(1)))
+
+$(REPORT_DIR)/interface_paths_flat/%.tsv: check-force
+	$(call report_inputs,interface_paths_flat,$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) \
+	  $(call check_spef,cpb_port,$(call report_flat_corner,$*)) $(call check_spef,cpb_top,$(call report_flat_corner,$*)))
+	rm -f $@ $(REPORT_DIR)/interface_paths_flat.txt
+	$(call check_session,$(call check_env,flat,$(basename $*),$(call report_flat_corner,$*),$@),scripts/interface_paths.tcl,$(@:.tsv=.log),$(CHECK_UNMATCHED)|$(CHECK_BARE_NETS))
+
+report-interface-paths-flat: $(foreach run,$(REPORT_FLAT_RUNS),$(REPORT_DIR)/interface_paths_flat/$(run).tsv)
+	rm -f $(REPORT_DIR)/interface_paths_flat.txt
+	for mode in func shift; do \
+	  python3 -B scripts/interface_paths.py --setup $(REPORT_DIR)/interface_paths_flat/$$mode.slow.tsv \
+	    --hold $(REPORT_DIR)/interface_paths_flat/$$mode.fast.tsv --report $(REPORT_DIR)/interface_paths_flat/$$mode.txt || exit 1; \
+	done
+	cat $(REPORT_DIR)/interface_paths_flat/func.txt $(REPORT_DIR)/interface_paths_flat/shift.txt > $(REPORT_DIR)/interface_paths_flat.txt
 
 # routed length of the configuration, pass-through and status wires against their pin distance
 report-wire-detours:

@@ -23,7 +23,7 @@ define d32_inputs
 	done
 endef
 
-.PHONY: own-checks-d32 report-interface-paths-d32
+.PHONY: own-checks-d32 report-interface-paths-d32 report-interface-paths-flat-d32
 
 own-checks-d32:
 	rm -f $(D32_CHECK_DIR)/*.txt
@@ -37,3 +37,10 @@ report-interface-paths-d32:
 	  $(BUILD)/signoff/cpb_top_d32/parasitics/SS.spef $(BUILD)/signoff/cpb_top_d32/parasitics/FF.spef \
 	  $(D32_PORT_DIR)/views/cpb_port.lef $(D32_PORT_DIR)/views/cpb_port_slow.lib $(D32_PORT_DIR)/views/cpb_port_fast.lib)
 	$(MAKE) --no-print-directory report-interface-paths REPORT_DIR=$(D32_REPORT_DIR) $(D32_CHECKS)
+
+# the groups with a die port, both levels flat from their sign-off netlists and parasitics
+report-interface-paths-flat-d32:
+	rm -f $(D32_REPORT_DIR)/interface_paths_flat.txt
+	$(call d32_inputs,report-interface-paths-flat-d32,$(foreach run,cpb_port_d32 cpb_top_d32,\
+	  $(addprefix $(BUILD)/signoff/$(run)/,layout/final.v parasitics/SS.spef parasitics/FF.spef)))
+	$(MAKE) --no-print-directory report-interface-paths-flat REPORT_DIR=$(D32_REPORT_DIR) $(D32_CHECKS)
