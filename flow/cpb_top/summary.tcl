@@ -114,6 +114,18 @@ foreach layer [lsort -dictionary [dict keys $straps]] {
 # alternating, each 20 um wide, fed on every M9 strap of its supply that it covers
 set bump_pitch 43.2
 set bump_size 20.0
+
+# The map starts half a pitch in from the die's south-west corner, or with BUMP_MAP_CENTRED it is
+# centred on the die, so that no edge lies more than half a pitch and a margin beyond the last bumps.
+set die_x [ord::dbu_to_microns [$die xMax]]
+set die_y [ord::dbu_to_microns [$die yMax]]
+if {[info exists ::env(BUMP_MAP_CENTRED)] && $::env(BUMP_MAP_CENTRED)} {
+  set first_x [expr {($die_x - floor($die_x / $bump_pitch) * $bump_pitch) / 2}]
+  set first_y [expr {($die_y - floor($die_y / $bump_pitch) * $bump_pitch) / 2}]
+} else {
+  set first_x [expr {0.5 * $bump_pitch}]
+  set first_y [expr {0.5 * $bump_pitch}]
+}
 foreach supply {VDD VSS} {
   set centres {}
   foreach wire [[$block findNet $supply] getSWires] {
@@ -124,13 +136,13 @@ foreach supply {VDD VSS} {
     }
   }
   set points {}
-  for {set column 0} {($column + 0.5) * $bump_pitch < [ord::dbu_to_microns [$die xMax]]} {incr column} {
-    for {set row 0} {($row + 0.5) * $bump_pitch < [ord::dbu_to_microns [$die yMax]]} {incr row} {
+  for {set column 0} {$first_x + $column * $bump_pitch < $die_x} {incr column} {
+    for {set row 0} {$first_y + $row * $bump_pitch < $die_y} {incr row} {
       if {(($column + $row) % 2 == 0) != ($supply eq "VDD")} {
         continue
       }
-      set x [expr {($column + 0.5) * $bump_pitch}]
-      set y [expr {($row + 0.5) * $bump_pitch}]
+      set x [expr {$first_x + $column * $bump_pitch}]
+      set y [expr {$first_y + $row * $bump_pitch}]
       foreach centre [lsort -unique -integer $centres] {
         if {abs([ord::dbu_to_microns $centre] - $x) <= $bump_size / 2} {
           lappend points "\[\"M9\", [um $centre], [format %.3f $y]\]"
