@@ -40,7 +40,7 @@ $(TOP_DIR)/3_place.%.timing.txt: $(TOP_DIR)/3_place.odb constraints/$(TOP_SDC_NA
     flow/cpb_top/setup.tcl flow/cpb_top/report.tcl
 	$(call layout,flow/cpb_top/report.tcl,$(TOP_DIR)/3_place.odb,constraints/$(TOP_SDC_NAME).$*.sdc,$(@D),$(@D)/3_place.$*.log)
 
-$(TOP_DIR)/3_place.summary.txt: $(TOP_DIR)/3_place.odb flow/cpb_top/setup.tcl flow/cpb_top/summary.tcl $(FLOW_SETTINGS)
+$(TOP_DIR)/3_place.summary.txt: $(TOP_DIR)/3_place.odb flow/cpb_top/setup.tcl flow/cpb_top/summary.tcl
 	$(call layout,flow/cpb_top/summary.tcl,$(TOP_DIR)/3_place.odb,constraints/$(TOP_SDC_NAME).func.sdc,$(@D),$(@D)/3_place.summary.log)
 
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.func.timing.txt $(TOP_DIR)/3_place.shift.timing.txt \

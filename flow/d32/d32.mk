@@ -26,6 +26,8 @@ D32_PORT_DIR := $(BUILD)/cpb_port_d32
 D32_TOP_DIR := $(BUILD)/cpb_top_d32
 D32_SYNTH_DIR := $(BUILD)/synth_d32
 include flow/d32/settings.mk
+# the supply bumps of the top's IR analysis, centred on the derivative's die
+D32_VARS += BUMP_MAP_CENTRED=1
 
 .PHONY: d32-synth d32-place d32-equivalence d32-port-backend d32-top-place d32-top-backend d32-backend d32-early
 
