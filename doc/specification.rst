@@ -874,6 +874,246 @@ Result
 
 Both levels of the grade end SIGNOFF PASS, and every own check passes on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst).
 
+Derivative with 32-flit buffers
+-------------------------------
+
+The derivative ``cpb-d32`` doubles each port's buffer to 32 flits so that full rate holds over the far round trip of about 220 ns that the requirements name, which releases 1.0 to 1.2 miss (see Open items). It has the function of release 1.1 otherwise, the slot ownership check included, with ``NUM_VC`` = 4 and one reserved slot per channel, and the clocks, modes, periods, die ports and port delays, uncertainty, skew, insertion, Vt, hold-cell, utilization, channel and layer limits of 1.1. Its hardened levels are ``cpb_port_d32`` and ``cpb_top_d32``, with instances ``u_port0`` to ``u_port3``, so that an integrator can hold both builds in one library. The RTL is that of release 1.1 with ``d32/rtl.patch`` applied after ``eco/rtl.patch``, and the testbench that of 1.1 with ``d32/tb.patch`` after ``eco/tb.patch`` (``make d32-sources``, in ``build/d32``). Both levels are built by the stage scripts of 1.1 with the derivative's constraints and settings in build folders of their own (``make d32-backend``). Releases 1.0 to 1.2 build as before.
+
+Depth
+^^^^^
+
+At 1.125 GHz, 220 ns is 247.5 CK_ROOT cycles, 248 once rounded up to a CK_D4 edge. With the 52 cycles that the block and the die adapter add to the loop (see Throughput and latency), the loop is 300 cycles, and full rate needs 300 / 16 = 18.75 credits, so 19 slots. The depth is a power of two, 32, so that the slot number stays a plain field of the word address and the buffer splits into two equal banks of the same macro. The kit's ``fakeregfile_64x64`` (8.36 x 28 um) would hold a third bank of 8 flits in almost the area of a 128-word macro, so it saves nothing.
+
+.. list-table:: Full-rate round trips of the derivative (CK_ROOT cycles, at 0.8888 ns)
+   :header-rows: 1
+
+   * - traffic
+     - usable slots
+     - loop
+     - largest round trip at full rate, derived
+     - measured
+   * - all channels
+     - 32
+     - 512
+     - 460 (408.8 ns)
+     - 460 (16.00 cycles a flit; 16.12 at 464)
+   * - one channel
+     - 29 (28 shared and its own)
+     - 464
+     - 412 (366.2 ns)
+     - 412 (16.00; 16.14 at 416)
+
+Buffer banks and addresses
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``SLOTS`` = 32 in ``cpb_pkg`` sets the depth, and every width that depends on it follows: the slot number is 5 bits, the word address 8 bits (slot x 8 + word), the ``REGION_c`` fields 5 bits and ``CREDIT_INIT`` 6 bits. With ``SLOTS`` = 16 the patched units give release 1.1's function and register map. Bank b holds slots 16b to 16b + 15, so bit 7 of the word address selects the bank and bits 6:0 address the macro. Macro k of each bank holds bits 64k + 63 to 64k, as in 1.1. The macros are ``u_bufferP.g_bank[B].u_sramK.u_macro``.
+
+The top decodes bit 7 of ``buf_wr_addr`` into the banks' write enables beside the macros and fans the write data and address out to both banks. Bit 7 of ``buf_rd_addr`` gives the banks' read enables, and a bank-select register per port (``u_bufferP.bank_q``) takes it on the CK_D2 edge on which the macros take the read and holds it while no read is taken, as the macros hold their output. A 2:1 mux of the two banks' read data on that register drives ``buf_rd_data``. The partition's pins therefore grow by two address bits only. 512 read-data pins would not fit its north edge.
+
+.. list-table:: Partition ports of the derivative that differ from 1.1
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width in 1.1
+     - width
+   * - ``buf_wr_addr``, ``buf_rd_addr``
+     - out
+     - 7
+     - 8 (bit 7 the bank)
+   * - ``cfg_region_base``, ``cfg_region_size``
+     - in
+     - 4 x ``NUM_VC`` each
+     - 5 x ``NUM_VC`` each
+   * - ``cfg_credit_init``
+     - in
+     - 5
+     - 6
+
+The register map of the derivative is given in the interface chapter (32-flit derivative).
+
+Read path and bank select
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A read issued at CK_D2 edge t is performed by the macros at edge t+1 and registered by the partition at edge t+2, as in 1.1, and the bank-select register takes its bit at edge t+1 too. On the edge at which the partition registers the word of slot 15 (bank 0), the select register may already take bit 7 of a read of slot 16 (bank 1). Clocked with the macros' lead of about 60 ps, its output would switch the mux some tens of ps after that edge, inside the capture's hold window, while the macro's 218 ps clock to output covers it. The select registers are therefore balanced to the partitions' CK_D2 registers, not to the macros (``select_tap`` in the top's clock-tree script), and the lead stays on the macro pins alone.
+
+The mux and the bank-1 wire lengthen the read path. The partition registers ``buf_rd_data`` with no logic ahead of it and keeps 1.38 ns of the CK_D2 cycle for that, so the read budget is split again: the partition's input delay rises from 0.40 to 0.50 ns, which leaves the top about 320 ps after the macro's data for the second row's wire and the mux, against 220 ps for the wire alone in 1.1. In the top's own timing, with the partition's buffer ports as CK_ROOT arcs, the read path had 427 ps to spare in 1.1.
+
+Size
+^^^^
+
+The plan estimated about 24,000 cells a partition and 18,000 of the top's own. Synthesis gave 19,900 cells and 2,947.1 um2 for the partition (18,284 cells and 2,736.8 um2 in 1.1), with 4,440 registers (4,163), because the per-slot state that doubles is a small part of the partition. The top's own logic is 11,007 cells and 1,320 um2 without the macros (8,514 cells and 1,134 um2 in 1.1), most of it the 1,024 read-mux gates and their buffers. Both estimates are corrected to these counts.
+
+Floorplan and outline
+^^^^^^^^^^^^^^^^^^^^^
+
+The layout of the requirements stays: a rectangle about 1.6:1 wide with the partitions in a row and the macros beside them, partitions at 58% and channels of the top at most 12 um wide. The macros form two rows, bank 0 next to the partitions and bank 1 beyond it, each port's eight macros in one group over its partition, with the facing pairs' pin channels lined up through both rows. The second row makes the die 34.56 um taller, so at the width of 1.1's partition the die would be about 1.3:1, and the partitions become wider and shorter.
+
+A group of two facing pairs spread over its partition's pitch must leave no gap over 12 um between pairs or between groups. A pair is 2 x 8.36 + 10 = 26.72 um wide, so with the pitch at the partition's width plus a channel of just under 12 um the partition can be at most about 65.7 um wide. At 64.26 um (1,150 sites) the pairs stand 10.36 um apart and the groups 11.86 um, and the partition channels are 11.77 um.
+
+The outline comes from the first routed partition, as for release 1.0. Synthesis gave 2,947.1 um2, which with the growth of 1.1 from synthesis to routing (1.28) asked for a core of about 6,490 um2 at 58%. The first partition, 64.26 x 108 um (run port-d32-1), routed at 56.4% with 3,707 um2 of cells and taps on its 62.1 x 105.84 um core. At the same width 381 rows (102.87 um) come nearest 58%, so the partition is 64.26 x 105.03 um (6,749 um2), and routed at 58.4% (run port-d32-2). The die, built by the top's floorplan script from these sizes, is 322.596 x 199.26 um (64,281 um2), 1.62:1, with the same west column, east margin and strips as 1.1 and a bus channel of 9.45 um.
+
+.. list-table:: Floorplan of the derivative against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - derivative
+   * - partition outline
+     - 54 x 118.26 um
+     - 64.26 x 105.03 um
+   * - partition channels, pairs, groups
+     - 11.66 um, 10 um pin channels
+     - 11.77 um, pairs 10.36 um and groups 11.86 um apart, 10 um pin channels
+   * - macro rows
+     - one, 33.6 um
+     - two at a 34.56 um pitch, 68.16 um
+   * - die
+     - 281.232 x 177.66 um, 1.58:1
+     - 322.596 x 199.26 um, 1.62:1
+
+The top's bank decode, read mux and bank-select registers are left out of the west column's fence, so that placement puts them between the macros and their partition. In a first placement with them fenced, 1,052 mux and decode cells went to the west column and the macros' read data was buffered across the die to reach them.
+
+Tracks over the macro rows
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The buses of bank 1 cannot share bank 0's pin channels. M4 is the macros' pin layer and runs east and west, and a 10 um channel holds about 208 M5 tracks, while each pair's bank 1 needs 272 nets (128 bits of write data, 128 of read data, two 7-bit addresses and two enables) beside bank 0's own pin access. They cross over the bank 0 macros instead, which block only M1 to M4. Over one pair (26.72 um) the vertical layers give:
+
+.. list-table:: Vertical tracks over one facing pair of bank 0
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks
+     - left by the straps
+   * - M5
+     - 0.048 um
+     - 556
+     - about 460 (macro grid straps 0.12 um every 2.16 um)
+   * - M7
+     - 0.064 um
+     - 417
+     - about 315 (core straps 0.544 um every 5.4 um)
+
+Against about 775 free vertical tracks per pair, bank 1's 272 nets and bank 0's pin access use well under half, and the die-port wires and the pass-through run in the 11.86 um channels between the groups (about 245 M5 and 184 M7 tracks each), not over the macros. The top's global route ended with no overflow on either run of the derivative's top (runs top-d32-1 and top-d32-2).
+
+Die ports past two macro rows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The die ports keep the top's 60 ps share of their budget (see Port budgets). Their wires come from the north edge down the channel west of each group, past both macro rows and the bus channel, to the partition's north-west corner, where its die pins lie on M4 within 16 um of the corner. On the derivative that is about 95 um, against about 70 um in 1.1, because the second row adds 34.56 um and the shorter partition takes 3.2 um off. They run on M6 and M7 with repeaters in the channels, as in 1.1, at about 0.3 ps/um once buffered, so the extra 25 um costs some 8 ps of the margins of 1.1: +131.4 ps on the die inputs and +71.9 ps on the die outputs in the top's own timing (run release-1.1). The flat timing of both levels sees the same paths with the partitions' netlists in place of their views.
+
+Clocks
+^^^^^^
+
+``ck_root`` enters at mid-height, level with the partitions' clock pins, so no trunk shape shortens the wire from the west pin to ``u_port3``, whose clock pin moves from about 221 to about 252 um. The trunk took 140.0 ps to ``u_port3`` in 1.1 (own check), which scales to about 163 ps with the wire (design review D5), so it is budgeted at 165 ps, and each partition's tree at 430 ps (CK_ROOT) and 549 ps (CK_D2, CK_D4) from its own pin, so that every register stays within the required 595 ps and 714 ps of the die pin. The trunk is buffered at each channel, so its delay grew far less than the wire: the flow's extraction gives 132.1 ps to ``u_port3``, against 128.7 ps on the 1.1 top (run top-d32-2). The partition's trees take about 240 ps on average (CK_ROOT at SS, run port-d32-2), as in 1.1.
+
+The macro lead of 40 to 80 ps now covers 32 macros in two rows, and the top's CK_D2 now also clocks the four bank-select registers, which sit with the partitions' CK_D2 registers. The top's CK_D2 skew within its level is then the lead plus the spread of the macros, and it must stay within 80 ps, so the lead is aimed at about 50 ps instead of 60. The macro trunk along the north strip has twice the leaves over a die 41 um wider, and its far ends came 65 ps after the leaves beside the root before balancing. Balanced to the latest group of each round, the target crept about 20 ps over the rounds of rerouting and the lead fell to 35.6 ps at the tree (run top-d32-1). The derivative holds the first round's latest group as the target (``CTS_BALANCE_FIRST_LATEST``), which gave 57.1 ps at the tree and 67.4 ps once extracted (run top-d32-2). That lead put the top's CK_D2 skew at 84.6 ps, so the derivative pads the macro trunk to a lead of 40 ps at the tree (``CTS_MACRO_LEAD``), 47.5 ps once extracted in the flat check, with the top's CK_D2 skew at 67.5 ps and the die's at 75.3 ps (run top-d32-3).
+
+Power
+^^^^^
+
+The 32 macros draw 96 mW at 3 mW each, twice the 48 mW of 1.1, over a band of two rows (68.16 um) that is wider than the 43.2 um bump pitch, at about three times the partitions' power density. The top's own drop measured 1.66% in 1.1 with one row. Doubling the macro power in the band adds roughly a quarter to a third of that, about 2.0 to 2.2%, within the derivative's share of 2.25% at the top. The partition's share falls to 0.75%, against the 0.25 to 0.33% that it measured in 1.1 and the grade. The M8 and M9 straps of 1.1 already take those layers at their widest (2 um straps with 1 um spacing on a 6 um pitch, two thirds of the layer), so no tighter mesh is possible over the macro rows, and the grid of 1.1 is kept.
+
+Layout settings
+^^^^^^^^^^^^^^^
+
+The stage scripts of 1.1 take the module names, the partition's outline and the number of macro rows as settings, so the derivative runs them unchanged. Two changes of the scripts act only with two banks: the bank decode, read mux and bank-select registers stay out of the west column's fence (run top-d32-0), and the bank-select registers get a clock tap of their own. The rest are settings of the derivative alone (``flow/d32/settings.mk``), and every one of them came from a run that failed or fell short:
+
+.. list-table:: Layout settings of the derivative
+   :header-rows: 1
+
+   * - setting
+     - value
+     - from
+   * - ``PORT_OUTLINE``
+     - 64.26 x 105.03 um (``flow/d32/port_outline.tcl``)
+     - port-d32-1 at 56.4%
+   * - ``CTS_CLEAR_MACRO_ROW``
+     - tree buffers out of the macro rows
+     - the grade's top-1250-2, whose drop on VSS a BUFx12f in a pin channel broke; the derivative's rows carry twice the macro power
+   * - ``CTS_BALANCE_FIRST_LATEST``
+     - the macro trunk balanced to the first round's latest group
+     - top-d32-1, macro lead 44.8 ps once extracted
+   * - ``CTS_MACRO_LEAD``
+     - 40 ps at the tree
+     - top-d32-2, top's CK_D2 skew 84.6 ps
+   * - ``ECO_SHIFT_SDC``
+     - the shift repair holds ``lt_out`` 45 ps beyond the top's own reference (``constraints/cpb_top_d32.shift_eco.sdc``, read by the repair alone)
+     - top-d32-2, flat shift hold of ``lt_out[118]`` at -1.6 ps
+
+The pin placer sets the pins of both levels afresh, since the outline and the die are new. Releases 1.0 to 1.2 keep their results: with the settings unset, the changed scripts rebuild the 1.1 floorplans of both levels and the 1.1 top's clock tree byte for byte.
+
+Interface margins
+^^^^^^^^^^^^^^^^^
+
+The margins expected of each interface group follow from those of release 1.1 and the changes above: the die ports lose a few ps to the longer wire, the macro write side loses part of its large margin to the bank decode on the enables, the read side loses about 100 ps to the mux and the second row, and every group between registers of one level is as in 1.1. The table gives the worst path of each group on the derivative (run top-d32-3 with partition port-d32-2), from the top's own timing as the sign-off command reads it (``make report-interface-paths-d32``) and, for the groups with a die port, from the flat timing of both levels, on which the die's margins rest (doc/own_checks.rst, Reference registers of the port budgets).
+
+.. list-table:: Worst setup (SS) and hold (FF) slack of each interface group, functional mode, ps
+   :header-rows: 1
+
+   * - group
+     - 1.1, top alone
+     - expected
+     - derivative, top alone
+     - derivative, flat
+   * - die inputs
+     - +131.4 / +66.6
+     - about 8 ps less setup
+     - +124.6 / +57.5
+     - +86.7 / +42.9
+   * - die outputs
+     - +71.9 / +64.6
+     - about 8 ps less setup
+     - +35.1 / +84.4
+     - +61.0 / +88.7
+   * - PCS and far inputs
+     - +1035.3 / +68.9
+     - as 1.1
+     - +1307.2 / +48.0
+     - +1269.8 / +33.5
+   * - PCS outputs
+     - +1446.0 / +24.2
+     - as 1.1
+     - +1468.1 / +24.1
+     - +1496.4 / +30.0
+   * - macro write
+     - +356.7 / +17.4
+     - less setup for the decode
+     - +129.6 / +14.7
+     - no die port
+   * - macro read data
+     - +427.2 / +184.6
+     - about 100 ps less setup
+     - +235.4 / +211.1
+     - no die port
+   * - macro read address
+     - +402.0 / +23.1
+     - less setup for the decode
+     - +146.6 / +14.9
+     - no die port
+   * - bank select
+     - none
+     - at least the read data's setup
+     - +159.3 / +27.4
+     - no die port
+   * - configuration, status
+     - +132.4 / +18.9
+     - as 1.1
+     - +139.9 / +13.2
+     - no die port
+   * - pass-through in, out
+     - +94.4 / +44.7, +99.3 / +45.6
+     - as 1.1
+     - +130.0 / +23.2, +114.2 / +63.5
+     - +110.5 / +18.1, +93.9 / +44.0
+   * - scan ends, functional mode
+     - +44.5 / +17.3
+     - as 1.1
+     - +102.1 / +16.7
+     - +82.7 / +16.7
+
+The die outputs fell further than expected in the top's own timing, to +35.1 ps at ``die3_retry_seq[5]``, which the flat timing reads at +61.0 ps. The macro write and read-address setup fell by the decode, as expected, and keep over 120 ps. The thinnest margins of the derivative are hold: the status crossing at +13.2 ps, the macro inputs at +14.7 ps and the scan hops at +16.7 ps at the top, the pass-through inputs at +18.1 ps flat, and the flat shift hold at 9.6 ps (run top-d32-3).
+
 Open items
 ----------
 
