@@ -87,3 +87,65 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - high
      - The fetch checks each port on the values that it copies. A port whose regions leave a channel without a slot of its own takes its reset regions and ``CREDIT_INIT``, and its ``CFG_REJECTED`` bit in ``STATUS`` is set (sticky, write 1 to clear). Valid configurations are applied as before. Made as a change of the routed 1.0 top (specification, Release 1.1).
      - ``registers`` run of the 1.1 testbench: a region inside lower ones for every channel index, valid edges, the status bit, writes during the fetch and traffic on every channel after a rejection; sign-off configuration ``cpb_top-eco1`` (run release-1.1)
+
+The plan of the 32-flit derivative was reviewed in one further pass by a reader who had no part in it, across ordinary operation, limits and mode changes, and budgets. Rows D1 to D5 are that pass's findings, with the fix that the specification carries (Derivative with 32-flit buffers). Rows D6 to D10 are faults of the first layouts of the derivative, found at placement, at the clock tree, by the own checks and by sign-off, and fixed in the flow (run record d32).
+
+.. list-table:: Findings on the 32-flit derivative
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Partitions about 66 um wide put the macro groups 77.7 um apart, so a group of two facing pairs (53.9 um) leaves 23.8 um between groups, and pairs spread evenly leave 12.1 um, over the 12 um allowed for top channels.
+     - high
+     - Partitions at most about 65.7 um wide. At 64.26 um the pairs stand 10.36 um apart, the groups 11.86 um and the partitions 11.77 um, on a die of 322.6 x 199.3 um (1.62:1). The 12 um rule stands.
+     - CI floorplan check of the placed partition; own floorplan check of the routed top (channels between groups, pairs and rows)
+   * - D2
+     - A read of slot 15 word 7 (bank 0) is captured by the partition on the CK_D2 edge at which the bank-select register takes bit 7 of slot 16 word 0. Clocked with the macros' lead, the register switches the mux tens of ps after that edge, inside the capture's hold window.
+     - medium
+     - The bank-select registers hang on a clock tap of their own, delayed to the mean of the partitions' CK_D2 registers, and the lead stays on the macro pins. The decode and mux are unfenced, so that they land between the macros and their partition.
+     - hold at FF on the bank-select paths in the interface report; bank-boundary cases of the ``model_cases`` run of the derivative's testbench, a bank change at every flit boundary of a read stream among them
+   * - D3
+     - Bank 0's 10 um pin channel would carry about 402 nets, 272 of them through to bank 1, on about 208 M5 tracks, beside bank 0's own pin access.
+     - medium
+     - The buses of bank 1 cross over the bank 0 macros, which block only M1 to M4, on M5 and M7. The specification counts the vertical tracks over a pair (about 775 free against 272 nets).
+     - global route of the top (runs top-d32-1 and top-d32-2); the specification's track count
+   * - D4
+     - The 32 macros draw 96 mW over a band wider than the bump pitch, which puts the top's drop near its 2% share with M8 and M9 already at their widest.
+     - medium
+     - The 3% per rail is shared as 0.75% in the partition and 2.25% at the top. The mesh of 1.1 already takes M8 and M9 at their widest, so it is kept, and the drop is measured (see D10).
+     - sign-off IR at both levels; own summed IR check
+   * - D5
+     - ``ck_root`` enters level with the partitions' clock pins, so no trunk shape keeps the wire to ``u_port3`` (about 252 um from the west pin) within 155 ps if the delay grows with the wire.
+     - low
+     - Trunk budgeted at 165 ps and partition trees at 430 ps (CK_ROOT) and 549 ps (CK_D2, CK_D4).
+     - own insertion, trunk and skew checks, flat
+   * - D6
+     - The top's floorplan fences every unnamed cell into the west column. The bank decode and read-mux gates have no hierarchical names after synthesis, so 1,052 of them went there and each macro's read data crossed the die to reach its mux.
+     - medium
+     - Every gate on a macro's signal pins, and the bank-select registers with their data gates, stay out of the fences when the buffers have two banks.
+     - placement of the top (run top-d32-0 and after)
+   * - D7
+     - The macro trunk's balancing raises its target to the latest group of each round. On 32 groups, with the padded nets rerouted after each round, the target crept about 20 ps and the macros led the partitions' CK_D2 registers by 44.8 ps once extracted (35.6 ps at the tree), near the 40 ps limit.
+     - medium
+     - For the derivative the macro trunk keeps the first round's latest group as its target (``CTS_BALANCE_FIRST_LATEST``). The lead is then 67.4 ps once extracted.
+     - own flat macro-lead check; runs top-d32-1 and top-d32-2
+   * - D8
+     - The bank-select registers sit with the partitions' CK_D2 registers while the macros lead them, so the top's own CK_D2 skew is the lead plus the macros' spread. With a lead of 70.2 ps it read 84.6 ps against 80 ps.
+     - medium
+     - The macro lead is aimed at about 50 ps (``CTS_MACRO_LEAD`` of 40 ps at the tree), which leaves it within 40 to 80 ps: 47.5 ps, with the top's CK_D2 skew at 67.5 ps and the die's at 75.3 ps.
+     - own clock-tree check (run top-d32-3)
+   * - D9
+     - The flat timing of both levels refers the pass-through outputs in scan shift to the mean TCK arrival at the registers of both levels, about 50 ps after the top's own, so ``lt_out[118]`` that the top's repair left at +40.7 ps read -1.6 ps flat.
+     - low
+     - The top's shift repair holds ``lt_out`` 45 ps beyond its own reference (``constraints/cpb_top_d32.shift_eco.sdc``, read by the repair alone). Flat shift hold is then +9.6 ps.
+     - own flat timing check (run top-d32-3)
+   * - D10
+     - With the bump map started half a pitch from the die's south-west corner, the east end of bank 1's row lies 42 um beyond the last bump column, and VSS dropped 2.60% there against the top's 2.25%.
+     - medium
+     - The bump map, still 43.2 um apart, is centred on the die, which the derivative's supply sources list. The top drops 1.87% on VDD and 1.82% on VSS, and the partition 0.25%.
+     - sign-off IR of the top; integration notes on the bump points

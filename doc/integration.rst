@@ -201,7 +201,7 @@ The source constraints take the mean clock arrival at the port registers from an
 
 The 1,250 MHz grade has the outline, pins, supply pins and macro placement of release 1.1, so its LEF views take the place of those of 1.1 unchanged in the chiplet's floorplan, while its Liberty views carry the arcs of the grade's own layout. Its source constraints (``cpb_port_1250.*.sdc``, ``cpb_top_1250.*.sdc``) give CK_ROOT a period of 0.8 ns and bound the HCLK crossings and ``hresetn`` to 0.8 ns, and keep every port delay of 1.1. The hand-off set of the grade (``make handoff-1250``, in ``build/handoff_1250/``) carries its written constraints per corner. Each level has one file for each mode and corner (``cpb_port.func.slow.sdc`` to ``cpb_port.shift.fast.sdc`` and the same six for ``cpb_top``, at the slow, typical and fast corners), written from a session that loaded that corner alone. In each file the port delays name the register that lies nearest the mean arrival at that corner, as the source constraints choose it there. Read in a session of its own corner, each file gives the slack of the source files at every clock and port to within 0.01 ps, and it must not be read at another corner.
 
-The 32-flit derivative is a block of its own, ``cpb_top_d32`` of 322.596 x 199.26 um, with the ports, pin edges, clocks, resets, port budgets and supply pins of ``cpb_top`` and the same grid of bumps 43.2 um apart, listed for its die in ``signoff/cpb_top_d32.toml``. Its partition ``cpb_port_d32`` (64.26 x 105.03 um) and its top are new layouts, so its views do not take the place of those of 1.1. Its hand-off set (``make handoff-d32``, in ``build/handoff_d32/``) has the files of the grade's set, named after ``cpb_port_d32`` and ``cpb_top_d32``, with the written constraints one file for each level, mode and corner. Software tells the two apart by ``PARAMS`` (doc/interface.rst, 32-flit derivative). The derivative is not a release.
+The 32-flit derivative is a block of its own, ``cpb_top_d32`` of 322.596 x 199.26 um, with the ports, pin edges, clocks, resets, port budgets and supply pins of ``cpb_top``. Its static drop is analysed for bumps 43.2 um apart as well, but with the map centred on its die, so that the first row and column lie 13.23 um and 10.10 um in from its south-west corner, at the points listed in ``signoff/cpb_top_d32.toml``. Bumps placed as for ``cpb_top``, from half a pitch in, leave the east end of its second macro row 42 um beyond the last column, where VSS dropped 2.60% against the top's 2.25% (doc/design_review.rst, D10). Its partition ``cpb_port_d32`` (64.26 x 105.03 um) and its top are new layouts, so its views do not take the place of those of 1.1. Its hand-off set (``make handoff-d32``, in ``build/handoff_d32/``) has the files of the grade's set, named after ``cpb_port_d32`` and ``cpb_top_d32``, with the written constraints one file for each level, mode and corner. Software tells the two apart by ``PARAMS`` (doc/interface.rst, 32-flit derivative). The derivative is not a release.
 
 The written constraints refer each port delay to a register of the top, the one nearest the mean clock arrival at the top's own registers in the layout tool's session of that corner. A chiplet that reads them flat, with the partitions' netlists in place of their views, gets port slack as the sign-off command reads it, not as the flat check of the project's own checks reads it with a register chosen from both levels, and the two can differ by more than 50 ps (doc/own_checks.rst, Reference registers of the port budgets). The sign-off command's own timer may also choose another register near the mean than the layout tool does: for ``die3_flit_data[31]`` of the grade, in functional mode at the slow corner, it chose ``u_lt_pipe.south_q[271]``, where the written file names ``u_cfg_cdc.cfg_q[166]``.
 
