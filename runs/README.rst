@@ -307,5 +307,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 in each draw
      - n/a
      - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
+   * - `drc-windows <drc-windows.rst>`_
+     - the sign-off command's DRC alone on the released layouts of 1.1 and of the grade, seeds 4 to 8, counted with the earlier draws of the same GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in each draw
+     - n/a
+     - windows checked at least once: 1.1 partition 68 of 72, 1.1 top 210 of 522, grade partition 69 of 72, grade top 198 of 522
 
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2 and top-1250-4). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
