@@ -39,6 +39,29 @@ cpb_port_1250,setup_slack_ns,0.038129
 cpb_port_1250,synth_cells,18326
 cpb_port_1250,timed_endpoints,18596
 cpb_port_1250,wire_length_um,157687
+cpb_port_d32,bench_ack_credit_cycles,3
+cpb_port_d32,bench_fetch_ready_cycles_max,52
+cpb_port_d32,bench_fetch_ready_cycles_min,46
+cpb_port_d32,bench_flit_cycles,16
+cpb_port_d32,bench_long_rt_flit_cycles,16.44
+cpb_port_d32,bench_rt220_flit_cycles,16
+cpb_port_d32,bench_rt220_single_vc_flit_cycles,16
+cpb_port_d32,bench_single_vc_flit_cycles,16
+cpb_port_d32,bench_window_end_ns,3694.1
+cpb_port_d32,bench_window_start_ns,838.9
+cpb_port_d32,cell_area_um2,3695.65
+cpb_port_d32,core_area_um2,6388.23
+cpb_port_d32,die_area_um2,6749.23
+cpb_port_d32,excepted_endpoints,2
+cpb_port_d32,exceptions,8
+cpb_port_d32,hold_slack_ns,0.007671
+cpb_port_d32,multicycles,7
+cpb_port_d32,period_ns,0.8888
+cpb_port_d32,power_mw,8.53322
+cpb_port_d32,setup_slack_ns,0.076896
+cpb_port_d32,synth_cells,19900
+cpb_port_d32,timed_endpoints,19708
+cpb_port_d32,wire_length_um,160739
 cpb_top,bench_ack_credit_cycles,3
 cpb_top,bench_flit_cycles,16
 cpb_top,bench_long_rt_flit_cycles,17.03
@@ -103,3 +126,27 @@ cpb_top_1250,setup_slack_ns,0.015085
 cpb_top_1250,synth_cells,8521
 cpb_top_1250,timed_endpoints,21384
 cpb_top_1250,wire_length_um,458166
+cpb_top_d32,bench_ack_credit_cycles,3
+cpb_top_d32,bench_fetch_ready_cycles_max,52
+cpb_top_d32,bench_fetch_ready_cycles_min,46
+cpb_top_d32,bench_flit_cycles,16
+cpb_top_d32,bench_long_rt_flit_cycles,16.44
+cpb_top_d32,bench_rt220_flit_cycles,16
+cpb_top_d32,bench_rt220_single_vc_flit_cycles,16
+cpb_top_d32,bench_single_vc_flit_cycles,16
+cpb_top_d32,bench_window_end_ns,3694.1
+cpb_top_d32,bench_window_start_ns,838.9
+cpb_top_d32,cell_area_um2,3599.95
+cpb_top_d32,core_area_um2,63157.9
+cpb_top_d32,die_area_um2,64280.5
+cpb_top_d32,excepted_endpoints,6434
+cpb_top_d32,exceptions,18
+cpb_top_d32,hold_slack_ns,0.012149
+cpb_top_d32,max_delays_ns,0.8888
+cpb_top_d32,multicycles,7
+cpb_top_d32,period_ns,0.8888
+cpb_top_d32,power_mw,239.904
+cpb_top_d32,setup_slack_ns,0.088564
+cpb_top_d32,synth_cells,10971
+cpb_top_d32,timed_endpoints,24464
+cpb_top_d32,wire_length_um,666172
