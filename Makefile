@@ -128,7 +128,7 @@ model:
 # continuous integration: reference model, bench and mutants of release 1.0 and of the patched top
 # of release 1.1, partition through placement with its equivalence proof, early sign-off of every
 # configuration, and the floorplan and scan rules; then the same for the 1,250 MHz grade, whose
-# bench is that of release 1.1
+# bench is that of release 1.1, and for the 32-flit derivative, whose mutants of both levels run too
 test:
 	python3 -m pytest -q tests/test_cpb_ref.py
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
@@ -142,6 +142,11 @@ test:
 	signoff run signoff/cpb_top_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_1250.bench
 	$(MAKE) grade-early grade-equivalence
 	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(GRADE_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_1250
+	$(MAKE) d32-sources
+	signoff run signoff/cpb_top_d32.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_d32.bench
+	signoff run signoff/cpb_port_d32.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32.bench
+	$(MAKE) d32-early
+	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(D32_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32 CHECK_PORT_MODULE=cpb_port_d32
 
 ci: test
 
