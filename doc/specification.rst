@@ -949,7 +949,7 @@ Floorplan and outline
 
 The layout of the requirements stays: a rectangle about 1.6:1 wide with the partitions in a row and the macros beside them, partitions at 58% and channels of the top at most 12 um wide. The macros form two rows, bank 0 next to the partitions and bank 1 beyond it, each port's eight macros in one group over its partition, with the facing pairs' pin channels lined up through both rows. The second row makes the die 34.56 um taller, so at the width of 1.1's partition the die would be about 1.3:1, and the partitions become wider and shorter.
 
-A group of two facing pairs spread over its partition's pitch must leave no gap over 12 um between pairs or between groups. A pair is 2 x 8.36 + 10 = 26.72 um wide, so with the pitch at the partition's width plus a channel of just under 12 um the partition can be at most about 65.7 um wide. At 64.26 um (1,150 sites) the pairs stand 10.36 um apart and the groups 11.86 um, and the partition channels are 11.77 um.
+A group of two facing pairs spread over its partition's pitch must leave no gap over 12 um between pairs or between groups. A pair is 2 x 8.36 + 10 = 26.72 um wide, so with the pitch at the partition's width plus a channel of just under 12 um the partition can be at most about 65.7 um wide. At 64.26 um (1,150 sites) the pairs stand 10.81 um apart and the groups 11.77 um, as do the partitions (run top-d32-3, own floorplan check).
 
 The outline comes from the first routed partition, as for release 1.0. Synthesis gave 2,947.1 um2, which with the growth of 1.1 from synthesis to routing (1.28) asked for a core of about 6,490 um2 at 58%. The first partition, 64.26 x 108 um (run port-d32-1), routed at 56.4% with 3,707 um2 of cells and taps on its 62.1 x 105.84 um core. At the same width 381 rows (102.87 um) come nearest 58%, so the partition is 64.26 x 105.03 um (6,749 um2), and routed at 58.4% (run port-d32-2). The die, built by the top's floorplan script from these sizes, is 322.596 x 199.26 um (64,281 um2), 1.62:1, with the same west column, east margin and strips as 1.1 and a bus channel of 9.45 um.
 
@@ -964,7 +964,7 @@ The outline comes from the first routed partition, as for release 1.0. Synthesis
      - 64.26 x 105.03 um
    * - partition channels, pairs, groups
      - 11.66 um, 10 um pin channels
-     - 11.77 um, pairs 10.36 um and groups 11.86 um apart, 10 um pin channels
+     - 11.77 um, pairs 10.81 um and groups 11.77 um apart, 10 um pin channels
    * - macro rows
      - one, 33.6 um
      - two at a 34.56 um pitch, 68.16 um
@@ -995,7 +995,7 @@ The buses of bank 1 cannot share bank 0's pin channels. M4 is the macros' pin la
      - 417
      - about 315 (core straps 0.544 um every 5.4 um)
 
-Against about 775 free vertical tracks per pair, bank 1's 272 nets and bank 0's pin access use well under half, and the die-port wires and the pass-through run in the 11.86 um channels between the groups (about 245 M5 and 184 M7 tracks each), not over the macros. The top's global route ended with no overflow on either run of the derivative's top (runs top-d32-1 and top-d32-2).
+Against about 775 free vertical tracks per pair, bank 1's 272 nets and bank 0's pin access use well under half, and the die-port wires and the pass-through run in the 11.77 um channels between the groups (about 245 M5 and 184 M7 tracks each), not over the macros. The top's first global routes overflowed about 88,500 tracks (88,344 and 88,771 in runs top-d32-2 and top-d32-3), against 40,911 on the 1.1 top, and the router's iterations brought that down to 1 and 6 tracks, which detailed routing cleared with no violation, as on 1.1.
 
 Die ports past two macro rows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1012,7 +1012,7 @@ The macro lead of 40 to 80 ps now covers 32 macros in two rows, and the top's CK
 Power
 ^^^^^
 
-The 32 macros draw 96 mW at 3 mW each, twice the 48 mW of 1.1, over a band of two rows (68.16 um) that is wider than the 43.2 um bump pitch, at about three times the partitions' power density. The top's own drop measured 1.66% in 1.1 with one row. Doubling the macro power in the band adds roughly a quarter to a third of that, about 2.0 to 2.2%, within the derivative's share of 2.25% at the top. The partition's share falls to 0.75%, against the 0.25 to 0.33% that it measured in 1.1 and the grade. The M8 and M9 straps of 1.1 already take those layers at their widest (2 um straps with 1 um spacing on a 6 um pitch, two thirds of the layer), so no tighter mesh is possible over the macro rows, and the grid of 1.1 is kept.
+The 32 macros draw 96 mW at 3 mW each, twice the 48 mW of 1.1, over a band of two rows (68.16 um) that is wider than the 43.2 um bump pitch, at about three times the partitions' power density. The top's own drop measured 1.66% in 1.1 with one row. Doubling the macro power in the band adds roughly a quarter to a third of that, about 2.0 to 2.2%, within the derivative's share of 2.25% at the top. The partition's share falls to 0.75%, against the 0.25 to 0.33% that it measured in 1.1 and the grade. The M8 and M9 straps of 1.1 already take those layers at their widest (2 um straps with 1 um spacing on a 6 um pitch, two thirds of the layer), so no tighter mesh is possible over the macro rows, and the grid of 1.1 is kept. With the bump map of 1.1, started half a pitch from the die's south-west corner, the east end of bank 1's row lay 42 um beyond the last bump column and VSS dropped 2.60% there (run top-d32-3). The derivative's bumps, still 43.2 um apart, are centred on its die, and the top then drops 1.87% on VDD and 1.82% on VSS, the partition 0.25% and 0.24%, 2.12% and 2.06% summed.
 
 Layout settings
 ^^^^^^^^^^^^^^^
@@ -1114,9 +1114,16 @@ The margins expected of each interface group follow from those of release 1.1 an
 
 The die outputs fell further than expected in the top's own timing, to +35.1 ps at ``die3_retry_seq[5]``, which the flat timing reads at +61.0 ps. The macro write and read-address setup fell by the decode, as expected, and keep over 120 ps. The thinnest margins of the derivative are hold: the status crossing at +13.2 ps, the macro inputs at +14.7 ps and the scan hops at +16.7 ps at the top, the pass-through inputs at +18.1 ps flat, and the flat shift hold at 9.6 ps (run top-d32-3).
 
+Result and RTL freeze
+^^^^^^^^^^^^^^^^^^^^^
+
+Both levels of the derivative end SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1.
+
+The derivative's RTL, release 1.1's with ``d32/rtl.patch`` as of this pass, is frozen. A later change of the patch needs a reason from a report, a review or a failing test, and is made as a change of the routed layouts with a sign-off configuration of its own, as release 1.1 was.
+
 Open items
 ----------
 
-* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns.
+* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is not a release.
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.
