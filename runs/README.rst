@@ -297,6 +297,60 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - 2,872.6 own (23,675 cells)
      - SIGNOFF PASS ``cpb_top_1250``, die pins equal to those of 1.1, all own checks pass; before the second round a die input missed by 43.5 ps
+   * - `synth-d32-1 <d32.rst>`_
+     - synthesis of ``cpb_port_d32`` and ``cpb_top_d32``
+     - +7, estimated (partition)
+     - not given
+     - not timed
+     - n/a
+     - n/a
+     - 2,947.1 (19,900 cells); top 1,320 own (11,007 cells), plus 8,988.7 of macros
+     - under the plan's 24,000 and 18,000 cells
+   * - `port-d32-1 <d32.rst>`_
+     - derivative partition on 64.26 x 108 um, to GDS
+     - +89.5 (flow)
+     - 0
+     - +5.7 (flow)
+     - 219 tracks at global route, 0 after detailed route
+     - 0
+     - 56.4% routed
+     - sets the outline: 381 rows at the same width for 58%
+   * - `port-d32-2 <d32.rst>`_
+     - derivative partition on 64.26 x 105.03 um, whole sign-off with the record option
+     - +76.9 (func SS)
+     - 0
+     - +7.7 (FF)
+     - 219 tracks at global route, 0 after detailed route
+     - 0 (sampled windows)
+     - 3,695.7 (25,363 cells, 58.4%)
+     - SIGNOFF PASS ``cpb_port_d32``
+   * - `top-d32-1 <d32.rst>`_
+     - derivative top to GDS
+     - +40.6 (flow)
+     - 0
+     - +17.1 (flow)
+     - 2 at global route, 0 after detailed route
+     - 0
+     - hold cells 6.49%
+     - macro lead 35.6 ps at the tree, 44.8 ps extracted; its balancing target crept 20 ps
+   * - `top-d32-2 <d32.rst>`_
+     - as top-d32-1 with the macro trunk balanced to the first round's latest group
+     - +52.6 (flow)
+     - 0
+     - +18.1 (flow)
+     - 1 at global route, 0 after detailed route
+     - 0
+     - n/a
+     - lead 67.4 ps; top's CK_D2 skew 84.6 ps and flat shift hold -1.6 ps (own checks)
+   * - `top-d32-3 <d32.rst>`_
+     - as top-d32-2 with a lead of 40 ps at the tree and lt_out held in the shift repair, whole sign-off with the record option
+     - +88.6 (func SS)
+     - 0
+     - +12.1 (FF)
+     - 6 at global route, 0 after detailed route
+     - 0 (sampled windows)
+     - 3,599.9 own (31,147 cells)
+     - SIGNOFF PASS ``cpb_top_d32`` with bumps centred on the die (VSS 2.60% before), all own checks pass
 
    * - drc-draws
      - the sign-off command's DRC alone (``--only drc``) on the layouts of release-1.0, with other seeds
@@ -317,4 +371,4 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - windows checked at least once: 1.1 partition 68 of 72, 1.1 top 210 of 522, grade partition 69 of 72, grade top 198 of 522
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2 and top-1250-4). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2 and top-d32-3). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
