@@ -292,6 +292,11 @@ The top's SLVT share rose from 0.90% to 7.13%, well within its limit; where thos
 
 The die groups measured flat, on which their margins rest, are in doc/own_checks.rst (Reference registers of the port budgets): die inputs +86.7 and +42.9 ps, die outputs +61.0 and +88.7 ps, pass-through in +110.5 and +18.1 ps and out +93.9 and +44.0 ps.
 
+Releases 1.0 to 1.2
+-------------------
+
+The stage scripts that the derivative changed were checked against the releases on a clean clone of commit 3fbda79 with an empty build folder: ``make port-backend``, then ``make top-backend eco1-backend grade-backend``, at ``THREADS=8`` (767 s in all). Every file compared came out byte for byte as in the build of run release-1.2: the GDS, netlist, parasitics, LEF and the three Liberty views of the 1.1 partition and of the grade's partition and top, the written constraints of the 1.1 partition and top and the grade's twelve per-corner files, the 1.0 top's GDS, and the 1.1 top's GDS, netlist, parasitics, LEF and Liberty views. The sign-off command and the own checks were not run again on them.
+
 Not run or not closed
 ---------------------
 
