@@ -292,6 +292,11 @@ The top's SLVT share rose from 0.90% to 7.13%, well within its limit; where thos
 
 The die groups measured flat, on which their margins rest, are in doc/own_checks.rst (Reference registers of the port budgets): die inputs +86.7 and +42.9 ps, die outputs +61.0 and +88.7 ps, pass-through in +110.5 and +18.1 ps and out +93.9 and +44.0 ps.
 
+CI
+--
+
+``make test`` now also runs, for the derivative, lock, design, bench, coverage and mutants of ``cpb_top_d32``, lock, design, bench and mutants of ``cpb_port_d32``, both syntheses, the partition through placement with its floorplan check, and the early sign-off of the placed partition and the synthesized top. It passed on a clean clone of commit e246663 with an empty home folder in 1,346 s, against about 950 s before the derivative.
+
 Releases 1.0 to 1.2
 -------------------
 
