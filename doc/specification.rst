@@ -942,7 +942,7 @@ The mux and the bank-1 wire lengthen the read path. The partition registers ``bu
 Size
 ^^^^
 
-The plan estimated about 24,000 cells a partition and 18,000 of the top's own. Synthesis gave 19,900 cells and 2,947.1 um2 for the partition (18,284 cells and 2,736.8 um2 in 1.1), with 4,440 registers (4,163), because the per-slot state that doubles is a small part of the partition. The top's own logic is 11,007 cells and 1,320 um2 without the macros (8,514 cells and 1,134 um2 in 1.1), most of it the 1,024 read-mux gates and their buffers. Both estimates are corrected to these counts.
+The plan estimated about 24,000 cells a partition and 18,000 of the top's own. Synthesis gave 19,900 cells and 2,947.1 um2 for the partition (18,284 cells and 2,736.8 um2 in 1.1), with 4,440 registers (4,163), because the per-slot state that doubles is a small part of the partition. The top's own logic is 11,007 cells and 1,320 um2 without the macros (8,514 cells and 1,134 um2 in 1.1), and most of the growth is the 1,024 read-mux gates, the bank decode and the buffers of the bank 1 buses. Both estimates are corrected to these counts.
 
 Floorplan and outline
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1000,7 +1000,7 @@ Against about 775 free vertical tracks per pair, bank 1's 272 nets and bank 0's 
 Die ports past two macro rows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The die ports keep the top's 60 ps share of their budget (see Port budgets). Their wires come from the north edge down the channel west of each group, past both macro rows and the bus channel, to the partition's north-west corner, where its die pins lie on M4 within 16 um of the corner. On the derivative that is about 95 um, against about 70 um in 1.1, because the second row adds 34.56 um and the shorter partition takes 3.2 um off. They run on M6 and M7 with repeaters in the channels, as in 1.1, at about 0.3 ps/um once buffered, so the extra 25 um costs some 8 ps of the margins of 1.1: +131.4 ps on the die inputs and +71.9 ps on the die outputs in the top's own timing (run release-1.1). The flat timing of both levels sees the same paths with the partitions' netlists in place of their views.
+The die ports keep the top's 60 ps share of their budget (see Port budgets). Their wires come from the north edge down the channel west of each group, past both macro rows and the bus channel, to the partition's north-west corner, where its die pins lie on M4 within 16 um of the corner. The partitions keep their place at the south edge, so the north edge moves 34.8 um farther from their north-west corners (87.75 um against 52.92 um in 1.1), and the longest die wire grows from about 90 um to about 125 um. The wires run on M6 and M7 with repeaters in the channels, as in 1.1, at about 0.3 ps/um once buffered, so the extra 35 um costs some 10 ps of the margins of 1.1: +131.4 ps on the die inputs and +71.9 ps on the die outputs in the top's own timing (run release-1.1). The flat timing of both levels sees the same paths with the partitions' netlists in place of their views.
 
 Clocks
 ^^^^^^
@@ -1046,7 +1046,7 @@ The pin placer sets the pins of both levels afresh, since the outline and the di
 Interface margins
 ^^^^^^^^^^^^^^^^^
 
-The margins expected of each interface group follow from those of release 1.1 and the changes above: the die ports lose a few ps to the longer wire, the macro write side loses part of its large margin to the bank decode on the enables, the read side loses about 100 ps to the mux and the second row, and every group between registers of one level is as in 1.1. The table gives the worst path of each group on the derivative (run top-d32-3 with partition port-d32-2), from the top's own timing as the sign-off command reads it (``make report-interface-paths-d32``) and, for the groups with a die port, from the flat timing of both levels, on which the die's margins rest (doc/own_checks.rst, Reference registers of the port budgets).
+The margins expected of each interface group follow from those of release 1.1 and the changes above: the die ports lose about 10 ps to the longer wire, the macro write side loses part of its large margin to the bank decode on the enables, the read side loses about 100 ps to the mux and the second row, and every group between registers of one level is as in 1.1. The table gives the worst path of each group on the derivative (run top-d32-3 with partition port-d32-2), from the top's own timing as the sign-off command reads it (``make report-interface-paths-d32``) and, for the groups with a die port, from the flat timing of both levels, on which the die's margins rest (doc/own_checks.rst, Reference registers of the port budgets).
 
 .. list-table:: Worst setup (SS) and hold (FF) slack of each interface group, functional mode, ps
    :header-rows: 1
@@ -1058,12 +1058,12 @@ The margins expected of each interface group follow from those of release 1.1 an
      - derivative, flat
    * - die inputs
      - +131.4 / +66.6
-     - about 8 ps less setup
+     - about 10 ps less setup
      - +124.6 / +57.5
      - +86.7 / +42.9
    * - die outputs
      - +71.9 / +64.6
-     - about 8 ps less setup
+     - about 10 ps less setup
      - +35.1 / +84.4
      - +61.0 / +88.7
    * - PCS and far inputs
