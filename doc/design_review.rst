@@ -88,7 +88,7 @@ The plan was reviewed before design work by readers who had no part in it and ha
      - The fetch checks each port on the values that it copies. A port whose regions leave a channel without a slot of its own takes its reset regions and ``CREDIT_INIT``, and its ``CFG_REJECTED`` bit in ``STATUS`` is set (sticky, write 1 to clear). Valid configurations are applied as before. Made as a change of the routed 1.0 top (specification, Release 1.1).
      - ``registers`` run of the 1.1 testbench: a region inside lower ones for every channel index, valid edges, the status bit, writes during the fetch and traffic on every channel after a rejection; sign-off configuration ``cpb_top-eco1`` (run release-1.1)
 
-The plan of the 32-flit derivative was reviewed in one further pass by a reader who had no part in it, across ordinary operation, limits and mode changes, and budgets. Rows D1 to D5 are that pass's findings, with the fix that the specification carries (Derivative with 32-flit buffers). Rows D6 to D10 are faults of the first layouts of the derivative, found at placement, at the clock tree, by the own checks and by sign-off, and fixed in the flow (run record d32).
+The plan of the 32-flit derivative was reviewed in one further pass that had no part in writing it, across ordinary operation, limits and mode changes, and budgets. Rows D1 to D5 are that pass's findings, with the fix that the specification carries (Derivative with 32-flit buffers). Rows D6 to D10 are faults of the first layouts of the derivative, found at placement, at the clock tree, by the own checks and by sign-off, and fixed in the flow (run record d32).
 
 .. list-table:: Findings on the 32-flit derivative
    :header-rows: 1
@@ -102,7 +102,7 @@ The plan of the 32-flit derivative was reviewed in one further pass by a reader 
    * - D1
      - Partitions about 66 um wide put the macro groups 77.7 um apart, so a group of two facing pairs (53.9 um) leaves 23.8 um between groups, and pairs spread evenly leave 12.1 um, over the 12 um allowed for top channels.
      - high
-     - Partitions at most about 65.7 um wide. At 64.26 um the pairs stand 10.36 um apart, the groups 11.86 um and the partitions 11.77 um, on a die of 322.6 x 199.3 um (1.62:1). The 12 um rule stands.
+     - Partitions at most about 65.7 um wide. At 64.26 um the pairs stand 10.81 um apart and the groups and the partitions 11.77 um, on a die of 322.6 x 199.3 um (1.62:1). The 12 um rule stands.
      - CI floorplan check of the placed partition; own floorplan check of the routed top (channels between groups, pairs and rows)
    * - D2
      - A read of slot 15 word 7 (bank 0) is captured by the partition on the CK_D2 edge at which the bank-select register takes bit 7 of slot 16 word 0. Clocked with the macros' lead, the register switches the mux tens of ps after that edge, inside the capture's hold window.
