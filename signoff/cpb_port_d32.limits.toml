@@ -44,3 +44,9 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.025]
+
+# outline at the specification's 58% utilization, from port-d32-1's routed cells and taps
+# on a 64.26 um wide outline: 64.26 x 105.03 um (6,749 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 6800.0

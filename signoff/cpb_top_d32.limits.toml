@@ -126,3 +126,9 @@ max = 16.0
 [[goal]]
 figure = "bench_rt220_single_vc_flit_cycles"
 max = 16.0
+
+# die with the partitions at 58% utilization, two macro rows and channels as in top-d32-3:
+# 322.6 x 199.3 um (64,280 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 64900.0
