@@ -151,8 +151,9 @@ test:
 ci: test
 
 # whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the change of release 1.1
-# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade, the command on each
-# configuration, the own checks on the 1.1 layout and on the grade's, and the hand-off views of each
+# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade and of the 32-flit
+# derivative with the proof of its placed partition, the command on each of the seven configurations,
+# the own checks on the 1.1, grade and derivative layouts, and the hand-off views of each
 ECO1_CHECKS := CHECK_TOP_RUN=cpb_top-eco1 CHECK_TOP_LAYOUT=$(BUILD)/cpb_top_eco1/6_final.def \
   CHECK_TOP_DIR=$(BUILD)/cpb_top_eco1 CHECK_TOP_DESIGN=designs/cpb_top_eco1.json
 
@@ -162,17 +163,23 @@ signoff:
 	$(MAKE) top-backend
 	$(MAKE) eco1-backend
 	$(MAKE) grade-backend
+	$(MAKE) d32-backend
 	status=0; \
 	  $(MAKE) eco1-equivalence || status=1; \
+	  $(MAKE) d32-equivalence || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_port_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) own-checks-eco1 || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) own-checks-1250 || status=1; \
 	  $(MAKE) handoff-1250 || status=1; \
+	  $(MAKE) own-checks-d32 || status=1; \
+	  $(MAKE) handoff-d32 || status=1; \
 	  exit $$status
 
 own-checks-eco1:

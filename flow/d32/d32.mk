@@ -73,8 +73,8 @@ d32-signoff:
 	  exit $$status
 
 # The derivative's views for an integrator: GDS, LEF, Liberty of each corner, netlist, parasitics and
-# source constraints of both levels, and the written constraints one mode and corner a file, each
-# named after its hardened module.
+# source constraints of both levels, the written constraints one mode and corner a file, each named
+# after its hardened module, and the cross-ratio skew report of the derivative's own checks.
 D32_HANDOFF := $(BUILD)/handoff_d32
 define d32_handoff_level
 	mkdir -p $(D32_HANDOFF)/$(1)/constraints
@@ -82,16 +82,20 @@ define d32_handoff_level
 	cp $(2)/6_final.v $(D32_HANDOFF)/$(1)/$(1).v
 	cp $(2)/6_final.spef $(D32_HANDOFF)/$(1)/$(1).spef
 	cp $(2)/views/$(3).lef $(D32_HANDOFF)/$(1)/$(1).lef
-	for corner in slow typical fast; do cp $(2)/views/$(3)_$$$$corner.lib $(D32_HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; done
+	for corner in slow typical fast; do cp $(2)/views/$(3)_$$corner.lib $(D32_HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; done
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/cpb_common.sdc $(D32_HANDOFF)/$(1)/constraints/
-	for file in $(2)/sdc/$(3).*.*.sdc; do cp $$$$file $(D32_HANDOFF)/$(1)/$$$$(basename $$$$file | sed 's/^$(3)\./$(1)./') || exit 1; done
+	for file in $(2)/sdc/$(3).*.*.sdc; do cp $$file $(D32_HANDOFF)/$(1)/$$(basename $$file | sed 's/^$(3)\./$(1)./') || exit 1; done
 endef
 
 .PHONY: handoff-d32
 handoff-d32: d32-backend
+	test -s $(D32_CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff-d32: no cross-ratio skew report; run make own-checks-d32 first"; exit 1; }
+	grep -q '^handoff_sdc: PASS' $(D32_CHECK_DIR)/handoff_sdc.txt || { echo "handoff-d32: the written constraints have not passed check-handoff-sdc"; exit 1; }
+	grep -qx '$(D32_TOP_DIR)/6_final.def' $(D32_CHECK_DIR)/top_layout.txt || { echo "handoff-d32: the own checks were not run on the derivative's top"; exit 1; }
 	rm -rf $(D32_HANDOFF)
 	$(call d32_handoff_level,cpb_port_d32,$(D32_PORT_DIR),cpb_port)
 	$(call d32_handoff_level,cpb_top_d32,$(D32_TOP_DIR),cpb_top)
+	cp $(D32_CHECK_DIR)/cross_ratio_skew.tsv $(D32_CHECK_DIR)/cross_ratio_skew.txt $(D32_HANDOFF)/
 	cd $(D32_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 include flow/d32/checks.mk
