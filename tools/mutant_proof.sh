@@ -17,6 +17,7 @@ clocks="ck_root hclk tck"
 resets="rst_n: 0, hresetn: 0"
 held="scan_en scan_mode"
 unset_registers=fixed
+wrappers=""
 case $name in
   phase_mismatch_low)
     boxes="$port_logic cpb_flit_buffer cpb_regs cpb_cfg_cdc cpb_lt_pipe" ;;
@@ -31,6 +32,12 @@ case $name in
     clocks="clk"
     resets="rst_n: 0"
     held="phase_error[0] phase_error[1] phase_error[2] phase_error[3]" ;;
+  addr_reset_read|addr_capture_read)
+    top=cpb_regs_read_phase
+    clocks="clk"
+    resets="rst_n: 0"
+    held=""
+    wrappers="$root/tests/cases/mutants/cpb_regs_read_phase.sv" ;;
   seen_hold)
     boxes="cpb_ingress cpb_write_gearbox cpb_read_scheduler cpb_egress_gearbox cpb_credit_ledger cpb_flit_buffer cpb_regs" ;;
   init_vc_flip)
@@ -57,6 +64,8 @@ for file in $files; do
     *) mutant_files="$mutant_files $out/mutant/$file" ;;
   esac
 done
+golden_files="$golden_files $wrappers"
+mutant_files="$mutant_files $wrappers"
 
 # golden: the patched RTL as the reference writer gives it
 box_options="--blackbox fakeregfile_128x64"
@@ -106,7 +115,9 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
   echo "fine_cells: both"
   echo "clock: [$(quoted $clocks)]"
   echo "control_rule: off"
-  echo "constants: {$(printf "'%s': 0, " $held | sed 's/, $//')}"
+  if [ -n "$held" ]; then
+    echo "constants: {$(printf "'%s': 0, " $held | sed 's/, $//')}"
+  fi
   echo "budget_wall_s: 900"
   echo "threads: $MUTANT_PROOF_THREADS"
   echo "report_json: report.json"
