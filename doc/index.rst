@@ -22,5 +22,7 @@ Whirlwind-CPB is the credit-proxy flit buffer of a four-port UCIe retimer chiple
      - the checks of targets that sign-off does not measure
    * - `Integration <integration.rst>`_
      - what the block needs from the chiplet, programming, hand-off views and known gaps
+   * - `Release notes <release_notes.rst>`_
+     - releases and the derivative with their commits, targets and results of each build, and known weaknesses
 
 The runs that decided the design are recorded in ``runs/``.

@@ -1,0 +1,342 @@
+Release notes
+=============
+
+Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/`` and those of the 32-flit derivative in ``d32/`` on top of them. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
+
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's uncertainty. Figures that involve the buffer macros rest on their typical-only timing view and are estimates. The own checks are described in Own checks.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c3c46aa (run release-1.0), and ``make`` still builds its databases. The partition is routed at 57.9% utilization on a 54 x 118.26 um outline, and the die is 281.232 x 177.66 um.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit de8a389. It adds the slot ownership check. A port whose ``REGION_c`` registers would leave a channel without a slot of its own runs on its reset configuration instead, and the new ``CFG_REJECTED`` bits of ``STATUS`` say so (Interface, Registers). In release 1.0 such a channel got no reserved credit and could deadlock behind the others (Design review, R15).
+
+The check was made as a change of the routed 1.0 top. The RTL and testbench changes are patches in ``eco/``, which make applies to a copy. The partitions, their views and hand-off files, the macros, the clock tree's cells and wires and the pass-through stages are those of 1.0, with four registers added on one HCLK leaf net. The change has its own sign-off configuration, ``cpb_top-eco1``, with the 1.0 top's limits, a frozen check against the routed 1.0 top and goals of its own (Specification, Release 1.1).
+
+``make signoff`` on a clean clone rebuilt release 1.0 byte for byte, made the change on it, proved the 1.1 top equal to the patched RTL, and ended SIGNOFF PASS for ``cpb_port``, ``cpb_top`` and ``cpb_top-eco1``. Every own check passed on the 1.1 layout, and the 1.1 hand-off set was gathered (run release-1.1, and eco1-top for the change). CI passed on a clean clone of that commit in 13 min.
+
+Top and die figures below are those of release 1.1 (run eco1-top-4, with the partition of route-port-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - CK_ROOT period, every mode and corner
+     - 0.8888 ns
+     - partition setup +105.1 ps, hold +9.2 ps; top setup +42.2 ps, hold +10.3 ps (1.0: +41.3, +9.1 ps)
+     - route-port-3, eco1-top-4
+   * - timing across both levels, flat (own check)
+     - slack at least 0
+     - worst setup +35.6 ps (HCLK), hold +9.7 ps func and +7.8 ps shift at FF
+     - eco1-top-4
+   * - throughput per port, all four ports
+     - one flit per 16 CK_ROOT cycles
+     - 16.00 cycles per flit
+     - bench-1
+   * - full rate over a far round trip
+     - about 220 ns
+     - 181 ns (204 CK_ROOT cycles) with all channels, 139 ns (156) with one; not met
+     - bench-rt
+   * - far ack to die credit, outside retry
+     - 11 CK_ROOT cycles
+     - 3 cycles
+     - bench-1
+   * - insertion from the block pin
+     - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
+     - partition 259.5 to 270.0 ps from its own pin; flat 393.5, 398.7 and 404.0 ps from the die pin
+     - route-port-3, eco1-top-4
+   * - CK_ROOT trunk to the partition pins
+     - 155 ps
+     - 126.1 to 140.0 ps
+     - eco1-top-4
+   * - skew per domain within a level, across the hierarchy
+     - 80 ps, 100 ps
+     - partition 8.2 ps, top 32.4 ps; flat 36.9 ps CK_ROOT, 89.1 ps CK_D2, 21.5 ps CK_D4, 7.0 ps HCLK
+     - route-port-3, eco1-top-4
+   * - clock arrival skew of cross-ratio flop pairs (hand-off report)
+     - 80 ps within a level, 100 ps across
+     - 17.1 ps within, 92.5 ps across (runs/cross-ratio-skew.txt)
+     - eco1-top-4
+   * - macro lead on the partitions' CK_D2 flops
+     - about 60 ps (own check 40 to 80 ps)
+     - 65.4 ps at SS
+     - eco1-top-4
+   * - hold buffers
+     - under 10% of cell area
+     - partition 3.73%, top 6.42%
+     - route-port-3, eco1-top-4
+   * - SLVT share of cells
+     - at most 32%
+     - partition 0.26%, top 0.90%, die 0.39%
+     - route-port-3, eco1-top-4
+   * - partition utilization
+     - 58%
+     - 57.9% routed, 55.4% placed
+     - route-port-3
+   * - partition outline, die (limits' goals)
+     - 6,400 um2, 50,500 um2
+     - 6,386 um2 (54 x 118.26 um), 49,964 um2 (281.232 x 177.66 um, 1.58:1)
+     - route-port-3, route-top-4
+   * - top channels
+     - at most 12 um
+     - 11.664 um between partitions, 11.816 um between macro groups, 9.18 um below the macro row
+     - route-top-4
+   * - static IR drop
+     - 3% per rail (1% partition, 2% top)
+     - partition 0.25% VDD, 0.24% VSS; top 1.59% VDD, 1.66% VSS; summed 1.84% and 1.90%
+     - route-port-3, eco1-top-4
+   * - partition cells, without taps
+     - about 22,000 placed
+     - 21,901 placed, 23,497 routed
+     - route-port-3
+   * - top's own cells, without taps
+     - about 16,000 in the requirements; about 7,400 in the specification, which is what the function needs
+     - 8,494 synthesized in 1.1 (7,382 in 1.0), 19,832 placed in 1.0, 23,894 routed in 1.1
+     - route-top-4, eco1-top-4
+   * - die cells, without taps
+     - about 104,000 placed
+     - 107,436 placed in 1.0 (4 x 21,901 + 19,832), 117,882 routed in 1.1 (116,303 in 1.0)
+     - route-port-3, route-top-4, eco1-top-4
+
+The change of release 1.1 is held to goals of its own, derived in the specification (Release 1.1, Targets), which the sign-off of ``cpb_top-eco1`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - goal of the change
+     - limit
+     - measured
+     - run
+   * - cells added, removed
+     - at most 2,000, 300
+     - 1,817, 238
+     - eco1-top-4
+   * - 1.0 cells moved or resized
+     - 0
+     - 0
+     - eco1-top-4
+   * - nets rerouted
+     - at most 4,500
+     - 3,803
+     - eco1-top-4
+   * - sign-off setup and hold of the top
+     - at least +36 ps and +4 ps (1.0 less 5 ps)
+     - +42.2 ps, +10.3 ps
+     - eco1-top-4
+   * - clock and pass-through wires of 1.0
+     - unchanged
+     - unchanged (DEF compared net by net)
+     - eco1-top-4
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8119398. It adds the 1,250 MHz speed grade, the function of release 1.1 built again at a CK_ROOT period of 0.8 ns on the same partition outline, die, pins, macro placement and routing layers, so that it can take the place of 1.1 in the chiplet. Its configurations are ``cpb_port_1250`` and ``cpb_top_1250``, with the specification's limits for that grade and the same absolute port delays (Specification, Speed grade 1,250 MHz). No RTL change was needed.
+
+``make signoff`` on a clean clone with the locked limits beside it rebuilt 1.0 and 1.1 byte for byte and built the grade, whose abstracts are byte for byte those of 1.1. It ended SIGNOFF PASS for ``cpb_port``, ``cpb_top``, ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250``, with every own check passing on the 1.1 and on the grade's layouts and a hand-off set gathered for each grade, in 82 min (run release-1.2). CI passed in 14 min on a clean clone of commit 39fb674, which differs from it in documents only.
+
+Release 1.2 also closes three points of the testbench: a sweep of 54 fetches in the ``registers`` run that catches the ownership-check mutants which some mutant draws left, the outcome of ``hresetn`` during a fetch that rejects a port, and the length of the fetch, 46 to 52 CK_ROOT cycles from ``rst_n`` to die ready on 1.0 and 1.1 alike (Testbench, Release 1.1). The grade's written constraints are one file for each corner and mode and time exactly as the source constraints (Own checks). The layout of the grade's top is ``runs/cpb_top_routed_1250.png``.
+
+Figures are those of runs port-1250-2 and top-1250-4, which run release-1.2 rebuilt, and run grade-1250 sets them beside those of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - CK_ROOT period, every mode and corner
+     - 0.8 ns
+     - partition setup +38.1 ps, hold +5.2 ps; top setup +15.1 ps, hold +15.6 ps
+     - port-1250-2, top-1250-4
+   * - timing across both levels, flat (own check)
+     - slack at least 0
+     - worst setup +2.1 ps (CK_ROOT, a die input), hold +6.9 ps func and +4.2 ps shift at FF
+     - top-1250-4
+   * - throughput per port, all four ports
+     - one flit per 16 CK_ROOT cycles
+     - 16.00 cycles per flit, with the bench at 0.8 ns
+     - top-1250-4
+   * - full rate over a far round trip
+     - about 220 ns
+     - 163 ns (204 CK_ROOT cycles) with all channels; not met
+     - top-1250-4
+   * - far ack to die credit, outside retry
+     - 11 CK_ROOT cycles
+     - 3 cycles
+     - top-1250-4
+   * - insertion from the block pin
+     - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
+     - partition 258.6 to 266.4 ps from its own pin; flat 393.7, 401.4 and 400.3 ps from the die pin
+     - port-1250-2, top-1250-4
+   * - CK_ROOT trunk to the partition pins
+     - 155 ps
+     - 125.5 to 141.2 ps
+     - top-1250-4
+   * - skew per domain within a level, across the hierarchy
+     - 80 ps, 100 ps
+     - partition 10.9 ps, top 29.5 ps; flat 46.0 ps CK_ROOT, 88.8 ps CK_D2, 23.5 ps CK_D4, 8.3 ps HCLK
+     - port-1250-2, top-1250-4
+   * - clock arrival skew of cross-ratio flop pairs (hand-off report)
+     - 80 ps within a level, 100 ps across
+     - 17.3 ps within, 84.7 ps across
+     - top-1250-4
+   * - macro lead on the partitions' CK_D2 flops
+     - about 60 ps (own check 40 to 80 ps)
+     - 71.7 ps at SS
+     - top-1250-4
+   * - hold buffers
+     - under 10% of cell area
+     - partition 3.24%, top 7.20%
+     - port-1250-2, top-1250-4
+   * - SLVT share of cells
+     - at most 32%
+     - partition 1.56%, top 3.00%, die 1.85%
+     - port-1250-2, top-1250-4
+   * - partition utilization
+     - 58%
+     - 57.8% routed, 55.6% placed
+     - port-1250-2
+   * - partition outline, die (limits' goals)
+     - 6,400 um2, 50,500 um2
+     - 6,386 um2 and 49,964 um2, those of 1.1
+     - port-1250-2, top-1250-4
+   * - top channels
+     - at most 12 um
+     - 11.664 um between partitions, 11.816 um between macro groups, 9.18 um below the macro row
+     - top-1250-4
+   * - static IR drop
+     - 3% per rail (1% partition, 2% top)
+     - partition 0.33% VDD, 0.29% VSS; top 1.68% VDD, 1.75% VSS; summed 2.02% and 2.04%
+     - port-1250-2, top-1250-4
+   * - die cells, without taps
+     - about 104,000 placed
+     - 108,803 placed (4 x 21,939 + 21,047), 117,235 routed
+     - port-1250-2, top-1250-4
+   * - workload power, the top with its partitions and macros
+     - none
+     - 148.5 mW (138.9 mW for 1.1 at 1.125 GHz), an estimate
+     - top-1250-4
+
+32-flit derivative
+------------------
+
+The 32-flit derivative (``cpb-d32``) doubles each port's buffer to 32 flits in eight macros, two banks of four, so that full rate holds over the far round trip of 220 ns that the requirements name. Its function is otherwise that of release 1.1 (Specification, Derivative with 32-flit buffers). Its levels are ``cpb_port_d32`` and ``cpb_top_d32``, with their own configurations, locked limits, constraints and build folders, a patch of the 1.1 RTL and testbench in ``d32/`` (the depth a parameter of the package), and a die of 322.6 x 199.3 um with two macro rows.
+
+Both levels end SIGNOFF PASS and every own check passes on their layouts (record d32, figures from the sign-off runs of port-d32-2 and top-d32-3 on commit 48cb72e). Its RTL, testbench and layout scripts have not changed since that commit. Full rate holds at 220 ns with all channels and with one (16.00 cycles a flit), and up to 408.8 ns and 366.2 ns. Its RTL is frozen. It is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
+
+The derivative keeps every limit of release 1.1 except those that its locked limits change. The static drop is shared as 0.75% in the partition and 2.25% at the top, and two goals hold full rate at a far round trip of 248 CK_ROOT cycles (220 ns). Goals on die area (6,800 um2 for the partition, 64,900 um2 for the die) were added to its limits after its sign-off runs, so the goals check of those runs did not judge them. Figures are those of runs port-d32-2 and top-d32-3, and record d32 sets them beside those of 1.1. The layout of its top is ``runs/cpb_top_routed_d32.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - CK_ROOT period, every mode and corner
+     - 0.8888 ns
+     - partition setup +76.9 ps, hold +7.7 ps; top setup +88.6 ps, hold +12.1 ps
+     - port-d32-2, top-d32-3
+   * - timing across both levels, flat (own check)
+     - slack at least 0
+     - worst setup +61.0 ps (CK_ROOT, a die output), hold +9.6 ps func and shift at FF
+     - top-d32-3
+   * - throughput per port, all four ports
+     - one flit per 16 CK_ROOT cycles
+     - 16.00 cycles per flit
+     - top-d32-3
+   * - full rate over a far round trip of 220 ns (248 cycles), all channels and one channel
+     - 16 cycles per flit
+     - 16.00 and 16.00; full rate up to 460 cycles (408.8 ns) and 412 cycles (366.2 ns)
+     - top-d32-3
+   * - far ack to die credit, outside retry
+     - 11 CK_ROOT cycles
+     - 3 cycles
+     - top-d32-3
+   * - insertion from the die pin, flat
+     - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
+     - 399.5, 403.1 and 405.5 ps
+     - top-d32-3
+   * - CK_ROOT trunk to the partition pins
+     - 165 ps (the derivative's plan)
+     - 125.3 to 141.3 ps
+     - top-d32-3
+   * - skew per domain within a level, across the hierarchy
+     - 80 ps, 100 ps
+     - partition 9.2 ps, top 67.5 ps (CK_D2); flat 49.6 ps CK_ROOT, 75.3 ps CK_D2, 22.4 ps CK_D4, 9.7 ps HCLK
+     - port-d32-2, top-d32-3
+   * - clock arrival skew of cross-ratio flop pairs
+     - 80 ps within a level, 100 ps across
+     - 14.7 ps within, 72.1 ps across
+     - top-d32-3
+   * - macro lead on the partitions' CK_D2 flops
+     - 40 to 80 ps (own check)
+     - 47.5 ps at SS; bank-select registers 4.0 ps from the partitions' flops
+     - top-d32-3
+   * - hold buffers
+     - under 10% of cell area
+     - partition 3.68%, top 6.09%
+     - port-d32-2, top-d32-3
+   * - SLVT share of cells
+     - at most 32%
+     - partition 0.27%, top 7.13%, die 1.88%
+     - port-d32-2, top-d32-3
+   * - partition utilization
+     - 58%
+     - 58.4% routed, 56.3% placed
+     - port-d32-2
+   * - partition outline, die
+     - 58% routed; about 1.6:1
+     - 64.26 x 105.03 um (6,749 um2); 322.596 x 199.26 um (64,280 um2), 1.62:1
+     - port-d32-2, top-d32-3
+   * - top channels
+     - at most 12 um
+     - 11.772 um between partitions, 11.768 um between macro groups, 10.808 um between pairs, 9.45 um below the macro rows
+     - top-d32-3
+   * - static IR drop, bumps centred on the die
+     - 3% per rail (0.75% partition, 2.25% top)
+     - partition 0.25% VDD, 0.24% VSS; top 1.87% VDD, 1.82% VSS; summed 2.12% and 2.06%
+     - port-d32-2, top-d32-3
+   * - die cells routed, with taps and fill
+     - none
+     - 132,599 (4 x 25,363 + 31,147)
+     - port-d32-2, top-d32-3
+   * - workload power, the top with its partitions and macros
+     - none
+     - 239.9 mW (138.9 mW for 1.1), an estimate
+     - top-d32-3
+
+Known weaknesses
+----------------
+
+* Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative meets 220 ns, but it is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
+* The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, Hand-off views). The DRC deck checked one draw of its windows. CI does not prove its placed partition equal to its RTL, which ``make d32-equivalence`` does.
+* The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate and their cells in the GDS are empty.
+* The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
+* Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.
+* The thinnest margins are hold at FF: +7.8 ps at ``lt_out[53]`` in the flat timing of scan shift (+9.8 ps in 1.0, see run eco1-top), +9.2 ps in the partition's sign-off, +9.7 ps in flat functional timing and +10.3 ps in the 1.1 top's sign-off. The worst cross-ratio pair, a macro against a partition's CK_D4 flop, has 92.5 ps of skew against 100 ps, and ``u_port3``'s trunk ends 11 ps after the others because the finest delay cell adds 16 to 21 ps there (run route-top-4).
+* The change of release 1.1 moved the wires of 998 signal nets of 1.0 beside it, which the router needed to make way. No clock or pass-through wire changed (run eco1-top).
+* The change's cells were found by simulating the 1.0 and the patched netlists from random values, and only the equivalence proof of the finished 1.1 top shows that the copy is complete. It passes, and it was seen to fail on a netlist with one gate of the change altered.
+* The written constraints of the 1.1 hand-off set name one reference register for both corners. Read one corner a session, they move port slack by up to 34.7 ps against the source constraints, 17.5 ps of it optimistic on a hold check with 48 ps of slack (Own checks).
+* The thinnest margins of the 1,250 MHz grade are in the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, then the partition's hold at +5.2 ps in scan shift at FF and the pass-through inputs at +17.6 ps of setup, whose 420 ps budget takes over half the period (run grade-1250). The grade's top needed a second repair round of both modes, because each mode's repair sees only its own constraints.
+* The project's own flat sessions and the sign-off command choose the register that a port budget counts from among different registers. The flat sessions choose among those of both levels, and sign-off among the top's own. The die groups' margins rest on the flat figures, which hold for the chip, and the two forms can differ by over 50 ps on one port (Own checks, Reference registers of the port budgets). The grade's thinnest die-input setup reads +2.1 ps flat and +14.9 ps with sign-off's register, and its thinnest shift hold at ``lt_out[122]`` +4.2 ps against +57.5 ps. The written constraints of the hand-off sets refer to a register of the top, so a chiplet that reads them flat gets sign-off's form (Integration, Hand-off views).
+* ``hresetn`` clears ``CFG_REJECTED`` but leaves every port on the configuration that it fetched last. After an ``hresetn`` that falls during or after a fetch that rejected a port, ``STATUS`` shows no rejection, and software cannot tell whether that port runs on the regions and credits that it wrote or on the reset configuration that the check put in their place until the next ``rst_n``. Software that must know reads ``CFG_REJECTED`` once ``CFG_LOADED`` reads 1 after each ``rst_n`` and before any ``hresetn`` (Interface, Registers).
+* Mutant draws with other seeds leave survivors on the patched top: 27 of 30 with seed 2 and 28 of 30 with seed 3 (default draw 30 of 30). The test clock input of the bus clock mux is now caught by a scan mode case, and the first stage of a phase synchronizer and the ``PHASE_ERROR`` clear decode are proved to change no output (``make mutant-proofs``). Four remain, the hold path of ``cfg_seen_q`` and ``init_vc_q`` after the initial credits, whose proofs ended undecided, a counter's lower-half compare that only 65,536 flits reach, and the reset value of ``addr_q``, which shows only before the first transfer after ``hresetn`` (Testbench).
+* The ``registers`` run takes 36.2 us of its 40 us watchdog, so a further case there needs time saved elsewhere. The bench's clock rounds its half period to 1 ps, so the default CK_ROOT period runs at 0.888 ns (Testbench).
+* Ten status nets of ``u_port0`` detour on M7 by up to 3.7 times their pin distance, at no cost in timing (run route-top-4).
+* The sign-off command's DRC deck checks a draw of 10 um windows. Counted over every draw of the released layouts, 68 of the 1.1 partition's 72 windows and 210 of the 1.1 top's 522 have been checked at least once, and 69 of 72 and 198 of 522 on the 1,250 MHz grade (run drc-windows). No draw found a violation, but no layout has had every window checked, and the tops less than half.
+* Four of the simultaneous requests of the interface (Interface, Simultaneous requests) have no testbench case, and their outcomes were read from the RTL. Three cannot be caused at the ports, and the fourth is the counter wrap above (Testbench).
+* The protocol models do not cover the slot ownership check, which acts before any flit moves (Protocol models). They were run again unchanged for release 1.1 (run model-2).
