@@ -201,9 +201,320 @@ The source constraints take the mean clock arrival at the port registers from an
 
 The 1,250 MHz grade has the outline, pins, supply pins and macro placement of release 1.1, so its LEF views take the place of those of 1.1 unchanged in the chiplet's floorplan, while its Liberty views carry the arcs of the grade's own layout. Its source constraints (``cpb_port_1250.*.sdc``, ``cpb_top_1250.*.sdc``) give CK_ROOT a period of 0.8 ns and bound the HCLK crossings and ``hresetn`` to 0.8 ns, and keep every port delay of 1.1. The hand-off set of the grade (``make handoff-1250``, in ``build/handoff_1250/``) carries its written constraints per corner. Each level has one file for each mode and corner (``cpb_port.func.slow.sdc`` to ``cpb_port.shift.fast.sdc`` and the same six for ``cpb_top``, at the slow, typical and fast corners), written from a session that loaded that corner alone. In each file the port delays name the register that lies nearest the mean arrival at that corner, as the source constraints choose it there. Read in a session of its own corner, each file gives the slack of the source files at every clock and port to within 0.01 ps, and it must not be read at another corner.
 
-The 32-flit derivative is a block of its own, ``cpb_top_d32`` of 322.596 x 199.26 um, with the ports, pin edges, clocks, resets, port budgets and supply pins of ``cpb_top``. Its static drop is analysed for bumps 43.2 um apart as well, but with the map centred on its die, so that the first row and column lie 13.23 um and 10.10 um in from its south-west corner, at the points listed in ``signoff/cpb_top_d32.toml``. Bumps placed as for ``cpb_top``, from half a pitch in, leave the east end of its second macro row 42 um beyond the last column, where VSS dropped 2.60% against the top's 2.25% (doc/design_review.rst, D10). Its partition ``cpb_port_d32`` (64.26 x 105.03 um) and its top are new layouts, so its views do not take the place of those of 1.1. Its hand-off set (``make handoff-d32``, in ``build/handoff_d32/``) has the files of the grade's set, named after ``cpb_port_d32`` and ``cpb_top_d32``, with the written constraints one file for each level, mode and corner. Software tells the two apart by ``PARAMS`` (doc/interface.rst, 32-flit derivative). The derivative is not a release.
+The written constraints refer each port delay to a register of the top, the one nearest the mean clock arrival at the top's own registers in the layout tool's session of that corner. A chiplet that reads them flat, with the partitions' netlists in place of their views, gets port slack as the sign-off command reads it, not as the flat check of the project's own checks reads it with a register chosen from both levels, and the two can differ by more than 50 ps (Own checks, Reference registers of the port budgets). The sign-off command's own timer may also choose another register near the mean than the layout tool does: for ``die3_flit_data[31]`` of the grade, in functional mode at the slow corner, it chose ``u_lt_pipe.south_q[271]``, where the written file names ``u_cfg_cdc.cfg_q[166]``.
 
-The written constraints refer each port delay to a register of the top, the one nearest the mean clock arrival at the top's own registers in the layout tool's session of that corner. A chiplet that reads them flat, with the partitions' netlists in place of their views, gets port slack as the sign-off command reads it, not as the flat check of the project's own checks reads it with a register chosen from both levels, and the two can differ by more than 50 ps (doc/own_checks.rst, Reference registers of the port budgets). The sign-off command's own timer may also choose another register near the mean than the layout tool does: for ``die3_flit_data[31]`` of the grade, in functional mode at the slow corner, it chose ``u_lt_pipe.south_q[271]``, where the written file names ``u_cfg_cdc.cfg_q[166]``.
+32-flit derivative
+------------------
+
+The derivative ``cpb_top_d32`` doubles the buffer of each port to 32 flits, held in two banks of four ``fakeregfile_128x64`` macros, so that full rate holds up to a far round trip of 460 CK_ROOT cycles (408.8 ns) with all channels in use, against 204 cycles in release 1.1 (Specification, Derivative with 32-flit buffers). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32``. Its function, clocks, resets, port names, port budgets, scan ports and supply layers are those of release 1.1, and the sections above apply to it except where this section says otherwise. The outline and nearly every pin position are new, so the derivative does not drop into 1.1's place in a chiplet floorplan. The derivative is not a release.
+
+Its hand-off set is gathered by ``make handoff-d32`` in ``build/handoff_d32/``. It holds the same views as the set of release 1.1, named after ``cpb_port_d32`` and ``cpb_top_d32``, with the written constraints in one file for each level, mode and corner. The comparisons below were made on the two sets as gathered (``build/handoff/`` and ``build/handoff_d32/``), after both had been checked against their ``SHA256SUMS``, and on the sign-off configurations of the two tops. Nothing was rebuilt. LEF pins were compared by name. The edge of a pin is the outline edge that its shape touches, and its position is the centre of the shape along that edge, from the south-west corner. GDS structures were compared by name and by a hash of their records with the dates left out, and the standard cells also by their geometry against the kit's GDS. Library, cell, module and design names were read from the Liberty, Verilog and SPEF files.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+.. list-table:: Outline of the two builds (LEF SIZE and the top's layout)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - derivative
+   * - block
+     - 281.232 x 177.66 um
+     - 322.596 x 199.26 um
+   * - partition
+     - 54 x 118.26 um
+     - 64.26 x 105.03 um
+   * - partition origin in the block, port N
+     - x = 24.192 + 65.664 N, y = 6.48 um
+     - x = 24.192 + 76.032 N, y = 6.48 um
+   * - buffer macros
+     - 16
+     - 32
+   * - signal pins
+     - 3,640
+     - 3,640
+   * - supply pins, M9 straps 2 um wide on a 6 um pitch
+     - VDD 46, VSS 47
+     - VDD 53, VSS 53
+
+Both blocks have the same 3,640 signal pins, with the same names, directions and edges. No pin is new or gone. The pins were placed afresh for the new outline, so 3,424 of them moved, and 622 of these changed layer between M4 and M6 on the west edge or between M5 and M7 on the north and south edges, with the same shapes. The 216 pins that kept their place are the die and far pins of port 0, ``scan_en``, ``scan_in`` bits 0, 8, 16, 24 and 35, and ``pcs1_tx_data[43]``. The supply straps keep their offsets from the west edge and extend over the wider block.
+
+.. list-table:: Pin positions along each edge, in um from the south-west corner
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - count
+     - release 1.1
+     - derivative
+     - move
+   * - ``dieN_*``, ``farN_*``
+     - north, south
+     - 209 a port
+     - 20.304 to 28.112 + 65.664 N
+     - 20.304 to 28.112 + 76.032 N
+     - +10.368 N, alike for all bits
+   * - ``pcsN_tx_*``
+     - south
+     - 514 a port
+     - 30.780 to 77.628 + 65.664 N
+     - 30.780 to 86.460 + 76.032 N
+     - -44.2 to +81.4, bit by bit
+   * - ``lt_in``
+     - north
+     - 288
+     - 78.492 to 215.292
+     - 88.656 to 246.396
+     - +7.4 to +35.0
+   * - ``lt_out``
+     - south
+     - 288
+     - 79.740 to 217.788
+     - 90.012 to 248.656
+     - +7.1 to +35.3
+   * - ``ck_root``
+     - west
+     - 1
+     - 66.108
+     - 59.484
+     - -6.6
+   * - ``rst_n``, ``hclk``, ``hresetn``
+     - west
+     - 3
+     - 127.164, 127.312, 131.676
+     - 111.824, 113.232, 119.484
+     - -15.3, -14.1, -12.2
+   * - ``tck``, ``scan_mode``
+     - west
+     - 2
+     - 92.604, 100.944
+     - 80.976, 87.420
+     - -11.6, -13.5
+   * - ``scan_in``, ``scan_out`` (``scan_en`` unmoved at 6.992)
+     - west
+     - 72
+     - 1.104 to 173.264
+     - 1.104 to 102.300
+     - -172.0 to +15.9
+   * - ``ahb_*`` read or driven by the block
+     - west
+     - 62
+     - 83.004 to 156.444
+     - 93.180 to 135.228
+     - -41.6 to +25.9
+   * - ``ahb_hwdata[12]``
+     - west
+     - 1
+     - 175.932
+     - 115.408
+     - -60.5
+   * - ``ahb_hwdata[31:13]``
+     - west
+     - 19
+     - 173.340 to 175.836
+     - 1.308 to 2.268
+     - -173.6 to -172.0
+   * - ``ahb_haddr[1:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hsize[0]``, ``ahb_htrans[0]``
+     - west
+     - 11
+     - 175.952 to 176.508
+     - 197.200 to 198.108
+     - +21.2 to +21.6
+
+The partitions stand 76.032 um apart instead of 65.664 um, which moves the die and far pins of port N east by 10.368 N um. The inputs that the block does not read were put in the corners of the west edge, and ``ahb_hwdata[31:13]`` now lies in the south-west corner instead of the north-west. ``ahb_hwdata[12]`` is stored by the derivative and joins the other register pins.
+
+The chiplet sees the partitions only inside the block's GDS, netlist and parasitics, and in flat timing. ``cpb_port_d32`` has the 1,482 pins of ``cpb_port`` and 11 more: ``buf_wr_addr[7]`` and ``buf_rd_addr[7]`` on the north edge, and ``cfg_credit_init[5]``, ``cfg_region_base[19:16]`` and ``cfg_region_size[19:16]`` on the east edge. No pin changed direction, edge or layer, and all but 9 moved with the new outline, by up to 60.4 um (``pcs_tx_data``). The region buses pack 5 bits a channel instead of 4, so a pin of the same name carries a different bit of the configuration in the two partitions.
+
+Supply bumps and static drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both blocks are analysed with supply bumps 20 um wide on a square grid of 43.2 um, VDD and VSS alternating, with VDD at the bump nearest the south-west corner (where column + row is even). Each bump feeds the M9 straps of its supply that lie under it, at the points listed in ``signoff/cpb_top.toml`` and ``signoff/cpb_top_d32.toml``. The derivative's grid is centred on its outline (``BUMP_MAP_CENTRED`` in ``flow/d32/d32.mk``), so its first column and row lie at (W - 43.2 x floor(W / 43.2)) / 2 from the west and south edges, where W is the width or the height of the block.
+
+.. list-table:: Supply bumps assumed by the static drop analysis
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - derivative
+   * - pitch
+     - 43.2 um
+     - 43.2 um
+   * - first column, first row (bump centre from the south-west corner)
+     - 21.6 um, 21.6 um (half a pitch)
+     - 10.098 um, 13.23 um (centred)
+   * - columns x rows
+     - 7 x 4
+     - 8 x 5
+   * - bumps, VDD and VSS
+     - 14 and 14
+     - 20 and 20
+   * - feed points on M9, VDD and VSS
+     - 46 and 42
+     - 62 and 65
+
+The chiplet's bumps over the derivative must lie at these centres relative to the block's origin. A map laid out as for 1.1, from half a pitch in, leaves the east end of bank 1's macro row 42 um beyond the last column, where VSS dropped 2.60% against the top's share of 2.25% (Design review, D10). Bumps farther apart or elsewhere must be analysed again.
+
+The 32 macros draw 96 mW at 3 mW each, twice as much as in 1.1, so the top takes a larger share of the 3% limit per rail than in 1.1, and the partition a smaller one.
+
+.. list-table:: Static IR drop from the bump points, runs port-d32-2 and top-d32-3
+   :header-rows: 1
+
+   * - rail
+     - partition (share 0.75%)
+     - top (share 2.25%)
+     - sum (limit 3%)
+     - left above the bumps
+   * - VDD
+     - 0.25%
+     - 1.87%
+     - 2.12%
+     - 0.88%
+   * - VSS
+     - 0.24%
+     - 1.82%
+     - 2.06%
+     - 0.94%
+
+In release 1.1 the shares are 1% and 2%, and 1.16% of VDD and 1.10% of VSS are left above the bumps. The worst VSS point of the derivative is at ``u_buffer3.g_bank[1].u_sram0.u_macro``, and the worst VDD point at a clock buffer of the top.
+
+Registers
+^^^^^^^^^
+
+The derivative keeps the register map, the 12-bit AHB address, ``ID`` and the access rules of release 1.1, and the programming sequence above applies unchanged. Only the fields that count slots are wider (Interface, 32-flit derivative). The values below are for ``NUM_VC`` = 4, as built.
+
+.. list-table:: Registers that differ for software
+   :header-rows: 1
+
+   * - register
+     - release 1.1
+     - derivative
+   * - ``PARAMS`` (0x008)
+     - 0x00001004, slots per port in [12:8]
+     - 0x00002004, slots per port in [13:8]
+   * - ``REGION_c`` (0x100 x (p+1) + 4 x c)
+     - ``BASE`` [3:0], ``SIZE`` [11:8], reset ``BASE`` = c, ``SIZE`` = 1
+     - ``BASE`` [4:0], ``SIZE`` [12:8], same reset
+   * - ``CREDIT_INIT`` (0x100 x (p+1) + 0x20)
+     - [4:0], reset 12
+     - [5:0], reset 28
+   * - write data stored
+     - bits 11:0
+     - bits 12:0
+
+Software tells the builds apart by ``PARAMS``, because ``ID`` is the same. A driver written for 1.1 needs three changes on the derivative:
+
+* Read the slot count from ``PARAMS[13:8]``. A mask of [12:8] reads 0 on the derivative, since 32 sets bit 13.
+* Write ``BASE`` and ``SIZE`` as 5-bit fields to place regions in slots 16 to 31.
+* Leave ``CREDIT_INIT`` at its reset value or set it for 32 slots. The 1.1 value of 12 limits each port to 16 slots and to the round trip of 1.1 (181.3 ns).
+
+Register values written for 1.1 are valid on the derivative and name the same slots. A rejected port takes the reset regions and 28 shared credits.
+
+Scan chains
+^^^^^^^^^^^
+
+The derivative has the 36 chains of release 1.1 on the same pins, with more flops in each, so the lengths and polarities change.
+
+.. list-table:: Scan chains of the derivative, placed layout
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - output
+   * - 0 to 7 of each partition
+     - 555
+     - inverted
+   * - 32 and 34, in the top
+     - 642
+     - true
+   * - 33 and 35, in the top
+     - 643
+     - inverted
+
+They were found by shifting a sequence through each chain of the final netlists of both levels (own checks on run top-d32-3).
+
+Timing views and constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Files of the block that replace those of release 1.1
+   :header-rows: 1
+
+   * - view
+     - release 1.1, ``build/handoff/cpb_top/``
+     - derivative, ``build/handoff_d32/cpb_top_d32/``
+   * - abstract
+     - ``cpb_top.lef``, macro ``cpb_top``
+     - ``cpb_top_d32.lef``, macro ``cpb_top_d32``
+   * - timing views
+     - ``cpb_top_<corner>.lib``, library ``cpb_top_<corner>``, cell ``cpb_top``
+     - ``cpb_top_d32_<corner>.lib``, library ``cpb_top_d32_<corner>``, cell ``cpb_top_d32``
+   * - written constraints
+     - ``cpb_top.func.sdc``, ``cpb_top.shift.sdc``, each for the slow and fast corner in one session
+     - ``cpb_top_d32.<mode>.<corner>.sdc``, six files, each for its own corner alone
+   * - source constraints
+     - ``constraints/cpb_top.func.sdc``, ``cpb_top.shift.sdc``, ``cpb_common.sdc``
+     - ``constraints/cpb_top_d32.func.sdc``, ``cpb_top_d32.shift.sdc``, ``cpb_common.sdc``, with the same text as 1.1's
+   * - netlist, parasitics
+     - ``cpb_top.v``, ``cpb_top.spef``
+     - ``cpb_top_d32.v``, ``cpb_top_d32.spef``
+   * - layout
+     - ``cpb_top.gds``
+     - ``cpb_top_d32.gds``
+
+In the file names ``<corner>`` is slow, typical or fast, and ``<mode>`` is func or shift. The partition's files follow the same pattern in ``cpb_port_d32/`` and are needed only to time the block flat. Its source constraints differ from 1.1's only in the input delay of ``buf_rd_data``, which is 500 ps after CK_D2 instead of 400 ps because the read passes the bank mux. Each written file is read only in a session of its own corner, as for the 1,250 MHz grade. The project's own checks found each within 0.05 ps of the source constraints at every clock and port (``handoff_sdc``, 120 figures). The comment at the head of each written file of the top names the partition's views by their build names (``cpb_port_slow.lib``), and no command in the files uses them. The macros are instances ``u_bufferP.g_bank[B].u_sramK.u_macro`` instead of ``u_bufferP.u_sramK.u_macro``, which matters to any chiplet script that names them.
+
+In the routed derivative the latest CK_ROOT, CK_D2 and CK_D4 registers are clocked 399.5 ps, 403.1 ps and 405.5 ps after ``ck_root`` at the slow corner, and the macros lead the partitions' CK_D2 registers by 47.5 ps (run top-d32-3). ``cross_ratio_skew.tsv`` covers 120,144 flop pairs. The largest skew across the hierarchy is 72.1 ps and within a level 14.7 ps, at the slow corner.
+
+Both builds in one library
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Names in the two hand-off sets
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+     - derivative
+     - shared names
+   * - LEF macros
+     - ``cpb_top``, ``cpb_port``
+     - ``cpb_top_d32``, ``cpb_port_d32``
+     - none
+   * - Liberty libraries and cells
+     - ``cpb_top_<corner>``, ``cpb_port_<corner>``, cells ``cpb_top``, ``cpb_port``
+     - ``cpb_top_d32_<corner>``, ``cpb_port_d32_<corner>``, cells ``cpb_top_d32``, ``cpb_port_d32``
+     - none
+   * - modules defined in the netlists
+     - ``cpb_top``, ``cpb_port``
+     - ``cpb_top_d32``, ``cpb_port_d32``
+     - none, and both instantiate ``fakeregfile_128x64`` and the kit's standard cells
+   * - SPEF designs
+     - ``cpb_top``, ``cpb_port``
+     - ``cpb_top_d32``, ``cpb_port_d32``
+     - none
+   * - GDS cells of the levels
+     - ``cpb_top``, ``cpb_port``
+     - ``cpb_top_d32``, ``cpb_port_d32``
+     - none
+   * - GDS via cells of the top
+     - 24, named ``cpb_top_*``
+     - 23, named ``cpb_top_d32_*``
+     - none
+   * - GDS via cells of the partition
+     - 8
+     - 8
+     - 7, identical (``VIA12``, ``VIA23``, ``VIA34``, ``VIA45``, ``VIA23_1_3_36_36``, ``VIA34_1_2_58_52``, ``VIA45_1_2_58_58``)
+   * - GDS standard cells
+     - 256
+     - 279
+     - 226, identical
+   * - ``fakeregfile_128x64``
+     - referenced by 16 instances, not defined
+     - referenced by 32 instances, not defined
+     - the name only
+
+The two builds can therefore stand in one library and one GDS merge without renaming. Every name that they share has identical content, so a merge can keep either copy. The standard cells named with a ``$1`` suffix are duplicates of the cells without it, and the partition's cell inside the block refers to them. They and the other standard cells of both sets, in the blocks' and the partitions' GDS, have the geometry of the kit's GDS. Neither set defines ``fakeregfile_128x64``, because the platform has no layout of the macro, so the chiplet's merge must supply one definition, which serves both builds.
+
+A later build of either set could change a cell under a shared name. The partition's via cells are the likely case, because their names carry no design name. The chiplet must compare shared names by content before each merge, and rename the cells of one build (with a prefix, for example) wherever they differ, because a merge that keeps one definition per name gives the other block the wrong layout without a message. DRC and LVS of the merged layout must then be run again. No merge of the two blocks into one layout, and no DRC or LVS of such a merge, was run.
 
 Known gaps
 ----------
