@@ -1129,7 +1129,40 @@
    endtask
  
    function automatic plan_t plan_step(int gap, int corrupt, int value = -1, bit again = 0, int align = ALIGN_ANY);
-@@ -2311,7 +3263,11 @@
+@@ -2252,8 +3204,11 @@
+   endfunction
+ 
+   // upper halves of the counters: LINK_ERRORS and REPLAYS pass 0x10000 on every port, and
+-  // FLITS_OUT passes it on port 0, which takes 65,536 flits at full rate
++  // FLITS_OUT passes it on port 0, which takes 65,536 flits at full rate, or on every port with
++  // +wrap_all_ports
+   task automatic test_counter_wrap();
++    bit all_ports;
++    all_ports = $test$plusargs("wrap_all_ports");
+     if (!$test$plusargs("timeout_us"))
+       timeout_us = int'($ceil(1.2e6 * period_ns / 1000.0));
+     power_up();
+@@ -2267,15 +3222,16 @@
+       for (int vc = 0; vc < NUM_VC; vc++)
+         env[port].endless[vc] = 1;
+       env[port].rt = round_trip;
+-      env[port].traffic_on = port == 0;
++      env[port].traffic_on = port == 0 || all_ports;
+     end
+     wrap_words = 1;
+ 
+     while (!wrap_words_done())
+       wait_cycles(256);
+     read_counters();
+-    while (env[0].flits_out < WRAP_COUNT + 8)
+-      wait_cycles(256);
++    for (int port = 0; port < PORTS; port++)
++      while (env[port].traffic_on && env[port].flits_out < WRAP_COUNT + 8)
++        wait_cycles(256);
+     read_counters();
+ 
+     wrap_words = 0;
+@@ -2311,7 +3267,11 @@
        "die_errors": test_die_errors();
        "far_errors": test_far_errors();
        "backpressure": test_backpressure();

@@ -105,3 +105,13 @@ files = [
   "build/d32/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=random +seed=2", "+test=resets +seed=2 +rt=160"]
+
+# counter_wrap takes FLITS_OUT, LINK_ERRORS and REPLAYS past 0x10000 on every port (932 us), which
+# no design run reaches. Like the runs above it counts for coverage and mutants only.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/d32/tb/cpb_tb_pkg.sv",
+  "build/d32/tb/cpb_tb.sv"
+]
+plusargs = ["+test=counter_wrap +seed=1 +wrap_all_ports"]
