@@ -176,7 +176,7 @@ Hand-off views
      - ``cpb_top/``
    * - layout
      - ``cpb_port.gds``
-     - ``cpb_top.gds``, with the partition's layout inside and the buffer macros as empty cells
+     - ``cpb_top.gds``, with the partition's layout inside and the buffer macros referenced by name only
    * - abstract
      - ``cpb_port.lef``, M1 to M5 closed over the outline, supply pins on M5
      - ``cpb_top.lef``, every layer in use closed over the outline, supply pins on M9
@@ -520,6 +520,6 @@ Known gaps
 ----------
 
 * Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade.
-* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so their cells in ``cpb_top.gds`` are empty.
+* Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so ``cpb_top.gds`` places ``fakeregfile_128x64`` by name without defining it, and the chiplet's layout must supply that cell.
 * Capture in scan mode is not timed, and no test patterns exist.
 * The block does not check that the PCS's CK_D4 starts on E3.

@@ -323,8 +323,8 @@ Known weaknesses
 ----------------
 
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative meets 220 ns, but it is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
-* The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, Hand-off views). The DRC deck checked one draw of its windows. CI does not prove its placed partition equal to its RTL, which ``make d32-equivalence`` does.
-* The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate and their cells in the GDS are empty.
+* The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck checked one draw of its windows. CI does not prove its placed partition equal to its RTL, which ``make d32-equivalence`` does.
+* The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate, and the GDS places the macro cell by name without defining it.
 * The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
 * Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.
 * The thinnest margins are hold at FF: +7.8 ps at ``lt_out[53]`` in the flat timing of scan shift (+9.8 ps in 1.0, see run eco1-top), +9.2 ps in the partition's sign-off, +9.7 ps in flat functional timing and +10.3 ps in the 1.1 top's sign-off. The worst cross-ratio pair, a macro against a partition's CK_D4 flop, has 92.5 ps of skew against 100 ps, and ``u_port3``'s trunk ends 11 ps after the others because the finest delay cell adds 16 to 21 ps there (run route-top-4).
@@ -332,7 +332,7 @@ Known weaknesses
 * The change's cells were found by simulating the 1.0 and the patched netlists from random values, and only the equivalence proof of the finished 1.1 top shows that the copy is complete. It passes, and it was seen to fail on a netlist with one gate of the change altered.
 * The written constraints of the 1.1 hand-off set name one reference register for both corners. Read one corner a session, they move port slack by up to 34.7 ps against the source constraints, 17.5 ps of it optimistic on a hold check with 48 ps of slack (Own checks).
 * The thinnest margins of the 1,250 MHz grade are in the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, then the partition's hold at +5.2 ps in scan shift at FF and the pass-through inputs at +17.6 ps of setup, whose 420 ps budget takes over half the period (run grade-1250). The grade's top needed a second repair round of both modes, because each mode's repair sees only its own constraints.
-* The project's own flat sessions and the sign-off command choose the register that a port budget counts from among different registers. The flat sessions choose among those of both levels, and sign-off among the top's own. The die groups' margins rest on the flat figures, which hold for the chip, and the two forms can differ by over 50 ps on one port (Own checks, Reference registers of the port budgets). The grade's thinnest die-input setup reads +2.1 ps flat and +14.9 ps with sign-off's register, and its thinnest shift hold at ``lt_out[122]`` +4.2 ps against +57.5 ps. The written constraints of the hand-off sets refer to a register of the top, so a chiplet that reads them flat gets sign-off's form (Integration, Hand-off views).
+* The project's own flat sessions and the sign-off command choose the register that a port budget counts from among different registers. The flat sessions choose among those of both levels, and sign-off among the top's own. The die groups' margins rest on the flat figures, which hold for the chip, and the two forms can differ by over 50 ps on one port (Own checks, Reference registers of the port budgets). The grade's thinnest die-input setup reads +2.1 ps flat and +14.9 ps with sign-off's register, and its thinnest shift hold at ``lt_out[122]`` +4.2 ps against +57.5 ps. The written constraints of the hand-off sets refer to a register of the top, so a chiplet that reads them flat gets sign-off's form (Integration, 32-flit derivative).
 * ``hresetn`` clears ``CFG_REJECTED`` but leaves every port on the configuration that it fetched last. After an ``hresetn`` that falls during or after a fetch that rejected a port, ``STATUS`` shows no rejection, and software cannot tell whether that port runs on the regions and credits that it wrote or on the reset configuration that the check put in their place until the next ``rst_n``. Software that must know reads ``CFG_REJECTED`` once ``CFG_LOADED`` reads 1 after each ``rst_n`` and before any ``hresetn`` (Interface, Registers).
 * Mutant draws with other seeds leave survivors on the patched top: 27 of 30 with seed 2 and 28 of 30 with seed 3 (default draw 30 of 30). The test clock input of the bus clock mux is now caught by a scan mode case, and the first stage of a phase synchronizer and the ``PHASE_ERROR`` clear decode are proved to change no output (``make mutant-proofs``). Four remain, the hold path of ``cfg_seen_q`` and ``init_vc_q`` after the initial credits, whose proofs ended undecided, a counter's lower-half compare that only 65,536 flits reach, and the reset value of ``addr_q``, which shows only before the first transfer after ``hresetn`` (Testbench).
 * The ``registers`` run takes 36.2 us of its 40 us watchdog, so a further case there needs time saved elsewhere. The bench's clock rounds its half period to 1 ps, so the default CK_ROOT period runs at 0.888 ns (Testbench).
