@@ -370,5 +370,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 in each draw
      - n/a
      - windows checked at least once: 1.1 partition 68 of 72, 1.1 top 210 of 522, grade partition 69 of 72, grade top 198 of 522
+   * - `d32-power <d32-power.rst>`_
+     - workload power of top-d32-3 and eco1-top-4 split into parts and by group of the top's own cells, read from their sign-off runs, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as top-d32-3 and eco1-top-4
+     - top's own cells 9.59 mW against 6.83 mW. Of the 101.0 mW that the total grew, 98.0 mW are the 16 added macros, counted at 3 mW and again through their Liberty model. 797 of the top's 2,222 SLVT cells are on the read mux
 
 ``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2 and top-d32-3). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
