@@ -1,13 +1,14 @@
 #!/bin/bash
 # bash tools/mutant_proof.sh NAME RTL_DIR OUT_DIR, from the project root, with MUTANT_PROOF_LIBS and
-# MUTANT_PROOF_THREADS set by tools/mutant_proofs.mk. Exits 0 only on a proof of equivalence.
+# MUTANT_PROOF_THREADS set by tools/mutant_proofs.mk. Exits 0 only on a proof of equivalence, 1 on a
+# difference and 2 without an answer.
 set -euo pipefail
 
 name=$1
 rtl=$(realpath "$2")
 out=$3
 root=$(pwd)
-patch_file=$root/tests/cases/mutants/$name.patch
+patch_name=$name
 
 # unit of each proof
 port_logic="cpb_ingress cpb_write_gearbox cpb_allocator cpb_read_scheduler cpb_egress_gearbox cpb_credit_ledger"
@@ -18,6 +19,8 @@ resets="rst_n: 0, hresetn: 0"
 held="scan_en scan_mode"
 unset_registers=fixed
 wrappers=""
+engine=equivalence
+mutant_options=""
 case $name in
   phase_mismatch_low)
     boxes="$port_logic cpb_flit_buffer cpb_regs cpb_cfg_cdc cpb_lt_pipe" ;;
@@ -42,6 +45,20 @@ case $name in
     boxes="cpb_ingress cpb_write_gearbox cpb_read_scheduler cpb_egress_gearbox cpb_credit_ledger cpb_flit_buffer cpb_regs" ;;
   init_vc_flip)
     boxes="cpb_flit_buffer cpb_regs cpb_cfg_cdc cpb_lt_pipe" ;;
+  seen_hold_miter|seen_set_early_miter)
+    patch_name=${name%_miter}
+    engine=miter
+    boxes="cpb_ingress cpb_write_gearbox cpb_read_scheduler cpb_egress_gearbox cpb_credit_ledger cpb_flit_buffer cpb_regs cpb_lt_pipe"
+    clocks="ck_root hclk"
+    resets="rst_n hresetn" ;;
+  init_vc_flip_miter|init_vc_early_miter)
+    patch_name=${name%_miter}
+    engine=miter
+    top=cpb_port
+    mutant_options="-G MUTANT=1"
+    boxes="cpb_write_gearbox"
+    clocks="ck_root"
+    resets="rst_sync_n" ;;
   *)
     echo "mutant_proof: no proof named $name" >&2
     exit 2 ;;
@@ -52,7 +69,7 @@ rm -rf "$out"
 mkdir -p "$out/in" "$out/mutant"
 out=$(realpath "$out")
 cp "$rtl"/*.sv "$out/mutant/"
-patch -d "$out/mutant" -p1 --no-backup-if-mismatch -s < "$patch_file"
+patch -d "$out/mutant" -p1 --no-backup-if-mismatch -s < "$root/tests/cases/mutants/$patch_name.patch"
 
 files=$(python3 -c 'import json, os; print(" ".join(os.path.basename(f) for f in json.load(open("designs/cpb_top_eco1.json"))["files"]))')
 golden_files=""
@@ -66,6 +83,12 @@ for file in $files; do
 done
 golden_files="$golden_files $wrappers"
 mutant_files="$mutant_files $wrappers"
+
+if [ "$engine" = miter ]; then
+  MITER_RTL=$rtl MITER_TOP=$top MITER_BOXES=$boxes MITER_CLOCKS=$clocks MITER_RESETS=$resets MITER_HELD=$held \
+    MITER_MUTANT_OPTIONS=$mutant_options MITER_FILES="$golden_files" MITER_MUTANT_FILES="$mutant_files" \
+    exec bash "$root/tools/mutant_miter.sh" "$name" "$out"
+fi
 
 # golden: the patched RTL as the reference writer gives it
 box_options="--blackbox fakeregfile_128x64"
