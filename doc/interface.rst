@@ -268,7 +268,7 @@ Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT 
 Registers
 ---------
 
-The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Reads return the whole 32-bit register whatever ``ahb_hsize``. Writes with ``ahb_hsize`` below 2 (byte, halfword) are ignored. Addresses with no register read 0 and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used. A read in the data phase after a write to the same address returns the new value.
+The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Reads return the whole 32-bit register whatever ``ahb_hsize``. Writes with ``ahb_hsize`` below 2 (byte, halfword) are ignored. Addresses with no register read 0 and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used. A read in the data phase after a write to the same address returns the new value. ``ahb_hrdata`` is defined only in the data phase of a read that was taken, and its value at other times is undefined.
 
 .. list-table:: Register map (byte addresses; port ``p`` at 0x100 x (``p`` + 1))
    :header-rows: 1
