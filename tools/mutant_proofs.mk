@@ -1,7 +1,7 @@
 # Equivalence proofs of mutants of the patched top: each name in MUTANT_PROOFS is a patch in
 # tests/cases/mutants, applied to a copy of the patched RTL and compared with it from reset.
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
-MUTANT_PROOFS ?= phase_mismatch_low phase_error_low phase_sync3_stage1 phase_clear_decode addr_reset_read
+MUTANT_PROOFS ?= phase_mismatch_low phase_error_low phase_sync3_stage1 phase_clear_decode addr_reset_read seen_hold_miter
 
 .PHONY: mutant-proofs
 mutant-proofs: eco1-sources
