@@ -325,7 +325,7 @@ Known weaknesses
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative meets 220 ns, but it is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
 * The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck checked one draw of its windows. CI does not prove its placed partition equal to its RTL, which ``make d32-equivalence`` does.
 * The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate, and the GDS places the macro cell by name without defining it.
-* The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
+* The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and of the 1.1 and derivative tops, and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
 * Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.
 * The thinnest margins are hold at FF: +7.8 ps at ``lt_out[53]`` in the flat timing of scan shift (+9.8 ps in 1.0, see run eco1-top), +9.2 ps in the partition's sign-off, +9.7 ps in flat functional timing and +10.3 ps in the 1.1 top's sign-off. The worst cross-ratio pair, a macro against a partition's CK_D4 flop, has 92.5 ps of skew against 100 ps, and ``u_port3``'s trunk ends 11 ps after the others because the finest delay cell adds 16 to 21 ps there (run route-top-4).
 * The change of release 1.1 moved the wires of 998 signal nets of 1.0 beside it, which the router needed to make way. No clock or pass-through wire changed (run eco1-top).
@@ -334,7 +334,7 @@ Known weaknesses
 * The thinnest margins of the 1,250 MHz grade are in the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, then the partition's hold at +5.2 ps in scan shift at FF and the pass-through inputs at +17.6 ps of setup, whose 420 ps budget takes over half the period (run grade-1250). The grade's top needed a second repair round of both modes, because each mode's repair sees only its own constraints.
 * The project's own flat sessions and the sign-off command choose the register that a port budget counts from among different registers. The flat sessions choose among those of both levels, and sign-off among the top's own. The die groups' margins rest on the flat figures, which hold for the chip, and the two forms can differ by over 50 ps on one port (Own checks, Reference registers of the port budgets). The grade's thinnest die-input setup reads +2.1 ps flat and +14.9 ps with sign-off's register, and its thinnest shift hold at ``lt_out[122]`` +4.2 ps against +57.5 ps. The written constraints of the hand-off sets refer to a register of the top, so a chiplet that reads them flat gets sign-off's form (Integration, 32-flit derivative).
 * ``hresetn`` clears ``CFG_REJECTED`` but leaves every port on the configuration that it fetched last. After an ``hresetn`` that falls during or after a fetch that rejected a port, ``STATUS`` shows no rejection, and software cannot tell whether that port runs on the regions and credits that it wrote or on the reset configuration that the check put in their place until the next ``rst_n``. Software that must know reads ``CFG_REJECTED`` once ``CFG_LOADED`` reads 1 after each ``rst_n`` and before any ``hresetn`` (Interface, Registers).
-* Mutant draws with other seeds leave survivors on the patched top: 27 of 30 with seed 2 and 28 of 30 with seed 3 (default draw 30 of 30). The test clock input of the bus clock mux is now caught by a scan mode case, and the first stage of a phase synchronizer and the ``PHASE_ERROR`` clear decode are proved to change no output (``make mutant-proofs``). Four remain, the hold path of ``cfg_seen_q`` and ``init_vc_q`` after the initial credits, whose proofs ended undecided, a counter's lower-half compare that only 65,536 flits reach, and the reset value of ``addr_q``, which shows only before the first transfer after ``hresetn`` (Testbench).
+* Mutant draws with other seeds leave survivors on the patched top in the sign-off command's count: 27 of 30 with seed 2 and 29 of 30 with seed 3 (default draw 30 of 30). The test clock input of the bus clock mux is caught by a scan mode case, and a counter's lower-half compare on port 3 by ``counter_wrap`` on every port, now an extra bench of the 1.1 and derivative tops. ``make mutant-proofs`` proves that the first stage of a phase synchronizer, the ``PHASE_ERROR`` clear decode and the hold path of ``cfg_seen_q`` change no output, the last from an all-zero power-up state only, and that the reset value of ``addr_q`` changes ``ahb_hrdata`` only outside read data phases, where the interface leaves it undefined. One remains undecided, ``init_vc_q`` inverted after the initial credits, which six proof attempts did not settle (Testbench).
 * The ``registers`` run takes 36.2 us of its 40 us watchdog, so a further case there needs time saved elsewhere. The bench's clock rounds its half period to 1 ps, so the default CK_ROOT period runs at 0.888 ns (Testbench).
 * Ten status nets of ``u_port0`` detour on M7 by up to 3.7 times their pin distance, at no cost in timing (run route-top-4).
 * The sign-off command's DRC deck checks a draw of 10 um windows. Counted over every draw of the released layouts, 68 of the 1.1 partition's 72 windows and 210 of the 1.1 top's 522 have been checked at least once, and 69 of 72 and 198 of 522 on the 1,250 MHz grade (run drc-windows). No draw found a violation, but no layout has had every window checked, and the tops less than half.
