@@ -234,6 +234,15 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - as route-port-3, route-top-4, eco1-top-4, port-1250-2 and top-1250-4, byte for byte
      - SIGNOFF PASS for all five configurations with the lock check judged, all own checks pass on both layouts, the 1.1 hand-off set unchanged and the grade's of 34 files
+   * - `release-1.3 <release-1.3.rst>`_
+     - ``make signoff`` from a clean clone of commit e610404 with the locked limits beside it: releases 1.0 to 1.2 and both levels of the derivative rebuilt, seven sign-offs, the derivative partition's equivalence proof, own checks and hand-off of 1.1, the grade and the derivative
+     - +76.9 partition, +88.6 top of the derivative
+     - 0
+     - +7.7 partition, +12.1 top of the derivative
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - releases 1.0 to 1.2 byte for byte as a build of commit 8119398; derivative as port-d32-2 and top-d32-3
+     - SIGNOFF PASS for all seven configurations with the lock, record and goals checks passing (die-area goals of the derivative 6,749.2 and 64,280 um2), all own checks pass on three layouts, hand-off sets of 26, 34 and 34 files, the first two unchanged
    * - `grade-1250-retime <grade-1250-retime.rst>`_
      - the 1.1 layouts of route-port-3 and eco1-top-4 timed with the constraints of the 1,250 MHz grade, no new layout
      - +16.3 partition, -46.6 top (func SS)
@@ -362,14 +371,14 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - partition seeds 2 and 3 (36 of 72 windows each), top seed 2 (105 of 522 windows); with the draw of release-1.0 the windows overlap at random, and how many were checked at least once was not counted
    * - `drc-windows <drc-windows.rst>`_
-     - the sign-off command's DRC alone on the released layouts of 1.1 and of the grade, seeds 4 to 8, counted with the earlier draws of the same GDS
+     - the sign-off command's DRC alone on the released layouts of 1.1 and of the grade (seeds 4 to 8) and on the derivative's (seeds 1 to 4), counted with the earlier draws of the same GDS
      - n/a
      - n/a
      - n/a
      - n/a
      - 0 in each draw
      - n/a
-     - windows checked at least once: 1.1 partition 68 of 72, 1.1 top 210 of 522, grade partition 69 of 72, grade top 198 of 522
+     - windows checked at least once: 1.1 partition 68 of 72, 1.1 top 210 of 522, grade partition 69 of 72, grade top 198 of 522, derivative partition 72 of 77 and top 317 of 660 (seeds 0 to 4)
    * - `d32-power <d32-power.rst>`_
      - workload power of top-d32-3 and eco1-top-4 split into parts and by group of the top's own cells, read from their sign-off runs, no new layout
      - n/a
