@@ -206,7 +206,7 @@ The written constraints refer each port delay to a register of the top, the one 
 32-flit derivative
 ------------------
 
-The derivative ``cpb_top_d32`` doubles the buffer of each port to 32 flits, held in two banks of four ``fakeregfile_128x64`` macros, so that full rate holds up to a far round trip of 460 CK_ROOT cycles (408.8 ns) with all channels in use, against 204 cycles in release 1.1 (Specification, Derivative with 32-flit buffers). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32``. Its function, clocks, resets, port names, port budgets, scan ports and supply layers are those of release 1.1, and the sections above apply to it except where this section says otherwise. The outline and nearly every pin position are new, so the derivative does not drop into 1.1's place in a chiplet floorplan. The derivative is not a release.
+The derivative ``cpb_top_d32`` doubles the buffer of each port to 32 flits, held in two banks of four ``fakeregfile_128x64`` macros, so that full rate holds up to a far round trip of 460 CK_ROOT cycles (408.8 ns) with all channels in use, against 204 cycles in release 1.1 (Specification, Derivative with 32-flit buffers). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32``. Its function, clocks, resets, port names, port budgets, scan ports and supply layers are those of release 1.1, and the sections above apply to it except where this section says otherwise. The outline and nearly every pin position are new, so the derivative does not drop into 1.1's place in a chiplet floorplan. The derivative is release 1.3, whose clean-clone run gathered its hand-off set (run release-1.3, with the set's ``SHA256SUMS``).
 
 Its hand-off set is gathered by ``make handoff-d32`` in ``build/handoff_d32/``. It holds the same views as the set of release 1.1, named after ``cpb_port_d32`` and ``cpb_top_d32``, with the written constraints in one file for each level, mode and corner. The comparisons below were made on the two sets as gathered (``build/handoff/`` and ``build/handoff_d32/``), after both had been checked against their ``SHA256SUMS``, and on the sign-off configurations of the two tops. Nothing was rebuilt. LEF pins were compared by name. The edge of a pin is the outline edge that its shape touches, and its position is the centre of the shape along that edge, from the south-west corner. GDS structures were compared by name and by a hash of their records with the dates left out, and the standard cells also by their geometry against the kit's GDS. Library, cell, module and design names were read from the Liberty, Verilog and SPEF files.
 
@@ -519,7 +519,7 @@ A later build of either set could change a cell under a shared name. The partiti
 Known gaps
 ----------
 
-* Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade.
+* Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade. The 32-flit derivative of release 1.3 holds it to 408.8 ns (below).
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so ``cpb_top.gds`` places ``fakeregfile_128x64`` by name without defining it, and the chiplet's layout must supply that cell.
 * Capture in scan mode is not timed, and no test patterns exist.
 * The block does not check that the PCS's CK_D4 starts on E3.

@@ -229,14 +229,16 @@ Figures are those of runs port-1250-2 and top-1250-4, which run release-1.2 rebu
      - 148.5 mW (138.9 mW for 1.1 at 1.125 GHz), an estimate
      - top-1250-4
 
-32-flit derivative
-------------------
+Release 1.3
+-----------
+
+Release 1.3 is commit e610404 (run release-1.3). It adds the 32-flit derivative; releases 1.0 to 1.2 build byte for byte as before, and their hand-off sets are unchanged.
 
 The 32-flit derivative (``cpb-d32``) doubles each port's buffer to 32 flits in eight macros, two banks of four, so that full rate holds over the far round trip of 220 ns that the requirements name. Its function is otherwise that of release 1.1 (Specification, Derivative with 32-flit buffers). Its levels are ``cpb_port_d32`` and ``cpb_top_d32``, with their own configurations, locked limits, constraints and build folders, a patch of the 1.1 RTL and testbench in ``d32/`` (the depth a parameter of the package), and a die of 322.6 x 199.3 um with two macro rows.
 
-Both levels end SIGNOFF PASS and every own check passes on their layouts (record d32, figures from the sign-off runs of port-d32-2 and top-d32-3 on commit 48cb72e). Its RTL, testbench and layout scripts have not changed since that commit. Full rate holds at 220 ns with all channels and with one (16.00 cycles a flit), and up to 408.8 ns and 366.2 ns. Its RTL is frozen. It is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
+Both levels end SIGNOFF PASS and every own check passes on their layouts (record d32, figures from the sign-off runs of port-d32-2 and top-d32-3 on commit 48cb72e). Its RTL, testbench and layout scripts have not changed since that commit. Full rate holds at 220 ns with all channels and with one (16.00 cycles a flit), and up to 408.8 ns and 366.2 ns. Its RTL is frozen. It is release 1.3: run release-1.3 rebuilt it from a clean clone of commit e610404 beside releases 1.0 to 1.2, signed off both levels again with every figure as in port-d32-2 and top-d32-3, proved the placed partition equal to its RTL, and gathered its hand-off set of 34 files in ``build/handoff_d32/``.
 
-The derivative keeps every limit of release 1.1 except those that its locked limits change. The static drop is shared as 0.75% in the partition and 2.25% at the top, and two goals hold full rate at a far round trip of 248 CK_ROOT cycles (220 ns). Goals on die area (6,800 um2 for the partition, 64,900 um2 for the die) were added to its limits after its sign-off runs, so the goals check of those runs did not judge them. Figures are those of runs port-d32-2 and top-d32-3, and record d32 sets them beside those of 1.1. The layout of its top is ``runs/cpb_top_routed_d32.png``.
+The derivative keeps every limit of release 1.1 except those that its locked limits change. The static drop is shared as 0.75% in the partition and 2.25% at the top, and two goals hold full rate at a far round trip of 248 CK_ROOT cycles (220 ns). Goals on die area (6,800 um2 for the partition, 64,900 um2 for the die) were added to its limits after its sign-off runs, so the goals check of those runs did not judge them; the release run judged and passed them (6,749.2 and 64,280 um2). Figures are those of runs port-d32-2 and top-d32-3, and record d32 sets them beside those of 1.1. The layout of its top is ``runs/cpb_top_routed_d32.png``.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +324,8 @@ The derivative keeps every limit of release 1.1 except those that its locked lim
 Known weaknesses
 ----------------
 
-* Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative meets 220 ns, but it is not a release, because no release run has rebuilt it from a clean clone and its hand-off set was not gathered.
-* The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck checked one draw of its windows. CI does not prove its placed partition equal to its RTL, which ``make d32-equivalence`` does.
+* Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative of release 1.3 meets 220 ns.
+* The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck has checked 72 of its partition's 77 windows and 317 of its top's 660 at least once, over five draws (run drc-windows).
 * The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate, and the GDS places the macro cell by name without defining it.
 * The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and of the 1.1 and derivative tops, and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
 * Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.

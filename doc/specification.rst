@@ -1124,6 +1124,6 @@ The derivative's RTL, release 1.1's with ``d32/rtl.patch`` as of this pass, is f
 Open items
 ----------
 
-* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is not a release.
+* Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is release 1.3 (run release-1.3).
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.

@@ -309,3 +309,5 @@ Not run or not closed
 * The placed partition was proved equal to the derivative's RTL by ``make d32-equivalence`` (with ``scan_en`` held low), and the sign-off command's ``equiv`` check passed at both levels. CI does not run that proof for the derivative.
 * ``make handoff-d32`` was not run, because the derivative is not a release.
 * Figures through the macros are estimates, and their cells in the GDS are empty, as in 1.1.
+
+Three of these were closed after this record: seeds 1 to 4 of the DRC deck were drawn on both levels (run drc-windows, 72 of 77 and 317 of 660 windows checked at least once), CI runs ``make d32-equivalence`` in its derivative lane (README, Building and testing), and the derivative became release 1.3, whose run rebuilt it from a clean clone with every figure above unchanged and gathered its hand-off set (run release-1.3).
