@@ -125,28 +125,46 @@ include scripts/checks.mk
 model:
 	$(MAKE) -C model/murphi
 
-# continuous integration: reference model, bench and mutants of release 1.0 and of the patched top
-# of release 1.1, partition through placement with its equivalence proof, early sign-off of every
-# configuration, and the floorplan and scan rules; then the same for the 1,250 MHz grade, whose
-# bench is that of release 1.1, and for the 32-flit derivative, whose mutants of both levels run too
-test:
+# Continuous integration runs in five lanes side by side, each with its own output folders: the
+# benches, coverage and mutants of release 1.0, of the patched top of release 1.1 with the grade's
+# benches, and of the 32-flit derivative's top; and the flows through placement with their
+# equivalence proofs, early sign-off and floorplan rules, one lane for release 1.0 and the grade and
+# one for the derivative, which then runs the bench and mutants of the derivative's partition. The
+# patched sources are made first, because four lanes read them.
+CI_SIGNOFF_JOBS ?= 3
+CI_LANES := ci-bench-10 ci-bench-11 ci-bench-d32 ci-flow-10 ci-flow-d32
+.PHONY: $(CI_LANES) ci-sources
+
+test: ci-sources
+	$(MAKE) --no-print-directory -k -j 5 --output-sync=target $(CI_LANES) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+
+ci-sources:
 	python3 -m pytest -q tests/test_cpb_ref.py
+	$(MAKE) --no-print-directory -j1 eco1-sources d32-sources
+
+ci-bench-10:
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
-	$(MAKE) eco1-sources
-	signoff run signoff/cpb_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top-eco1.bench
 	signoff run signoff/cpb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port.bench
-	$(MAKE) place equivalence early
-	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
-	$(MAKE) check-fourstate
+
+ci-bench-11:
+	signoff run signoff/cpb_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top-eco1.bench
 	signoff run signoff/cpb_port_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_1250.bench
 	signoff run signoff/cpb_top_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_1250.bench
-	$(MAKE) grade-early grade-equivalence
-	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(GRADE_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_1250
-	$(MAKE) d32-sources
+
+ci-bench-d32:
 	signoff run signoff/cpb_top_d32.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_d32.bench
+
+ci-flow-10:
+	$(MAKE) --no-print-directory -j1 place equivalence early
+	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
+	$(MAKE) --no-print-directory -j1 check-fourstate
+	$(MAKE) --no-print-directory -j1 grade-early grade-equivalence
+	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(GRADE_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_1250
+
+ci-flow-d32:
+	$(MAKE) --no-print-directory -j1 d32-early d32-equivalence
+	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32 CHECK_PORT_MODULE=cpb_port_d32
 	signoff run signoff/cpb_port_d32.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32.bench
-	$(MAKE) d32-early
-	$(MAKE) check-floorplan-port CHECK_PORT_LAYOUT=$(D32_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32 CHECK_PORT_MODULE=cpb_port_d32
 
 ci: test
 
