@@ -60,10 +60,7 @@ Step times are taken from the times of the files that each step wrote last, coun
     SIGNOFF PASS cpb_port_d32: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS cpb_top_d32: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The equivalence proofs printed::
-
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, scan_mode=0; ...   (1.1 top, make eco1-equivalence)
-    Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...                 (derivative partition, make d32-equivalence)
+Both equivalence proofs ended equivalent with exit status 0: the 1.1 top against the patched RTL with ``scan_en`` and ``scan_mode`` held at 0 (``make eco1-equivalence``), and the placed derivative partition against its RTL with ``scan_en`` held at 0 (``make d32-equivalence``).
 
 Checks of the sign-off command
 ------------------------------
@@ -184,6 +181,29 @@ Hand-off set of the derivative
     d907c5411b223b034ac1b5e4bd7f4090639ecf091a008efa7f884ea16d977bf3  ./cross_ratio_skew.txt
 
 The GDS names the buffer macro's cell ``fakeregfile_128x64`` without defining it; the chiplet supplies its layout (Integration, Known gaps). The written constraints of the derivative's top begin with a comment that lists the Liberty files read when they were written, and it names the partition's view ``cpb_port_<corner>.lib``, its file name in the layout's build folder, where the hand-off set names it ``cpb_port_d32_<corner>.lib``. The comment has no effect, and it is left as it is.
+
+CI
+--
+
+After the release run, the CI target ``test`` was split into lanes that run side by side, and the proof that the placed derivative partition equals its RTL (``make d32-equivalence``) joined it. Each form was run once through ``.ci/run`` on a clean clone with an empty home folder (``env -i`` with only ``PATH``, ``HOME`` and ``CI`` set), one at a time on the same machine as the release run, and each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form of ``make test``
+     - time
+     - longest lane
+   * - serial, as on commit e610404, without the derivative partition's proof
+     - 1,447 s
+     - n/a
+   * - five lanes, the derivative's partition bench and mutants in the derivative's bench lane
+     - 1,025 s
+     - that lane, 1,024 s
+   * - five lanes, the derivative's partition bench and mutants after the derivative's flow (the committed form)
+     - 631 s
+     - the derivative top's bench, coverage and mutants, 630 s
+
+The lanes run the same commands with the same output folders as the serial form, each sign-off command with three jobs in place of eight, so every check of the serial form still runs; the lanes add ``make d32-equivalence``, which ended equivalent. The committed form printed 14 partial sign-off summaries (the bench group and the early group of each of the seven configurations), the three floorplan checks and the four-state check passed, and the three equivalence proofs of placed partitions were equivalent. The CI host may be slower than this machine; the serial form had taken 1,346 s and 1,236 s on an earlier one.
 
 What was not run
 ----------------
