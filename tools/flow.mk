@@ -69,9 +69,9 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 	@$(SIM_TOOL) --version
 
-# four-state simulation: $(call simulate,TOP,SOURCES,SEED,PLUSARGS,LOG)
+# four-state simulation: $(call simulate,TOP,SOURCES,SEED,PLUSARGS,LOG[,THREADS])
 define simulate
-	$(SIM_TOOL) sim --top $(1) --seed $(3) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+	$(SIM_TOOL) sim --top $(1) --seed $(3) $(if $(6),--threads $(6) --build-threads $(6)) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
 # equivalence proofs of mutants of the patched top
