@@ -118,6 +118,7 @@ include flow/cpb_top/cpb_top.mk
 include flow/cpb_top_eco1/eco1.mk
 include flow/grade_1250/grade.mk
 include flow/d32/d32.mk
+include flow/d32lp/d32lp.mk
 include scripts/checks.mk
 
 # protocol models, outside CI

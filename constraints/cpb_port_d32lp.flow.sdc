@@ -1,0 +1,7 @@
+source constraints/cpb_port_d32lp.func.sdc
+
+# The layout leaves scan_en free, so that its net gets a buffer tree and its paths are repaired.
+# Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival CK_ROOT] -max 300 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival CK_ROOT] -min 0 [get_ports scan_en]

@@ -1,0 +1,117 @@
+include = "signoff/cpb_top_d32lp.limits.toml"
+design = "designs/cpb_top_d32lp.json"
+
+# the layout folders, so that the derivative's constraints can also be read on other layouts
+[vars]
+port_dir = "build/cpb_port_d32lp"
+top_dir = "build/cpb_top_d32lp"
+
+[files]
+synth = "build/synth_d32lp/cpb_top/cpb_top_d32lp.v"
+def = "$top_dir/6_final.def"
+gds = "$top_dir/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpb_top_d32lp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpb_top_d32lp.shift.sdc"]
+
+# The platform's model of the buffer macro has the wrong ports, so the project's own model stands in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# the hardened port partition, placed four times
+[[macro]]
+name = "cpb_port_d32lp"
+lef = "$port_dir/views/cpb_port.lef"
+gds = "$port_dir/6_final.gds"
+lib = { slow = "$port_dir/views/cpb_port_slow.lib", typical = "$port_dir/views/cpb_port_typical.lib", fast = "$port_dir/views/cpb_port_fast.lib" }
+
+# Scan is added in the layout: each flop becomes its scan twin and the chains are stitched by place.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL leaves the top's scan_in bits unread and ties its scan_out bits low; the layout swaps in scan flops and stitches four chains. scan_mode and scan_en are low in functional operation"
+
+# The scan chain ends carry no data in functional mode, but the first and last flop of each chain
+# are still timed, against CK_ROOT, with the budget of the neighbouring ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
+
+# hresetn is asserted at once and released through the two-stage synchronizer on HCLK.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "the specification's asynchronous fabric reset, released by cpb_reset_sync"
+
+# handshake requests and acknowledges, and status levels, each through a cpb_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.fetch_req_q*", "u_cfg_cdc.fetch_ack_q*", "u_cfg_cdc.snap_req_q*", "u_cfg_cdc.snap_ack_q*", "u_cfg_cdc.cfg_valid_q*", "u_clock_ctrl.mismatch_q*"]
+reason = "four-phase fetch and snapshot handshakes, CFG_LOADED and the divider phase monitor"
+
+# words held steady while the handshake that copies them is in progress
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_hold_q*", "u_cfg_cdc.g_port*.snap_hold_q*"]
+reason = "the configuration and counter words are loaded once per handshake and read only after its synchronized acknowledge or request"
+
+# AHB-Lite inputs that the register block never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*"]
+reason = "the register block takes every transfer alike, so burst and protection are not used"
+
+# Registers are whole words, so the byte lane and the low size and transfer bits are not decoded.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_htrans[0]"]
+reason = "registers are read and written as whole words: haddr[1:0] select a byte, hsize[0] splits byte from halfword and word from doubleword, and htrans[0] tells SEQ from NONSEQ, which the slave takes alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every register field lies in bits 12 to 0 of its word, so the write data above bit 12 is not stored"
+
+# zero wait states and no error response
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block answers every transfer in its data phase with OKAY, so hreadyout is tied high and hresp low"
+
+# Supply bumps 43.2 um apart, VDD and VSS alternating, each fed on the M9 straps of its supply under
+# its 20 um pad, as the layout's grid lays them out. The map is centred on the derivative's die: from
+# the south-west corner it left the east end of bank 1's row 42 um beyond the last bump column, where
+# VSS dropped 2.60% against the top's 2.25%.
+[power]
+sources.VDD = [["M9", 7.080, 13.230], ["M9", 13.080, 13.230], ["M9", 19.080, 13.230], ["M9", 7.080, 99.630], ["M9", 13.080, 99.630], ["M9", 19.080, 99.630], ["M9", 7.080, 186.030], ["M9", 13.080, 186.030], ["M9", 19.080, 186.030], ["M9", 49.080, 56.430], ["M9", 55.080, 56.430], ["M9", 61.080, 56.430], ["M9", 49.080, 142.830], ["M9", 55.080, 142.830], ["M9", 61.080, 142.830], ["M9", 91.080, 13.230], ["M9", 97.080, 13.230], ["M9", 103.080, 13.230], ["M9", 91.080, 99.630], ["M9", 97.080, 99.630], ["M9", 103.080, 99.630], ["M9", 91.080, 186.030], ["M9", 97.080, 186.030], ["M9", 103.080, 186.030], ["M9", 133.080, 56.430], ["M9", 139.080, 56.430], ["M9", 145.080, 56.430], ["M9", 133.080, 142.830], ["M9", 139.080, 142.830], ["M9", 145.080, 142.830], ["M9", 175.080, 13.230], ["M9", 181.080, 13.230], ["M9", 187.080, 13.230], ["M9", 175.080, 99.630], ["M9", 181.080, 99.630], ["M9", 187.080, 99.630], ["M9", 175.080, 186.030], ["M9", 181.080, 186.030], ["M9", 187.080, 186.030], ["M9", 217.080, 56.430], ["M9", 223.080, 56.430], ["M9", 229.080, 56.430], ["M9", 235.080, 56.430], ["M9", 217.080, 142.830], ["M9", 223.080, 142.830], ["M9", 229.080, 142.830], ["M9", 235.080, 142.830], ["M9", 265.080, 13.230], ["M9", 271.080, 13.230], ["M9", 277.080, 13.230], ["M9", 265.080, 99.630], ["M9", 271.080, 99.630], ["M9", 277.080, 99.630], ["M9", 265.080, 186.030], ["M9", 271.080, 186.030], ["M9", 277.080, 186.030], ["M9", 307.080, 56.430], ["M9", 313.080, 56.430], ["M9", 319.080, 56.430], ["M9", 307.080, 142.830], ["M9", 313.080, 142.830], ["M9", 319.080, 142.830]]
+sources.VSS = [["M9", 4.080, 56.430], ["M9", 10.080, 56.430], ["M9", 16.080, 56.430], ["M9", 4.080, 142.830], ["M9", 10.080, 142.830], ["M9", 16.080, 142.830], ["M9", 46.080, 13.230], ["M9", 52.080, 13.230], ["M9", 58.080, 13.230], ["M9", 46.080, 99.630], ["M9", 52.080, 99.630], ["M9", 58.080, 99.630], ["M9", 46.080, 186.030], ["M9", 52.080, 186.030], ["M9", 58.080, 186.030], ["M9", 88.080, 56.430], ["M9", 94.080, 56.430], ["M9", 100.080, 56.430], ["M9", 106.080, 56.430], ["M9", 88.080, 142.830], ["M9", 94.080, 142.830], ["M9", 100.080, 142.830], ["M9", 106.080, 142.830], ["M9", 130.080, 13.230], ["M9", 136.080, 13.230], ["M9", 142.080, 13.230], ["M9", 148.080, 13.230], ["M9", 130.080, 99.630], ["M9", 136.080, 99.630], ["M9", 142.080, 99.630], ["M9", 148.080, 99.630], ["M9", 130.080, 186.030], ["M9", 136.080, 186.030], ["M9", 142.080, 186.030], ["M9", 148.080, 186.030], ["M9", 178.080, 56.430], ["M9", 184.080, 56.430], ["M9", 190.080, 56.430], ["M9", 178.080, 142.830], ["M9", 184.080, 142.830], ["M9", 190.080, 142.830], ["M9", 220.080, 13.230], ["M9", 226.080, 13.230], ["M9", 232.080, 13.230], ["M9", 220.080, 99.630], ["M9", 226.080, 99.630], ["M9", 232.080, 99.630], ["M9", 220.080, 186.030], ["M9", 226.080, 186.030], ["M9", 232.080, 186.030], ["M9", 262.080, 56.430], ["M9", 268.080, 56.430], ["M9", 274.080, 56.430], ["M9", 262.080, 142.830], ["M9", 268.080, 142.830], ["M9", 274.080, 142.830], ["M9", 304.080, 13.230], ["M9", 310.080, 13.230], ["M9", 316.080, 13.230], ["M9", 304.080, 99.630], ["M9", 310.080, 99.630], ["M9", 316.080, 99.630], ["M9", 304.080, 186.030], ["M9", 310.080, 186.030], ["M9", 316.080, 186.030]]
+
+# The derivative's bench adds rt220 and rt220_single_vc to a list that already had the twelve runs
+# that sign-off allows, so the second seeds of random and resets move here. They count for coverage
+# and mutants but are not simulated on the netlists and do not count at a release.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/d32lp/tb/cpb_tb_pkg.sv",
+  "build/d32lp/tb/cpb_tb.sv"
+]
+plusargs = ["+test=random +seed=2", "+test=resets +seed=2 +rt=160"]
+
+# counter_wrap takes FLITS_OUT, LINK_ERRORS and REPLAYS past 0x10000 on every port (932 us), which
+# no design run reaches. Like the runs above it counts for coverage and mutants only.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/d32lp/tb/cpb_tb_pkg.sv",
+  "build/d32lp/tb/cpb_tb.sv"
+]
+plusargs = ["+test=counter_wrap +seed=1 +wrap_all_ports"]
