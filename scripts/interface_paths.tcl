@@ -55,9 +55,16 @@ if {$level eq "cpb_top"} {
   group macro_read_address -through [objects pins {u_port*/buf_rd_addr* u_port*/buf_rd_en}] \
     -to [macro_pins {raddr_in* ren_in}]
 
+  # Where the macro clocks are gated by bank, the partitions' enables and bank bits end at the gates.
+  set bank_gates [get_cells -quiet -filter "ref_name =~ ICG*" u_buffer*]
+  if {[llength $bank_gates]} {
+    group macro_gate_enable -through [objects pins {u_port*/buf_wr_en u_port*/buf_wr_addr* u_port*/buf_rd_en u_port*/buf_rd_addr*}] \
+      -to [get_pins -of_objects $bank_gates -filter "name == ENA"]
+  }
+
   # The bank selects are the top's only registers on the macros' CK_D2. They take the partitions'
   # address and drive the read mux into the partitions' capture registers.
-  set selects [get_cells -quiet -filter "ref_name != fakeregfile_128x64" [all_registers -cells -clock CK_D2]]
+  set selects [get_cells -quiet -filter "ref_name != fakeregfile_128x64 && ref_name !~ ICG*" [all_registers -cells -clock CK_D2]]
   if {$banks > 1} {
     foreach buffer {0 1 2 3} {
       if {![llength [lsearch -all -glob [lmap cell $selects {get_full_name $cell}] u_buffer$buffer.*]]} {

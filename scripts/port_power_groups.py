@@ -289,7 +289,8 @@ print()
 # per group
 def describe(flops):
     edges = {flop: pin_activity(flop, "CLK")[0] / 2 for flop in flops}
-    change = [pin_activity(flop, "QN")[0] / edges[flop] for flop in flops]
+    # a register behind a clock gate that never opened has no edge and no change
+    change = [pin_activity(flop, "QN")[0] / edges[flop] if edges[flop] else 0.0 for flop in flops]
     mine = {mux: entry for mux, entry in muxes.items() if entry[0] in edges}
     enables, changes, roots = [], [], set()
     for mux, (flop, _, select) in mine.items():

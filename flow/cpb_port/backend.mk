@@ -6,7 +6,7 @@ PORT_SIGNOFF_SDC := constraints/$(PORT_SDC_NAME).func.sdc constraints/cpb_common
 .PHONY: port-cts port-route port-eco port-final port-gds port-views port-sdc port-routed-picture port-backend
 
 # clock tree and timing repair
-$(PORT_DIR)/cts.sha: $(PORT_DIR)/3_place.odb $(PORT_FLOW_SDC) flow/cpb_port/cts.tcl
+$(PORT_DIR)/cts.sha: $(PORT_DIR)/3_place.odb $(PORT_FLOW_SDC) flow/cpb_port/cts.tcl $(FLOW_SETTINGS)
 	$(stamp)
 
 $(PORT_DIR)/4_cts.odb: $(PORT_DIR)/cts.sha
@@ -15,7 +15,7 @@ $(PORT_DIR)/4_cts.odb: $(PORT_DIR)/cts.sha
 port-cts: $(PORT_DIR)/4_cts.odb
 
 # global route with repair on its wires, then detailed route
-$(PORT_DIR)/grt.sha: $(PORT_DIR)/4_cts.odb $(PORT_FLOW_SDC) flow/cpb_port/route.tcl
+$(PORT_DIR)/grt.sha: $(PORT_DIR)/4_cts.odb $(PORT_FLOW_SDC) flow/cpb_port/route.tcl $(FLOW_SETTINGS)
 	$(stamp)
 
 $(PORT_DIR)/5_1_grt.odb: export ROUTE_STEP = global
@@ -32,14 +32,14 @@ $(PORT_DIR)/5_2_route.odb: $(PORT_DIR)/route.sha
 port-route: $(PORT_DIR)/5_2_route.odb
 
 # repair of what extraction still finds on the routed database, in each sign-off mode in turn
-$(PORT_DIR)/eco.sha: $(PORT_DIR)/5_2_route.odb $(PORT_FLOW_SDC) flow/cpb_port/eco.tcl
+$(PORT_DIR)/eco.sha: $(PORT_DIR)/5_2_route.odb $(PORT_FLOW_SDC) flow/cpb_port/eco.tcl $(FLOW_SETTINGS)
 	$(stamp)
 
 $(PORT_DIR)/5_3_eco.odb: export ECO_STAGE = 5_3_eco
 $(PORT_DIR)/5_3_eco.odb: $(PORT_DIR)/eco.sha
 	$(call layout,flow/cpb_port/eco.tcl,$(PORT_DIR)/5_2_route.odb,constraints/$(PORT_SDC_NAME).flow.sdc,$(@D),$(@D)/5_3_eco.log)
 
-$(PORT_DIR)/eco_shift.sha: $(PORT_DIR)/5_3_eco.odb constraints/$(PORT_SDC_NAME).shift.sdc constraints/cpb_common.sdc flow/cpb_port/eco.tcl
+$(PORT_DIR)/eco_shift.sha: $(PORT_DIR)/5_3_eco.odb constraints/$(PORT_SDC_NAME).shift.sdc constraints/cpb_common.sdc flow/cpb_port/eco.tcl $(FLOW_SETTINGS)
 	$(stamp)
 
 $(PORT_DIR)/5_4_eco.odb: export ECO_STAGE = 5_4_eco

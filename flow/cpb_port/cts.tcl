@@ -47,6 +47,14 @@ foreach cell $root_cells {
 }
 set_dont_touch [concat $root_mux $clock_gates]
 
+# Gates of single registers stay where placement put them, beside their registers, so that the
+# tree builder balances behind them and does not move them.
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  if {$cell ni $clock_gates} {
+    [$block findInst [get_full_name $cell]] setPlacementStatus FIRM
+  }
+}
+
 # TCK enters on the east edge, 50 um from the root mux, so a strong buffer at its pin keeps the far
 # end of that wire within the clock slew limit in scan shift.
 set test_box [[$block findBTerm tck] getBBox]
@@ -80,7 +88,16 @@ report_clock_skew >> $results/4_cts.clocks.txt
 
 # timing repair, hold at both corners
 repair_timing -setup -setup_margin 10
+# The power-recovered partition's scan hops, whose flops lost the load of a feedback mux, may
+# take the delay cells for hold, which give the most delay for their area.
+set delay_cells [expr {[info exists ::env(PORT_HOLD_DELAY_CELLS)] && $::env(PORT_HOLD_DELAY_CELLS)}]
+if {$delay_cells} {
+  unset_dont_use [get_lib_cells */HB*]
+}
 repair_timing -hold -hold_margin 10
+if {$delay_cells} {
+  set_dont_use [get_lib_cells */HB*]
+}
 detailed_placement
 check_placement -verbose
 

@@ -29,7 +29,15 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 10
+  # hold, with delay cells where the build asks for them
+  set delay_cells [expr {[info exists ::env(PORT_HOLD_DELAY_CELLS)] && $::env(PORT_HOLD_DELAY_CELLS)}]
+  if {$delay_cells} {
+    unset_dont_use [get_lib_cells */HB*]
+  }
   repair_timing -hold -hold_margin 10
+  if {$delay_cells} {
+    set_dont_use [get_lib_cells */HB*]
+  }
   detailed_placement
   global_route -end_incremental
   check_placement -verbose

@@ -162,6 +162,36 @@ foreach cell $root_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The root cells' enable and select come from the divider and the scan pins in the west column,
+# some 250 um away, which broke the slew limit on one build. With CTS_BUFFER_ROOT_INPUTS each such
+# input is driven through a chain of buffers, one for every 80 um of its straight run.
+if {[info exists ::env(CTS_BUFFER_ROOT_INPUTS)] && $::env(CTS_BUFFER_ROOT_INPUTS)} {
+  foreach pin [get_pins -of_objects $root_cells -filter "direction == input"] {
+    if {[get_property $pin is_clock] || [lsearch -exact {CLK A1 B1} [get_property $pin lib_pin_name]] >= 0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set from [centre [[$block findBTerm [get_full_name $driver]] getBBox]]
+    } else {
+      set from [centre [[$block findITerm [get_full_name $driver]] getBBox]]
+    }
+    set to $root_location
+    set run [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    set stages [expr {int(ceil($run / 80.0)) - 1}]
+    set load $pin
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {double($stage) / ($stages + 1)}]
+      set location [list [expr {[lindex $to 0] + ([lindex $from 0] - [lindex $to 0]) * $share}] \
+        [expr {[lindex $to 1] + ([lindex $from 1] - [lindex $to 1]) * $share}]]
+      set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load -location $location \
+        -buffer_name root_input -net_name root_input]
+      set load [get_pins -of_objects $repeater -filter "direction == input"]
+    }
+  }
+}
+
 # trunks
 # CK_ROOT reaches each partition at its west edge and TCK at its east edge, so each trunk stops in
 # the west column and in the middle of each channel. The root mux takes both clocks ahead of the
@@ -210,7 +240,7 @@ set macro_net [output_net $macro_gate]
 # partitions' capture edge, so they leave the macro trunk for a tap of their own and are delayed
 # to the partitions' CK_D2 registers below.
 set select_pins [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
-  expr {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64" ? [continue] : $pin}
+  expr {[regexp {^(fakeregfile_128x64$|ICG)} [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
 }]
 set select_tap {}
 if {[llength $select_pins]} {
@@ -218,6 +248,10 @@ if {[llength $select_pins]} {
     -buffer_name select_tap -net_name select_tap]
 }
 
+# With the macro clocks gated by bank, the trunk ends at the bank gates, which the floorplan holds
+# beside their banks.
+set gated_macros [expr {[info exists ::env(CTS_GATED_MACROS)] && $::env(CTS_GATED_MACROS)}]
+set bank_gates {}
 set groups {}
 foreach cell [lsort -unique [get_cells -of_objects [get_pins -of_objects $macro_net -filter "direction == input"]]] {
   if {$cell eq $select_tap} {
@@ -226,7 +260,14 @@ foreach cell [lsort -unique [get_cells -of_objects [get_pins -of_objects $macro_
   set pins [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
     expr {[get_cells -of_objects $pin] eq $cell ? $pin : [continue]}
   }]
-  lappend groups [list [lindex [centre [[$block findITerm [get_full_name [lindex $pins 0]]] getBBox]] 0] $north_y $pins]
+  lassign [centre [[$block findITerm [get_full_name [lindex $pins 0]]] getBBox]] x y
+  if {$gated_macros && [string match ICG* [get_property $cell ref_name]]} {
+    unset_dont_touch $cell
+    lappend bank_gates $cell
+    lappend groups [list $x $y $pins]
+  } else {
+    lappend groups [list $x $north_y $pins]
+  }
 }
 set stops [list [list [expr {$root_x + 3.0}] $north_y -1] \
   [list [lindex $channels [expr {$middle - 1}]] $north_y 0] [list [lindex $channels [expr {$middle + 1}]] $north_y 0]]
@@ -234,15 +275,59 @@ set macro_leaves [build_trunk macro_clock $stops $groups {} $spine_cell]
 set macro_root [lmap pin [get_pins -of_objects $macro_net -filter "direction == input"] {
   expr {[get_cells -of_objects $pin] eq $select_tap ? [continue] : $pin}
 }]
+
+# A bank gate cannot drive four macros' clock pins, which lie in two pin channels some 24 um to
+# either side of it, within the slew limit, so it drives one leaf in each channel, beside the pins.
+set gate_leaves {}
+foreach gate $bank_gates {
+  set sinks {}
+  foreach pin [get_pins -of_objects [output_net $gate] -filter "direction == input"] {
+    lassign [centre [[$block findITerm [get_full_name $pin]] getBBox]] x y
+    lappend sinks [list $pin $x $y]
+  }
+  set channels_of_gate {}
+  set previous {}
+  foreach sink [lsort -real -index 1 $sinks] {
+    if {$previous eq "" || [lindex $sink 1] - $previous > 15.0} {
+      set key [dict size $channels_of_gate]
+    }
+    dict lappend channels_of_gate $key $sink
+    set previous [lindex $sink 1]
+  }
+  dict for {key members} $channels_of_gate {
+    set pins [lmap member $members {lindex $member 0}]
+    set x [expr {([tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] + \
+      [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]) / 2}]
+    set y [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]]
+    lappend gate_leaves [insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name macro_gate_leaf -net_name macro_gate_leaf]
+  }
+}
+if {[llength $gate_leaves]} {
+  set_dont_touch $gate_leaves
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [concat $bank_gates $gate_leaves] -filter "direction == output"]]
+}
+
 set_dont_touch [concat $root_cells $root_tap]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $root_cells -filter "direction == output"]]
 detailed_placement
+if {[llength $bank_gates]} {
+  set_dont_touch $bank_gates
+}
 
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_nets [list [output_net $root_tap] [output_net $bus_mux]]
 if {$select_tap ne ""} {
   lappend tree_nets [output_net $select_tap]
+}
+
+# Registers behind a clock gate on the root tap's net get a tree of their own below the gate.
+foreach pin [get_pins -of_objects [output_net $root_tap] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend tree_nets [output_net $cell]
+  }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $spine_cell \
   -tree_buf $leaf_cell -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_gate_clones

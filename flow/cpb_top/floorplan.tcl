@@ -132,12 +132,16 @@ set column_edge [ord::microns_to_dbu [expr {$port_x - 1.08}]]
 set fences [list \
   north [list [$core xMin] $north_edge [$core xMax] [$core yMax]] {u_lt_pipe[./]north_q*} \
   south [list [$core xMin] [$core yMin] [$core xMax] $south_edge] {u_lt_pipe[./]south_q*} \
-  free {} {u_clock_ctrl[./]rst_fanout_q* u_cfg_cdc[./]cfg_q* u_cfg_cdc[./]snap_hold_q*}]
+  free {} {u_clock_ctrl[./]rst_fanout_q* u_cfg_cdc[./]cfg_q* u_cfg_cdc[./]snap_hold_q* u_cfg_cdc[./]g_port*}]
 
 proc data_gates {inst} {
   set gates {}
   foreach pin {D QN} {
-    foreach neighbour [[[$inst findITerm $pin] getNet] getITerms] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    foreach neighbour [[$iterm getNet] getITerms] {
       set gate [$neighbour getInst]
       if {[[$gate getMaster] getType] eq "CORE" && ![[$gate getMaster] isSequential]} {
         lappend gates $gate
@@ -174,13 +178,16 @@ foreach {name box patterns} $fences {
 }
 
 # With two banks the top decodes the bank into the macros' enables and muxes their read data. Those
-# gates and the bank-select registers stay free to land between the macros and their partition.
+# gates, the bank-select registers and any clock gates of the banks stay free to land between the
+# macros and their partition.
 if {$banks > 1} {
   set count 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
     if {[string match {u_buffer*bank_q*} $inst_name]} {
       set members [concat [list $inst] [data_gates $inst]]
+    } elseif {[string match {u_buffer*_gate*} $inst_name]} {
+      set members [list $inst]
     } elseif {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
       set members {}
       foreach iterm [$inst getITerms] {
@@ -206,6 +213,47 @@ if {$banks > 1} {
     }
   }
   puts "bank logic: $count cells"
+}
+
+# A bank's clock gates stand in the gap between its two facing pairs, just below the north edge of
+# its row, where the macros' clock pins lie, so that each gate's wires to its four macros are short
+# and alike. They are held there through placement, each with the drive of a leaf for four macros.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_buffer(\d)[./]g_bank\[(\d)\][./]u_(wr|rd)_gate[./]} $inst_name -> index bank_row kind]} {
+    continue
+  }
+  set centres {}
+  set top 0
+  foreach macro [$block getInsts] {
+    if {[string match "u_buffer${index}?g_bank?${bank_row}??u_sram?.u_macro" [string map {\\ {}} [$macro getName]]]} {
+      set box [$macro getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  if {[llength $centres] != 4} {
+    error "[$inst getName]: [llength $centres] macros found for its bank"
+  }
+  set x [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}]
+  set y [expr {$top - [ord::microns_to_dbu [expr {$kind eq "wr" ? 2.7 : 4.32}]]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $y && $y < [$row_box yMax] && [$row_box xMin] <= $x && $x < [$row_box xMax]} {
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+      $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
+      $inst setDoNotTouch 1
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      puts "[$inst getName]: held at ([ord::dbu_to_microns $x], [ord::dbu_to_microns [$row_box yMin]])"
+      break
+    }
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "[$inst getName]: no row at the gap of its bank"
+  }
 }
 
 set region [odb::dbRegion_create $block west]

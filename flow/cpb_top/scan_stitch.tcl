@@ -15,6 +15,16 @@ foreach iterm [$root_mux getITerms] {
   }
 }
 
+# registers behind a clock gate of single registers, which takes the root clock, are CK_ROOT
+# registers too; the divider's gates are not
+set root_nets [list $root_clock]
+foreach iterm [$root_clock getITerms] {
+  set gate [$iterm getInst]
+  if {[string match ICG* [[$gate getMaster] getName]] && ![string match u_clock_ctrl* [$gate getName]]} {
+    lappend root_nets [[$gate findITerm GCLK] getNet]
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -41,7 +51,7 @@ for {set band 0} {$band < 4} {incr band} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     set flop [lindex $order $index]
     set name [$flop getName]
-    if {[[$flop findITerm CLK] getNet] eq $root_clock && ![string match *sync_stage1_q* $name]
+    if {[[$flop findITerm CLK] getNet] in $root_nets && ![string match *sync_stage1_q* $name]
         && ![string match u_clock_ctrl?div* $name]} {
       break
     }
@@ -57,7 +67,7 @@ for {set band 0} {$band < 4} {incr band} {
   if {[info exists ::env(SCAN_FIRST_ROOT)] && $::env(SCAN_FIRST_ROOT)} {
     for {set index 0} {$index < [llength $order] - 1} {incr index} {
       set flop [lindex $order $index]
-      if {[[$flop findITerm CLK] getNet] eq $root_clock && ![string match u_clock_ctrl?div* [$flop getName]]} {
+      if {[[$flop findITerm CLK] getNet] in $root_nets && ![string match u_clock_ctrl?div* [$flop getName]]} {
         break
       }
     }
