@@ -88,12 +88,11 @@ names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the register block answers every transfer in its data phase with OKAY, so hreadyout is tied high and hresp low"
 
 # Supply bumps 43.2 um apart, VDD and VSS alternating, each fed on the M9 straps of its supply under
-# its 20 um pad, as the layout's grid lays them out. The map is centred on the derivative's die: from
-# the south-west corner it left the east end of bank 1's row 42 um beyond the last bump column, where
-# VSS dropped 2.60% against the top's 2.25%.
+# its 20 um pad, as the layout's grid lays them out, centred on the power-recovered derivative's die,
+# which is 6.48 um shorter than the derivative's (the top's placement summary lists them).
 [power]
-sources.VDD = [["M9", 7.080, 13.230], ["M9", 13.080, 13.230], ["M9", 19.080, 13.230], ["M9", 7.080, 99.630], ["M9", 13.080, 99.630], ["M9", 19.080, 99.630], ["M9", 7.080, 186.030], ["M9", 13.080, 186.030], ["M9", 19.080, 186.030], ["M9", 49.080, 56.430], ["M9", 55.080, 56.430], ["M9", 61.080, 56.430], ["M9", 49.080, 142.830], ["M9", 55.080, 142.830], ["M9", 61.080, 142.830], ["M9", 91.080, 13.230], ["M9", 97.080, 13.230], ["M9", 103.080, 13.230], ["M9", 91.080, 99.630], ["M9", 97.080, 99.630], ["M9", 103.080, 99.630], ["M9", 91.080, 186.030], ["M9", 97.080, 186.030], ["M9", 103.080, 186.030], ["M9", 133.080, 56.430], ["M9", 139.080, 56.430], ["M9", 145.080, 56.430], ["M9", 133.080, 142.830], ["M9", 139.080, 142.830], ["M9", 145.080, 142.830], ["M9", 175.080, 13.230], ["M9", 181.080, 13.230], ["M9", 187.080, 13.230], ["M9", 175.080, 99.630], ["M9", 181.080, 99.630], ["M9", 187.080, 99.630], ["M9", 175.080, 186.030], ["M9", 181.080, 186.030], ["M9", 187.080, 186.030], ["M9", 217.080, 56.430], ["M9", 223.080, 56.430], ["M9", 229.080, 56.430], ["M9", 235.080, 56.430], ["M9", 217.080, 142.830], ["M9", 223.080, 142.830], ["M9", 229.080, 142.830], ["M9", 235.080, 142.830], ["M9", 265.080, 13.230], ["M9", 271.080, 13.230], ["M9", 277.080, 13.230], ["M9", 265.080, 99.630], ["M9", 271.080, 99.630], ["M9", 277.080, 99.630], ["M9", 265.080, 186.030], ["M9", 271.080, 186.030], ["M9", 277.080, 186.030], ["M9", 307.080, 56.430], ["M9", 313.080, 56.430], ["M9", 319.080, 56.430], ["M9", 307.080, 142.830], ["M9", 313.080, 142.830], ["M9", 319.080, 142.830]]
-sources.VSS = [["M9", 4.080, 56.430], ["M9", 10.080, 56.430], ["M9", 16.080, 56.430], ["M9", 4.080, 142.830], ["M9", 10.080, 142.830], ["M9", 16.080, 142.830], ["M9", 46.080, 13.230], ["M9", 52.080, 13.230], ["M9", 58.080, 13.230], ["M9", 46.080, 99.630], ["M9", 52.080, 99.630], ["M9", 58.080, 99.630], ["M9", 46.080, 186.030], ["M9", 52.080, 186.030], ["M9", 58.080, 186.030], ["M9", 88.080, 56.430], ["M9", 94.080, 56.430], ["M9", 100.080, 56.430], ["M9", 106.080, 56.430], ["M9", 88.080, 142.830], ["M9", 94.080, 142.830], ["M9", 100.080, 142.830], ["M9", 106.080, 142.830], ["M9", 130.080, 13.230], ["M9", 136.080, 13.230], ["M9", 142.080, 13.230], ["M9", 148.080, 13.230], ["M9", 130.080, 99.630], ["M9", 136.080, 99.630], ["M9", 142.080, 99.630], ["M9", 148.080, 99.630], ["M9", 130.080, 186.030], ["M9", 136.080, 186.030], ["M9", 142.080, 186.030], ["M9", 148.080, 186.030], ["M9", 178.080, 56.430], ["M9", 184.080, 56.430], ["M9", 190.080, 56.430], ["M9", 178.080, 142.830], ["M9", 184.080, 142.830], ["M9", 190.080, 142.830], ["M9", 220.080, 13.230], ["M9", 226.080, 13.230], ["M9", 232.080, 13.230], ["M9", 220.080, 99.630], ["M9", 226.080, 99.630], ["M9", 232.080, 99.630], ["M9", 220.080, 186.030], ["M9", 226.080, 186.030], ["M9", 232.080, 186.030], ["M9", 262.080, 56.430], ["M9", 268.080, 56.430], ["M9", 274.080, 56.430], ["M9", 262.080, 142.830], ["M9", 268.080, 142.830], ["M9", 274.080, 142.830], ["M9", 304.080, 13.230], ["M9", 310.080, 13.230], ["M9", 316.080, 13.230], ["M9", 304.080, 99.630], ["M9", 310.080, 99.630], ["M9", 316.080, 99.630], ["M9", 304.080, 186.030], ["M9", 310.080, 186.030], ["M9", 316.080, 186.030]]
+sources.VDD = [["M9", 7.080, 9.990], ["M9", 13.080, 9.990], ["M9", 19.080, 9.990], ["M9", 7.080, 96.390], ["M9", 13.080, 96.390], ["M9", 19.080, 96.390], ["M9", 7.080, 182.790], ["M9", 13.080, 182.790], ["M9", 19.080, 182.790], ["M9", 49.080, 53.190], ["M9", 55.080, 53.190], ["M9", 61.080, 53.190], ["M9", 49.080, 139.590], ["M9", 55.080, 139.590], ["M9", 61.080, 139.590], ["M9", 91.080, 9.990], ["M9", 97.080, 9.990], ["M9", 103.080, 9.990], ["M9", 91.080, 96.390], ["M9", 97.080, 96.390], ["M9", 103.080, 96.390], ["M9", 91.080, 182.790], ["M9", 97.080, 182.790], ["M9", 103.080, 182.790], ["M9", 133.080, 53.190], ["M9", 139.080, 53.190], ["M9", 145.080, 53.190], ["M9", 133.080, 139.590], ["M9", 139.080, 139.590], ["M9", 145.080, 139.590], ["M9", 175.080, 9.990], ["M9", 181.080, 9.990], ["M9", 187.080, 9.990], ["M9", 175.080, 96.390], ["M9", 181.080, 96.390], ["M9", 187.080, 96.390], ["M9", 175.080, 182.790], ["M9", 181.080, 182.790], ["M9", 187.080, 182.790], ["M9", 217.080, 53.190], ["M9", 223.080, 53.190], ["M9", 229.080, 53.190], ["M9", 235.080, 53.190], ["M9", 217.080, 139.590], ["M9", 223.080, 139.590], ["M9", 229.080, 139.590], ["M9", 235.080, 139.590], ["M9", 265.080, 9.990], ["M9", 271.080, 9.990], ["M9", 277.080, 9.990], ["M9", 265.080, 96.390], ["M9", 271.080, 96.390], ["M9", 277.080, 96.390], ["M9", 265.080, 182.790], ["M9", 271.080, 182.790], ["M9", 277.080, 182.790], ["M9", 307.080, 53.190], ["M9", 313.080, 53.190], ["M9", 319.080, 53.190], ["M9", 307.080, 139.590], ["M9", 313.080, 139.590], ["M9", 319.080, 139.590]]
+sources.VSS = [["M9", 4.080, 53.190], ["M9", 10.080, 53.190], ["M9", 16.080, 53.190], ["M9", 4.080, 139.590], ["M9", 10.080, 139.590], ["M9", 16.080, 139.590], ["M9", 46.080, 9.990], ["M9", 52.080, 9.990], ["M9", 58.080, 9.990], ["M9", 46.080, 96.390], ["M9", 52.080, 96.390], ["M9", 58.080, 96.390], ["M9", 46.080, 182.790], ["M9", 52.080, 182.790], ["M9", 58.080, 182.790], ["M9", 88.080, 53.190], ["M9", 94.080, 53.190], ["M9", 100.080, 53.190], ["M9", 106.080, 53.190], ["M9", 88.080, 139.590], ["M9", 94.080, 139.590], ["M9", 100.080, 139.590], ["M9", 106.080, 139.590], ["M9", 130.080, 9.990], ["M9", 136.080, 9.990], ["M9", 142.080, 9.990], ["M9", 148.080, 9.990], ["M9", 130.080, 96.390], ["M9", 136.080, 96.390], ["M9", 142.080, 96.390], ["M9", 148.080, 96.390], ["M9", 130.080, 182.790], ["M9", 136.080, 182.790], ["M9", 142.080, 182.790], ["M9", 148.080, 182.790], ["M9", 178.080, 53.190], ["M9", 184.080, 53.190], ["M9", 190.080, 53.190], ["M9", 178.080, 139.590], ["M9", 184.080, 139.590], ["M9", 190.080, 139.590], ["M9", 220.080, 9.990], ["M9", 226.080, 9.990], ["M9", 232.080, 9.990], ["M9", 220.080, 96.390], ["M9", 226.080, 96.390], ["M9", 232.080, 96.390], ["M9", 220.080, 182.790], ["M9", 226.080, 182.790], ["M9", 232.080, 182.790], ["M9", 262.080, 53.190], ["M9", 268.080, 53.190], ["M9", 274.080, 53.190], ["M9", 262.080, 139.590], ["M9", 268.080, 139.590], ["M9", 274.080, 139.590], ["M9", 304.080, 9.990], ["M9", 310.080, 9.990], ["M9", 316.080, 9.990], ["M9", 304.080, 96.390], ["M9", 310.080, 96.390], ["M9", 316.080, 96.390], ["M9", 304.080, 182.790], ["M9", 310.080, 182.790], ["M9", 316.080, 182.790]]
 
 # The derivative's bench adds rt220 and rt220_single_vc to a list that already had the twelve runs
 # that sign-off allows, so the second seeds of random and resets move here. They count for coverage

@@ -29,7 +29,7 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.sha
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 
 # placement of the top's own cells
-$(TOP_DIR)/place.sha: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW_SDC) $(addprefix flow/cpb_top/,setup.tcl place.tcl scan_stitch.tcl)
+$(TOP_DIR)/place.sha: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW_SDC) $(addprefix flow/cpb_top/,setup.tcl place.tcl scan_stitch.tcl) $(FLOW_SETTINGS)
 	$(stamp)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.sha

@@ -225,11 +225,29 @@ foreach {clock edge mux_pin} {ck_root west A1 tck east B1} {
 
 # Every CK_ROOT register of the top moves behind a tap buffer, whose net gets the tree. The macro
 # clock's gate stays on the mux output, so that CK_D2 starts at the root and not behind a leaf.
-set root_loads [lmap pin [get_pins -of_objects [output_net $root_mux] -filter "direction == input"] {
-  expr {[get_cells -of_objects $pin] eq $macro_gate ? [continue] : $pin}
-}]
+# Clock gates of the top's own registers take a tap of their own, whose tree reaches the gates, so
+# that the registers behind them can be delayed to the root tap's registers, which the tree builder
+# would otherwise leave later by the gate and its tree.
+set root_loads {}
+set gate_pins {}
+foreach pin [get_pins -of_objects [output_net $root_mux] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {$cell eq $macro_gate} {
+    continue
+  } elseif {[string match ICG* [get_property $cell ref_name]]} {
+    lappend gate_pins $pin
+  } else {
+    lappend root_loads $pin
+  }
+}
 set root_tap [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $root_loads -location $root_location \
   -buffer_name root_tap -net_name root_tap]
+set tap_gates [lmap pin $gate_pins {get_cells -of_objects $pin}]
+set gate_tap {}
+if {[llength $gate_pins]} {
+  set gate_tap [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $gate_pins -location $root_location \
+    -buffer_name gate_tap -net_name gate_tap]
+}
 
 # The macros' clock pins lie near their north edge, so the macro trunk starts beside the gate and
 # branches east and west along the north strip to a buffer above each macro. A macro's two clock
@@ -308,7 +326,7 @@ if {[llength $gate_leaves]} {
   set_dont_touch [get_nets -of_objects [get_pins -of_objects [concat $bank_gates $gate_leaves] -filter "direction == output"]]
 }
 
-set_dont_touch [concat $root_cells $root_tap]
+set_dont_touch [concat $root_cells $root_tap $gate_tap]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $root_cells -filter "direction == output"]]
 detailed_placement
 if {[llength $bank_gates]} {
@@ -322,17 +340,59 @@ if {$select_tap ne ""} {
   lappend tree_nets [output_net $select_tap]
 }
 
-# Registers behind a clock gate on the root tap's net get a tree of their own below the gate.
-foreach pin [get_pins -of_objects [output_net $root_tap] -filter "direction == input"] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend tree_nets [output_net $cell]
+# The gate tap's tree reaches the gates, and each gate has a tree of its own below it. A gate stands
+# in the middle of its registers, so that its own tree stays short.
+if {$gate_tap ne ""} {
+  lappend tree_nets [output_net $gate_tap]
+}
+foreach cell $tap_gates {
+  lappend tree_nets [output_net $cell]
+  set gate [$block findInst [get_full_name $cell]]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
+  $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+if {[llength $tap_gates]} {
+  detailed_placement
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $spine_cell \
   -tree_buf $leaf_cell -buf_list $clock_buffers -max_skew 30 -max_slew 50 -no_gate_clones
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# clock pins of the registers below a net, through buffers and, unless skipped, clock gates
+proc register_clock_pins {net skip} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+        lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match BUF* $master] || ([string match ICG* $master] && !$skip)} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
 
 # In the grade's top the tree put a BUFx12f in a pin channel of the macro row, where only the
 # rails feed it, and its drop broke the top's share on VSS. Tree buffers there move to the nearer
@@ -408,9 +468,26 @@ set partition_root {}
 foreach corner {slow fast} {
   dict set partition_root $corner [expr {[mean_arrival $partition_pins $corner] + [dict get $port_arrival $corner CK_ROOT]}]
 }
-set root_offsets [list expr {[mean_clock_arrival CK_ROOT slow] - [dict get $partition_root slow] + \
-  [mean_clock_arrival CK_ROOT fast] - [dict get $partition_root fast]}]
+# With a gate tap, the root tap's own registers are measured here, and those behind the gates are
+# delayed to them after.
+proc top_root_arrival {corner} {
+  if {$::gate_tap eq ""} {
+    return [mean_clock_arrival CK_ROOT $corner]
+  }
+  return [mean_arrival $::free_pins $corner]
+}
+if {$gate_tap ne ""} {
+  set free_pins [register_clock_pins [$block findNet [get_full_name [output_net $root_tap]]] 1]
+  set gated_pins [register_clock_pins [$block findNet [get_full_name [output_net $gate_tap]]] 0]
+}
+set root_offsets [list expr {[top_root_arrival slow] - [dict get $partition_root slow] + \
+  [top_root_arrival fast] - [dict get $partition_root fast]}]
 pad_until [get_pins -of_objects $root_tap -filter "direction == input"] 0.0 $root_offsets $root_location root_delay
+if {$gate_tap ne ""} {
+  update_estimate
+  pad_until [get_pins -of_objects $gate_tap -filter "direction == input"] [mean_arrival $free_pins slow] \
+    [list mean_arrival $gated_pins slow] $root_location gate_delay
+}
 
 # In scan shift TCK reaches every register through the muxes, and the chains pass between the bus
 # clock's tree and the CK_ROOT tree. The bus mux takes TCK from the trunk's first stop, well ahead
