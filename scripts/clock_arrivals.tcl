@@ -13,6 +13,11 @@ set pins [all_registers -clock_pins]
 foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_128x64"] {
   lappend pins {*}[get_pins -of_objects $cell -filter "name == rclk || name == wclk"]
 }
+
+# Clock gates' own clock pins, where their enables are captured, are listed for the cross-ratio pairs.
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  lappend pins {*}[get_pins -of_objects $cell -filter "name == CLK"]
+}
 set out [open $::env(CHECK_OUTPUT) w]
 puts $out [join {pin kind owner clocks arrival_ps} \t]
 set seen {}
@@ -25,6 +30,8 @@ foreach pin $pins {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {$master eq "fakeregfile_128x64"} {
     set kind macro
+  } elseif {[string match ICG* $master]} {
+    set kind gate
   } elseif {$master eq $::env(CHECK_PORT_MODULE)} {
     set kind block
   } else {

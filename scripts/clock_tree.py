@@ -42,9 +42,12 @@ def read(path):
     sinks, ports, blocks, unclocked, selects = {}, {}, {}, [], []
     with open(need(path, "clock arrivals")) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            if None in row.values() or row["kind"] not in ("flop", "macro", "block", "port"):
+            if None in row.values() or row["kind"] not in ("flop", "macro", "block", "port", "gate"):
                 raise CannotRun(f"{path}: unparsed row {row}")
             arrival = float(row["arrival_ps"])
+            if row["kind"] == "gate":
+                # a clock gate's own clock pin lies inside the tree and is no sink
+                continue
             if row["kind"] == "port":
                 ports[row["pin"]] = arrival
             elif row["kind"] == "block":

@@ -26,6 +26,12 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name == fakeregfile_12
   }
 }
 
+# The enable of every clock gate, against the gate's own clock pin: its gating check is a capture
+# like any other.
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  lappend captures [get_pins -of_objects $cell -filter "name == ENA"] [get_pins -of_objects $cell -filter "name == CLK"]
+}
+
 # Launch registers are the clock pins among the start points behind each capture pin, and the read
 # clock of a macro, which the timer does not count as a register clock. A pair is kept where the
 # two clocks are of different ratios, or of one ratio from different dividers.
