@@ -126,14 +126,15 @@ include scripts/checks.mk
 model:
 	$(MAKE) -C model/murphi
 
-# Continuous integration runs in five lanes side by side, each with its own output folders: the
+# Continuous integration runs in seven lanes side by side, each with its own output folders: the
 # benches, coverage and mutants of release 1.0, of the patched top of release 1.1 with the grade's
-# benches, and of the 32-flit derivative's top; and the flows through placement with their
+# benches, of the 32-flit derivative's top, and of the power-recovered derivative's top with its
+# side-by-side run against the derivative's RTL; and the flows through placement with their
 # equivalence proofs, early sign-off and floorplan rules, one lane for release 1.0 and the grade and
-# one for the derivative, which then runs the bench and mutants of the derivative's partition. The
-# patched sources are made first, because four lanes read them.
+# one for each derivative, which then runs the bench and mutants of that derivative's partition. The
+# patched sources are made first, because most lanes read them.
 CI_SIGNOFF_JOBS ?= 3
-CI_LANES := ci-bench-10 ci-bench-11 ci-bench-d32 ci-flow-10 ci-flow-d32
+CI_LANES := ci-bench-10 ci-bench-11 ci-bench-d32 ci-bench-d32lp ci-flow-10 ci-flow-d32 ci-flow-d32lp
 .PHONY: $(CI_LANES) ci-sources
 
 test: ci-sources
@@ -141,7 +142,7 @@ test: ci-sources
 
 ci-sources:
 	python3 -m pytest -q tests/test_cpb_ref.py
-	$(MAKE) --no-print-directory -j1 eco1-sources d32-sources
+	$(MAKE) --no-print-directory -j1 eco1-sources d32-sources d32lp-sources
 
 ci-bench-10:
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
@@ -155,6 +156,10 @@ ci-bench-11:
 ci-bench-d32:
 	signoff run signoff/cpb_top_d32.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_d32.bench
 
+ci-bench-d32lp:
+	signoff run signoff/cpb_top_d32lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_d32lp.bench
+	$(MAKE) --no-print-directory -j1 d32lp-lockstep d32lp-lockstep-must-fail LOCKSTEP_JOBS=$(SIGNOFF_JOBS)
+
 ci-flow-10:
 	$(MAKE) --no-print-directory -j1 place equivalence early
 	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
@@ -167,12 +172,18 @@ ci-flow-d32:
 	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32 CHECK_PORT_MODULE=cpb_port_d32
 	signoff run signoff/cpb_port_d32.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32.bench
 
+ci-flow-d32lp:
+	$(MAKE) --no-print-directory -j1 d32lp-early d32lp-equivalence
+	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32LP_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32lp CHECK_PORT_MODULE=cpb_port_d32lp
+	signoff run signoff/cpb_port_d32lp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32lp.bench
+
 ci: test
 
 # whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the change of release 1.1
-# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade and of the 32-flit
-# derivative with the proof of its placed partition, the command on each of the seven configurations,
-# the own checks on the 1.1, grade and derivative layouts, and the hand-off views of each
+# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade, of the 32-flit
+# derivative and of the power-recovered derivative with the proofs of their placed partitions, the
+# command on each of the nine configurations, the own checks on the 1.1, grade and both derivatives'
+# layouts, and the hand-off views of each
 ECO1_CHECKS := CHECK_TOP_RUN=cpb_top-eco1 CHECK_TOP_LAYOUT=$(BUILD)/cpb_top_eco1/6_final.def \
   CHECK_TOP_DIR=$(BUILD)/cpb_top_eco1 CHECK_TOP_DESIGN=designs/cpb_top_eco1.json
 
@@ -183,9 +194,11 @@ signoff:
 	$(MAKE) eco1-backend
 	$(MAKE) grade-backend
 	$(MAKE) d32-backend
+	$(MAKE) d32lp-backend
 	status=0; \
 	  $(MAKE) eco1-equivalence || status=1; \
 	  $(MAKE) d32-equivalence || status=1; \
+	  $(MAKE) d32lp-equivalence || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -193,12 +206,16 @@ signoff:
 	  signoff run signoff/cpb_top_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_port_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/cpb_top_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) own-checks-eco1 || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) own-checks-1250 || status=1; \
 	  $(MAKE) handoff-1250 || status=1; \
 	  $(MAKE) own-checks-d32 || status=1; \
 	  $(MAKE) handoff-d32 || status=1; \
+	  $(MAKE) own-checks-d32lp || status=1; \
+	  $(MAKE) handoff-d32lp || status=1; \
 	  exit $$status
 
 own-checks-eco1:
