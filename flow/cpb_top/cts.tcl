@@ -345,9 +345,13 @@ if {$select_tap ne ""} {
 if {$gate_tap ne ""} {
   lappend tree_nets [output_net $gate_tap]
 }
+# The gates take LVT, whose delay falls from the slow to the fast corner as the tree's buffers do:
+# with the RVT gate of the RTL the gated registers, aligned at the slow corner, came 57 ps ahead of
+# the root tap's at the fast one.
 foreach cell $tap_gates {
   lappend tree_nets [output_net $cell]
   set gate [$block findInst [get_full_name $cell]]
+  $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
   set xs {}
   set ys {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
