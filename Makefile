@@ -199,6 +199,7 @@ signoff:
 	  $(MAKE) eco1-equivalence || status=1; \
 	  $(MAKE) d32-equivalence || status=1; \
 	  $(MAKE) d32lp-equivalence || status=1; \
+	  $(MAKE) d32lp-lockstep || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \

@@ -66,12 +66,14 @@ d32lp-early: d32lp-place
 	signoff run signoff/cpb_top_d32lp.toml -j $(SIGNOFF_JOBS) --early $(D32LP_SYNTH_DIR)/cpb_top/cpb_top_d32lp.v --out $(BUILD)/signoff/cpb_top_d32lp.early
 
 # whole sign-off of the power-recovered derivative: both levels built, the placed partition's
-# proof, the command on each level, and the own checks on its layouts, each run even where another fails
+# proof, the side-by-side run against the derivative's RTL, the command on each level, and the own
+# checks on its layouts, each run even where another fails
 .PHONY: d32lp-signoff
 d32lp-signoff:
 	$(MAKE) --no-print-directory d32lp-backend
 	status=0; \
 	  $(MAKE) --no-print-directory d32lp-equivalence || status=1; \
+	  $(MAKE) --no-print-directory d32lp-lockstep || status=1; \
 	  signoff run signoff/cpb_port_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks-d32lp || status=1; \
