@@ -33,6 +33,9 @@ def ratio(clock):
     return re.sub(r"_P\d+$", "", clock)
 
 
+GATES = set()
+
+
 def read_arrivals(path):
     arrivals = {}
     with open(need(path, "flat clock arrivals")) as stream:
@@ -40,6 +43,8 @@ def read_arrivals(path):
             if None in row.values():
                 raise CannotRun(f"{path}: unparsed row {row}")
             arrivals[row["pin"]] = float(row["arrival_ps"])
+            if row["kind"] == "gate":
+                GATES.add(row["pin"])
     return arrivals
 
 
@@ -58,7 +63,13 @@ def body(table):
     rows = []
     for pair in pairs:
         launch, capture = pair["launch"], pair["capture"]
-        relation = "within" if owner(launch) == owner(capture) else "across"
+        # A clock gate's enable is captured at the gate's own clock pin, which lies ahead of the
+        # registers behind it by design; its check is the gate's setup and hold, which sign-off
+        # times, so its skew is listed apart and not held to the registers' limits.
+        if capture in GATES:
+            relation = "gating"
+        else:
+            relation = "within" if owner(launch) == owner(capture) else "across"
         skews = []
         for corner, arrivals in corners:
             if launch not in arrivals or capture not in arrivals:
@@ -73,6 +84,8 @@ def body(table):
             groups[key] = (count + 1, worst)
         rows.append("\t".join([launch, pair["launch_clock"], capture, pair["capture_clock"], relation,
                                *[f"{skew:.1f}" for skew in skews]]))
+        if relation == "gating":
+            continue
         for side, other in ((launch, capture), (capture, launch)):
             if "u_macro/" in side and owner(other) in PARTITIONS:
                 macro_pairs.add((owner(other), side == launch))
@@ -89,6 +102,9 @@ def body(table):
     with open(arguments.handoff, "w") as handoff:
         handoff.write("\n".join(["\t".join(header), *rows]) + "\n")
     for (corner, relation, launch, capture), (count, (skew, start, end)) in sorted(groups.items()):
+        if relation == "gating":
+            table.note(f"{corner} gating {launch} to {capture} ({count} pairs), not judged: {skew:.1f} ps, {start} to {end}")
+            continue
         limit = LIMITS[relation]
         table.add(f"{corner} {relation} {launch} to {capture} ({count} pairs)", f"{skew:.1f}", f"|skew| <= {limit:.0f}",
                   abs(skew) <= limit, "ps")
