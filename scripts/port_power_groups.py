@@ -286,9 +286,36 @@ print(f"{len(physical):,} fill and tap cells without power are not counted. The 
 print()
 
 
+def clock_gate(flop):
+    """The clock gate of single registers ahead of a flop's clock pin, through the tree's buffers."""
+    net = instances[flop][1]["CLK"]
+    while net in driver:
+        name, _ = driver[net]
+        cell = instances[name][0]
+        if cell.startswith("ICG"):
+            return None if "u_clock_ctrl" in name else name
+        if not REPEATER.match(cell):
+            return None
+        net = instances[name][1]["A"]
+    return None
+
+
 # per group
 def describe(flops):
     edges = {flop: pin_activity(flop, "CLK")[0] / 2 for flop in flops}
+    gates = {clock_gate(flop) for flop in flops}
+    if None not in gates:
+        # registers behind clock gates: the gates' own clock gives the domain, and the share of
+        # its edges that the gates pass is how often the registers load
+        parent = {gate: pin_activity(gate, "CLK")[0] / 2 for gate in gates}
+        passed = sum(edges.values()) / sum(parent[clock_gate(flop)] for flop in flops)
+        clocks = sorted({min(NOMINAL, key=lambda name: abs(NOMINAL[name] - 2 * rate)) for rate in parent.values()})
+        change = [pin_activity(flop, "QN")[0] / parent[clock_gate(flop)] for flop in flops]
+        mine = [mux for mux, entry in muxes.items() if entry[0] in edges]
+        figures = [sum(power[flop][4] for flop in flops), sum(power[mux][4] for mux in mine)]
+        loading = [f"{passed:.3f}", f"edges passed by {len(gates)} clock gate{'s' if len(gates) > 1 else ''}", ""]
+        return [", ".join(f"{clock} gated" for clock in clocks), str(len(flops))], figures, \
+            loading + [f"{sum(change) / len(change):.3f}", f"{max(change):.3f}"]
     # a register behind a clock gate that never opened has no edge and no change
     change = [pin_activity(flop, "QN")[0] / edges[flop] if edges[flop] else 0.0 for flop in flops]
     mine = {mux: entry for mux, entry in muxes.items() if entry[0] in edges}
@@ -297,7 +324,7 @@ def describe(flops):
         if select:
             rate, high = pin_activity(mux, select[0])
             enables.append(high if select[1] == 0 else 1 - high)
-            changes.append(rate / edges[flop])
+            changes.append(rate / edges[flop] if edges[flop] else 0.0)
             roots.add(resolve(instances[mux][1][select[0]])[0])
     if not mine:
         loading = ["1.000", "no feedback, loads every edge", ""]
