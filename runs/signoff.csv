@@ -62,6 +62,29 @@ cpb_port_d32,setup_slack_ns,0.076896
 cpb_port_d32,synth_cells,19900
 cpb_port_d32,timed_endpoints,19708
 cpb_port_d32,wire_length_um,160739
+cpb_port_d32lp,bench_ack_credit_cycles,3
+cpb_port_d32lp,bench_fetch_ready_cycles_max,52
+cpb_port_d32lp,bench_fetch_ready_cycles_min,46
+cpb_port_d32lp,bench_flit_cycles,16
+cpb_port_d32lp,bench_long_rt_flit_cycles,16.44
+cpb_port_d32lp,bench_rt220_flit_cycles,16
+cpb_port_d32lp,bench_rt220_single_vc_flit_cycles,16
+cpb_port_d32lp,bench_single_vc_flit_cycles,16
+cpb_port_d32lp,bench_window_end_ns,3694.1
+cpb_port_d32lp,bench_window_start_ns,838.9
+cpb_port_d32lp,cell_area_um2,3458.52
+cpb_port_d32lp,core_area_um2,6052.89
+cpb_port_d32lp,die_area_um2,6402.22
+cpb_port_d32lp,excepted_endpoints,2
+cpb_port_d32lp,exceptions,8
+cpb_port_d32lp,hold_slack_ns,0.007499
+cpb_port_d32lp,multicycles,7
+cpb_port_d32lp,period_ns,0.8888
+cpb_port_d32lp,power_mw,6.48742
+cpb_port_d32lp,setup_slack_ns,0.068617
+cpb_port_d32lp,synth_cells,16449
+cpb_port_d32lp,timed_endpoints,19738
+cpb_port_d32lp,wire_length_um,145577
 cpb_top,bench_ack_credit_cycles,3
 cpb_top,bench_flit_cycles,16
 cpb_top,bench_long_rt_flit_cycles,17.03
@@ -150,3 +173,27 @@ cpb_top_d32,setup_slack_ns,0.088564
 cpb_top_d32,synth_cells,10971
 cpb_top_d32,timed_endpoints,24464
 cpb_top_d32,wire_length_um,666172
+cpb_top_d32lp,bench_ack_credit_cycles,3
+cpb_top_d32lp,bench_fetch_ready_cycles_max,52
+cpb_top_d32lp,bench_fetch_ready_cycles_min,46
+cpb_top_d32lp,bench_flit_cycles,16
+cpb_top_d32lp,bench_long_rt_flit_cycles,16.44
+cpb_top_d32lp,bench_rt220_flit_cycles,16
+cpb_top_d32lp,bench_rt220_single_vc_flit_cycles,16
+cpb_top_d32lp,bench_single_vc_flit_cycles,16
+cpb_top_d32lp,bench_window_end_ns,3694.1
+cpb_top_d32lp,bench_window_start_ns,838.9
+cpb_top_d32lp,cell_area_um2,3652.93
+cpb_top_d32lp,core_area_um2,61081.5
+cpb_top_d32lp,die_area_um2,62190.1
+cpb_top_d32lp,excepted_endpoints,6478
+cpb_top_d32lp,exceptions,18
+cpb_top_d32lp,hold_slack_ns,0.003188
+cpb_top_d32lp,max_delays_ns,0.8888
+cpb_top_d32lp,multicycles,7
+cpb_top_d32lp,period_ns,0.8888
+cpb_top_d32lp,power_mw,174.621
+cpb_top_d32lp,setup_slack_ns,0.089094
+cpb_top_d32lp,synth_cells,10333
+cpb_top_d32lp,timed_endpoints,24512
+cpb_top_d32lp,wire_length_um,632698
