@@ -172,9 +172,13 @@ ci-flow-d32:
 	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32 CHECK_PORT_MODULE=cpb_port_d32
 	signoff run signoff/cpb_port_d32.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32.bench
 
+# The power-recovered partition's hold repair adds the scan hops' delay cells after placement, 5.9%
+# of its cell area against 3.7% in the derivative, so its placed layout may lie 5 points under 58%
+# (53.4% placed and 57.7% routed in run port-d32lp-7).
 ci-flow-d32lp:
 	$(MAKE) --no-print-directory -j1 d32lp-early d32lp-equivalence
-	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32LP_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32lp CHECK_PORT_MODULE=cpb_port_d32lp
+	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(D32LP_PORT_DIR)/3_place.def CHECK_DIR=$(BUILD)/checks_d32lp \
+	  CHECK_PORT_MODULE=cpb_port_d32lp CHECK_PLACED_LOW=53
 	signoff run signoff/cpb_port_d32lp.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_d32lp.bench
 
 ci: test

@@ -121,7 +121,7 @@ check-vt-mix:
 # floorplan and scan targets, which CI checks on the placed partition given as CHECK_PORT_LAYOUT
 check-floorplan-port:
 	python3 -B scripts/floorplan.py --level cpb_port --def $(CHECK_PORT_LAYOUT) --lef $(CHECK_CELL_LEF) --flow flow/cpb_port \
-	  --port-module $(CHECK_PORT_MODULE) --report $(CHECK_DIR)/floorplan_port.txt
+	  --port-module $(CHECK_PORT_MODULE) $(if $(CHECK_PLACED_LOW),--placed-low $(CHECK_PLACED_LOW)) --report $(CHECK_DIR)/floorplan_port.txt
 
 check-floorplan-top:
 	python3 -B scripts/floorplan.py --level cpb_top --def $(CHECK_TOP_LAYOUT) --lef $(CHECK_LEF) --flow flow/cpb_top \

@@ -13,6 +13,8 @@ parser.add_argument("--lef", required=True, nargs="+")
 parser.add_argument("--flow", required=True, help="the level's layout scripts, for their routing layers")
 parser.add_argument("--port-module", required=True, help="module and block name of the partition")
 parser.add_argument("--banks", type=int, default=1, help="macro rows of each buffer, one for each bank")
+parser.add_argument("--placed-low", type=float, default=54.0,
+                    help="lowest utilization of a placed partition, %%, for a build whose repair adds more than about 4%% after placement")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -21,7 +23,7 @@ arguments = parser.parse_args()
 # the partition holds about 4% fewer cells, so a placed layout may lie up to 4 points lower.
 UTILIZATION = 58.0
 UTILIZATION_FINAL = (57.0, 59.0)
-UTILIZATION_PLACED = (54.0, 59.0)
+UTILIZATION_PLACED = (arguments.placed_low, 59.0)
 
 CHANNEL = 12.0          # widest channel of the top, um
 PIN_CHANNEL = 10.0      # channel between the pins of a facing macro pair, um
