@@ -149,3 +149,60 @@ The plan of the 32-flit derivative was reviewed in one further pass that had no 
      - medium
      - The bump map, still 43.2 um apart, is centred on the die, which the derivative's supply sources list. The top drops 1.87% on VDD and 1.82% on VSS, and the partition 0.25%.
      - sign-off IR of the top; integration notes on the bump points
+
+The plan of the power-recovered derivative was reviewed in one further pass that had no part in writing it, across ordinary operation, limits and mode changes, and budgets. Rows P1 to P4 are that pass's findings, with the fix that the specification carries (Power-recovered derivative). Rows P5 to P9 are faults of the first layouts of the power-recovered derivative, found at the clock tree, at global route and by a trial sign-off, and fixed in the RTL patch or the flow (run record d32lp).
+
+.. list-table:: Findings on the power-recovered derivative
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At 16 cycles a flit each port writes and reads one word every CK_D2 cycle, so a gated bank is clocked half the time and the macros draw 48.4 + 3.4 = 51.8 mW in the model, not the 44 mW of the plan's 42% duty. With every partition at 7.2 mW the die would then reach 186 mW against 185 mW. The 42% holds only over the whole workload run, start and drain included, so the figure depends on the run's length.
+     - high
+     - The figure is judged over the whole workload run, as the derivative's 239.9 mW was, and the record also gives the steady full-rate figure. The partition's saving is derived group by group from the derivative's sign-off power (run d32lp-port-power).
+     - sign-off power of both levels; power by group before and after, whole run and steady full rate (run d32lp)
+   * - P2
+     - With the gated macro leaves balanced against the bank-select registers, which take the partitions' CK_D2 timing, the macros would arrive with the partitions' flops, the 40 to 80 ps lead would vanish, and the macro inputs' 50 ps hold (55 ps derated) and 8 ps of uncertainty would need hold buffers on up to 272 nets a bank.
+     - medium
+     - The gated leaves keep their own insertion target 40 to 80 ps ahead of the partitions' CK_D2 registers and the bank-select registers; the gate's delay comes out of the macro trunk's padding.
+     - own macro-lead and skew checks at both corners; hold cells at the top
+   * - P3
+     - In the top's view a partition's ``buf_`` outputs are CK_ROOT arcs, so a macro gate's enable is timed over one CK_ROOT period less the gate's place ahead of the macro, the lead and its setup, not over a CK_D2 period. In the partition three enables cross ratio clocks or come from a port (``odd_word_q`` on CK_D2 with a CK_D4 enable, the FIFO entries with ``pcs_tx_ready``, and ``even_word_q`` on CK_D4 with a CK_D2 enable), against the plan's statement that none did; ``even_word_q`` loads on every CK_D4 edge at full rate and gains nothing.
+     - medium
+     - The gate's budget is stated and checked against the derivative's worst enable slack at bank 1 (+151.8 ps); the gating checks are reported with the cross-ratio pairs; ``even_word_q`` is left ungated.
+     - top sign-off setup on the gates' enables (interface group ``macro gate enables``); cross-ratio skew report
+   * - P4
+     - Removing about 2,200 feedback muxes takes about 270 um2 of the 4,000 um2 placed in a partition, which would leave it near 54 to 55% in the derivative's outline against the required 58%.
+     - medium
+     - The partition keeps its width and is made shorter, its height derived again at 58% from its routed runs, and the die is shortened by the same amount; the outlines join the limits after this pass.
+     - own floorplan check on utilization; outline goals after this pass
+   * - P5
+     - Without the feedback muxes a register's only output (``QN``) drives little more than the next flop's scan input, so the scan hops became faster and hold repair at the tree mended 2,229 ends with 3,060 buffers (611 and 1,021 in the derivative). The first routed partition reached 62.1% against the 58% planned, with hold cells at 8.4 to 9.3% of its area.
+     - medium
+     - The partition's hold repair uses the delay cells, as the top's does (``PORT_HOLD_DELAY_CELLS``), and the outline was derived from the routed layouts that followed: hold cells 5.86%, utilization 57.7%.
+     - own hold-cell and floorplan checks (runs port-d32lp-1 to port-d32lp-7)
+   * - P6
+     - Placement put two bank gates 50 to 80 um from their banks, and a bank gate of the largest kind drove its four macros' clock pins with a 345 ps slew.
+     - medium
+     - The floorplan holds each bank's gates in the gap between its pairs below the row's north edge, and each gate drives one leaf in each pin channel.
+     - own clock-slew and macro-lead checks (run top-d32lp-0 and after)
+   * - P7
+     - The gates of the top's own registers got no tree below them, and with one gate for the configuration copies of all four ports the configuration outputs missed setup by 186 ps. Balanced as sinks of the root tap, the gated registers came about 90 ps after the tap's others, and moving the gates up the tree put them 57 ps early once routed and broke the port registers' skew.
+     - medium
+     - The copies and snapshots are split by port in the RTL, each gate stands in the middle of its registers with a tree of its own, and the gates take a tap of their own, padded to the root tap's registers; the gates are LVT, so that they stay aligned at the fast corner.
+     - sign-off clocks (port skew) and slack; own clock-tree check (runs top-d32lp-1 and top-d32lp-3)
+   * - P8
+     - Chain 32 of the top began on an HCLK register, so its scan input carried a crossing bound of one CK_ROOT period together with shift mode's delay cells, -23.1 ps at sign-off; chain 34 had no register on the root clock net to end on, because its band held only gated registers.
+     - low
+     - The chains start on a CK_ROOT register, as in the grade, and registers behind a gate of the root clock count as CK_ROOT registers for the chain ends.
+     - sign-off slack (run top-d32lp-1); own scan shift check
+   * - P9
+     - The root cells, moved to the middle of the north strip, took their enable and select 261 um from the west column with a 447 ps slew, so the ECO's electrical repair buffered 1,105 long nets and its detailed route left 4,970 violations.
+     - medium
+     - Those inputs are driven through a buffer for every 80 um of their run (``CTS_BUFFER_ROOT_INPUTS``).
+     - sign-off electrical check; ECO routing (run top-d32lp-0)

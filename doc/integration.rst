@@ -355,7 +355,7 @@ Both blocks are analysed with supply bumps 20 um wide on a square grid of 43.2 u
 
 The chiplet's bumps over the derivative must lie at these centres relative to the block's origin. A map laid out as for 1.1, from half a pitch in, leaves the east end of bank 1's macro row 42 um beyond the last column, where VSS dropped 2.60% against the top's share of 2.25% (Design review, D10). Bumps farther apart or elsewhere must be analysed again.
 
-The 32 macros draw 96 mW at 3 mW each, twice as much as in 1.1, so the top takes a larger share of the 3% limit per rail than in 1.1, and the partition a smaller one.
+The 32 macros are taken at 3 mW each for the IR limit, 96 mW, twice as much as in 1.1, so the top takes a larger share of the 3% limit per rail than in 1.1, and the partition a smaller one. The sign-off power step adds those 3 mW to each macro's own energy in its Liberty model, about 3.1 mW a macro on the workload in the stand-in model, so the drops below rest on about 6.1 mW a macro and are conservative against the 3 mW of the requirements. The same holds for the figures of release 1.1 and the grade.
 
 .. list-table:: Static IR drop from the bump points, runs port-d32-2 and top-d32-3
    :header-rows: 1
@@ -515,6 +515,45 @@ Both builds in one library
 The two builds can therefore stand in one library and one GDS merge without renaming. Every name that they share has identical content, so a merge can keep either copy. The standard cells named with a ``$1`` suffix are duplicates of the cells without it, and the partition's cell inside the block refers to them. They and the other standard cells of both sets, in the blocks' and the partitions' GDS, have the geometry of the kit's GDS. Neither set defines ``fakeregfile_128x64``, because the platform has no layout of the macro, so the chiplet's merge must supply one definition, which serves both builds.
 
 A later build of either set could change a cell under a shared name. The partition's via cells are the likely case, because their names carry no design name. The chiplet must compare shared names by content before each merge, and rename the cells of one build (with a prefix, for example) wherever they differ, because a merge that keeps one definition per name gives the other block the wrong layout without a message. DRC and LVS of the merged layout must then be run again. No merge of the two blocks into one layout, and no DRC or LVS of such a merge, was run.
+
+Power-recovered derivative
+--------------------------
+
+The power-recovered derivative ``cpb_top_d32lp`` has the function of the 32-flit derivative at every port, cycle for cycle, and its register map, clocks, resets, port names, port budgets, scan ports, supply layers and limits (Specification, Power-recovered derivative). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32lp``, and the 32 macros with the derivative's instance names. Its macros' clocks are gated by bank and most of its enable registers sit on gated clocks, so it draws 174.6 mW on the workload against the derivative's 239.9 mW, each figure with the 3 mW a macro of the IR analysis and the macros' Liberty energy (run d32lp). It is not a release. ``make handoff-d32lp`` gathers its hand-off set of 34 files in ``build/handoff_d32lp/``, laid out as the derivative's, with every file named after ``cpb_port_d32lp`` and ``cpb_top_d32lp``. The differences from the derivative's views follow. They were read from the two builds' LEF views, layouts and sign-off configurations.
+
+.. list-table:: The power-recovered derivative against the derivative
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - power-recovered derivative
+   * - block
+     - 322.596 x 199.26 um
+     - 322.596 x 192.78 um
+   * - partition
+     - 64.26 x 105.03 um
+     - 64.26 x 99.63 um
+   * - signal pins of the block, partition
+     - 3,640, 1,491
+     - 3,640, 1,491, with the same names, directions and edges
+   * - pins at another place
+     -
+     - 3,346 of the block's (516 of them on another layer), 1,483 of the partition's
+   * - supply pins of the block, M9 straps
+     - VDD 54, VSS 54
+     - VDD 54, VSS 54
+   * - supply feed points on M9, VDD and VSS
+     - 62 and 65
+     - 62 and 65, at other places
+   * - static drop, partition plus top, VDD and VSS
+     - 2.12%, 2.06%
+     - 1.30%, 1.62%
+
+The block is 6.48 um shorter and the partitions 5.40 um. The pins were placed afresh for the new outline: 587 north-edge pins moved down with the edge and kept their x, and the pin placer put most of the others elsewhere along their edges, so the block does not drop into the derivative's place in a chiplet floorplan. The bumps are centred on the new outline as for the derivative (``BUMP_MAP_CENTRED``), at the points that ``signoff/cpb_top_d32lp.toml`` lists. The drop fell because the power step gives each macro its Liberty energy plus the 3 mW of the IR analysis, and the gated macros' Liberty energy fell from about 3.1 mW to 1.4 mW a macro; the grid is that of the derivative.
+
+Each macro's ``wclk`` and ``rclk`` are now driven by a leaf buffer behind a clock gate of its bank (``u_bufferP.g_bank[B].u_wr_gate``, ``u_rd_gate``), whose enables are the bank's decoded write and read enables, so a chiplet script that traces the macros' clock nets finds the gates. Every functional gate passes its clock whole while ``scan_en`` is high, so scan shift clocks every register, as before, and capture sees the functional enables. The timing views carry the gates inside the arcs. The top's CK_ROOT registers lie within 63.4 ps of each other and within 474.2 ps of ``ck_root`` (22.9 ps and 372.8 ps in the derivative), and the macros lead the partitions' CK_D2 registers by 45.3 ps at the slow corner (own checks on run top-d32lp-4). ``cross_ratio_skew.tsv`` holds 118,784 pairs, 48 of them a gate's enable against the gate's clock pin (relation ``gating``), which sign-off times as the gates' setup and hold and which are not held to the skew limits of register pairs.
+
+The hand-off set carries its own written constraints, one file for each level, mode and corner, which the own checks found equal to the source constraints at every clock and port (``handoff_sdc``, 120 figures). The source constraints are the derivative's with the configuration names changed. The configurations' crossings list the status snapshot by port (``u_cfg_cdc.g_port*.snap_hold_q*``) because the snapshot and the configuration copy are one register a port, each with its own gate.
 
 Known gaps
 ----------

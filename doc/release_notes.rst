@@ -321,11 +321,19 @@ The derivative keeps every limit of release 1.1 except those that its locked lim
      - 239.9 mW (138.9 mW for 1.1), an estimate
      - top-d32-3
 
+Power-recovered derivative
+--------------------------
+
+The power-recovered derivative (``cpb-d32lp``, levels ``cpb_port_d32lp`` and ``cpb_top_d32lp``) is not a release. It keeps the 32-flit derivative's function at every port, cycle for cycle, and gates its clocks: each bank's write and read clocks at the top, the top's configuration copies and status snapshots, and fifteen register groups of the partition (Specification, Power-recovered derivative). Its RTL is the derivative's with ``lp/rtl.patch``, and its testbench is the derivative's with only the module name of the instance under test changed. ``make d32lp-lockstep`` shows its outputs equal to the derivative's on every run of that testbench.
+
+Both levels end SIGNOFF PASS with the record option on runs port-d32lp-7 and top-d32lp-4, commit 999fca8, and every own check passes on their layouts (record d32lp). The locked limits are the derivative's with a power goal at each level, met with 6.49 mW against 7.2 mW for the partition and 174.6 mW against 185.0 mW for the die over the whole workload run. At steady full rate the die draws 187.0 mW. Of the die's saving of 65.3 mW, 55.4 mW is the macros' Liberty energy, which the stand-in model charges on every clock edge and a real macro would largely not. The partition is 64.26 x 99.63 um and the die 322.596 x 192.78 um; both outlines join the limits as goals after this pass.
+
 Known weaknesses
 ----------------
 
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative of release 1.3 meets 220 ns.
 * The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck has checked 72 of its partition's 77 windows and 317 of its top's 660 at least once, over five draws (run drc-windows).
+* The power-recovered derivative's top has thin hold margins, +3.2 ps in scan shift and +6.2 ps in functional mode in its sign-off, and its die draws 187.0 mW at steady full rate against a goal of 185.0 mW that holds over the whole workload run. One mutant survives in each default draw of its levels, a long counter's upper bit in the partition and the reset term of a configuration gate's enable at the top (Testbench, Power-recovered derivative).
 * The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate, and the GDS places the macro cell by name without defining it.
 * The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and of the 1.1 and derivative tops, and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
 * Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.

@@ -1014,6 +1014,8 @@ Power
 
 The 32 macros draw 96 mW at 3 mW each, twice the 48 mW of 1.1, over a band of two rows (68.16 um) that is wider than the 43.2 um bump pitch, at about three times the partitions' power density. The top's own drop measured 1.66% in 1.1 with one row. Doubling the macro power in the band adds roughly a quarter to a third of that, about 2.0 to 2.2%, within the derivative's share of 2.25% at the top. The partition's share falls to 0.75%, against the 0.25 to 0.33% that it measured in 1.1 and the grade. The M8 and M9 straps of 1.1 already take those layers at their widest (2 um straps with 1 um spacing on a 6 um pitch, two thirds of the layer), so no tighter mesh is possible over the macro rows, and the grid of 1.1 is kept. With the bump map of 1.1, started half a pitch from the die's south-west corner, the east end of bank 1's row lay 42 um beyond the last bump column and VSS dropped 2.60% there (run top-d32-3). The derivative's bumps, still 43.2 um apart, are centred on its die, and the top then drops 1.87% on VDD and 1.82% on VSS, the partition 0.25% and 0.24%, 2.12% and 2.06% summed.
 
+The drop is computed by the sign-off power step, which adds the 3 mW a macro of the IR limit to each macro's own energy in its Liberty model. In the stand-in model that energy is about 3.1 mW a macro on the workload, almost all of it clock, so the figures above rest on about 6.1 mW a macro and are conservative against the 3 mW that the requirements name. The die's workload power of 239.9 mW counts both parts, 96 mW for the IR limit and 100.2 mW of the macros' Liberty energy.
+
 Layout settings
 ^^^^^^^^^^^^^^^
 
@@ -1120,6 +1122,171 @@ Result and RTL freeze
 Both levels of the derivative end SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1.
 
 The derivative's RTL, release 1.1's with ``d32/rtl.patch`` as of this pass, is frozen. A later change of the patch needs a reason from a report, a review or a failing test, and is made as a change of the routed layouts with a sign-off configuration of its own, as release 1.1 was.
+
+Power-recovered derivative
+--------------------------
+
+The derivative draws 239.9 mW for the die and 8.53 mW a partition on the workload (runs top-d32-3 and port-d32-2). Nearly all of it is clock. Both clock pins of every macro take the top's CK_D2 on every edge, and the stand-in macro model charges 1.345 pJ on each edge whether the macro is enabled or not, 95.8 mW for the 32 macros. In the partition nearly every register with an enable is a plain flop with a feedback mux, because ASAP7 has no enable flop, and the registers, their muxes and the clock leaves that serve one register group alone draw 4.0 mW (run d32lp-port-power). The power-recovered derivative ``cpb-d32lp`` gates those clocks and keeps everything else of the derivative: the function at every port cycle for cycle, ``NUM_VC`` = 4 and the register map, the clocks, modes, periods, port names and budgets, and every limit. Its hardened levels are ``cpb_port_d32lp`` and ``cpb_top_d32lp`` with instances ``u_port0`` to ``u_port3``. The RTL is the derivative's with ``lp/rtl.patch`` applied after ``d32/rtl.patch`` (``make d32lp-sources``, in ``build/d32lp``). The testbench is the derivative's, with the module name of the instance under test changed to ``cpb_top_d32lp`` and nothing else, which ``make d32lp-sources`` checks. Both levels are built by the stage scripts of the derivative with settings of their own (``flow/d32lp/settings.mk``, ``make d32lp-backend``).
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate is a ``cpb_clock_gate`` (``ICGx1_ASAP7_75t_R``, a latch on the enable while the clock is low), whose test enable is ``scan_en``. In scan shift every gate is open, so the chains shift through every gated register, and capture sees the functional enable. The divider gates keep ``scan_mode`` as their test enable. A register is gated where it loads on a condition in fewer than about three edges of four at full rate and is wide enough to pay for a gate, about 16 bits or more. The macro wrapper takes the write and read clocks apart (``wr_clk`` and ``rd_clk`` of ``cpb_sram_1r1w_128x64``), and the macros keep their enables, so a macro that its gate passes a clock to behaves as before.
+
+.. list-table:: Clock gates of the power-recovered derivative
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - registers
+     - bits
+   * - ``u_bufferP.g_bank[b].u_wr_gate`` (top, 8)
+     - CK_D2 of the top
+     - ``bank_wr_en``: ``buf_wr_en`` and bit 7 of ``buf_wr_addr`` equal to ``b``
+     - write clock of the bank's four macros
+     - 4 macros
+   * - ``u_bufferP.g_bank[b].u_rd_gate`` (top, 8)
+     - CK_D2 of the top
+     - ``bank_rd_en``: ``buf_rd_en`` and bit 7 of ``buf_rd_addr`` equal to ``b``
+     - read clock of the bank's four macros
+     - 4 macros
+   * - ``u_cfg_cdc.g_port[P].u_cfg_gate`` (top, 4)
+     - CK_ROOT
+     - reset, or the fetch handshake's load (``fetch_req_q`` and ``fetch_ack_seen``)
+     - ``g_port[P].cfg_q``, port P's copy of the configuration
+     - 54
+   * - ``u_cfg_cdc.g_port[P].u_snap_gate`` (top, 4)
+     - CK_ROOT
+     - the snapshot's load (``snap_req_seen`` and not ``snap_ack_q``)
+     - ``g_port[P].snap_hold_q``, port P's five counters
+     - 160
+   * - ``u_egress_gearbox.g_entry[i].u_entry_gate`` (3)
+     - CK_D4
+     - a push into entry ``i`` (``fifo_push`` and ``fifo_write_q`` equal to ``i``)
+     - beat FIFO entry ``i``
+     - 512
+   * - ``u_egress_gearbox.u_odd_word_gate``
+     - CK_D2
+     - ``d2_first`` and ``beat_valid_q``
+     - ``odd_word_q``
+     - 256
+   * - ``u_write_gearbox.u_low_gate``
+     - CK_ROOT
+     - an even beat (``beat_valid`` and not ``beat_odd``)
+     - ``low_q``
+     - 128
+   * - ``u_write_gearbox.u_high_gate``
+     - CK_ROOT
+     - an odd beat (``beat_valid`` and ``beat_odd``), narrower than before
+     - ``high_q``
+     - 128
+   * - ``u_read_scheduler.u_ring_gate``
+     - CK_D2
+     - ``commit_valid``; the entry keeps its own enable
+     - commit ring (``ring_slot_q``, ``ring_vc_q``, ``ring_shared_q``)
+     - 288
+   * - ``u_allocator.u_cfg_gate``
+     - CK_D2
+     - ``cfg_seen_q`` low
+     - ``base_q``, ``size_q``
+     - 40
+   * - ``u_allocator.u_mask_gate``
+     - CK_D2
+     - ``masks_valid_q`` low, narrower than before
+     - ``region_q``, ``shared_q``
+     - 160
+   * - ``u_ingress.u_received_crc_gate``
+     - CK_ROOT
+     - ``last_beat``
+     - ``received_crc_q``
+     - 32
+   * - ``u_ingress.u_flits_in_gate``, ``u_crc_errors_gate``
+     - CK_ROOT
+     - reset, or the counter's event
+     - ``flits_in_q``, ``crc_errors_q``
+     - 32 each
+   * - ``u_credit_ledger.g_count[i].u_count_gate`` (3)
+     - CK_ROOT
+     - reset, or the counter's event
+     - FLITS_OUT, REPLAYS and LINK_ERRORS (``g_count[i].value_q``)
+     - 32 each
+
+The partition thus has 15 gates over 2,728 of its 4,440 registers, and the top 24 gates. ``tx_data_q`` and ``even_word_q`` load on every edge at full rate and are left as they were, as are registers under 16 bits and the data path registers that load on every edge.
+
+Two registers load on a narrower condition than in the derivative. ``high_q`` is read only through ``word_high`` while ``late_q`` is set, and ``late_q`` is set exactly in the cycle after an odd beat, in which ``high_q`` holds that beat under either condition. ``region_q`` and ``shared_q`` follow ``base_q`` and ``size_q``, which hold from the edge after ``cfg_seen_q`` rises; ``masks_valid_q`` rises on that edge, on which the masks take their last value. No output changes in any cycle, which the side-by-side run below shows on every run of the testbench.
+
+The top's configuration copy and status snapshot were one register each in the derivative (``cfg_q``, ``snap_hold_q``). They are split into one register a port, each with its own gate and the same enable, because a single gate's tree over 856 registers by four partitions put the configuration outputs 186 ps past their budget in a trial layout. The register map and the handshakes are unchanged.
+
+Enable budgets
+^^^^^^^^^^^^^^
+
+A gate's enable is timed against the gate's own clock pin, which lies ahead of the registers that it clocks by the gate and the tree below it. In the top's view a partition's ``buf_`` outputs are CK_ROOT arcs, so a macro gate's enable is timed over one CK_ROOT period (888.8 ps), less the gate's position ahead of the macro pins, the lead and the gate's setup. The derivative timed its macro enables (``wen_in``, ``ren_in``) over the same period at the macro pins, and its worst enable slack at bank 1 was +151.8 ps (+129.6 ps at bank 0, run top-d32-3). The gate and its leaf stand 78 ps ahead of the macro pins at the slow corner, and the gate's setup is 50.8 ps against the macro's 50 ps, so the derivative's slack covers the gate with about 70 ps to spare and the ``buf_`` budget of the partition is kept. The gates' enables are reported as an interface group of their own (``macro gate enables``).
+
+In the partition three enables cross ratio clocks or come from a port. ``u_odd_word_gate`` on CK_D2 takes ``beat_valid_q`` from CK_D4, the FIFO entry gates on CK_D4 take ``pcs_tx_ready`` through ``fifo_push`` with the port's 1.66 ns input delay of the 3.56 ns CK_D4 cycle, and the beat-pair gates on CK_ROOT take ``beat_valid`` and ``beat_odd`` from the ingress's CK_ROOT registers. Their checks are ordinary setup and hold checks between the ratio clocks at the gate's clock pin, and the cross-ratio report lists them with the register pairs. ``even_word_q`` loads on every CK_D4 edge at full rate and is left ungated, so no gate takes a CK_D2 enable on CK_D4.
+
+Clock trees
+^^^^^^^^^^^
+
+The top's macro trunk ends at the sixteen bank gates instead of at the macros. Each gate stands in the gap between the two facing pairs of its bank, just below the north edge of the bank's row, where the macros' clock pins lie, and is held there from the floorplan on (``flow/cpb_top/floorplan.tcl``). A gate of the largest kind that ASAP7 offers (``ICGx4``) drove its four macros' clock pins, 108 fF over about 50 um, with a 345 ps slew in a trial layout, so each gate drives one leaf buffer in each of the two pin channels, beside the pins. The gated leaves keep their own insertion target, 40 to 80 ps ahead of the partitions' CK_D2 registers and the bank-select registers, as in the derivative: the trunk is balanced at the gates' clock pins and padded until the macro pins reach the target, so the gate's delay comes out of the trunk's padding and not out of the lead. The bank-select registers keep their tap of their own, balanced to the partitions' CK_D2 registers.
+
+The top's eight gates of its own registers stand in the middle of their registers and take a tap of their own beside the root (``gate_tap``), whose tree reaches the gates, and each gate has a tree of its own below it. The tree builder balances a gate as one more sink, so behind the root tap the gated registers came about 90 ps after the tap's other registers. The gate tap is padded instead until the gated registers meet the root tap's registers at the slow corner. The top's chains start on a CK_ROOT register, as in the grade, because chain 32 began on an HCLK register, whose scan input then carried a crossing bound of one period together with shift mode's hold cells. The root cells' enable and select inputs, which come some 250 um from the west column, are driven through a buffer for every 80 um of their run.
+
+In the partition the gates stay where placement put them, beside their registers, and the tree builder builds and balances the gated branches with the rest. The partition's registers then lie within 7.9, 8.5 and 6.2 ps of each other on CK_ROOT, CK_D2 and CK_D4 at the slow corner, against 9.2, 7.9 and 6.1 ps in the derivative, with 338 to 345 ps of insertion from the partition's pin against 264 to 270 ps (own clock-tree check, run top-d32lp-4).
+
+The feedback muxes loaded each register's only output (``QN``) in the derivative. Without them the scan hops from ``QN`` to the next ``SI`` are faster, and hold repair needed 2,569 buffers on them at the tree stage against 1,021 in the derivative, which took the hold cells to 9.2% of the partition's cell area in run port-d32lp-4. The partition's hold repair therefore uses the delay cells, as the top's does (``PORT_HOLD_DELAY_CELLS``), and hold cells took 6.9% in run port-d32lp-5.
+
+Outline
+^^^^^^^
+
+The partition keeps the derivative's width of 64.26 um, and with it the macro groups above it, and its height is derived again at 58% from its routed layouts. The first, at 346 rows estimated from synthesis, routed at 62.1%, because of the scan-hop hold buffers. With the delay cells the partition routed at 57.2% at 367 rows and at 59.0% at 358 rows (3,508.7 um2 of cells and taps on its 62.1 um wide core, run port-d32lp-6), so 361 rows come nearest 58%: the partition is 64.26 x 99.63 um (6,402.2 um2) and routed at 57.7% (run port-d32lp-7). The cell area moved by up to 1% between layouts of one netlist, so the figure lies within a point of 58%, as the floorplan check allows. The die, built by the top's floorplan script from these sizes, is 322.596 x 192.78 um (62,190 um2, 1.67:1), 6.48 um shorter than the derivative's, since the bus channel is rounded to the row grid (8.37 um against 9.45 um). The macro rows, channels and the partitions' places along the south edge are kept, and the supply bumps, still 43.2 um apart, are centred on the new die. The die's pins were placed afresh by the pin placer for the new outline (Integration, Power-recovered derivative). The outlines join the limits as goals on ``die_area_um2`` after this pass.
+
+Power
+^^^^^
+
+The sign-off power step computes the workload power of each level at the typical corner with the activity of the testbench's run ``+test=workload +rt=460`` on the final netlist, over the whole run, which includes the start and the drain. The die's figure counts each macro's Liberty energy and the 3 mW a macro that the limits add for the IR analysis, and the targets are set on that figure: at most 185.0 mW for the die and 7.2 mW a partition.
+
+Over the whole run each bank's write and read enables are high in about 42% of the CK_D2 cycles (84% of the run at full rate, split between two banks), so the gated macros draw about 0.42 x 95.8 + 4.4 = 44.6 mW in the model. At steady full rate each port writes and reads one word every CK_D2 cycle, so a bank is clocked half the time and the macros draw about 0.5 x 95.8 + 3.4 = 51.3 mW. The stand-in model charges a disabled edge in full, which a real macro would not, so part of this saving rests on the model and would be smaller with a macro that already saves its disabled edges. The partition saves the clock power of the gated registers, the power of their muxes and the clock leaves behind the gates. The table gives each part as derived and as measured.
+
+.. list-table:: Workload power, derivative and power-recovered derivative, mW
+   :header-rows: 1
+
+   * - part
+     - derivative (top-d32-3, port-d32-2)
+     - derived
+     - measured
+   * - macros' Liberty energy, whole run
+     - 100.2
+     - 44.6
+     - 44.8
+   * - macros' Liberty energy, steady full rate
+     - 101.4
+     - 51.3
+     - 52.9
+   * - the 3 mW a macro of the IR analysis
+     - 96.0
+     - 96.0
+     - 96.0
+   * - four partitions, whole run
+     - 34.1
+     - 27.3 (6.8 each)
+     - 25.9 (6.49 each)
+   * - the top's own cells, whole run
+     - 9.6
+     - 8.3
+     - 7.9
+   * - die, whole run
+     - 239.9
+     - 176
+     - 174.6
+   * - die, steady full rate
+     - 245.6
+     - 183
+     - 187.0
+
+The partition saved more than derived, 2.05 mW instead of 1.7 mW. The commit ring and the received CRC were gated too, and the partition drew 7.05 mW before its hold repair took the delay cells (run port-d32lp-4) and 6.49 mW after (run port-d32lp-7), with fewer cells on the scan hops, whose inputs follow their registers' outputs. Figures are those of runs port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-4 (run d32lp), the steady ones over the bench's full-rate window.
+
+Every other figure of the derivative holds. Gating adds 15 gates a partition and 24 at the top and removes about 2,000 feedback muxes a partition, so both cell ceilings hold.
 
 Open items
 ----------

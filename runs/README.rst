@@ -388,5 +388,95 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - n/a
      - as top-d32-3 and eco1-top-4
      - top's own cells 9.59 mW against 6.83 mW. Of the 101.0 mW that the total grew, 98.0 mW are the 16 added macros, counted at 3 mW and again through their Liberty model. 797 of the top's 2,222 SLVT cells are on the read mux
+   * - `d32lp-port-power <d32lp-port-power.rst>`_
+     - workload power of port-d32-2 by kind of cell and register group, with how often each group loads, read from its sign-off run, no new layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as port-d32-2
+     - registers 3.64, clock tree 1.17, muxes 0.24, logic 3.48 mW; chose the registers to gate
+   * - `port-d32lp-1 <d32lp.rst>`_
+     - power-recovered partition on 64.26 x 95.58 um, to GDS
+     - +66.4 (flow)
+     - 0
+     - +11.0 (flow)
+     - n/a
+     - 0
+     - 3,603 (62.1% routed)
+     - 3,060 hold buffers at the tree on the scan hops; hold cells 8.43%
+   * - `port-d32lp-3 <d32lp.rst>`_
+     - as port-d32lp-1 on 64.26 x 101.25 um, then the power step alone
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 3,593 (58.9%)
+     - 7.19 mW against the goal of 7.2 mW; hold cells 9.17%
+   * - `port-d32lp-4 <d32lp.rst>`_
+     - as port-d32lp-3 with the commit ring and received CRC gated
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 3,590 (58.9%)
+     - 7.05 mW; hold cells 9.25%
+   * - `port-d32lp-5 <d32lp.rst>`_
+     - as port-d32lp-4 with delay cells for hold
+     - +20.4 (flow)
+     - 0
+     - +10.8 (flow)
+     - n/a
+     - 0
+     - 3,485 (57.2%)
+     - hold cells 6.90%
+   * - `port-d32lp-7 <d32lp.rst>`_
+     - power-recovered partition on 64.26 x 99.63 um, whole sign-off with the record option
+     - +68.6 (func SS)
+     - 0
+     - +7.5 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,458.5 (23,062 cells, 57.7%)
+     - SIGNOFF PASS ``cpb_port_d32lp``, 6.49 mW
+   * - `top-d32lp-0 <d32lp.rst>`_
+     - trial tops on port-d32lp-1's views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,970 after one ECO
+     - n/a
+     - six faults of bank gates, gated trees, chains and root inputs, fixed before top-d32lp-1
+   * - `top-d32lp-1 <d32lp.rst>`_
+     - power-recovered top on port-d32lp-7, gates moved up the root tap's tree, sign-off
+     - -23.1 (func SS)
+     - n/a
+     - +9.6 (flow)
+     - 0 after detailed route
+     - not run (sign-off stopped before DRC)
+     - n/a
+     - SIGNOFF FAIL: scan_in[32] setup, CK_ROOT port skew 49.0 ps
+   * - `top-d32lp-3 <d32lp.rst>`_
+     - as top-d32lp-1 with chains starting on CK_ROOT and a gate tap, sign-off
+     - +102.1 (func SS)
+     - 0
+     - -2.1 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,659.7 own
+     - SIGNOFF FAIL on lt_in[103] shift hold alone; 174.63 mW
+   * - `top-d32lp-4 <d32lp.rst>`_
+     - as top-d32lp-3 with LVT gates and lt_in held in the shift repair, whole sign-off with the record option
+     - +89.1 (func SS)
+     - 0
+     - +3.2 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,652.9 own (31,554 cells)
+     - SIGNOFF PASS ``cpb_top_d32lp``, 174.62 mW, all own checks pass
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2 and top-d32-3). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-4). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.

@@ -1,0 +1,329 @@
+d32lp: the power-recovered derivative through its first full pass
+==================================================================
+
+The power-recovered derivative (doc/specification.rst, Power-recovered derivative) was built with the stage scripts of the derivative, the constraints of ``cpb_port_d32lp`` and ``cpb_top_d32lp`` and the settings of ``flow/d32lp/settings.mk``, ``make d32lp-backend THREADS=8``, in ``build/cpb_port_d32lp`` and ``build/cpb_top_d32lp``. The runs that decided something are recorded here, the failed ones too. The power of the derivative's partition by register group, which chose the registers to gate, is in run d32lp-port-power.
+
+synth-d32lp-1
+-------------
+
+Synthesis of the patched RTL gave 16,449 cells, 4,440 registers and 2,644.6 um2 for ``cpb_port_d32lp`` (19,900 cells and 2,947.1 um2 for ``cpb_port_d32``), with 5 ps of setup left on its own estimate of the layout, and 10,369 cells and 10,232.2 um2 for ``cpb_top_d32lp`` (11,007 and 10,309.0 um2). The partition lost 3,451 cells, nearly all of them feedback muxes, and kept every register. The partition holds 17 clock gates (15 new and the two dividers') and the top 25 (24 new and its divider's).
+
+The first form of the patch gated the beat FIFO, the odd word, the beat pair, the region copies and masks and the counters. Its partition drew 7.19 mW in run port-d32lp-3, 0.01 mW under the goal, so the commit ring (288 flops, each entry loaded on 0.4% of the CK_D2 edges, 0.19 mW in the derivative) and the received CRC (32 flops, 5% of the edges) were gated too, which took the partition to 7.05 mW (run port-d32lp-4). The top's configuration copy and status snapshot were one register each in the first form and are split by port since run top-d32lp-0 (below).
+
+Side by side
+------------
+
+``make d32lp-lockstep`` simulates the derivative's RTL and the power-recovered RTL side by side under the derivative's testbench, with every module of each copy renamed so that both stand in one simulation, and compares all 37 outputs (2,470 bits) on every falling edge of ``ck_root`` and ``hclk``, with X against a value counted as a mismatch. All 15 runs, the twelve of the design file and the three extra benches of the top's configuration, ``counter_wrap`` among them, passed with every output equal (4,501 to 1,236,041 samples a run, 11 s for the set on four simulations). ``make d32lp-lockstep-must-fail`` runs the same set on a copy whose odd-word gate opens on ``beat_valid_q`` alone; four runs stop at a mismatch (``resets`` with both seeds at 599.4 ns on ``pcs0_tx_data``, ``random`` with both seeds), so the target passes. The other eleven runs do not see that fault, because the odd word loaded one CK_D2 edge early is loaded again before it is used, except across a reset in traffic.
+
+port-d32lp-0 to port-d32lp-7
+----------------------------
+
+The partition keeps the derivative's width of 64.26 um, and its height was derived again at 58% over these runs:
+
+.. list-table:: Partition outlines (flow's extraction; own floorplan check)
+   :header-rows: 1
+
+   * - run
+     - rows, height
+     - change
+     - routed utilization
+     - cells and taps
+     - hold cells
+   * - port-d32lp-0
+     - 350, 96.66 um
+     - first patch; outline from the derivative's routed area less the muxes
+     - placed at 55.2% (derivative 56.3%), stopped
+     -
+     -
+   * - port-d32lp-1
+     - 346, 95.58 um
+     - outline from the placement above
+     - 62.1%
+     - 3,603 um2
+     - 3,739 cells, 8.43%
+   * - port-d32lp-2
+     - 370, 102.06 um
+     - outline from port-d32lp-1
+     - 57.5%
+     - 3,567 um2
+     -
+   * - port-d32lp-3
+     - 367, 101.25 um
+     - outline from port-d32lp-2
+     - 58.9%
+     - 3,593 um2
+     - 4,155 cells, 9.17%
+   * - port-d32lp-4
+     - 367, 101.25 um
+     - commit ring and received CRC gated
+     - 58.9%
+     - 3,590 um2
+     - 4,111 cells, 9.25%
+   * - port-d32lp-5
+     - 367, 101.25 um
+     - delay cells for hold (``PORT_HOLD_DELAY_CELLS``)
+     - 57.2%
+     - 3,485 um2
+     - 3,750 cells, 6.90%
+   * - port-d32lp-6
+     - 358, 98.82 um
+     - outline from port-d32lp-5
+     - 59.0%
+     - 3,509 um2
+     - 3,645 cells, 6.67%
+   * - port-d32lp-7
+     - 361, 99.63 um
+     - outline from port-d32lp-6
+     - 57.7%
+     - 3,459 um2
+     - 3,137 cells, 5.86%
+
+The first routed partition came out at 62.1%, four points over its estimate, because hold repair at the tree stage mended 2,229 ends with 3,060 buffers, against 611 ends and 1,021 buffers in the derivative (``4_cts.log``). Nearly all of them were scan hops, from a flop's ``QN`` to the next flop's ``SI``. In the derivative each such ``QN`` also drove its register's feedback mux, whose load slowed it. Without the mux the hop is faster, and it missed hold by up to 57.6 ps before repair. The scan hops are real in shift mode, so the buffers cannot be left out. The partition's hold repair now may use the delay cells, as the top's does, which give the most delay for their area; that took the hold cells from 9.25% to 6.90% of the cell area at the same outline (runs port-d32lp-4 and port-d32lp-5) and their power with them.
+
+The cell area moved by up to 1% from run to run at a fixed netlist as the outline changed, so the outline was set by the last run at each step. At 361 rows (64.26 x 99.63 um, 6,402.2 um2) the partition routed at 57.7%, with +60.0 ps of setup and +8.1 ps of hold on the flow's extraction and no DRC violation. It is the final partition. Built again from scratch at eight threads it came out byte for byte as at seven.
+
+top-d32lp-0
+-----------
+
+Trial tops on the views of port-d32lp-1 showed six faults, each fixed before the first top on the final partition:
+
+* Placement put two of the sixteen bank gates 50 to 80 um from their banks, in the next port's group, pulled by the enable logic. The floorplan now holds each bank's two gates in the gap between its facing pairs, just below the north edge of its row.
+* A bank gate, ``ICGx4`` (the largest kind), drove its four macros' clock pins with 108 fF, a slew of 345 ps and 137 ps of delay. Each gate now drives one leaf buffer in each of its bank's two pin channels.
+* The gate of the 640-flop status snapshot got no tree, because the tree builder builds only the nets that it is given, and its registers were clocked 3.5 ns late. The gates' nets are now given to the tree builder.
+* With one configuration gate for registers by all four partitions, the configuration outputs to ``u_port3`` missed setup by 186 ps at global route. The configuration copy and the status snapshot are split by port in the RTL, each with its own gate in the middle of its registers.
+* The enable of the top's divider gate, moved with the root cells to the middle of the north strip 261 um from the divider, had a slew of 447 ps, so the ECO's electrical repair ran and buffered 1,105 long nets, and the ECO's detailed route left 4,970 violations. The root cells' enable and select inputs are now driven through a buffer for every 80 um of their run (``CTS_BUFFER_ROOT_INPUTS``).
+* Chain 34 of the top had no register on the root clock net to end on, because its band held only gated registers. Registers behind a gate of the root clock now count as CK_ROOT registers for the chain ends, as they are.
+
+top-d32lp-1 to top-d32lp-4
+--------------------------
+
+.. list-table:: Tops on the final partition (flow's extraction, slow setup and fast hold; flow's clock report)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup, hold
+     - macro lead, slow and fast
+     - result
+   * - top-d32lp-1
+     - gates of the top's own registers moved up the root tap's tree until their registers met the tap's others
+     - -21.9, +9.6 ps
+     - 45.1, 3.9 ps
+     - sign-off: ``scan_in[32]`` to ``counters_q[617]`` -23.1 ps of setup; CK_ROOT port skew 49.0 to 51.9 ps against 44.4 ps
+   * - top-d32lp-2
+     - chains start on a CK_ROOT register (``SCAN_FIRST_ROOT``)
+     - +14.6, +12.8 ps
+     - 47.5, 5.9 ps
+     - not signed off: the moved gates' long nets had been priced at placement and came out fast on the trunk layers, and the top's registers read 57 ps early
+   * - top-d32lp-3
+     - a tap of their own for the top's gates, padded until their registers meet the root tap's
+     - +73.4, +18.0 ps
+     - 49.1, 6.9 ps
+     - sign-off: ``lt_in[103]`` -2.1 ps of shift hold at FF; every other check passed
+   * - top-d32lp-4
+     - the top's gates in LVT; the shift repair holds ``lt_in`` 20 ps beyond its reference
+     - +57.2, +11.3 ps
+     - 43.9, 3.6 ps
+     - final
+
+The chain of run top-d32lp-1 began on an HCLK register of the register block (``counters_q``), so its scan input, timed against CK_ROOT in functional mode, became a crossing bounded to one period, which the two delay cells of shift mode's hold repair broke; the grade met the same fault and starts its chains on a CK_ROOT register.
+
+The tree builder balanced each gate of the top's own registers as one more sink, so the registers behind it came 70 to 140 ps after the root tap's others. Moving each gate up the root tap's tree balanced them on placement estimates, but the moved gates' nets then reached no register and routed on M6 and M7 as trunks, so the top's registers came out 57 ps early and the port registers' CK_ROOT skew broke its limit. In run top-d32lp-3 the gates take a tap of their own beside the root, whose tree reaches them, and the tap is padded until their registers meet the root tap's at the slow corner (both at 439 ps at the tree). Their RVT gates then put them 57 ps ahead of the root tap's registers at the fast corner, where sign-off took one of them as the reference of the pass-through inputs in scan shift. Run top-d32lp-4 gives those gates LVT and holds the pass-through inputs 20 ps beyond the repair's reference.
+
+Sign-off
+--------
+
+Both levels were signed off with the record option on the final layouts, port-d32lp-7 and top-d32lp-4 (``runs/signoff-port-d32lp.txt``, ``runs/signoff-top-d32lp.txt``)::
+
+    SIGNOFF PASS cpb_port_d32lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  goals        1 of 1 items passed
+    figures: ... power_mw=6.48742 ... setup_slack_ns=0.068617 hold_slack_ns=0.007499
+    SIGNOFF PASS cpb_top_d32lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  goals        5 of 5 items passed
+    figures: ... die_area_um2=62190 ... power_mw=174.62 ... setup_slack_ns=0.089094 hold_slack_ns=0.003188
+
+The goals are the derivative's throughput, ack-to-credit and 220 ns goals, all at 16 cycles a flit and 3 cycles, and the two power goals: 6.49 mW against 7.2 mW for the partition and 174.62 mW against 185.0 mW for the die. The top's hold slack is thin, +3.2 ps in scan shift at FF from ``far3_ack_valid`` into ``u_port3`` and +6.2 ps in functional mode into a bank 0 macro. Coverage reached 99.7% of lines and 99.2% of branches at the top, 99.5% and 98.9% in the partition. The default mutant draws caught 30 of 30 and 19 of 20 in control logic at the top, and 29 of 30 and 20 of 20 in the partition; the survivors and the draws with seeds 2 and 3 are in the testbench's notes (Testbench, Power-recovered derivative). The DRC deck checked its draw of windows, 132 of the top's 660, and found no violation. ``make d32lp-equivalence`` proved the placed partition equal to the power-recovered RTL, and the sign-off command's ``equiv`` and ``rtl`` checks passed at both levels (the partition's ``rtl`` check rests on random cycles for 254 of its 14,284 compare points, the region counts of the ledger, as in the derivative).
+
+Every own check passed on the two layouts (``make own-checks-d32lp``): the flat timing of both levels in both modes at SS and FF, the clock trees, the cross-ratio pairs with the 48 gating pairs among them, the hold cells, the threshold voltages, the floorplans, the summed drop, the scan shift through all 36 chains, the four-state run, the written constraints of each level, mode and corner, and the bench figures. ``make handoff-d32lp`` gathered the hand-off set of 34 files and its ``SHA256SUMS`` in ``build/handoff_d32lp/``. The cross-ratio report lists a gate's enable against the gate's own clock pin as a gating pair: 48 such pairs, from -158.0 ps (``beat_valid_q`` on CK_D4 into the odd word's gate on CK_D2) to -53.0 ps, since a gate stands ahead of its registers in the tree; their setup and hold are the gates' own checks, with at least +406.1 ps of setup and +91.7 ps of hold in the partition and +126.8 ps and +85.4 ps at the top's bank gates.
+
+Derivative against power-recovered derivative
+---------------------------------------------
+
+Power is the sign-off command's workload power at TT, over the whole ``+test=workload +rt=460`` run (4.4 us, start and drain included) and, for the steady figure, over the bench's full-rate window from 838.9 to 3,694.1 ns (``from_ns`` and ``to_ns`` of the power step in configurations written for the purpose under ``build/steady``, not committed). A partition counts once, the die with its four partitions. The die's figure counts each macro's Liberty energy and the 3 mW a macro that the limits add for the IR analysis. Groups come from ``scripts/top_power_groups.py`` and ``scripts/port_power_groups.py``.
+
+.. list-table:: Derivative (port-d32-2, top-d32-3) against power-recovered derivative (port-d32lp-7, top-d32lp-4)
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - power-recovered
+   * - die workload power, whole run and steady full rate
+     - 239.90, 245.58 mW
+     - 174.62, 187.04 mW
+   * - partition workload power, whole run and steady full rate
+     - 8.533, 9.437 mW
+     - 6.487, 7.343 mW
+   * - partition: registers, clock tree, feedback muxes, other logic (whole run)
+     - 3.644, 1.167, 0.238, 3.484 mW
+     - 2.362, 1.024, 0.135, 2.966 mW
+   * - partition, steady full rate, the same parts
+     - 3.866, 1.175, 0.284, 4.111 mW
+     - 2.620, 1.055, 0.161, 3.507 mW
+   * - macros' Liberty energy, 32 macros, whole run and steady
+     - 100.18, 101.42 mW
+     - 44.79, 52.93 mW
+   * - the 3 mW a macro that the limits add
+     - 96.0 mW
+     - 96.0 mW
+   * - the top's own cells, whole run and steady
+     - 9.59, 10.41 mW
+     - 7.88, 8.74 mW
+   * - the top's own registers, whole run
+     - 1.49 mW
+     - 0.38 mW
+   * - partition cells and cell area (final layout)
+     - 25,363, 3,695.7 um2
+     - 23,062, 3,458.5 um2
+   * - top's own cells and cell area
+     - 31,147, 3,599.9 um2
+     - 31,554, 3,652.9 um2
+   * - synthesized cells, partition and top
+     - 19,900, 11,007
+     - 16,449, 10,369
+   * - partition outline, routed utilization
+     - 64.26 x 105.03 um (6,749.2 um2), 58.4%
+     - 64.26 x 99.63 um (6,402.2 um2), 57.7%
+   * - die
+     - 322.596 x 199.26 um (64,280 um2), 1.62:1
+     - 322.596 x 192.78 um (62,190 um2), 1.67:1
+   * - setup and hold slack, partition and top (sign-off)
+     - +76.9, +7.7 ps; +88.6, +12.1 ps
+     - +68.6, +7.5 ps; +89.1, +3.2 ps
+   * - flat timing of both levels: setup, hold in func and shift
+     - +61.0, +9.6, +9.6 ps
+     - +58.9, +5.2, +6.3 ps
+   * - macro gate enables, setup and hold (top alone)
+     - none
+     - +126.8, +85.4 ps
+   * - partition gate enables, setup and hold
+     - none
+     - +406.1, +91.7 ps
+   * - insertion from the die pin, CK_ROOT, CK_D2, CK_D4
+     - 399.5, 403.1, 405.5 ps
+     - 480.2, 485.5, 486.9 ps
+   * - partition insertion from its pin, CK_ROOT, CK_D2, CK_D4
+     - 264.2, 267.9, 270.3 ps
+     - 338.1, 343.3, 344.7 ps
+   * - skew within a level: partition CK_ROOT, CK_D2, CK_D4; top CK_ROOT, CK_D2
+     - 9.2, 7.9, 6.1; 22.9, 67.5 ps
+     - 7.9, 8.5, 6.2; 63.4, 37.7 ps
+   * - skew across the hierarchy, CK_ROOT, CK_D2, CK_D4
+     - 49.6, 75.3, 22.4 ps
+     - 69.4, 58.3, 13.1 ps
+   * - cross-ratio flop pairs, within and across (largest)
+     - 14.7, 72.1 ps
+     - 13.5, 64.7 ps
+   * - macro lead on the partitions' CK_D2 registers, flat at SS; flow's report at FF
+     - 47.5; 0.0 ps
+     - 45.3; 3.6 ps
+   * - hold cells, partition and top
+     - 3.68%, 6.09%
+     - 5.86%, 6.66%
+   * - SLVT share of the die's cells
+     - 1.88%
+     - 3.02%
+   * - static IR drop summed, VDD and VSS (partition + top)
+     - 2.12%, 2.06%
+     - 1.30%, 1.62% (0.236 + 1.07, 0.217 + 1.41)
+
+The interface groups of the top alone (``make report-interface-paths-d32lp``) are within a few ps of the derivative's except where the gates act. The worst setup and hold of each are given below, the derivative's from the specification (Derivative with 32-flit buffers, Interface margins).
+
+.. list-table:: Worst setup (SS) and hold (FF) slack of each interface group, functional mode, ps
+   :header-rows: 1
+
+   * - group
+     - derivative, top alone
+     - derivative, flat
+     - power-recovered, top alone
+     - power-recovered, flat
+   * - die inputs
+     - +124.6 / +57.5
+     - +86.7 / +42.9
+     - +105.0 / +62.6
+     - +73.6 / +42.7
+   * - die outputs
+     - +35.1 / +84.4
+     - +61.0 / +88.7
+     - +67.6 / +72.5
+     - +82.4 / +81.7
+   * - PCS and far inputs
+     - +1307.2 / +48.0
+     - +1269.8 / +33.5
+     - +1157.9 / +38.8
+     - +1112.9 / +19.7
+   * - PCS outputs
+     - +1468.1 / +24.1
+     - +1496.4 / +30.0
+     - +1449.2 / +14.9
+     - +1471.1 / +24.7
+   * - macro write
+     - +129.6 / +14.7
+     - no die port
+     - +128.7 / +6.3
+     - no die port
+   * - macro read data
+     - +235.4 / +211.1
+     - no die port
+     - +164.2 / +222.3
+     - no die port
+   * - macro read address
+     - +146.6 / +14.9
+     - no die port
+     - +112.6 / +14.9
+     - no die port
+   * - macro gate enables
+     - none
+     - none
+     - +126.8 / +85.4
+     - no die port
+   * - bank select
+     - +159.3 / +27.4
+     - no die port
+     - +151.7 / +68.0
+     - no die port
+   * - configuration, status
+     - +139.9 / +13.2
+     - no die port
+     - +122.0 / +16.7
+     - no die port
+   * - pass-through in, out
+     - +130.0 / +23.2, +114.2 / +63.5
+     - +110.5 / +18.1, +93.9 / +44.0
+     - +105.2 / +28.7, +83.8 / +69.9
+     - +96.2 / +21.3, +92.4 / +62.6
+   * - scan ends, functional mode
+     - +102.1 / +16.7
+     - +82.7 / +16.7
+     - +56.4 / +16.2
+     - +58.9 / +11.7
+
+The macro write side's hold fell from +14.7 to +6.3 ps, on a write-data input of a bank 0 macro, and the read data's setup from +235.4 to +164.2 ps; neither was traced to its cause. Every group keeps positive slack.
+
+The die saves 65.3 mW over the whole run. Of that, 55.4 mW is the macros' Liberty energy: the stand-in model charges 1.345 pJ on every edge of ``wclk`` and ``rclk`` whether the macro is enabled or not, and the gates stop the edges of a bank that is neither written nor read. A real macro that already saves the energy of its disabled edges would give much less of this, so this part of the saving rests on the stand-in model. The partitions save 8.2 mW (2.05 mW each) and the top's own cells 1.7 mW, 1.1 mW of it in the configuration copies and status snapshots, and those savings do not depend on the macro model. At steady full rate each bank is clocked half the time, and the die draws 187.0 mW, over its 185.0 mW goal, which is judged over the whole run as the derivative's 239.9 mW was (Design review, P1).
+
+The static drop fell from 2.12% to 1.30% on VDD and from 2.06% to 1.62% on VSS, with the same grid and the same bump pitch. The drop follows the power that the power step gives each macro, its Liberty energy plus the 3 mW that the limits add, which fell from about 6.1 mW to about 4.4 mW a macro; the fall comes from that and not from the grid. Against the 3 mW a macro of the requirements both figures are conservative.
+
+CI
+--
+
+``make test`` gained two lanes, one for the power-recovered top's bench, coverage and mutants with the side-by-side run and its must-fail case, and one for its flow through placement with the early sign-off, the proof of the placed partition, the floorplan check and the partition's bench and mutants. No check of release 1.3's CI was dropped. On a clean clone of commit cedfc1d with an empty home folder, ``.ci/run`` passed in 847 s, against 631 s for the five lanes of release 1.3. A first try on commit 999fca8 failed in the new flow lane: the placed partition lay at 53.4% against the floorplan check's lower bound of 54% for a placed layout, because the scan hops' delay cells come after placement. That lane now allows 53%, and the final layout is still held to 57 to 59%.
+
+Not run or not closed
+---------------------
+
+* The DRC deck checked one draw of windows on each level (36 of the partition's 77, 132 of the top's 660); no further seeds were drawn.
+* The outlines of both levels are to join the limits as goals on ``die_area_um2`` after this pass; they are not goals yet, and the sign-off runs judged no outline.
+* The top's hold margins are thin: +3.2 ps in scan shift and +6.2 ps in functional mode in its sign-off, +5.2 ps in the flat functional timing at FF.
+* Partition mutant 14 and top mutant 92 of the default draws survive (Testbench, Power-recovered derivative), and no proof was run on any survivor of the power-recovered derivative.
+* The pins of both levels were placed afresh: 3,346 of the top's 3,640 signal pins and 1,483 of the partition's 1,491 moved against the derivative (Integration, Power-recovered derivative).
+* ``make signoff`` of all nine configurations has not been run on a clean clone, so its time is not known.
