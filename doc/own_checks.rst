@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release. ``make own-checks-1250`` runs them on the 1,250 MHz grade and ``make own-checks-d32`` on the 32-flit derivative (``cpb_port_d32`` and ``cpb_top_d32``), each with its own constraints, sign-off runs and report folder (``build/checks_1250``, ``build/checks_d32``). ``make report-interface-paths-d32`` gives the worst path of each interface group of the derivative's top, the bank selects among them, in ``build/reports_d32``, and ``make report-interface-paths-flat-d32`` gives the groups with a die port from both levels flat (section Reference registers of the port budgets).
+Sign-off of each level is judged by the sign-off command. It times each level on its own, with the partition as a Liberty view at the top, and it does not measure several of the specification's targets. The checks below cover those. ``make own-checks`` runs them all after sign-off, each one even where another fails. Every check prints its figures against their limits, writes ``build/checks/NAME.txt`` and fails where a limit is missed. It also fails where an input is missing or empty, a report cannot be parsed, or a session or simulation does not run to its end, so a check that cannot run is never a pass. ``make own-checks-eco1`` runs the same checks on the top of release 1.1 (the 1.0 partition with the 1.1 top, from the sign-off run of ``cpb_top-eco1``), which is what ``make signoff`` judges for the release. ``make own-checks-1250`` runs them on the 1,250 MHz grade, ``make own-checks-d32`` on the 32-flit derivative (``cpb_port_d32`` and ``cpb_top_d32``) and ``make own-checks-d32lp`` on the power-recovered derivative, each with its own constraints, sign-off runs and report folder (``build/checks_1250``, ``build/checks_d32``, ``build/checks_d32lp``). The interface report of the power-recovered top has one group more, the enables of the bank clock gates (``macro_gate_enable``). ``make report-interface-paths-d32`` gives the worst path of each interface group of the derivative's top, the bank selects among them, in ``build/reports_d32``, and ``make report-interface-paths-flat-d32`` gives the groups with a die port from both levels flat (section Reference registers of the port budgets).
 
 The timing sessions run in the layout tool, one corner a session, with the constraints that sign-off reads and every clock propagated. The judging is done by short Python scripts. Command lines of the tools are kept in ``tools/checks.mk``.
 
@@ -112,7 +112,7 @@ The partition's 440 ps and 560 ps are its share of the die's 595 ps and 714 ps b
 
 In the derivative the clock pin of ``u_port3`` lies about 36 um farther from the die pin, so its plan gives the trunk 165 ps and each partition's tree 430 ps (CK_ROOT) and 549 ps (CK_D2, CK_D4). ``make own-checks-d32`` holds the derivative to these shares, and the limits from the die pin stay as they are. Its bank-select registers (``u_bufferN.bank_q``) are the top's only registers on the macros' CK_D2. They switch the read mux for the partitions' capture edge, so they take the partitions' CK_D2 timing and must not lead them by as much as the macros do. At the macros' lead the mux would switch inside the hold window of the capture. The hold of the mux paths themselves is judged by the flat timing at the fast corner, and the cross-ratio check fails where a partition has no pair to or from its bank-select register.
 
-A cross-ratio pair is a launch register and a capture register or macro input whose clocks differ in ratio (CK_ROOT, CK_D2, CK_D4), or are of one ratio from different dividers, such as a partition's CK_D2 flop and a macro. Its skew is the capture arrival less the launch arrival. A pair inside one partition is held to 80 ps and any other pair to 100 ps. The hand-off table gives for each pair its launch and capture pins and clocks, whether it lies within a level or across, and its skew at each corner. ``build/checks/cross_ratio_skew.txt`` summarizes it by corner, relation and ratio.
+A cross-ratio pair is a launch register and a capture register or macro input whose clocks differ in ratio (CK_ROOT, CK_D2, CK_D4), or are of one ratio from different dividers, such as a partition's CK_D2 flop and a macro. Its skew is the capture arrival less the launch arrival. A pair inside one partition is held to 80 ps and any other pair to 100 ps. The hand-off table gives for each pair its launch and capture pins and clocks, whether it lies within a level or across, and its skew at each corner. ``build/checks/cross_ratio_skew.txt`` summarizes it by corner, relation and ratio. The enable of a clock gate is captured at the gate's own clock pin, whose arrival the clock-arrival sessions list apart from the sinks (kind ``gate``), and a pair that ends there has the relation ``gating`` in the table. Its skew is listed in the report's notes and is not held to the limits of register pairs, because a gate stands ahead of its registers in the tree by design, and its setup and hold are timed by sign-off as the gate's own checks.
 
 Reference registers of the port budgets
 ---------------------------------------
@@ -408,7 +408,7 @@ Floorplan rules
 
 With one bank the report calls the macros of a pair banks, as release 1.1 did. With two banks the pairs of a group are spread over the group's pitch, about 11 um apart, so the channel between them is held to the same 12 um. In one row they abut (0.44 um) and the report lists no such channel. Both banks' pins of a pair face the same channel, so that the decode and read mux below it reach both.
 
-The partition's core is sized from the routed cells and taps of the layout before it, at 58%, so the final layout is held to 58% within one point. A placed layout has no clock tree or hold cells yet, which added about 4% to the cells of the last layout, and may lie up to 4 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF.
+The partition's core is sized from the routed cells and taps of the layout before it, at 58%, so the final layout is held to 58% within one point. A placed layout has no clock tree or hold cells yet, which added about 4% to the cells of the last layout, and may lie up to 4 points lower. This check also runs in CI on the placed partition, with ``CHECK_PORT_LAYOUT`` set to its placed DEF. The power-recovered partition's hold repair adds its scan hops' delay cells after placement, so its CI lane sets the lower bound of a placed layout to 53% (``CHECK_PLACED_LOW``).
 
 Other checks
 ------------
