@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/`` and those of the 32-flit derivative in ``d32/`` on top of them. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
+Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/``, those of the 32-flit derivative in ``d32/`` on top of them and those of the power-recovered derivative in ``lp/`` on top of those. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's uncertainty. Figures that involve the buffer macros rest on their typical-only timing view and are estimates. The own checks are described in Own checks.
 
