@@ -313,6 +313,46 @@ The die saves 65.3 mW over the whole run. Of that, 55.4 mW is the macros' Libert
 
 The static drop fell from 2.12% to 1.30% on VDD and from 2.06% to 1.62% on VSS, with the same grid and the same bump pitch. The drop follows the power that the power step gives each macro, its Liberty energy plus the 3 mW that the limits add, which fell from about 6.1 mW to about 4.4 mW a macro; the fall comes from that and not from the grid. Against the 3 mW a macro of the requirements both figures are conservative.
 
+Clean clone
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran on a clean clone of commit deaeded with an empty build folder and the locked limits beside it. It ended with exit 0 after 7,612 s (126 min 52 s) on this machine, with no other run beside it. All nine configurations ended SIGNOFF PASS, the lock check passing in each, and every own check passed on the layouts of 1.1, the grade and both derivatives. The hand-off sets of 1.1, the grade and the derivative came out with the ``SHA256SUMS`` of run release-1.3, byte for byte, and the power-recovered derivative's figures and hand-off set equal those of port-d32lp-7 and top-d32lp-4 above. Its ``SHA256SUMS``::
+
+    ace635cafd6bf92064460fe10a43dc75f19641f14571f91863672627a183727d  ./cpb_port_d32lp/constraints/cpb_common.sdc
+    ad23523376fafeffe36ba30d2d195272146812d65772429af75f35bf1d6135b6  ./cpb_port_d32lp/constraints/cpb_port_d32lp.func.sdc
+    c3240541837f22f92e7bde26f6a2bcbf493362bfa029abe8772fc4c3724ea7a6  ./cpb_port_d32lp/constraints/cpb_port_d32lp.shift.sdc
+    a8290dda9355b13a3b53c08e314389d686b4c6f05dd302f4780acf0bbb6aded3  ./cpb_port_d32lp/cpb_port_d32lp.func.fast.sdc
+    3b8e6d04647c605e20cc8fb04ca11dc5e4814257f48d3a6793ec22a7eb346ed1  ./cpb_port_d32lp/cpb_port_d32lp.func.slow.sdc
+    0840bdd686a9fad8f5d574863f7b8ba1578fab60511012b94cb3f6ee344a6ca5  ./cpb_port_d32lp/cpb_port_d32lp.func.typical.sdc
+    33a0f0d2de9b24f5769450ce2acde9b5972b176a0d5462d76c647d35d8b07c98  ./cpb_port_d32lp/cpb_port_d32lp.gds
+    b40f0f648a9429a68d5d87f9992cc158978a58e9658dd1ccec65baf7f8dd2b5d  ./cpb_port_d32lp/cpb_port_d32lp.lef
+    a19c18761bfa75cc0ba3f695093722ec1b4f39b2da803e615b386c489e88fce2  ./cpb_port_d32lp/cpb_port_d32lp.shift.fast.sdc
+    d933d72c3e5820c29195934c70ce2dc76bef3ab6a6759349f6b737130b4900b6  ./cpb_port_d32lp/cpb_port_d32lp.shift.slow.sdc
+    5fc03cff0acd486fedb894acb2254620b9c1ad28321e4d314161b3c461d1b135  ./cpb_port_d32lp/cpb_port_d32lp.shift.typical.sdc
+    46b0cb0f8fca30975e4a7d632c28c505efc4f5e4632f1a569e98d74b63ce8c83  ./cpb_port_d32lp/cpb_port_d32lp.spef
+    d3f9b59a7c9411464905d456bdfb5b6837d97aac2188c2d05242074585978832  ./cpb_port_d32lp/cpb_port_d32lp.v
+    2038bc46b0085797f9e65002dccba23d0fc649ffea608e132adf12210b2c9eda  ./cpb_port_d32lp/cpb_port_d32lp_fast.lib
+    c99de5c0ac7b53f14655eddffef2f4f9e85225dd5bbd99e530f43b83a5784a9d  ./cpb_port_d32lp/cpb_port_d32lp_slow.lib
+    5f2673050fe2222e40904bd6f78ef0c2775402e1e7dd00756b22afab4e01f232  ./cpb_port_d32lp/cpb_port_d32lp_typical.lib
+    ace635cafd6bf92064460fe10a43dc75f19641f14571f91863672627a183727d  ./cpb_top_d32lp/constraints/cpb_common.sdc
+    7930ae0096b093dffdde28629243f57b00e385f53be6b2a34ee512d4102cdecd  ./cpb_top_d32lp/constraints/cpb_top_d32lp.func.sdc
+    4d5bad795e545455d5ae8512836bc9f19a5df142301b17cd1993391edb0279f4  ./cpb_top_d32lp/constraints/cpb_top_d32lp.shift.sdc
+    599a7ed29fc66516830506d31cde0e199ac964438877e6798aea71723d1ccd8e  ./cpb_top_d32lp/cpb_top_d32lp.func.fast.sdc
+    4e2fedd3d8680e4d27c95caed1e16d306de0a6b10d3135c8c760d77437aa1acf  ./cpb_top_d32lp/cpb_top_d32lp.func.slow.sdc
+    214c822a87c114e29dee4f66b5e87fe7c3eca1938287b5eb6cace8b28777c9fc  ./cpb_top_d32lp/cpb_top_d32lp.func.typical.sdc
+    2de8cdb59104175bac0f0777ac57ccba719b17b31b8f2117cd41c9d9b9d2de03  ./cpb_top_d32lp/cpb_top_d32lp.gds
+    34a3663c28595c61b1529f2d4dc46682271e6f18057e01e54232f7261d54ea2e  ./cpb_top_d32lp/cpb_top_d32lp.lef
+    0683fd77510cde018aaba70657851399502bb80093d99cf66be9268abd2b537f  ./cpb_top_d32lp/cpb_top_d32lp.shift.fast.sdc
+    3526dc6d9b19cef44ca785833399f1970c717db6edf51e106e42a62bf5953fe3  ./cpb_top_d32lp/cpb_top_d32lp.shift.slow.sdc
+    0b8f3c39c2d5eeffef89253a60cbc04192055d0faaad9b3511f96cfc65f3b873  ./cpb_top_d32lp/cpb_top_d32lp.shift.typical.sdc
+    6aabd261cc5f81be054632f99379452827fa84f8430993935b1ed4491fc4ce2c  ./cpb_top_d32lp/cpb_top_d32lp.spef
+    5951d96928c2627055cae451eb9c8cf367aedaa71bce4536c34909643ed76268  ./cpb_top_d32lp/cpb_top_d32lp.v
+    7e323988cfa8bf3fe3e62597fb5a7a81d9f83d1a24934d58df38212ddbaa1745  ./cpb_top_d32lp/cpb_top_d32lp_fast.lib
+    7bfd4fe170dc287e145dd3bd26e5940faa458464d423e10b535c377e3bb66781  ./cpb_top_d32lp/cpb_top_d32lp_slow.lib
+    6a281fd14664abaea6e0962069a81988bcf76c1009d3d9c25cb6c66a4f30f17c  ./cpb_top_d32lp/cpb_top_d32lp_typical.lib
+    46eb62dfccff3b35bcd3e81e53682fac9056e00e8e6eb7322a3b5717be6365a6  ./cross_ratio_skew.tsv
+    05a0fd92a3b63f710288681b41d671bfa255c635c56c798a1acf36698da286cf  ./cross_ratio_skew.txt
+
 CI
 --
 
@@ -321,9 +361,8 @@ CI
 Not run or not closed
 ---------------------
 
-* The DRC deck checked one draw of windows on each level (36 of the partition's 77, 132 of the top's 660); no further seeds were drawn.
+* The DRC deck checked one draw of windows on each level (36 of the partition's 70, 132 of the top's 660); no further seeds were drawn.
 * The outlines of both levels are to join the limits as goals on ``die_area_um2`` after this pass; they are not goals yet, and the sign-off runs judged no outline.
 * The top's hold margins are thin: +3.2 ps in scan shift and +6.2 ps in functional mode in its sign-off, +5.2 ps in the flat functional timing at FF.
 * Partition mutant 14 and top mutant 92 of the default draws survive (Testbench, Power-recovered derivative), and no proof was run on any survivor of the power-recovered derivative.
 * The pins of both levels were placed afresh: 3,346 of the top's 3,640 signal pins and 1,483 of the partition's 1,491 moved against the derivative (Integration, Power-recovered derivative).
-* ``make signoff`` of all nine configurations has not been run on a clean clone, so its time is not known.
