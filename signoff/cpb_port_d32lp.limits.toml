@@ -50,3 +50,9 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "power_mw"
 max = 7.2
+
+# outline at the specification's 58% utilization on the derivative's 64.26 um width, from
+# port-d32lp-7's routed cells and taps: 64.26 x 99.63 um (6,402 um2, 57.7% routed)
+[[goal]]
+figure = "die_area_um2"
+max = 6450.0

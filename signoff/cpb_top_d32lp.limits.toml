@@ -133,3 +133,9 @@ max = 16.0
 [[goal]]
 figure = "power_mw"
 max = 185.0
+
+# die with the power-recovered partitions at 58% utilization, two macro rows and channels as
+# in top-d32lp-4: 322.6 x 192.8 um (62,190 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 62800.0
