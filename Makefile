@@ -221,6 +221,7 @@ signoff:
 	  $(MAKE) handoff-d32 || status=1; \
 	  $(MAKE) own-checks-d32lp || status=1; \
 	  $(MAKE) handoff-d32lp || status=1; \
+	  $(MAKE) check-d32lp-pins || status=1; \
 	  exit $$status
 
 own-checks-eco1:

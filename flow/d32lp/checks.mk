@@ -44,3 +44,33 @@ report-interface-paths-flat-d32lp:
 	$(call d32lp_inputs,report-interface-paths-flat-d32lp,$(foreach run,cpb_port_d32lp cpb_top_d32lp,\
 	  $(addprefix $(BUILD)/signoff/$(run)/,layout/final.v parasitics/SS.spef parasitics/FF.spef)))
 	$(MAKE) --no-print-directory report-interface-paths-flat REPORT_DIR=$(D32LP_REPORT_DIR) $(D32LP_CHECKS)
+
+# The top's pins against the derivative's released top: the pin file derived again from the
+# derivative's hand-off LEF must equal the committed one, both hand-off LEFs may differ only by the
+# north edge's move with the die's height, and a pin file with one pin displaced must fail.
+D32_TOP_LEF := $(D32_HANDOFF)/cpb_top_d32/cpb_top_d32.lef
+D32LP_TOP_LEF := $(D32LP_HANDOFF)/cpb_top_d32lp/cpb_top_d32lp.lef
+D32LP_TOP_HEIGHT := 192.78
+D32LP_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: d32lp-top-pins check-d32lp-pins
+
+d32lp-top-pins:
+	$(call d32lp_inputs,d32lp-top-pins,$(D32_TOP_LEF))
+	python3 scripts/die_pins.py derive --reference $(D32_TOP_LEF) --tech-lef $(D32LP_TECH_LEF) --height $(D32LP_TOP_HEIGHT) --design cpb_top_d32lp \
+	  --output $(D32LP_TOP_PINS)
+
+check-d32lp-pins:
+	$(call d32lp_inputs,check-d32lp-pins,$(D32_TOP_LEF) $(D32LP_TOP_LEF))
+	mkdir -p $(D32LP_CHECK_DIR)
+	python3 scripts/die_pins.py derive --reference $(D32_TOP_LEF) --tech-lef $(D32LP_TECH_LEF) --height $(D32LP_TOP_HEIGHT) --design cpb_top_d32lp \
+	  --output $(D32LP_CHECK_DIR)/top_pins.def
+	cmp $(D32LP_CHECK_DIR)/top_pins.def $(D32LP_TOP_PINS) \
+	  || { echo "check-d32lp-pins: FAIL, $(D32LP_TOP_PINS) is not the file that the derivative's hand-off LEF gives"; exit 1; }
+	python3 scripts/die_pins.py compare --reference $(D32_TOP_LEF) --tech-lef $(D32LP_TECH_LEF) --layout $(D32LP_TOP_LEF) --report $(D32LP_CHECK_DIR)/die_pins.txt
+	awk '/^- die1_flit_data\[5\] /{pin=1} pin && /PLACED/{$$4+=192; pin=0} {print}' $(D32LP_TOP_PINS) > $(D32LP_CHECK_DIR)/top_pins_displaced.def
+	status=0; python3 scripts/die_pins.py compare --reference $(D32_TOP_LEF) --tech-lef $(D32LP_TECH_LEF) --layout $(D32LP_CHECK_DIR)/top_pins_displaced.def \
+	  --report $(D32LP_CHECK_DIR)/die_pins_displaced.txt > /dev/null || status=$$?; \
+	  test $$status = 1 || { echo "check-d32lp-pins: FAIL, a pin file with die1_flit_data[5] displaced by 0.192 um gave status $$status, not 1"; exit 1; }
+	grep -A1 '^pins off' $(D32LP_CHECK_DIR)/die_pins_displaced.txt | head -3
+	echo "check-d32lp-pins: PASS" | tee $(D32LP_CHECK_DIR)/check_d32lp_pins.txt

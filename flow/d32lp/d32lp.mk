@@ -33,6 +33,12 @@ D32LP_TOP_DIR := $(BUILD)/cpb_top_d32lp
 D32LP_SYNTH_DIR := $(BUILD)/synth_d32lp
 include flow/d32lp/settings.mk
 
+# The top's signal pins stand where the derivative's released top has them, so the block takes the
+# derivative's place in a chiplet floorplan (Integration, Power-recovered derivative). The file is
+# generated from the derivative's hand-off LEF by make d32lp-top-pins and committed.
+D32LP_TOP_PINS := flow/d32lp/top_pins.def
+D32LP_VARS += TOP_PIN_MAP=$(D32LP_TOP_PINS)
+
 .PHONY: d32lp-synth d32lp-place d32lp-equivalence d32lp-port-backend d32lp-top-place d32lp-top-backend d32lp-backend d32lp-early
 
 d32lp-synth: d32lp-sources
