@@ -177,6 +177,31 @@ foreach {name box patterns} $fences {
   puts "$name: $count cells"
 }
 
+# The bank select reaches its 128 read-data muxes through inverters and buffers after the first. Left
+# in the west fence, one of them pulled a mux 75 um away from its macro and partition (run
+# top-d32lp-4), so a build that sets BANK_SELECT_CHAIN keeps the whole chain free with the muxes.
+proc select_chain {inst} {
+  set chain {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach sink [$net getITerms] {
+      set gate [$sink getInst]
+      set master [[$gate getMaster] getName]
+      if {![$sink isInputSignal] || $gate in $chain || !([string match INV* $master] || [string match BUF* $master])} {
+        continue
+      }
+      lappend chain $gate
+      foreach pin [$gate getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+  }
+  return $chain
+}
+
 # With two banks the top decodes the bank into the macros' enables and muxes their read data. Those
 # gates, the bank-select registers and any clock gates of the banks stay free to land between the
 # macros and their partition.
@@ -186,6 +211,9 @@ if {$banks > 1} {
     set inst_name [string map {\\ {}} [$inst getName]]
     if {[string match {u_buffer*bank_q*} $inst_name]} {
       set members [concat [list $inst] [data_gates $inst]]
+      if {[info exists ::env(BANK_SELECT_CHAIN)]} {
+        lappend members {*}[select_chain $inst]
+      }
     } elseif {[string match {u_buffer*_gate*} $inst_name]} {
       set members [list $inst]
     } elseif {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
