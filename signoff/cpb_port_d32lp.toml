@@ -122,3 +122,26 @@ files = [
   "build/d32lp/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=random +seed=2", "+test=resets +seed=2 +rt=160"]
+
+# replays_carry presets REPLAYS on every port 16 NAK words below the carry into bit 24 and reads the
+# count after 20 more, where a run would otherwise need 2^24 words. The preset takes the bound module
+# and CPB_REPLAYS_PRESET, which force the counter of the RTL and the output register of the flattened
+# mutant model. The top's mutant model keeps no name for the counter, so the top does not run the case.
+[[extra_bench]]
+top = "cpb_lp_cases_tb"
+files = [
+  "build/d32lp/rtl/cpb_sync.sv",
+  "build/d32lp/rtl/cpb_reset_sync.sv",
+  "build/d32lp/rtl/cpb_sram_1r1w_128x64.sv",
+  "build/d32lp/rtl/cpb_flit_buffer.sv",
+  "build/d32lp/rtl/cpb_regs.sv",
+  "build/d32lp/rtl/cpb_cfg_cdc.sv",
+  "build/d32lp/rtl/cpb_lt_pipe.sv",
+  "build/d32lp/rtl/cpb_top_clock_ctrl.sv",
+  "build/d32lp/rtl/cpb_top.sv",
+  "build/d32lp/tb/cpb_tb_pkg.sv",
+  "tests/bench/cpb_lp_cases_tb.sv",
+  "tests/bench/cpb_lp_replays_preset.sv"
+]
+defines = ["CPB_REPLAYS_PRESET"]
+plusargs = ["+test=replays_carry +seed=1"]

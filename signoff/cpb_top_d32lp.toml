@@ -114,3 +114,14 @@ files = [
   "build/d32lp/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=counter_wrap +seed=1 +wrap_all_ports"]
+
+# reset_window_nak sends NAK words of the LINK_SEQ_INIT fetched before the last rst_n on every CK_D4
+# edge from E11 until die ready, where no design run sends one, so a configuration copy that rst_n
+# leaves uncleared shows in REPLAYS. It drives the ports alone, and counts for coverage and mutants only.
+[[extra_bench]]
+top = "cpb_lp_cases_tb"
+files = [
+  "build/d32lp/tb/cpb_tb_pkg.sv",
+  "tests/bench/cpb_lp_cases_tb.sv"
+]
+plusargs = ["+test=reset_window_nak +seed=1"]
