@@ -183,17 +183,17 @@ cpb_top_d32lp,bench_rt220_single_vc_flit_cycles,16
 cpb_top_d32lp,bench_single_vc_flit_cycles,16
 cpb_top_d32lp,bench_window_end_ns,3694.1
 cpb_top_d32lp,bench_window_start_ns,838.9
-cpb_top_d32lp,cell_area_um2,3652.93
+cpb_top_d32lp,cell_area_um2,3619.37
 cpb_top_d32lp,core_area_um2,61081.5
 cpb_top_d32lp,die_area_um2,62190.1
-cpb_top_d32lp,excepted_endpoints,6478
+cpb_top_d32lp,excepted_endpoints,6442
 cpb_top_d32lp,exceptions,18
-cpb_top_d32lp,hold_slack_ns,0.003188
+cpb_top_d32lp,hold_slack_ns,0.005956
 cpb_top_d32lp,max_delays_ns,0.8888
 cpb_top_d32lp,multicycles,7
 cpb_top_d32lp,period_ns,0.8888
-cpb_top_d32lp,power_mw,174.621
-cpb_top_d32lp,setup_slack_ns,0.089094
+cpb_top_d32lp,power_mw,174.706
+cpb_top_d32lp,setup_slack_ns,0.026053
 cpb_top_d32lp,synth_cells,10333
 cpb_top_d32lp,timed_endpoints,24512
-cpb_top_d32lp,wire_length_um,632698
+cpb_top_d32lp,wire_length_um,654751
