@@ -451,6 +451,8 @@ The 1,250 MHz grade hands off one written file for each level, mode and corner (
 
 The files of both corners were written by ``make port-sdc`` and ``make top-sdc`` in the grade's build folders, and each was read at each corner in turn. Their largest optimistic move on a port with less than 60 ps of slack was 13.50 ps (partition, shift mode, typical corner, ``buf_wr_data[134]`` hold at 58.18 ps). The files of each corner moved no clock or port check at any level, mode or corner, and they moved none on the top of run top-1250-3 either (``make own-checks-1250``).
 
+The power-recovered derivative's die pins stand where the derivative's released top has them (Integration, Power-recovered derivative). ``make check-d32lp-pins`` runs after both hand-off sets are gathered. It derives the pin file again from the derivative's hand-off LEF with ``scripts/die_pins.py derive`` and fails unless the result equals the committed ``flow/d32lp/top_pins.def``. It then compares the two hand-off LEFs with ``scripts/die_pins.py compare``, which counts by edge and pin group the pins moved and by how much, and fails on a missing or extra pin, another layer or shape, or a move other than that of the north edge with the die's height and of the west pins above the shorter edge by whole tracks of their layer (``build/checks_d32lp/die_pins.txt``). Last it compares a copy of the pin file with ``die1_flit_data[5]`` moved 0.192 um east, and fails unless that comparison fails.
+
 No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
 
 Inputs
@@ -516,6 +518,9 @@ Each check was run once on a damaged input and failed, as listed below. The dama
    * - ``check-cross-ratio-skew``, two banks
      - the derivative's pairs without those from ``u_buffer1.bank_q`` into ``u_port1``; the grade's pairs judged as two banks
      - cannot run (no pair for ``u_port1`` from its bank-select register; none for any partition)
+   * - ``check-d32lp-pins``
+     - a copy of the pin file with ``die1_flit_data[5]`` moved 0.192 um east (in every run of the target); the hand-off LEF of run top-d32lp-4, whose pins the pin placer set
+     - 1 of 4 figures fails (1 pin off its place); 1 of 4 fails (2,759 pins off their place, 3,346 moved)
    * - ``check-fourstate``
      - the derivative's RTL with the bench's instance named ``cpb_top``; a list of RTL files with one missing
      - cannot run (the simulator finds no module ``cpb_top``; the missing file named)

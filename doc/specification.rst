@@ -1239,7 +1239,7 @@ The feedback muxes loaded each register's only output (``QN``) in the derivative
 Outline
 ^^^^^^^
 
-The partition keeps the derivative's width of 64.26 um, and with it the macro groups above it, and its height is derived again at 58% from its routed layouts. The first, at 346 rows estimated from synthesis, routed at 62.1%, because of the scan-hop hold buffers. With the delay cells the partition routed at 57.2% at 367 rows and at 59.0% at 358 rows (3,508.7 um2 of cells and taps on its 62.1 um wide core, run port-d32lp-6), so 361 rows come nearest 58%: the partition is 64.26 x 99.63 um (6,402.2 um2) and routed at 57.7% (run port-d32lp-7). The cell area moved by up to 1% between layouts of one netlist, so the figure lies within a point of 58%, as the floorplan check allows. The die, built by the top's floorplan script from these sizes, is 322.596 x 192.78 um (62,190 um2, 1.67:1), 6.48 um shorter than the derivative's, since the bus channel is rounded to the row grid (8.37 um against 9.45 um). The macro rows, channels and the partitions' places along the south edge are kept, and the supply bumps, still 43.2 um apart, are centred on the new die. The die's pins were placed afresh by the pin placer for the new outline (Integration, Power-recovered derivative). The outlines join the limits as goals on ``die_area_um2`` after this pass.
+The partition keeps the derivative's width of 64.26 um, and with it the macro groups above it, and its height is derived again at 58% from its routed layouts. The first, at 346 rows estimated from synthesis, routed at 62.1%, because of the scan-hop hold buffers. With the delay cells the partition routed at 57.2% at 367 rows and at 59.0% at 358 rows (3,508.7 um2 of cells and taps on its 62.1 um wide core, run port-d32lp-6), so 361 rows come nearest 58%: the partition is 64.26 x 99.63 um (6,402.2 um2) and routed at 57.7% (run port-d32lp-7). The cell area moved by up to 1% between layouts of one netlist, so the figure lies within a point of 58%, as the floorplan check allows. The die, built by the top's floorplan script from these sizes, is 322.596 x 192.78 um (62,190 um2, 1.67:1), 6.48 um shorter than the derivative's, since the bus channel is rounded to the row grid (8.37 um against 9.45 um). The macro rows, channels and the partitions' places along the south edge are kept, and the supply bumps, still 43.2 um apart, are centred on the new die. The die's signal pins are those of the derivative's released layout, so that the block takes the derivative's place in a chiplet floorplan. Each keeps its edge, layer and shape. The north edge's pins keep their x and move down with the edge, and a west pin keeps its y unless it lies above the shorter edge, where it keeps its distance from the north-west corner in whole tracks of its layer (Integration, Power-recovered derivative). The partition's pins are placed by the pin placer, since the chiplet does not see them. The outlines are goals on ``die_area_um2`` in the limits, at most 6,450 um2 for the partition and 62,800 um2 for the die.
 
 Power
 ^^^^^
@@ -1274,17 +1274,17 @@ Over the whole run each bank's write and read enables are high in about 42% of t
    * - the top's own cells, whole run
      - 9.6
      - 8.3
-     - 7.9
+     - 8.0
    * - die, whole run
      - 239.9
      - 176
-     - 174.6
+     - 174.7
    * - die, steady full rate
      - 245.6
      - 183
-     - 187.0
+     - 187.1
 
-The partition saved more than derived, 2.05 mW instead of 1.7 mW. The commit ring and the received CRC were gated too, and the partition drew 7.05 mW before its hold repair took the delay cells (run port-d32lp-4) and 6.49 mW after (run port-d32lp-7), with fewer cells on the scan hops, whose inputs follow their registers' outputs. Figures are those of runs port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-4 (run d32lp), the steady ones over the bench's full-rate window.
+The partition saved more than derived, 2.05 mW instead of 1.7 mW. The commit ring and the received CRC were gated too, and the partition drew 7.05 mW before its hold repair took the delay cells (run port-d32lp-4) and 6.49 mW after (run port-d32lp-7), with fewer cells on the scan hops, whose inputs follow their registers' outputs. Figures are those of runs port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-6 (run d32lp; top-d32lp-4 gave 174.6 and 187.0 mW), the steady ones over the bench's full-rate window.
 
 Every other figure of the derivative holds. Gating adds 15 gates a partition and 24 at the top and removes about 2,000 feedback muxes a partition, so both cell ceilings hold.
 

@@ -478,5 +478,23 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 0 (sampled windows)
      - 3,652.9 own (31,554 cells)
      - SIGNOFF PASS ``cpb_top_d32lp``, 174.62 mW, all own checks pass
+   * - `top-d32lp-5 <d32lp.rst>`_
+     - as top-d32lp-4 with the derivative's pins (M6 pins moved by whole tracks after a first build left 5 off-grid violations), sign-off checks slack, clocks, electrical, power and IR
+     - +15.7 (func SS)
+     - 0
+     - +10.0 (func FF)
+     - 0 after detailed route
+     - not run
+     - 3,661.5 own
+     - every check run passed; 174.82 mW
+   * - `top-d32lp-6 <d32lp.rst>`_
+     - as top-d32lp-5 with the bank select's chain kept free and a second repair round in both modes, whole sign-off with the record option
+     - +26.1 (func SS)
+     - 0
+     - +6.0 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,619.4 own (31,241 cells)
+     - SIGNOFF PASS ``cpb_top_d32lp`` with the outline goal, 174.71 mW, all own checks pass, pins as the derivative's
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-4). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-6, where port-d32lp-7 was signed off again with the new extra bench). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.

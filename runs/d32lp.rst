@@ -130,10 +130,183 @@ The chain of run top-d32lp-1 began on an HCLK register of the register block (``
 
 The tree builder balanced each gate of the top's own registers as one more sink, so the registers behind it came 70 to 140 ps after the root tap's others. Moving each gate up the root tap's tree balanced them on placement estimates, but the moved gates' nets then reached no register and routed on M6 and M7 as trunks, so the top's registers came out 57 ps early and the port registers' CK_ROOT skew broke its limit. In run top-d32lp-3 the gates take a tap of their own beside the root, whose tree reaches them, and the tap is padded until their registers meet the root tap's at the slow corner (both at 439 ps at the tree). Their RVT gates then put them 57 ps ahead of the root tap's registers at the fast corner, where sign-off took one of them as the reference of the pass-through inputs in scan shift. Run top-d32lp-4 gives those gates LVT and holds the pass-through inputs 20 ps beyond the repair's reference.
 
+top-d32lp-5 and top-d32lp-6: the derivative's pins
+--------------------------------------------------
+
+In top-d32lp-4 the pin placer put 3,346 of the top's 3,640 signal pins elsewhere than the derivative's, so the block could not take the derivative's place in a chiplet floorplan. The top's signal pins now come from the derivative's released layout. ``scripts/die_pins.py derive`` reads the derivative's hand-off LEF and writes ``flow/d32lp/top_pins.def``, which the top's floorplan reads through ``TOP_PIN_MAP`` when the configuration names it. Every pin keeps its edge, layer and shape. The north edge pins keep their x and move down 6.48 um with the edge, and the south edge is unchanged. A west pin keeps its y where it still lies on the shorter edge, and otherwise its distance from the north-west corner, which applies to the eleven unread AHB inputs at 197.2 to 198.1 um.
+
+The first build of top-d32lp-5 stopped at detailed routing with five ``RightWayOnGridOnly`` violations, one on each of the five of those inputs that lie on M6. 6.48 um is 135 tracks of M4 (0.048 um) but 101.25 tracks of M6 (0.064 um), so those pins had left the M6 track grid. The derivation now moves such a pin by the whole number of its layer's tracks nearest the height change, 6.464 um on M6, and the build routed with no violation.
+
+``make check-d32lp-pins`` derives the pin file again from the derivative's hand-off LEF and compares it with the committed one, then compares the two hand-off LEFs pin by pin and counts by group the pins moved and by how much. Any pin off its expected place, layer or shape fails the comparison. On a copy of the pin file with ``die1_flit_data[5]`` moved 0.192 um east it failed as it must, with one pin off its place, and on the LEF of top-d32lp-4 it failed with 2,759 pins off their place (3,346 moved). On the hand-off LEF of top-d32lp-6 it passed:
+
+.. list-table:: Pins of top-d32lp-6 against the derivative's hand-off LEF (``build/checks_d32lp/die_pins.txt``)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - moved
+     - move
+   * - north (die streams and pass-through inputs, M5 and M7)
+     - 864
+     - 864
+     - 6.48 um down, x kept
+   * - south (PCS streams, far acknowledgements and pass-through outputs)
+     - 2,604
+     - 0
+     -
+   * - west, eleven unread AHB inputs of ``htrans``, ``hsize``, ``hburst``, ``hprot`` and ``haddr[1:0]`` at the north-west corner
+     - 11
+     - 11
+     - 6.48 um down on M4 (6 pins), 6.464 um on M6 (5 pins)
+   * - west, the rest (clock, resets, scan, AHB)
+     - 161
+     - 0
+     -
+
+Two interface groups had fallen in top-d32lp-4 without a traced cause. Their worst paths were read in both builds, with full clock paths, from the sign-off netlists and parasitics.
+
+* Macro write hold, +14.7 ps in top-d32-3 and +6.3 ps in top-d32lp-4, from ``u_port0/buf_wr_data[181]`` into ``wdata_in[53]`` of a bank 0 macro. The bank gate and its leaf buffer bring the macro's ``wclk`` 48.1 ps later than in the derivative, but the partition's register is clocked 38.5 ps later as well and the trunk 8.7 ps, so the clocks moved 8.7 ps in favour of hold on that path. The loss was in its hold cells: the functional repair, with its 18 ps margin on the flow's extraction, placed one ``HB1xp67`` of 16.7 ps where the derivative had 69.3 ps of cells, and the shift round's reroute then took the path to +6.2 ps at sign-off with nothing left to repair it. The next endpoint of the group read +13.6 ps. This is a weakness of a single repair round, not of the clock design. The power-recovered top now takes a second round in both modes on its extracted routes, as the grade does (``TOP_FINAL_INPUT``), and the group reads +13.1 ps in top-d32lp-6.
+* Macro read data setup, +235.4 ps in top-d32-3 and +164.2 ps in top-d32lp-4, from bit 62 of a bank 1 macro of port 3. The gate and leaf bring the macro's ``rclk`` 84.5 ps later, the partition's register is clocked 75.8 ps later, and the clocks cost only 5.5 ps; the lead at that macro went from 49.4 to 42.9 ps. The rest was a detour. The read-data mux of that bit lay 74.8 um west of both the macro pin and the partition pin, and its route ran 206.8 um for 57.8 um between the pins, with six repeaters. The mux's select came from the second inverter behind the bank-select register, which the floorplan had fenced into the west column with the top's other logic, because only the gates on the register's own nets were kept free. The derivative's worst path had the same fault in a milder form (a 130 um route, its mux 34.7 um off). This is a fault of the flow. The floorplan now keeps the select's whole chain of inverters and buffers free with the muxes (``BANK_SELECT_CHAIN``, set by the power-recovered build alone, so that the derivative places as before). Eight more cells are kept free (1,076 against 1,068), and the group reads +260.5 ps in top-d32lp-6. Top-d32lp-5, with the fence still in place, read +253.0 ps, because its placement kept that mux near its pins.
+
+.. list-table:: Tops with the derivative's pins (sign-off checks slack, clocks, electrical, power and IR on top-d32lp-5; whole sign-off on top-d32lp-6)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup, hold
+     - result
+   * - top-d32lp-5
+     - the derivative's pins
+     - +15.7 ps (``lt_in[35]``), +10.0 ps (functional, into a bank 0 macro's ``waddr_in[3]``)
+     - every check run passed; 174.82 mW
+   * - top-d32lp-6
+     - the bank select's chain kept free; a second repair round in both modes
+     - +26.1 ps (``lt_in[45]``), +6.0 ps (shift, ``rst_n`` into ``rst_in_q``)
+     - SIGNOFF PASS with every goal; 174.71 mW, final
+
+The new pins themselves cost little. Within a few ps, the groups with a die port set the same slack as before, except the pass-through inputs, whose setup fell from +105.2 to +26.3 ps. That is the cost of their hold in scan shift. Sign-off refers the shift ports to the register nearest the mean TCK arrival at each corner, and at FF in top-d32lp-6 that is a register of the top's gate tap (``u_cfg_cdc.g_port[1].snap_hold_q[8]``) clocked 72 ps ahead of the pass-through registers on the root tap. The pass-through inputs, with their 0 ps minimum delay, therefore need about 85 ps of delay at FF, and the repair gave ``lt_in[35]`` four delay cells, which take about 300 ps at SS. In top-d32lp-4 sign-off chose a register of the configuration copy, and ``lt_in[35]`` had one. A repair that took the fast corner's reference as sign-off does was tried on the database of top-d32lp-6. It chose a register 17.5 ps after sign-off's, because the tool's own session counts arrivals in another way, and it was left out.
+
+.. list-table:: Worst functional setup (SS) and hold (FF) of each interface group of the top alone, ps (``make report-interface-paths-d32lp``)
+   :header-rows: 1
+
+   * - group
+     - top-d32lp-4
+     - top-d32lp-6
+   * - die inputs
+     - +105.0 / +62.6
+     - +108.5 / +59.4
+   * - die outputs
+     - +67.6 / +72.5
+     - +78.6 / +68.1
+   * - PCS and far inputs
+     - +1157.9 / +38.8
+     - +1163.7 / +38.6
+   * - PCS outputs
+     - +1449.2 / +14.9
+     - +1421.8 / +16.7
+   * - macro write
+     - +128.7 / +6.3
+     - +108.5 / +13.1
+   * - macro read data
+     - +164.2 / +222.3
+     - +260.5 / +221.0
+   * - macro read address
+     - +112.6 / +14.9
+     - +83.7 / +17.1
+   * - macro gate enables
+     - +126.8 / +85.4
+     - +86.7 / +88.4
+   * - bank select
+     - +151.7 / +68.0
+     - +134.2 / +70.5
+   * - configuration
+     - +153.9 / +61.3
+     - +147.8 / +67.9
+   * - status
+     - +122.0 / +16.7
+     - +130.1 / +21.2
+   * - registers
+     - +1862.8 / +20.5
+     - +1820.4 / +15.8
+   * - pass-through in
+     - +105.2 / +28.7
+     - +26.3 / +33.9
+   * - pass-through stages
+     - +337.1 / +106.1
+     - +325.0 / +108.4
+   * - pass-through out
+     - +83.8 / +69.9
+     - +87.1 / +59.9
+   * - scan ends, functional mode
+     - +56.4 / +16.2
+     - +34.5 / +13.5
+   * - rest of CK_ROOT
+     - +155.8 / +28.8
+     - +187.8 / +17.9
+
+.. list-table:: The re-closed top against the first (whole sign-off with the record option, own checks on each layout)
+   :header-rows: 1
+
+   * - figure
+     - top-d32lp-4
+     - top-d32lp-6
+   * - top setup, hold (sign-off)
+     - +89.1 ps, +3.2 ps (shift, ``far3_ack_valid`` into ``u_port3``)
+     - +26.1 ps (``lt_in[45]``), +6.0 ps (shift, ``rst_n`` into ``rst_in_q``)
+   * - top hold in functional mode, at FF
+     - +6.2 ps, into a bank 0 macro
+     - +13.0 ps, into bank 0 macros of ports 0 and 1
+   * - flat timing of both levels: setup, hold in func and shift
+     - +58.9, +5.2, +6.3 ps
+     - +9.4 ps (``lt_in[45]``), +7.6, +7.6 ps
+   * - workload power of the die, whole run and steady full rate
+     - 174.62 mW, 187.04 mW
+     - 174.71 mW, 187.14 mW
+   * - insertion from the die pin, CK_ROOT, CK_D2, CK_D4 (flat)
+     - 480.2, 485.5, 486.9 ps
+     - 475.2, 480.4, 481.9 ps
+   * - trunk to the partitions' clock pins
+     - 141.7 to 148.5 ps
+     - 126.2 to 143.1 ps
+   * - skew within the top, CK_ROOT and CK_D2
+     - 63.4, 37.7 ps
+     - 50.3, 54.1 ps
+   * - skew across the hierarchy, CK_ROOT and CK_D2
+     - 69.4, 58.3 ps
+     - 71.7, 74.6 ps
+   * - cross-ratio register pairs, within and across
+     - 13.5, 64.7 ps
+     - 13.5, 75.7 ps
+   * - macro lead on the partitions' CK_D2 registers (means, slow)
+     - 45.3 ps
+     - 55.8 ps
+   * - hold cells of the top, SLVT share of the die
+     - 6.66%, 3.02%
+     - 6.65%, 2.21%
+   * - static drop of both levels, VDD and VSS
+     - 1.30%, 1.62%
+     - 1.39%, 1.42%
+   * - die area (goal 62,800 um2)
+     - 62,190 um2, not yet a goal
+     - 62,190 um2, goal met
+
+The partition is that of port-d32lp-7 in both, and the die's power moved by 0.09 mW over the whole run and 0.10 mW at steady full rate, where the top's own cells draw 8.85 mW against 8.74 mW. The steady figure is composed as before, from the steady run of the top (183.72 mW, which counts each partition with its whole-run 6.487 mW) and the partition's own steady 7.343 mW, and it stays over the 185.0 mW goal that is judged over the whole run. The thinnest margins are now the pass-through inputs' setup, +26.1 ps on the top alone and +9.4 ps flat, and the shift hold of the die inputs, +6.0 ps from ``rst_n`` and +6.9 ps from ``far3_ack_word[31]``.
+
 Sign-off
 --------
 
-Both levels were signed off with the record option on the final layouts, port-d32lp-7 and top-d32lp-4 (``runs/signoff-port-d32lp.txt``, ``runs/signoff-top-d32lp.txt``)::
+Both levels were first signed off with the record option on port-d32lp-7 and top-d32lp-4, as below. They were signed off again on port-d32lp-7 and top-d32lp-6 after the changes of the previous section, with the outline goals and the new extra benches (``runs/signoff-port-d32lp.txt``, ``runs/signoff-top-d32lp.txt``, and the figures of ``runs/signoff.csv``)::
+
+    SIGNOFF PASS cpb_port_d32lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  goals        2 of 2 items passed
+    figures: ... die_area_um2=6402.2 ... power_mw=6.4874 ... setup_slack_ns=0.068617 hold_slack_ns=0.007499
+    SIGNOFF PASS cpb_top_d32lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  goals        6 of 6 items passed
+    figures: ... die_area_um2=62190 ... power_mw=174.71 ... setup_slack_ns=0.026053 hold_slack_ns=0.005956
+
+In those runs the default mutant draws caught 30 of 30 and 20 of 20 at both levels, with ``reset_window_nak`` and ``replays_carry`` among the benches; the design's bench alone catches 30 and 19 at the top, 29 and 18 in the partition, the figures that bind at a release. Coverage with every bench reached 100% of lines and 99.6% of branches at the top, 100% and 99.5% in the partition. The DRC deck again checked 132 of the top's 660 windows. Every own check passed on top-d32lp-6, and ``make check-d32lp-pins`` passed.
+
+The first sign-off, of top-d32lp-4::
 
     SIGNOFF PASS cpb_port_d32lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     PASS  goals        1 of 1 items passed
@@ -148,6 +321,8 @@ Every own check passed on the two layouts (``make own-checks-d32lp``): the flat 
 
 Derivative against power-recovered derivative
 ---------------------------------------------
+
+The comparison in this section is of the first closure, top-d32lp-4. The re-closed top-d32lp-6 is set against it in the section top-d32lp-5 and top-d32lp-6.
 
 Power is the sign-off command's workload power at TT, over the whole ``+test=workload +rt=460`` run (4.4 us, start and drain included) and, for the steady figure, over the bench's full-rate window from 838.9 to 3,694.1 ns (``from_ns`` and ``to_ns`` of the power step in configurations written for the purpose under ``build/steady``, not committed). A partition counts once, the die with its four partitions. The die's figure counts each macro's Liberty energy and the 3 mW a macro that the limits add for the IR analysis. Groups come from ``scripts/top_power_groups.py`` and ``scripts/port_power_groups.py``.
 
@@ -307,7 +482,7 @@ The interface groups of the top alone (``make report-interface-paths-d32lp``) ar
      - +56.4 / +16.2
      - +58.9 / +11.7
 
-The macro write side's hold fell from +14.7 to +6.3 ps, on a write-data input of a bank 0 macro, and the read data's setup from +235.4 to +164.2 ps; neither was traced to its cause. Every group keeps positive slack.
+The macro write side's hold fell from +14.7 to +6.3 ps, on a write-data input of a bank 0 macro, and the read data's setup from +235.4 to +164.2 ps. Both were traced later, and both were mended in top-d32lp-6 (section top-d32lp-5 and top-d32lp-6). Every group keeps positive slack.
 
 The die saves 65.3 mW over the whole run. Of that, 55.4 mW is the macros' Liberty energy: the stand-in model charges 1.345 pJ on every edge of ``wclk`` and ``rclk`` whether the macro is enabled or not, and the gates stop the edges of a bank that is neither written nor read. A real macro that already saves the energy of its disabled edges would give much less of this, so this part of the saving rests on the stand-in model. The partitions save 8.2 mW (2.05 mW each) and the top's own cells 1.7 mW, 1.1 mW of it in the configuration copies and status snapshots, and those savings do not depend on the macro model. At steady full rate each bank is clocked half the time, and the die draws 187.0 mW, over its 185.0 mW goal, which is judged over the whole run as the derivative's 239.9 mW was (Design review, P1).
 
@@ -362,7 +537,7 @@ Not run or not closed
 ---------------------
 
 * The DRC deck checked one draw of windows on each level (36 of the partition's 70, 132 of the top's 660); no further seeds were drawn.
-* The outlines of both levels are to join the limits as goals on ``die_area_um2`` after this pass; they are not goals yet, and the sign-off runs judged no outline.
-* The top's hold margins are thin: +3.2 ps in scan shift and +6.2 ps in functional mode in its sign-off, +5.2 ps in the flat functional timing at FF.
-* Partition mutant 14 and top mutant 92 of the default draws survive (Testbench, Power-recovered derivative), and no proof was run on any survivor of the power-recovered derivative.
-* The pins of both levels were placed afresh: 3,346 of the top's 3,640 signal pins and 1,483 of the partition's 1,491 moved against the derivative (Integration, Power-recovered derivative).
+* The thinnest margins of top-d32lp-6 are the pass-through inputs' setup, +26.1 ps on the top alone and +9.4 ps flat, which their scan-shift hold cells cost, and the shift hold of the die inputs, +6.0 ps. A repair that took sign-off's fast-corner reference was tried and not kept (section top-d32lp-5 and top-d32lp-6).
+* The die draws 187.1 mW at steady full rate against the 185.0 mW goal, which is judged over the whole run (174.71 mW).
+* The partition's pins stay where the pin placer put them, 1,483 of its 1,491 away from the derivative partition's, since the chiplet sees them only inside the block (Integration, Power-recovered derivative).
+* The mutant draws with seeds 2 and 3 were not run again with the new extra bench; their survivors stand as listed in the testbench's notes, and no proof was run on a survivor of the power-recovered derivative.
