@@ -150,7 +150,7 @@ The plan of the 32-flit derivative was reviewed in one further pass that had no 
      - The bump map, still 43.2 um apart, is centred on the die, which the derivative's supply sources list. The top drops 1.87% on VDD and 1.82% on VSS, and the partition 0.25%.
      - sign-off IR of the top; integration notes on the bump points
 
-The plan of the power-recovered derivative was reviewed in one further pass that had no part in writing it, across ordinary operation, limits and mode changes, and budgets. Rows P1 to P4 are that pass's findings, with the fix that the specification carries (Power-recovered derivative). Rows P5 to P9 are faults of the first layouts of the power-recovered derivative, found at the clock tree, at global route and by a trial sign-off, and fixed in the RTL patch or the flow (run record d32lp).
+The plan of the power-recovered derivative was reviewed in one further pass that had no part in writing it, across ordinary operation, limits and mode changes, and budgets. Rows P1 to P4 are that pass's findings, with the fix that the specification carries (Power-recovered derivative). Rows P5 to P9 are faults of the first layouts of the power-recovered derivative, found at the clock tree, at global route and by a trial sign-off, and fixed in the RTL patch or the flow. Rows P10 to P12 were found when the top was closed again with the derivative's pins (run record d32lp).
 
 .. list-table:: Findings on the power-recovered derivative
    :header-rows: 1
@@ -206,3 +206,18 @@ The plan of the power-recovered derivative was reviewed in one further pass that
      - medium
      - Those inputs are driven through a buffer for every 80 um of their run (``CTS_BUFFER_ROOT_INPUTS``).
      - sign-off electrical check; ECO routing (run top-d32lp-0)
+   * - P10
+     - The die's pins, placed afresh by the pin placer, left 3,346 of 3,640 signal pins elsewhere than the derivative's, so the block could not take the derivative's place in a chiplet floorplan. Moved down with the shorter die by 6.48 um, five M6 pins at the north-west corner left the M6 track grid (0.064 um pitch) and detailed routing stopped on them.
+     - high
+     - The top's pins are derived from the derivative's hand-off LEF (``flow/d32lp/top_pins.def``), each on its edge, layer and shape, and a pin moved off the shorter edge's end moves by whole tracks of its layer.
+     - ``make check-d32lp-pins`` (runs top-d32lp-5 and top-d32lp-6)
+   * - P11
+     - The floorplan fenced the second inverter behind each bank-select register into the west column with the top's other logic, and placement pulled a read-data mux 75 um away from its macro and partition toward it; that bit's read path lost 71 ps of setup against the derivative's worst.
+     - medium
+     - The bank select's whole chain of inverters and buffers stays free with the read-data muxes (``BANK_SELECT_CHAIN``).
+     - interface report, macro read data (+164.2 ps in top-d32lp-4, +260.5 ps in top-d32lp-6)
+   * - P12
+     - One functional hold repair, on the routes before the shift round, left a macro write-data input at +6.3 ps once the shift round had rerouted around it.
+     - low
+     - A second repair round in both modes on the extracted routes, as in the grade.
+     - interface report, macro write (+13.1 ps in top-d32lp-6)
