@@ -519,7 +519,7 @@ A later build of either set could change a cell under a shared name. The partiti
 Power-recovered derivative
 --------------------------
 
-The power-recovered derivative ``cpb_top_d32lp`` has the function of the 32-flit derivative at every port, cycle for cycle, and its register map, clocks, resets, port names, port budgets, scan ports, supply layers and limits (Specification, Power-recovered derivative). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32lp``, and the 32 macros with the derivative's instance names. Its macros' clocks are gated by bank and most of its enable registers sit on gated clocks, so it draws 174.6 mW on the workload against the derivative's 239.9 mW, each figure with the 3 mW a macro of the IR analysis and the macros' Liberty energy (run d32lp). It is not a release. ``make handoff-d32lp`` gathers its hand-off set of 34 files in ``build/handoff_d32lp/``, laid out as the derivative's, with every file named after ``cpb_port_d32lp`` and ``cpb_top_d32lp``. The differences from the derivative's views follow. They were read from the two builds' LEF views, layouts and sign-off configurations.
+The power-recovered derivative ``cpb_top_d32lp`` has the function of the 32-flit derivative at every port, cycle for cycle, and its register map, clocks, resets, port names, port budgets, scan ports, supply layers and limits (Specification, Power-recovered derivative). It contains four instances, ``u_port0`` to ``u_port3``, of its own partition ``cpb_port_d32lp``, and the 32 macros with the derivative's instance names. Its macros' clocks are gated by bank and most of its enable registers sit on gated clocks, so it draws 174.7 mW on the workload against the derivative's 239.9 mW, each figure with the 3 mW a macro of the IR analysis and the macros' Liberty energy (run top-d32lp-6, record d32lp). It is release 1.4, and its signal pins stand where the derivative's do, so it takes the derivative's place in a chiplet floorplan. ``make handoff-d32lp`` gathers its hand-off set of 34 files in ``build/handoff_d32lp/``, laid out as the derivative's, with every file named after ``cpb_port_d32lp`` and ``cpb_top_d32lp``. The differences from the derivative's views follow. They were read from the two builds' LEF views, layouts and sign-off configurations.
 
 .. list-table:: The power-recovered derivative against the derivative
    :header-rows: 1
@@ -538,7 +538,7 @@ The power-recovered derivative ``cpb_top_d32lp`` has the function of the 32-flit
      - 3,640, 1,491, with the same names, directions and edges
    * - pins at another place
      -
-     - 3,346 of the block's (516 of them on another layer), 1,483 of the partition's
+     - 875 of the block's, every one on its edge, layer and shape (below); 1,483 of the partition's
    * - supply pins of the block, M9 straps
      - VDD 54, VSS 54
      - VDD 54, VSS 54
@@ -547,11 +547,13 @@ The power-recovered derivative ``cpb_top_d32lp`` has the function of the 32-flit
      - 62 and 65, at other places
    * - static drop, partition plus top, VDD and VSS
      - 2.12%, 2.06%
-     - 1.30%, 1.62%
+     - 1.39%, 1.42%
 
-The block is 6.48 um shorter and the partitions 5.40 um. The pins were placed afresh for the new outline: 587 north-edge pins moved down with the edge and kept their x, and the pin placer put most of the others elsewhere along their edges, so the block does not drop into the derivative's place in a chiplet floorplan. The bumps are centred on the new outline as for the derivative (``BUMP_MAP_CENTRED``), at the points that ``signoff/cpb_top_d32lp.toml`` lists. The drop fell because the power step gives each macro its Liberty energy plus the 3 mW of the IR analysis, and the gated macros' Liberty energy fell from about 3.1 mW to 1.4 mW a macro; the grid is that of the derivative.
+The block is 6.48 um shorter and the partitions 5.40 um. The block's signal pins are those of the derivative's released layout, taken from its hand-off LEF (``flow/d32lp/top_pins.def``, written by ``scripts/die_pins.py``). Every pin keeps its edge, layer and shape. The 864 north-edge pins keep their x and lie 6.48 um lower, with the edge. The 2,604 south-edge pins and 161 of the 172 west-edge pins are where the derivative has them. The eleven unread AHB inputs at the north-west corner (``ahb_htrans[0]``, ``ahb_hsize[0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_haddr[1:0]``) keep their distance from that corner in whole tracks, 6.48 um lower on M4 and 6.464 um lower on M6, whose 0.064 um track pitch does not divide 6.48 um. A chiplet floorplan that placed the derivative therefore takes this block with the same south-west corner, and only the nets to the north edge end 6.48 um short. ``make check-d32lp-pins`` compares the two hand-off LEFs pin by pin (run record d32lp). The partition's pins stay where the pin placer put them for its outline, and 1,483 of its 1,491 differ from the derivative partition's. The chiplet sees them only inside the block, so they need no integration step. The bumps are centred on the new outline as for the derivative (``BUMP_MAP_CENTRED``), at the points that ``signoff/cpb_top_d32lp.toml`` lists. The drop fell because the power step gives each macro its Liberty energy plus the 3 mW of the IR analysis, and the gated macros' Liberty energy fell from about 3.1 mW to 1.4 mW a macro; the grid is that of the derivative.
 
-Each macro's ``wclk`` and ``rclk`` are now driven by a leaf buffer behind a clock gate of its bank (``u_bufferP.g_bank[B].u_wr_gate``, ``u_rd_gate``), whose enables are the bank's decoded write and read enables, so a chiplet script that traces the macros' clock nets finds the gates. Every functional gate passes its clock whole while ``scan_en`` is high, so scan shift clocks every register, as before, and capture sees the functional enables. The timing views carry the gates inside the arcs. The top's CK_ROOT registers lie within 63.4 ps of each other and within 474.2 ps of ``ck_root`` (22.9 ps and 372.8 ps in the derivative), and the macros lead the partitions' CK_D2 registers by 45.3 ps at the slow corner (own checks on run top-d32lp-4). ``cross_ratio_skew.tsv`` holds 118,784 pairs, 48 of them a gate's enable against the gate's clock pin (relation ``gating``), which sign-off times as the gates' setup and hold and which are not held to the skew limits of register pairs.
+Each macro's ``wclk`` and ``rclk`` are now driven by a leaf buffer behind a clock gate of its bank (``u_bufferP.g_bank[B].u_wr_gate``, ``u_rd_gate``), whose enables are the bank's decoded write and read enables, so a chiplet script that traces the macros' clock nets finds the gates. Every functional gate passes its clock whole while ``scan_en`` is high, so scan shift clocks every register, as before, and capture sees the functional enables. The timing views carry the gates inside the arcs. The top's CK_ROOT registers lie within 50.3 ps of each other and within 453.8 ps of ``ck_root`` (22.9 ps and 372.8 ps in the derivative), every register of the die within 475.2 ps (CK_ROOT) and 481.9 ps (CK_D4) of it, and the macros lead the partitions' CK_D2 registers by 55.8 ps at the slow corner (own checks on run top-d32lp-6). ``cross_ratio_skew.tsv`` holds 118,784 pairs, 48 of them a gate's enable against the gate's clock pin (relation ``gating``), which sign-off times as the gates' setup and hold and which are not held to the skew limits of register pairs.
+
+The block's sign-off (run top-d32lp-6) left +26.1 ps of setup at SS, on the pass-through inputs, and +6.0 ps of hold at FF, in scan shift from ``rst_n``, with +13.0 ps of functional hold. The flat timing of both levels left +9.4 ps of setup on the pass-through inputs and +7.6 ps of hold in each mode, so a chiplet that drives ``lt_in`` later than its 420 ps budget has almost nothing to spare. The die draws 174.7 mW over the whole workload run and 187.1 mW at steady full rate, and the static drop of both levels is 1.39% on VDD and 1.42% on VSS.
 
 The hand-off set carries its own written constraints, one file for each level, mode and corner, which the own checks found equal to the source constraints at every clock and port (``handoff_sdc``, 120 figures). The source constraints are the derivative's with the configuration names changed. The configurations' crossings list the status snapshot by port (``u_cfg_cdc.g_port*.snap_hold_q*``) because the snapshot and the configuration copy are one register a port, each with its own gate.
 

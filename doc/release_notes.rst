@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/``, those of the 32-flit derivative in ``d32/`` on top of them and those of the power-recovered derivative in ``lp/`` on top of those. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
+Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/``, those of the 32-flit derivative in ``d32/`` on top of them and those of the power-recovered derivative (release 1.4) in ``lp/`` on top of those. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's uncertainty. Figures that involve the buffer macros rest on their typical-only timing view and are estimates. The own checks are described in Own checks.
 
@@ -321,19 +321,68 @@ The derivative keeps every limit of release 1.1 except those that its locked lim
      - 239.9 mW (138.9 mW for 1.1), an estimate
      - top-d32-3
 
-Power-recovered derivative
---------------------------
+Release 1.4
+-----------
 
-The power-recovered derivative (``cpb-d32lp``, levels ``cpb_port_d32lp`` and ``cpb_top_d32lp``) is not a release. It keeps the 32-flit derivative's function at every port, cycle for cycle, and gates its clocks: each bank's write and read clocks at the top, the top's configuration copies and status snapshots, and fifteen register groups of the partition (Specification, Power-recovered derivative). Its RTL is the derivative's with ``lp/rtl.patch``, and its testbench is the derivative's with only the module name of the instance under test changed. ``make d32lp-lockstep`` shows its outputs equal to the derivative's on every run of that testbench.
+Release 1.4 is commit 04241a3 (run release-1.4). It adds the power-recovered derivative (``cpb-d32lp``, levels ``cpb_port_d32lp`` and ``cpb_top_d32lp``), which keeps the 32-flit derivative's function at every port, cycle for cycle, and gates its clocks: each bank's write and read clocks at the top, the top's configuration copies and status snapshots, and fifteen register groups of the partition (Specification, Power-recovered derivative). Its RTL is the derivative's with ``lp/rtl.patch``, and its testbench is the derivative's with only the module name of the instance under test changed. ``make d32lp-lockstep`` shows its outputs equal to the derivative's on every run of that testbench. Releases 1.0 to 1.3 build byte for byte as before, and their hand-off sets are unchanged.
 
-Both levels end SIGNOFF PASS with the record option on runs port-d32lp-7 and top-d32lp-4, commit 999fca8, and every own check passes on their layouts (record d32lp). The locked limits are the derivative's with a power goal at each level, met with 6.49 mW against 7.2 mW for the partition and 174.6 mW against 185.0 mW for the die over the whole workload run. At steady full rate the die draws 187.0 mW. Of the die's saving of 65.3 mW, 55.4 mW is the macros' Liberty energy, which the stand-in model charges on every clock edge and a real macro would largely not. The partition is 64.26 x 99.63 um and the die 322.596 x 192.78 um; both outlines join the limits as goals after this pass.
+The block takes the derivative's place in a chiplet floorplan. Its signal pins are the derivative's, each on its edge, layer and shape, with the north edge 6.48 um lower because the die is shorter (Integration, Power-recovered derivative). The partition's pins, which the chiplet does not see, are placed for its own outline.
+
+Both levels end SIGNOFF PASS with the record option on runs port-d32lp-7 and top-d32lp-6, with every goal, the outlines among them, and every own check passes on their layouts (record d32lp). The locked limits are the derivative's with a power goal and an outline goal at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - workload power over the whole run, partition and die
+     - 7.2 mW, 185.0 mW
+     - 6.49 mW, 174.7 mW (derivative 8.53, 239.9 mW), estimates; steady full rate 7.34 and 187.1 mW
+     - port-d32lp-7, top-d32lp-6
+   * - outline, partition and die
+     - 6,450 um2, 62,800 um2
+     - 64.26 x 99.63 um (6,402 um2, 57.7% routed); 322.596 x 192.78 um (62,190 um2)
+     - port-d32lp-7, top-d32lp-6
+   * - CK_ROOT period, every mode and corner
+     - 0.8888 ns
+     - partition setup +68.6 ps, hold +7.5 ps; top setup +26.1 ps, hold +6.0 ps
+     - port-d32lp-7, top-d32lp-6
+   * - timing across both levels, flat (own check)
+     - slack at least 0
+     - setup +9.4 ps, hold +7.6 ps in each mode
+     - top-d32lp-6
+   * - insertion from the die pin, CK_ROOT, CK_D2, CK_D4
+     - 595 ps, 714 ps
+     - 475.2, 480.4, 481.9 ps
+     - top-d32lp-6
+   * - skew within the top, across the hierarchy (CK_ROOT, CK_D2)
+     - 80 ps, 100 ps
+     - 50.3, 54.1 ps; 71.7, 74.6 ps
+     - top-d32lp-6
+   * - macro lead on the partitions' CK_D2 flops
+     - 40 to 80 ps
+     - 55.8 ps
+     - top-d32lp-6
+   * - static IR drop of both levels, VDD and VSS
+     - 3% per rail
+     - 1.39%, 1.42%
+     - top-d32lp-6
+   * - throughput, far round trip at full rate, ack to credit
+     - 16 cycles a flit, about 220 ns, 11 cycles
+     - 16.00, 408.8 ns, 3 cycles
+     - top-d32lp-6
+
+Of the die's saving of 65.2 mW, 55.4 mW is the macros' Liberty energy, which the stand-in model charges on every clock edge and a real macro would largely not. The directed cases ``reset_window_nak`` and ``replays_carry`` of the extra bench ``tests/bench/cpb_lp_cases_tb.sv`` catch the two mutants that the default draws left (Testbench, Power-recovered derivative).
 
 Known weaknesses
 ----------------
 
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative of release 1.3 meets 220 ns.
 * The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck has checked 72 of its partition's 77 windows and 317 of its top's 660 at least once, over five draws (run drc-windows).
-* The power-recovered derivative's top has thin hold margins, +3.2 ps in scan shift and +6.2 ps in functional mode in its sign-off, and its die draws 187.0 mW at steady full rate against a goal of 185.0 mW that holds over the whole workload run. One mutant survives in each default draw of its levels, a long counter's upper bit in the partition and the reset term of a configuration gate's enable at the top (Testbench, Power-recovered derivative).
+* The power-recovered derivative's thinnest margins are the pass-through inputs' setup, +26.1 ps in its top's sign-off and +9.4 ps in the flat timing of both levels, which their hold cells of scan shift cost, and its die inputs' hold in scan shift, +6.0 ps. Its die draws 187.1 mW at steady full rate against a goal of 185.0 mW that holds over the whole workload run. Its mutant draws with seeds 2 and 3 leave four survivors each on the top (Testbench, Power-recovered derivative). The DRC deck has checked 132 of its top's 660 windows and 36 of its partition's 70.
 * The buffer macro has a typical-only timing view and no layout, so every figure through the macros is an estimate, and the GDS places the macro cell by name without defining it.
 * The three partition mutants in the upper halves of the 32-bit counters are caught only by ``counter_wrap``, a run of 932 us that is an extra bench of the partition's configuration and of the 1.1 and derivative tops, and so does not count at a release or run on the netlists (Testbench). The design's runs catch 27 of 30 there.
 * Capture in scan mode is not timed, and no test patterns exist. The block does not check that the PCS's CK_D4 starts on the same edge as its own.
