@@ -74,12 +74,11 @@ The GDS names the buffer macro's cell ``fakeregfile_128x64`` without defining it
 CI
 --
 
-``.ci/run`` passed on a clean clone of commit 89ad06b, which holds the same build and test inputs as 04241a3, with an empty home folder, in 1,130 s. A whole sign-off of the partition ran beside it, so the time is longer than on an idle machine; the seven lanes of release 1.3's form took 847 s on an idle machine before the extra bench of the power-recovered derivative joined the top's and the partition's mutant runs (run d32lp, CI). No lane was dropped.
+``.ci/run`` passed twice on clean clones with an empty home folder and no lane dropped: in 1,130 s on commit 89ad06b, which holds the same build and test inputs as 04241a3, with a whole sign-off of the partition running beside it, and in 1,162 s (19 min 22 s) on commit 1a0fe03 with nothing else running. The seven lanes took 847 s before the extra bench of the power-recovered derivative joined the mutant runs of its top and partition (run d32lp, CI), so CI now lies within a minute of the 20 minutes aimed at; the two timings show a spread of about 30 s between runs.
 
 Not run
 -------
 
 * Only the default DRC draw of each configuration was checked.
 * The mutant draws with seeds 2 and 3 of the power-recovered top were not run again.
-* CI was not timed again on an idle machine after the extra bench joined it.
 
