@@ -16,7 +16,6 @@ package cpb_tb_pkg;
   localparam int EARLY_WINDOW_LAST = 3;
   localparam int REPLAY_OLD_ORDER_MAX = 1;
   localparam int ACK_CREDIT_MAX = 11;
-  localparam int ACK_CREDIT_BACKLOG_MAX = 4;
   localparam real COUNTER_AGE_NS = 45.0;
 
   // error reporting
@@ -1237,9 +1236,7 @@ package cpb_tb_pkg;
       sent = next_new + longint'(rx_new_in_flight);
       // a word sampled while a replay may still be resending is measured only once the replay is
       // known to have ended before it
-      measure = MEASURE_NONE;
-      if (owed.size() <= ACK_CREDIT_BACKLOG_MAX)
-        measure = replay_active() ? MEASURE_HELD : MEASURE_YES;
+      measure = replay_active() ? MEASURE_HELD : MEASURE_YES;
       if (word[NAK_BIT]) begin
         number = unwrap(word[NAK_SEQ_LSB +: 8], head);
         // until the fetch has loaded LINK_SEQ_INIT the block may take it as 0, so a NAK of either
