@@ -74,5 +74,13 @@ define simulate
 	$(SIM_TOOL) sim --top $(1) --seed $(3) $(if $(6),--threads $(6) --build-threads $(6)) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
+# a macro definition for the simulator: $(call sim_define,NAME=VALUE)
+sim_define = +define+$(1)
+
+# a run that must end in a failure: $(call simulate_fails,TOP,SOURCES,SEED,PLUSARGS,LOG)
+define simulate_fails
+	! $(SIM_TOOL) sim --top $(1) --seed $(3) $(2) $(4) > $(5) 2>&1 || { tail -20 $(5); echo "$(5): the run passed"; exit 1; }
+endef
+
 # equivalence proofs of mutants of the patched top
 include tools/mutant_proofs.mk
