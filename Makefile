@@ -7,6 +7,14 @@ PORT_DIR := $(BUILD)/cpb_port
 
 include tools/flow.mk
 .DEFAULT_GOAL := all
+include flow/sources.mk
+
+# The top of 1.1 takes the second round of repair in both modes, since the shift mode's hold cells
+# on the die inputs cost their functional setup, and that round's shift repair pads with buffers
+# alone (runs/fix.rst).
+TOP_FINAL_INPUT ?= $(TOP_DIR)/5_6_eco.odb
+ECO_SHIFT_BUFFERS_ONLY ?= 1
+export ECO_SHIFT_BUFFERS_ONLY
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_DESIGN ?= designs/cpb_port.json
@@ -91,23 +99,19 @@ $(PORT_DIR)/equivalence/equivalence.log: $(PORT_DIR)/3_place.odb
 equivalence: $(PORT_DIR)/equivalence/equivalence.log
 
 # sign-off: configurations, and constraints before routing
-validate:
+validate: sources
 	signoff validate signoff/cpb_port.toml
 	signoff validate signoff/cpb_top.toml
 	signoff run signoff/cpb_port.toml --only lock,design --out $(BUILD)/signoff/cpb_port.design
 	signoff run signoff/cpb_top.toml --only lock,design --out $(BUILD)/signoff/cpb_top.design
-	signoff validate signoff/cpb_top_eco1.toml
-	$(MAKE) eco1-sources
-	signoff run signoff/cpb_top_eco1.toml --only lock,design --out $(BUILD)/signoff/cpb_top-eco1.design
 	signoff validate signoff/cpb_port_1250.toml
 	signoff validate signoff/cpb_top_1250.toml
 	signoff run signoff/cpb_port_1250.toml --only lock,design --out $(BUILD)/signoff/cpb_port_1250.design
 	signoff run signoff/cpb_top_1250.toml --only lock,design --out $(BUILD)/signoff/cpb_top_1250.design
 
-early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v $(BUILD)/eco1/synth/cpb_top.v
+early: $(PORT_DIR)/3_place.odb $(SYNTH_DIR)/cpb_top/cpb_top.v
 	signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cpb_port.early
 	signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_DIR)/cpb_top/cpb_top.v --out $(BUILD)/signoff/cpb_top.early
-	signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/eco1/synth/cpb_top.v --out $(BUILD)/signoff/cpb_top-eco1.early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PORT_DIR)
@@ -115,10 +119,10 @@ clean:
 # partition back end, top level layout and the project's own checks
 include flow/cpb_port/backend.mk
 include flow/cpb_top/cpb_top.mk
-include flow/cpb_top_eco1/eco1.mk
 include flow/grade_1250/grade.mk
 include flow/d32/d32.mk
 include flow/d32lp/d32lp.mk
+include flow/cases.mk
 include scripts/checks.mk
 
 # protocol models, outside CI
@@ -127,14 +131,14 @@ model:
 	$(MAKE) -C model/murphi
 
 # Continuous integration runs in seven lanes side by side, each with its own output folders: the
-# benches, coverage and mutants of release 1.0, of the patched top of release 1.1 with the grade's
-# benches, of the 32-flit derivative's top, and of the power-recovered derivative's top with its
+# benches, coverage and mutants of the 1.1 top with its partition's bench, the grade's benches, and
+# those of the 32-flit derivative's top and of the power-recovered derivative's top with its
 # side-by-side run against the derivative's RTL; and the flows through placement with their
-# equivalence proofs, early sign-off and floorplan rules, one lane for release 1.0 and the grade and
-# one for each derivative, which then runs the bench and mutants of that derivative's partition. The
-# patched sources are made first, because most lanes read them.
+# equivalence proofs, early sign-off and floorplan rules, one lane for 1.1 and the grade and one for
+# each derivative, which then runs the bench and mutants of that derivative's partition. The patched
+# sources are made first, because every lane reads them.
 CI_SIGNOFF_JOBS ?= 3
-CI_LANES := ci-bench-10 ci-bench-11 ci-bench-d32 ci-bench-d32lp ci-flow-10 ci-flow-d32 ci-flow-d32lp
+CI_LANES := ci-bench-11 ci-bench-1250 ci-bench-d32 ci-bench-d32lp ci-flow-11 ci-flow-d32 ci-flow-d32lp
 .PHONY: $(CI_LANES) ci-sources
 
 test: ci-sources
@@ -142,14 +146,14 @@ test: ci-sources
 
 ci-sources:
 	python3 -m pytest -q tests/test_cpb_ref.py
-	$(MAKE) --no-print-directory -j1 eco1-sources d32-sources d32lp-sources
+	$(MAKE) --no-print-directory -j1 sources d32-sources d32lp-sources
 
-ci-bench-10:
+ci-bench-11:
 	signoff run signoff/cpb_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top.bench
 	signoff run signoff/cpb_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port.bench
 
-ci-bench-11:
-	signoff run signoff/cpb_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top-eco1.bench
+ci-bench-1250:
+	$(MAKE) --no-print-directory -j1 check-cases check-cases-must-fail
 	signoff run signoff/cpb_port_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_port_1250.bench
 	signoff run signoff/cpb_top_1250.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_1250.bench
 
@@ -160,7 +164,7 @@ ci-bench-d32lp:
 	signoff run signoff/cpb_top_d32lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cpb_top_d32lp.bench
 	$(MAKE) --no-print-directory -j1 d32lp-lockstep d32lp-lockstep-must-fail LOCKSTEP_JOBS=$(SIGNOFF_JOBS)
 
-ci-flow-10:
+ci-flow-11:
 	$(MAKE) --no-print-directory -j1 place equivalence early
 	$(MAKE) --no-print-directory -j1 check-floorplan-port CHECK_PORT_LAYOUT=$(PORT_DIR)/3_place.def
 	$(MAKE) --no-print-directory -j1 check-fourstate
@@ -183,37 +187,32 @@ ci-flow-d32lp:
 
 ci: test
 
-# whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the change of release 1.1
-# on the 1.0 top with its equivalence proof, both levels of the 1,250 MHz grade, of the 32-flit
-# derivative and of the power-recovered derivative with the proofs of their placed partitions, the
-# command on each of the nine configurations, the own checks on the 1.1, grade and both derivatives'
-# layouts, and the hand-off views of each
-ECO1_CHECKS := CHECK_TOP_RUN=cpb_top-eco1 CHECK_TOP_LAYOUT=$(BUILD)/cpb_top_eco1/6_final.def \
-  CHECK_TOP_DIR=$(BUILD)/cpb_top_eco1 CHECK_TOP_DESIGN=designs/cpb_top_eco1.json
-
-.PHONY: signoff handoff own-checks-eco1
+# whole sign-off from a clean checkout: both levels of 1.1, of the 1,250 MHz grade, of the 32-flit
+# derivative and of the power-recovered derivative to GDS with the proofs of their placed partitions,
+# the command on each of the eight configurations, the own checks on every layout, and the hand-off
+# views of each
+.PHONY: signoff handoff own-checks-11
 signoff:
 	$(MAKE) port-backend
 	$(MAKE) top-backend
-	$(MAKE) eco1-backend
 	$(MAKE) grade-backend
 	$(MAKE) d32-backend
 	$(MAKE) d32lp-backend
 	status=0; \
-	  $(MAKE) eco1-equivalence || status=1; \
+	  $(MAKE) equivalence || status=1; \
+	  $(MAKE) grade-equivalence || status=1; \
 	  $(MAKE) d32-equivalence || status=1; \
 	  $(MAKE) d32lp-equivalence || status=1; \
 	  $(MAKE) d32lp-lockstep || status=1; \
 	  signoff run signoff/cpb_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  signoff run signoff/cpb_top_eco1.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_port_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_1250.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_port_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_d32.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_port_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  signoff run signoff/cpb_top_d32lp.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) own-checks-eco1 || status=1; \
+	  $(MAKE) own-checks-11 || status=1; \
 	  $(MAKE) handoff || status=1; \
 	  $(MAKE) own-checks-1250 || status=1; \
 	  $(MAKE) handoff-1250 || status=1; \
@@ -222,16 +221,17 @@ signoff:
 	  $(MAKE) own-checks-d32lp || status=1; \
 	  $(MAKE) handoff-d32lp || status=1; \
 	  $(MAKE) check-d32lp-pins || status=1; \
+	  $(MAKE) check-cases check-cases-must-fail || status=1; \
 	  exit $$status
 
-own-checks-eco1:
+own-checks-11:
 	rm -f $(CHECK_DIR)/top_layout.txt
-	$(MAKE) own-checks $(ECO1_CHECKS)
-	echo $(ECO1_TOP_DIR)/6_final.def > $(CHECK_DIR)/top_layout.txt
+	$(MAKE) own-checks
+	echo $(TOP_DIR)/6_final.def > $(CHECK_DIR)/top_layout.txt
 
-# Release 1.1: GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of the 1.0
-# partition and the 1.1 top (the source files and those written from the routed session), with the
-# cross-ratio skew report that the own checks write on the 1.1 layout
+# Release 1.1: GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels
+# (the source files and those written from the routed session), with the cross-ratio skew report
+# that the own checks write on the 1.1 layout
 HANDOFF := $(BUILD)/handoff
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)/constraints
@@ -243,12 +243,12 @@ define handoff_level
 	cp $(2)/sdc/$(1).func.sdc $(2)/sdc/$(1).shift.sdc $(HANDOFF)/$(1)/
 endef
 
-handoff: port-backend eco1-backend
-	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks-eco1 first"; exit 1; }
+handoff: port-backend top-backend
+	test -s $(CHECK_DIR)/cross_ratio_skew.tsv || { echo "handoff: no cross-ratio skew report; run make own-checks-11 first"; exit 1; }
 	grep -q '^handoff_sdc: PASS' $(CHECK_DIR)/handoff_sdc.txt || { echo "handoff: the written constraints have not passed check-handoff-sdc"; exit 1; }
-	grep -qx '$(ECO1_TOP_DIR)/6_final.def' $(CHECK_DIR)/top_layout.txt || { echo "handoff: the own checks were not run on the 1.1 top"; exit 1; }
+	grep -qx '$(TOP_DIR)/6_final.def' $(CHECK_DIR)/top_layout.txt || { echo "handoff: the own checks were not run on the 1.1 top"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(call handoff_level,cpb_port,$(PORT_DIR))
-	$(call handoff_level,cpb_top,$(ECO1_TOP_DIR))
+	$(call handoff_level,cpb_top,$(TOP_DIR))
 	cp $(CHECK_DIR)/cross_ratio_skew.tsv $(CHECK_DIR)/cross_ratio_skew.txt $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -1,17 +1,17 @@
 {
   "top": "cpb_port",
   "files": [
-    "rtl/cpb_pkg.sv",
-    "rtl/cpb_clock_mux.sv",
-    "rtl/cpb_clock_gate.sv",
-    "rtl/cpb_port_clock_ctrl.sv",
-    "rtl/cpb_ingress.sv",
-    "rtl/cpb_write_gearbox.sv",
-    "rtl/cpb_allocator.sv",
-    "rtl/cpb_read_scheduler.sv",
-    "rtl/cpb_egress_gearbox.sv",
-    "rtl/cpb_credit_ledger.sv",
-    "rtl/cpb_port.sv"
+    "build/sources/rtl/cpb_pkg.sv",
+    "build/sources/rtl/cpb_clock_mux.sv",
+    "build/sources/rtl/cpb_clock_gate.sv",
+    "build/sources/rtl/cpb_port_clock_ctrl.sv",
+    "build/sources/rtl/cpb_ingress.sv",
+    "build/sources/rtl/cpb_write_gearbox.sv",
+    "build/sources/rtl/cpb_allocator.sv",
+    "build/sources/rtl/cpb_read_scheduler.sv",
+    "build/sources/rtl/cpb_egress_gearbox.sv",
+    "build/sources/rtl/cpb_credit_ledger.sv",
+    "build/sources/rtl/cpb_port.sv"
   ],
   "inc": [],
   "clocks": [
@@ -22,7 +22,7 @@
     },
     {
       "port": "tck",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -34,17 +34,17 @@
   "bench": {
     "top": "cpb_tb",
     "files": [
-      "rtl/cpb_sync.sv",
-      "rtl/cpb_reset_sync.sv",
-      "rtl/cpb_sram_1r1w_128x64.sv",
-      "rtl/cpb_flit_buffer.sv",
-      "rtl/cpb_regs.sv",
-      "rtl/cpb_cfg_cdc.sv",
-      "rtl/cpb_lt_pipe.sv",
-      "rtl/cpb_top_clock_ctrl.sv",
-      "rtl/cpb_top.sv",
-      "tb/cpb_tb_pkg.sv",
-      "tb/cpb_tb.sv"
+      "build/sources/rtl/cpb_sync.sv",
+      "build/sources/rtl/cpb_reset_sync.sv",
+      "build/sources/rtl/cpb_sram_1r1w_128x64.sv",
+      "build/sources/rtl/cpb_flit_buffer.sv",
+      "build/sources/rtl/cpb_regs.sv",
+      "build/sources/rtl/cpb_cfg_cdc.sv",
+      "build/sources/rtl/cpb_lt_pipe.sv",
+      "build/sources/rtl/cpb_top_clock_ctrl.sv",
+      "build/sources/rtl/cpb_top.sv",
+      "build/sources/tb/cpb_tb_pkg.sv",
+      "build/sources/tb/cpb_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_port0",

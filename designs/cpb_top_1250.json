@@ -1,26 +1,26 @@
 {
   "top": "cpb_top",
   "files": [
-    "build/eco1/rtl/cpb_pkg.sv",
-    "build/eco1/rtl/cpb_clock_mux.sv",
-    "build/eco1/rtl/cpb_clock_gate.sv",
-    "build/eco1/rtl/cpb_port_clock_ctrl.sv",
-    "build/eco1/rtl/cpb_ingress.sv",
-    "build/eco1/rtl/cpb_write_gearbox.sv",
-    "build/eco1/rtl/cpb_allocator.sv",
-    "build/eco1/rtl/cpb_read_scheduler.sv",
-    "build/eco1/rtl/cpb_egress_gearbox.sv",
-    "build/eco1/rtl/cpb_credit_ledger.sv",
-    "build/eco1/rtl/cpb_port.sv",
-    "build/eco1/rtl/cpb_sync.sv",
-    "build/eco1/rtl/cpb_reset_sync.sv",
-    "build/eco1/rtl/cpb_sram_1r1w_128x64.sv",
-    "build/eco1/rtl/cpb_flit_buffer.sv",
-    "build/eco1/rtl/cpb_regs.sv",
-    "build/eco1/rtl/cpb_cfg_cdc.sv",
-    "build/eco1/rtl/cpb_lt_pipe.sv",
-    "build/eco1/rtl/cpb_top_clock_ctrl.sv",
-    "build/eco1/rtl/cpb_top.sv"
+    "build/sources/rtl/cpb_pkg.sv",
+    "build/sources/rtl/cpb_clock_mux.sv",
+    "build/sources/rtl/cpb_clock_gate.sv",
+    "build/sources/rtl/cpb_port_clock_ctrl.sv",
+    "build/sources/rtl/cpb_ingress.sv",
+    "build/sources/rtl/cpb_write_gearbox.sv",
+    "build/sources/rtl/cpb_allocator.sv",
+    "build/sources/rtl/cpb_read_scheduler.sv",
+    "build/sources/rtl/cpb_egress_gearbox.sv",
+    "build/sources/rtl/cpb_credit_ledger.sv",
+    "build/sources/rtl/cpb_port.sv",
+    "build/sources/rtl/cpb_sync.sv",
+    "build/sources/rtl/cpb_reset_sync.sv",
+    "build/sources/rtl/cpb_sram_1r1w_128x64.sv",
+    "build/sources/rtl/cpb_flit_buffer.sv",
+    "build/sources/rtl/cpb_regs.sv",
+    "build/sources/rtl/cpb_cfg_cdc.sv",
+    "build/sources/rtl/cpb_lt_pipe.sv",
+    "build/sources/rtl/cpb_top_clock_ctrl.sv",
+    "build/sources/rtl/cpb_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,8 +55,8 @@
   "bench": {
     "top": "cpb_tb",
     "files": [
-      "build/eco1/tb/cpb_tb_pkg.sv",
-      "build/eco1/tb/cpb_tb.sv"
+      "build/sources/tb/cpb_tb_pkg.sv",
+      "build/sources/tb/cpb_tb.sv"
     ],
     "inc": [],
     "plusargs": [

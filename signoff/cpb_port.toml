@@ -86,16 +86,16 @@ load_ff = 10.0
 [[extra_bench]]
 top = "cpb_tb"
 files = [
-  "rtl/cpb_sync.sv",
-  "rtl/cpb_reset_sync.sv",
-  "rtl/cpb_sram_1r1w_128x64.sv",
-  "rtl/cpb_flit_buffer.sv",
-  "rtl/cpb_regs.sv",
-  "rtl/cpb_cfg_cdc.sv",
-  "rtl/cpb_lt_pipe.sv",
-  "rtl/cpb_top_clock_ctrl.sv",
-  "rtl/cpb_top.sv",
-  "tb/cpb_tb_pkg.sv",
-  "tb/cpb_tb.sv"
+  "build/sources/rtl/cpb_sync.sv",
+  "build/sources/rtl/cpb_reset_sync.sv",
+  "build/sources/rtl/cpb_sram_1r1w_128x64.sv",
+  "build/sources/rtl/cpb_flit_buffer.sv",
+  "build/sources/rtl/cpb_regs.sv",
+  "build/sources/rtl/cpb_cfg_cdc.sv",
+  "build/sources/rtl/cpb_lt_pipe.sv",
+  "build/sources/rtl/cpb_top_clock_ctrl.sv",
+  "build/sources/rtl/cpb_top.sv",
+  "build/sources/tb/cpb_tb_pkg.sv",
+  "build/sources/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=counter_wrap +seed=1"]

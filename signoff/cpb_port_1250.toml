@@ -90,16 +90,16 @@ load_ff = 10.0
 [[extra_bench]]
 top = "cpb_tb"
 files = [
-  "build/eco1/rtl/cpb_sync.sv",
-  "build/eco1/rtl/cpb_reset_sync.sv",
-  "build/eco1/rtl/cpb_sram_1r1w_128x64.sv",
-  "build/eco1/rtl/cpb_flit_buffer.sv",
-  "build/eco1/rtl/cpb_regs.sv",
-  "build/eco1/rtl/cpb_cfg_cdc.sv",
-  "build/eco1/rtl/cpb_lt_pipe.sv",
-  "build/eco1/rtl/cpb_top_clock_ctrl.sv",
-  "build/eco1/rtl/cpb_top.sv",
-  "build/eco1/tb/cpb_tb_pkg.sv",
-  "build/eco1/tb/cpb_tb.sv"
+  "build/sources/rtl/cpb_sync.sv",
+  "build/sources/rtl/cpb_reset_sync.sv",
+  "build/sources/rtl/cpb_sram_1r1w_128x64.sv",
+  "build/sources/rtl/cpb_flit_buffer.sv",
+  "build/sources/rtl/cpb_regs.sv",
+  "build/sources/rtl/cpb_cfg_cdc.sv",
+  "build/sources/rtl/cpb_lt_pipe.sv",
+  "build/sources/rtl/cpb_top_clock_ctrl.sv",
+  "build/sources/rtl/cpb_top.sv",
+  "build/sources/tb/cpb_tb_pkg.sv",
+  "build/sources/tb/cpb_tb.sv"
 ]
 plusargs = ["+test=counter_wrap +seed=1 +period_ns=0.8"]

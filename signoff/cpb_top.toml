@@ -82,6 +82,17 @@ what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the register block answers every transfer in its data phase with OKAY, so hreadyout is tied high and hresp low"
 
+# counter_wrap takes FLITS_OUT, LINK_ERRORS and REPLAYS past 0x10000 on every port, which needs
+# 65,536 flits out of each port (932 us). It is far longer than the design's runs together, which
+# gate-level simulation repeats on each netlist, so it counts for coverage and mutants only.
+[[extra_bench]]
+top = "cpb_tb"
+files = [
+  "build/sources/tb/cpb_tb_pkg.sv",
+  "build/sources/tb/cpb_tb.sv"
+]
+plusargs = ["+test=counter_wrap +seed=1 +wrap_all_ports"]
+
 # Supply bumps 43.2 um apart, VDD and VSS alternating, each fed on the M9 straps of its supply under
 # its 20 um pad, as the layout's grid lays them out.
 [power]

@@ -17,18 +17,18 @@ GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(
 
 .PHONY: grade-synth grade-place grade-equivalence grade-port-backend grade-top-place grade-top-backend grade-backend grade-early
 
-# Both designs read the patched copy of the RTL, which eco1-sources makes first.
-grade-synth: eco1-sources
+# Both designs read the patched copy of the RTL, which the sources target makes first.
+grade-synth: sources
 	$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
-grade-place: eco1-sources $(BUILD)/cpb_port/1_floorplan.odb
+grade-place: sources $(BUILD)/cpb_port/1_floorplan.odb
 	$(MAKE) --no-print-directory place $(GRADE_VARS)
 
 # the placed partition against the patched RTL
 grade-equivalence: grade-place
 	$(MAKE) --no-print-directory equivalence $(GRADE_VARS)
 
-grade-port-backend: eco1-sources $(BUILD)/cpb_port/1_floorplan.odb
+grade-port-backend: sources $(BUILD)/cpb_port/1_floorplan.odb
 	$(MAKE) --no-print-directory port-backend $(GRADE_VARS)
 
 grade-top-place: grade-port-backend $(BUILD)/cpb_top/1_floorplan.odb

@@ -590,7 +590,7 @@ module cpb_lp_cases_tb;
       cfg[port].link_seq_init = 8'hC3 + 8'(17 * port);
       ahb_write(port_address(port, 'h24), 32'(cfg[port].link_seq_init));
     end
-    rst_pulse(2);
+    rst_pulse(4 + int'($ceil(2.0 * HCLK_NS / period_ns)));
     on_every_port(STEP_WINDOW_NAKS);
     wait_ready();
     for (int port = 0; port < PORTS; port++) begin
