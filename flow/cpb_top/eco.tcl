@@ -26,6 +26,12 @@ timing_report $results/$stage.before.txt
 set margin 5
 set hold_margin 18
 
+# A build can keep the delay cells out of its rounds in scan shift. Their pads on the die inputs
+# cost functional setup at the slow corner, where a delay cell takes about 2.5 times its fast-corner
+# delay, against under 2 for a buffer.
+set shift_buffers [expr {[info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
+set delay_cells [expr {![string match *.shift.sdc $::env(FLOW_SDC)] || !$shift_buffers}]
+
 # Electrical repair runs only where a limit is broken, since it also buffers long nets that break
 # none.
 set electrical [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
@@ -36,7 +42,9 @@ if {$misses} {
     repair_design
   }
   repair_timing -setup -setup_margin $margin
-  unset_dont_use [get_lib_cells */HB*]
+  if {$delay_cells} {
+    unset_dont_use [get_lib_cells */HB*]
+  }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   set_dont_use [get_lib_cells */HB*]
   detailed_placement
