@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The credit, acknowledgement and replay rules of a port are checked in two Murphi models, run by the rumur model checker. The message model covers the whole loop among the die adapter, the block and the far side at the level of whole flits, credits and acknowledgement words. The ledger pipeline model covers the acknowledgement path of the read side cycle by cycle, with the tables and clock phases of the chapter on the credit ledger. Both are in ``model/murphi`` and are run by ``make model``, outside CI. The models are small on purpose: two channels and three slots are the smallest port in which a reserved slot, a shared slot and two channels can compete.
+The credit, acknowledgement and replay rules of a port are checked in two Murphi models, run by the rumur model checker. The message model covers the whole loop among the die adapter, the block and the far side at the level of whole flits, credits and acknowledgement words. The ledger pipeline model covers the acknowledgement path of the read side cycle by cycle, with the tables and clock phases of the chapter on the credit ledger. Both are in ``model/murphi`` and are run by ``make model``, outside CI. The figures in the two Results sections come from one run of ``make model`` with 4 threads per model, on a machine shared with other jobs. The models are small on purpose: two channels and three slots are the smallest port in which a reserved slot, a shared slot and two channels can compete.
 
 Message model
 -------------
@@ -98,7 +98,7 @@ Results
      - result
    * - 9,268,847
      - 35,451,434
-     - 163 s
+     - 201 s
      - 0.6 GB
      - no error, every cover point reached
 
@@ -130,7 +130,7 @@ Ledger pipeline model
      - state
      - remark
    * - read scheduler
-     - ring of slot, channel and kind, ``head_seq``, ``send_seq``, ``tail_seq``, ``reading_q`` with the index of the last word read, ``replay_pending_q``, the free register
+     - ring of slot, channel and kind, ``head_seq``, ``send_seq``, ``tail_seq``, ``reading_q`` with the index of the last word read, ``replay_pending_q``, the registers of the older and the second freed flit
      - as in the chapter
    * - egress gearbox
      - beats in flight, beat FIFO of three entries, output register, ``sent_seq_q``
@@ -145,7 +145,9 @@ Ledger pipeline model
      - next expected flit, NAK state, the beat expected next
      - takes a flit with its beat 3, drops duplicates and the flits after a corrupted one, and on each CK_D4 edge sends nothing, ``ACK`` of the last flit taken, or ``NAK`` of the expected flit while it waits for a replay
 
-The environment chooses, on every CK_D4 edge, the commit, ``pcs_tx_ready``, the far word and whether the flit that the far side completes is corrupted. The allocator takes a free on the next CK_D2 edge, so a slot can be written again at the earliest two CK_D2 edges after it was freed, which is sooner than the write side can.
+On every CK_D2 edge the read scheduler frees the flit at ``head_seq`` when it is acknowledged and not being read, and the flit after it as well when that one is also acknowledged and not being read. The allocator takes both slots on the next CK_D2 edge, so a slot can be written again at the earliest two CK_D2 edges after it was freed, which is sooner than the write side can. The credit register takes the older flit in the first CK_ROOT cycle of the CK_D2 cycle (``root_phase`` 0 or 2) and the second one in the second (``root_phase`` 1 or 3). The initial credit engine sends only in a cycle in which neither is taken.
+
+The environment chooses, on every CK_D4 edge, the commit, ``pcs_tx_ready``, the far word and whether the flit that the far side completes is corrupted.
 
 Flit numbers matter only through their differences, so after every edge all of them are renumbered from the oldest flit in the ring, and states that differ only by a common offset merge. The arithmetic still wraps, because every difference is taken modulo 12. Without this the run took more than 12 minutes, most of it in the liveness proof.
 
@@ -176,7 +178,7 @@ One run covers two ports, chosen in the start state.
      - 4, modulo 12
      - 4, modulo 12
 
-The narrow port carries the errors, replays and repeated ``NAK`` words. Only the wide port lets an ``ACK`` word find a free of an earlier word still waiting, because with three slots every acknowledged flit is freed before the next word can acknowledge a new one. The wide port with one error took 520 s, so it runs without errors. Flit numbers must span more than twice the ring: with numbers modulo 6 the rule that moves an idle ``send_seq`` to ``acked_seq`` when their difference lies between 1 and the ring size took a read pointer three flits ahead for one three flits behind. The block's 8-bit pointers over a 16-entry ring are wide enough.
+The narrow port carries the errors, replays and repeated ``NAK`` words. Only the wide port lets an ``ACK`` word find a credit of an earlier word still to leave after its sampling edge, because with three slots every acknowledged flit is freed and its credit launched before the next word can acknowledge a new one. With one error in the wide port as well the run took 847 s (4,885,120 states, no error), so the wide port runs without errors. Flit numbers must span more than twice the ring: with numbers modulo 6 the rule that moves an idle ``send_seq`` to ``acked_seq`` when their difference lies between 1 and the ring size took a read pointer three flits ahead for one three flits behind. The block's 8-bit pointers over a 16-entry ring are wide enough.
 
 Properties
 ^^^^^^^^^^
@@ -191,13 +193,15 @@ Properties
    * - credits
      - Per channel and kind, the die's credits plus the credits of its flits not yet returned plus the initial credits still to come equal the slots of that kind. Every returned credit has the channel and kind of the die's oldest flit not yet credited, so no credit is lost, doubled or given the wrong kind. The initial credits come in the stated order, and no returned credit falls between them.
    * - latency
-     - For every ``ACK`` word decided outside a replay that acknowledges a flit, the first credit that it frees leaves within 3 CK_ROOT cycles of the sampling edge plus 2 for each flit of earlier words still waiting, and within 11. Outside a replay no free is ever held back by a read.
+     - For every ``ACK`` word decided outside a replay that acknowledges a flit, the first credit that it frees leaves at most max(3, w + 1) CK_ROOT cycles after the sampling edge, and within 11, where w is the number of credits of earlier words launched after that edge. Outside a replay a read never holds back a free, of the older flit or of the second.
    * - PCS stream
      - Beats of a flit leave in order and a flit is never interrupted. The far side never sees a gap outside its NAK state.
    * - deadlock
      - From every reachable state a state can be reached in which every committed flit is freed and its credit returned, and one in which the die can commit again.
 
-For the latency check a replay lasts from the ``NAK`` decision until every flit that it resends has been read. Cover points make the run fail unless each of the following is reached: returned reserved and shared credits, a ``NAK`` decided during a read, a ``NAK`` of the next new flit, an ``ACK`` during a replay, a stale ``ACK``, a read waiting for a beat credit, a replay waiting for the end of a read, an idle read pointer moved by an acknowledgement, a resend, a free waiting for the read of the same flit, a latency with an earlier free waiting, and a beat that bypasses the FIFO.
+For the latency check a replay lasts from the ``NAK`` decision until every flit that it resends has been read. The model counts w when the word is decided, as the flits in the two free registers, whose credits leave on the two edges after the sampling edge, plus the acknowledged flits of earlier words still in the ring. A copy of the model that also counted the credits as they were launched found the two counts equal, and the first credit leaving exactly at the bound, in every reachable state.
+
+Cover points make the run fail unless each of the following is reached: returned reserved and shared credits, a ``NAK`` decided during a read, a ``NAK`` of the next new flit, an ``ACK`` during a replay, a stale ``ACK``, a read waiting for a beat credit, a replay waiting for the end of a read, an idle read pointer moved by an acknowledgement, a resend, a free of the older and of the second flit each waiting for the read of the same flit, two flits freed in one CK_D2 cycle, a word decided while a credit of an earlier word is still to leave, and a beat that bypasses the FIFO.
 
 Results
 ^^^^^^^
@@ -209,9 +213,9 @@ Results
      - rules fired
      - time
      - result
-   * - 1,042,736
-     - 4,788,277
-     - 87 s
+   * - 995,706
+     - 4,691,125
+     - 139 s
      - no error, every cover point reached
 
 The checks were seen to fail on altered copies of the design, which are not kept.
@@ -223,14 +227,18 @@ The checks were seen to fail on altered copies of the design, which are not kept
      - result
    * - free without the check for a read of the same flit
      - "flit freed on the edge that reads it"
+   * - second free without the check for a read of the same flit
+     - "flit freed on the edge that reads it"
+   * - one flit freed per CK_D2 cycle
+     - "ACK to credit latency over the larger of 3 and 1 + earlier credits"
    * - free and idle read pointer see ``acked_seq_q`` instead of the decision bypass
-     - "ACK to credit latency over 3 + 2 per waiting free"
-   * - credit register takes the free only in ``root_phase`` 0, latency watch off
+     - "ACK to credit latency over the larger of 3 and 1 + earlier credits"
+   * - credit register takes the older free only in ``root_phase`` 0, latency watch off
      - "credit returned with another channel or kind than the oldest flit"
    * - read engine waits while the ring is full
-     - both liveness properties fail
+     - the cover point of a word decided with an earlier credit still to leave, and with that cover point removed both liveness properties
    * - a replay that arrives during a read is dropped
-     - only the cover point of the pending replay fails, because the far side repeats its ``NAK``
+     - only the cover points of an idle read pointer moved by an acknowledgement and of a second free waiting for a read, because the far side repeats its ``NAK``
    * - a ``NAK`` of the next new flit is ignored
      - no failure, because at this size new traffic always lets the far side leave its NAK state
 
@@ -238,7 +246,8 @@ What it leaves out
 ^^^^^^^^^^^^^^^^^^
 
 * The counters, words with a wrong ``CHECK`` (the same as no word), words with both ``ACK`` and ``NAK`` set, and ``LINK_SEQ_INIT``.
-* A far side that acknowledges less than it has taken, errors in the wide port, and more than two earlier frees waiting. The bound for four waiting rests on the 2 cycles per free that the model checks for one and two.
+* A far side that acknowledges less than it has taken, and errors in the wide port.
+* An acknowledged flit of an earlier word still in the ring when a word is decided. Outside a replay this needs five acknowledged flits waiting at the decision one CK_D4 cycle earlier and a sixth for the new word, so at least six slots, and the model reaches w of at most 2, where the bound is 3. The term w + 1 rests on the freeing rate. While acknowledged flits wait, two are freed in every CK_D2 cycle, so both free registers are full whenever one is left in the ring and the credits leave one in every CK_ROOT cycle. A copy with a single wide port of six slots and no errors reached such words and met the bound exactly in all of its 51,035,517 states (909 s, liveness not proved). It runs past the time limit and is not kept.
 * The write side's own timing and its drops: commits come only on CK_D4 edges, at any rate.
 * Resets, the configuration fetch (the masks are valid from the first edge) and the 16-entry ring.
 
@@ -253,7 +262,7 @@ The following rules were not settled by the interface as first written and were 
 * Credits of freed flits return in commit order, and the adapter retires its retry buffer by them. Nothing else tells the adapter that a flit has been delivered.
 * The far side is expected to repeat its state (``NAK`` of its expected number while it waits for a replay, else ``ACK`` of its last flit), because the block has no replay timer. A lost or corrupted ``NAK`` is then recovered by the next word.
 * The outstanding flits of the interface run up to the next new flit, which during a replay lies beyond the read pointer, so the read side keeps that number as a pointer of its own (``sent_seq`` in the chapter on the credit ledger).
-* The latency bound of 11 CK_ROOT cycles holds while at most four flits of earlier words wait to be freed, as the chapter on the credit ledger derives, and the interface now says so. A far side that acknowledges flits as they arrive never leaves one waiting, but one good word after a run of discarded words can.
+* The latency bound of 11 CK_ROOT cycles holds while at most 10 credits of earlier words are launched after the sampling edge, as the chapter on the credit ledger derives, and the interface says so. A far side that acknowledges flits as they arrive never leaves one waiting, but one good word after a run of discarded words can.
 * For the latency bound a replay lasts until the last copy that it resends has left the PCS stream (counterexample 5).
 * A far side that repeats ``NAK`` on every CK_D4 edge until the replayed flit reaches it restarts the replay with every word that arrives during a read, so the first flit of the replay is sent again and again, back to back, for one round trip of the far link. This wastes bandwidth but is correct, and the far side can avoid it by repeating a ``NAK`` only after a round trip.
 * In the pipeline model a flit that starts on the CK_D4 edge on which a replay takes effect is the first flit of the replay, because the read engine starts from the read pointer that the replay sets on that edge.
@@ -267,7 +276,7 @@ Each counterexample below was found by the model on the rule as written at the t
 2. **Speculative compare against a flit already dropped.** With the first fix alone, flit 0 fails its CRC while flit 1, compared with 1 and given a slot, is dropped at the verdict on 0. The resend of 0 arrives while flit 1 still waits for its own verdict, is compared with 1 and dropped silently. The resend of 1 is then compared with 0 and dropped silently too, no further retry request is raised, and no flit is ever committed again (liveness "every stored flit is delivered and its credit returned" fails). Fix: the previous flit must also hold a slot and not be dropped already.
 3. **Slot held by a dropped flit.** Flit 0 fails its CRC with a header that reads as a shared flit, and flit 1, also bad, has a header corrupted to read as channel 0 reserved, so it takes channel 0's only reserved slot. The verdict on 0 drops flit 1, which kept the slot until its own verdict. The resend of flit 0, a good channel 0 flit on a reserved credit, arrives before that verdict, finds no free slot and is handled as bad, so a third retry request and a third resend follow (assertion "a good flit found no free slot of its kind"). No data is lost, but a die that keeps to its credits meets the case that the interface reserved for a die that overran them. Fix: the dropped flit's slot is released on the verdict that drops it.
 4. **Replay target behind an acknowledgement.** Flit 0 is corrupted on the far link, and the far side sends ``NAK`` 0 several times before the replayed copy reaches it. The first ``NAK`` starts a replay, a later one arrives while flit 0 is being read again and is held until the read ends, and an ``ACK`` of 0 arrives before that end. When the read ends, the read pointer is set back to flit 0, which is already acknowledged and may be freed at any moment (invariant "ring pointers are ordered", read pointer behind the acknowledged point). Fix: the replay resumes from the oldest flit not acknowledged when the read ends.
-5. **Extent of a replay for the latency bound.** In the pipeline model, flit 0 is corrupted on the far link and the far side sends ``NAK`` 0 twice. The first starts a replay and the second arrives while flit 0 is being read again, so the replay restarts when that read ends. The far side then takes the first replayed copy and sends ``ACK`` 0 while the second replayed copy is being read. The free of flit 0 waits for that read, and its credit leaves more than 3 CK_ROOT cycles after the ``ACK``. A second trace shows the same with a flit whose first copy was still in the egress FIFO when the ``NAK`` came, so the replay cannot be taken to end when a new flit first appears on the PCS stream. Fix: the interface now defines a replay as lasting until beat 3 of the last copy that it resends has left, and states the latency as 3 cycles plus 2 per waiting free.
+5. **Extent of a replay for the latency bound.** In the pipeline model, flit 0 is corrupted on the far link and the far side sends ``NAK`` 0 twice. The first starts a replay and the second arrives while flit 0 is being read again, so the replay restarts when that read ends. The far side then takes the first replayed copy and sends ``ACK`` 0 while the second replayed copy is being read. The free of flit 0 waits for that read, and its credit leaves more than 3 CK_ROOT cycles after the ``ACK``. A second trace shows the same with a flit whose first copy was still in the egress FIFO when the ``NAK`` came, so the replay cannot be taken to end when a new flit first appears on the PCS stream. Fix: the interface now defines a replay as lasting until beat 3 of the last copy that it resends has left, and states the latency bound for acknowledgements outside a replay only.
 
 Three further traces came from mistakes in the pipeline model itself (an odd word read on a CK_D4 edge after a stall, a credit counted twice in an invariant, and a commit register held for two CK_D2 cycles) and were fixed there. The trace from flit numbers modulo 6 is described under the size of the pipeline model.
 

@@ -85,6 +85,7 @@ var
   word: word_t;
   replay_pending: boolean;
   free: free_t;
+  free_second: free_t;
 
   -- egress gearbox, CK_D4
   flight: array[0..1] of beat_tag_t;
@@ -258,6 +259,7 @@ begin
     renumber(ack_number, offset);
     renumber(ack_sent, offset);
     renumber(free.flit, offset);
+    renumber(free_second.flit, offset);
     renumber(credit.flit, offset);
     for i: 0..1 do
       renumber(flight[i].flit, offset);
@@ -309,6 +311,13 @@ var next_head: seq_t;
 var next_tail: seq_t;
 var next_ring: array[entry_t] of ring_entry_t;
 var next_free: free_t;
+var next_free_second: free_t;
+var second_seq: seq_t;
+var head_busy: boolean;
+var second_busy: boolean;
+var free_now: boolean;
+var free_two: boolean;
+var earlier: 0..SLOT_COUNT + 2;
 var next_commit: commit_t;
 var next_credit: credit_t;
 
@@ -367,6 +376,7 @@ begin
   next_head := head_seq;
   next_tail := tail_seq;
   next_free := free;
+  next_free_second := free_second;
   next_reading := reading;
   if reading then
     next_word := word;
@@ -451,12 +461,22 @@ begin
       perform_slot := issue_slot;
     end;
 
-    -- free the oldest acknowledged flit unless it is being read
-    if head_seq != decided & reading & send_seq = head_seq then
+    -- free the two oldest acknowledged flits unless they are being read
+    second_seq := (head_seq + 1) % SEQ_MOD;
+    head_busy := reading & send_seq = head_seq;
+    second_busy := reading & send_seq = second_seq;
+    free_now := head_seq != decided & !head_busy;
+    free_two := free_now & second_seq != decided & !second_busy;
+    if head_seq != decided & head_busy then
       cover "free waits for the read of the same flit" true;
       assert in_replay() "free held by a read outside a replay";
     end;
-    if head_seq != decided & !(reading & send_seq = head_seq) then
+    if free_now & second_seq != decided & second_busy then
+      cover "second free waits for the read of the same flit" true;
+      assert in_replay() "free held by a read outside a replay";
+    end;
+
+    if free_now then
       assert !(issue & issue_flit = head_seq) "flit freed on the edge that reads it";
       assert !(next_reading & next_send_seq = head_seq) "flit freed while it is being read";
       next_free.valid := true;
@@ -465,15 +485,34 @@ begin
       next_free.shared := ring[head_seq % RING].shared;
       next_free.flit := head_seq;
       undefine next_ring[head_seq % RING];
-      next_head := (head_seq + 1) % SEQ_MOD;
+      next_head := second_seq;
     else
       undefine next_free;
       next_free.valid := false;
     end;
 
-    -- the allocator takes a free on the next CK_D2 edge
+    if free_two then
+      assert !(issue & issue_flit = second_seq) "flit freed on the edge that reads it";
+      assert !(next_reading & next_send_seq = second_seq) "flit freed while it is being read";
+      cover "two flits freed in one CK_D2 cycle" true;
+      next_free_second.valid := true;
+      next_free_second.slot := ring[second_seq % RING].slot;
+      next_free_second.channel := ring[second_seq % RING].channel;
+      next_free_second.shared := ring[second_seq % RING].shared;
+      next_free_second.flit := second_seq;
+      undefine next_ring[second_seq % RING];
+      next_head := (second_seq + 1) % SEQ_MOD;
+    else
+      undefine next_free_second;
+      next_free_second.valid := false;
+    end;
+
+    -- the allocator takes both frees on the next CK_D2 edge
     if free.valid then
       allocator_free[free.slot] := true;
+    end;
+    if free_second.valid then
+      allocator_free[free_second.slot] := true;
     end;
   end;
 
@@ -519,7 +558,7 @@ begin
     end;
   end;
 
-  -- credit output register
+  -- credit output register, first free in the first CK_ROOT cycle and second free in the second
   undefine next_credit;
   next_credit.valid := false;
   if (phase = 0 | phase = 2) & free.valid then
@@ -528,6 +567,12 @@ begin
     next_credit.shared := free.shared;
     next_credit.initial := false;
     next_credit.flit := free.flit;
+  elsif (phase = 1 | phase = 3) & free_second.valid then
+    next_credit.valid := true;
+    next_credit.channel := free_second.channel;
+    next_credit.shared := free_second.shared;
+    next_credit.initial := false;
+    next_credit.flit := free_second.flit;
   else
     switch init_state
     case INIT_LOAD:
@@ -591,8 +636,7 @@ begin
   if next_credit.valid & !next_credit.initial then
     for i: 0..WATCHES - 1 do
       if watches[i].valid & watches[i].flit = next_credit.flit then
-        assert watches[i].elapsed <= watches[i].bound "ACK to credit latency over 3 + 2 per waiting free";
-        cover "latency with an earlier free waiting" watches[i].bound > 3;
+        assert watches[i].elapsed <= watches[i].bound "ACK to credit latency over the larger of 3 and 1 + earlier credits";
         undefine watches[i];
         watches[i].valid := false;
       end;
@@ -689,6 +733,10 @@ begin
   -- decision results
   if decision_edge then
     if ack_valid & decided != acked_seq & !decided_replay & !in_replay() then
+      -- earlier credits still to leave after the sampling edge are those in
+      -- both free registers and one per acknowledged flit left in the ring
+      earlier := distance(acked_seq, head_seq) + (free.valid ? 1 : 0) + (free_second.valid ? 1 : 0);
+      cover "latency with an earlier free waiting" earlier > 0;
       found := false;
       for i: 0..WATCHES - 1 do
         if !found & !watches[i].valid then
@@ -696,7 +744,7 @@ begin
           watches[i].valid := true;
           watches[i].flit := acked_seq;
           watches[i].elapsed := 2;
-          watches[i].bound := 3 + 2 * distance(acked_seq, head_seq);
+          watches[i].bound := earlier + 1 > 3 ? earlier + 1 : 3;
         end;
       end;
       assert found "too many ACK words waiting for their first credit";
@@ -711,6 +759,7 @@ begin
   head_seq := next_head;
   tail_seq := next_tail;
   free := next_free;
+  free_second := next_free_second;
   reading := next_reading;
   if next_reading then
     word := next_word;
@@ -748,6 +797,8 @@ begin
   replay_pending := false;
   undefine free;
   free.valid := false;
+  undefine free_second;
+  free_second.valid := false;
 
   undefine flight;
   for i: 0..1 do
@@ -820,6 +871,7 @@ invariant "shared credits balance"
 
 invariant "every flit in the ring holds a credit that the die has spent"
   distance(tail_seq, head_seq) + (free.valid & (phase = 0 | phase = 2) ? 1 : 0)
+  + (free_second.valid ? 1 : 0)
   + (credit.valid & !credit.initial ? 1 : 0) + (commit.valid ? 1 : 0) <= window_count;
 
 liveness "every committed flit is freed and its credit returned"
