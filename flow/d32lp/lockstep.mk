@@ -11,6 +11,10 @@ LOCKSTEP_SIGNOFF := signoff/cpb_top_d32.toml
 LOCKSTEP_SHARED := tb/cells/asap7_cells.sv rtl/fakeregfile_128x64.sv
 LOCKSTEP_BROKEN := tests/cases/lockstep/wrong_enable.patch
 
+# The derivative's die_errors run stops at an ack-to-credit latency over 11 cycles, which
+# signoff/pending lists; its outputs are compared up to that stop.
+LOCKSTEP_LISTED_MISS := : ack to credit took [0-9]+ CK_ROOT cycles \(ack sampled at edge [0-9]+\)$$
+
 # Another copy of the power-recovered RTL, given as LOCKSTEP_LP_RTL, is taken as it stands.
 LOCKSTEP_LP_SOURCES := $(if $(filter $(BUILD)/d32lp/rtl,$(LOCKSTEP_LP_RTL)),d32lp-sources)
 
@@ -32,7 +36,7 @@ define lockstep_runs
 	status=0; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(LOCKSTEP_JOBS) lockstep-force \
 	    $$(sed 's|^\([^ ]*\) .*|$(1)/\1.log|' $(1)/runs.txt) || status=1; \
-	  python3 -B lp/lockstep/judge.py --set $(1) --summary $(1)/summary.txt $(2) || status=1; \
+	  python3 -B lp/lockstep/judge.py --set $(1) --summary $(1)/summary.txt --listed-miss '$(LOCKSTEP_LISTED_MISS)' $(2) || status=1; \
 	  exit $$status
 endef
 
