@@ -9,12 +9,13 @@ include tools/flow.mk
 .DEFAULT_GOAL := all
 include flow/sources.mk
 
-# The top of 1.1 takes the second round of repair in both modes, since the shift mode's hold cells
-# on the die inputs cost their functional setup, and that round's shift repair pads with buffers
-# alone (runs/fix.rst).
+# The top of 1.1 takes the second round of repair in both modes, since the shift mode's hold pads on
+# the die inputs cost their functional setup. Its shift rounds pad with SLVT buffers alone and hold
+# the die inputs to sign-off's reference (runs/fix.rst).
 TOP_FINAL_INPUT ?= $(TOP_DIR)/5_6_eco.odb
 ECO_SHIFT_BUFFERS_ONLY ?= 1
-export ECO_SHIFT_BUFFERS_ONLY
+ECO_SHIFT_SDC ?= constraints/cpb_top.shift_eco.sdc
+export ECO_SHIFT_BUFFERS_ONLY ECO_SHIFT_SDC
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_DESIGN ?= designs/cpb_port.json

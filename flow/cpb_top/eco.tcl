@@ -26,11 +26,18 @@ timing_report $results/$stage.before.txt
 set margin 5
 set hold_margin 18
 
-# A build can keep the delay cells out of its rounds in scan shift. Their pads on the die inputs
+# A build can pad hold in its scan-shift rounds with SLVT buffers alone. Those pads on the die inputs
 # cost functional setup at the slow corner, where a delay cell takes about 2.5 times its fast-corner
-# delay, against under 2 for a buffer.
-set shift_buffers [expr {[info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
-set delay_cells [expr {![string match *.shift.sdc $::env(FLOW_SDC)] || !$shift_buffers}]
+# delay, an RVT or LVT buffer 2 to 2.4 times and an SLVT buffer about 1.4 times.
+set shift_buffers [expr {[string match *.shift.sdc $::env(FLOW_SDC)] && [info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
+set slow_buffers {}
+if {$shift_buffers} {
+  foreach cell [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}] {
+    if {![string match *xp* [get_name $cell]]} {
+      lappend slow_buffers $cell
+    }
+  }
+}
 
 # Electrical repair runs only where a limit is broken, since it also buffers long nets that break
 # none.
@@ -42,11 +49,16 @@ if {$misses} {
     repair_design
   }
   repair_timing -setup -setup_margin $margin
-  if {$delay_cells} {
+  if {$shift_buffers} {
+    set_dont_use $slow_buffers
+  } else {
     unset_dont_use [get_lib_cells */HB*]
   }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   set_dont_use [get_lib_cells */HB*]
+  if {$shift_buffers} {
+    unset_dont_use $slow_buffers
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

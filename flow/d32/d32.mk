@@ -28,8 +28,8 @@ D32_SYNTH_DIR := $(BUILD)/synth_d32
 include flow/d32/settings.mk
 # the supply bumps of the top's IR analysis, centred on the derivative's die
 D32_VARS += BUMP_MAP_CENTRED=1
-# the derivative keeps one round of repair in each mode
-D32_VARS += TOP_FINAL_INPUT=$(D32_TOP_DIR)/5_4_eco.odb
+# the derivative keeps one round of repair in each mode, padded as before
+D32_VARS += TOP_FINAL_INPUT=$(D32_TOP_DIR)/5_4_eco.odb ECO_SHIFT_BUFFERS_ONLY=0
 
 .PHONY: d32-synth d32-place d32-equivalence d32-port-backend d32-top-place d32-top-backend d32-backend d32-early
 

@@ -13,7 +13,8 @@ GRADE_TOP_PINS := $(BUILD)/cpb_top/1_floorplan.def
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
   PORT_DESIGN=designs/cpb_port_1250.json TOP_DESIGN=designs/cpb_top_1250.json \
   PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1 CTS_CLEAR_MACRO_ROW=1 \
-  PORT_PIN_MAP=$(GRADE_PORT_PINS) TOP_PIN_MAP=$(GRADE_TOP_PINS) TOP_FINAL_INPUT=$(GRADE_TOP_DIR)/5_6_eco.odb
+  PORT_PIN_MAP=$(GRADE_PORT_PINS) TOP_PIN_MAP=$(GRADE_TOP_PINS) TOP_FINAL_INPUT=$(GRADE_TOP_DIR)/5_6_eco.odb \
+  ECO_SHIFT_SDC=constraints/cpb_top_1250.shift_eco.sdc
 
 .PHONY: grade-synth grade-place grade-equivalence grade-port-backend grade-top-place grade-top-backend grade-backend grade-early
 

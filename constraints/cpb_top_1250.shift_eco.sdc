@@ -1,0 +1,6 @@
+# Repair only, never sign-off. In scan shift sign-off takes a register of the pass-through as the
+# reference of the die inputs, 11.8 ps after the macro clock pin that the repair's session takes at
+# the fast corner, so die0_flit_data[82] read +35.6 ps of hold at sign-off against +22.2 ps here
+# (runs/fix.rst, measured on the 1.1 top). The shift repair holds the die inputs 10 ps less far beyond its own reference,
+# since their pads cost functional setup.
+set_input_delay {*}$test_at -min 10 [get_ports {die*_flit_data* die*_flit_valid}]
