@@ -26,10 +26,16 @@ timing_report $results/$stage.before.txt
 set margin 5
 set hold_margin 18
 
-# A build can pad hold in its scan-shift rounds with SLVT buffers alone. Those pads on the die inputs
-# cost functional setup at the slow corner, where a delay cell takes about 2.5 times its fast-corner
-# delay, an RVT or LVT buffer 2 to 2.4 times and an SLVT buffer about 1.4 times.
-set shift_buffers [expr {[string match *.shift.sdc $::env(FLOW_SDC)] && [info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
+# A build can leave the die inputs to its second round in scan shift and pad them there with SLVT
+# buffers alone. Those pads cost the inputs' functional setup at the slow corner, where a delay cell
+# takes about 2.5 times its fast-corner delay, an RVT or LVT buffer 2 to 2.4 times and an SLVT buffer
+# under twice, while the first round pads the other ends with the delay cells, which give the most
+# delay for their area.
+set die_late [expr {[string match *.shift.sdc $::env(FLOW_SDC)] && [info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
+set shift_buffers [expr {$die_late && $stage eq "5_6_eco"}]
+if {$die_late && !$shift_buffers} {
+  set_false_path -hold -from [get_ports {die*_flit_data* die*_flit_valid}]
+}
 set slow_buffers {}
 if {$shift_buffers} {
   foreach cell [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}] {
