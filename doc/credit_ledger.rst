@@ -80,7 +80,12 @@ Registers and tables
      - scheduler
      - CK_D2
      - valid 0
-     - the slot freed in this CK_D2 cycle and its channel and kind
+     - the older slot freed in this CK_D2 cycle and its channel and kind
+   * - ``free_second_valid``, ``free_second_slot``, ``free_second_vc``, ``free_second_shared``
+     - scheduler
+     - CK_D2
+     - valid 0
+     - the next slot in link order freed in the same CK_D2 cycle, and its channel and kind
    * - ``sent_seq_q``, ``tx_beat_q``
      - egress
      - CK_D4
@@ -132,7 +137,7 @@ Registers and tables
      - 0
      - the counters ``FLITS_OUT``, ``REPLAYS`` and ``LINK_ERRORS``, and a flag per counter that its lower 16 bits are all ones
 
-There is no credit queue. A slot is freed at most once in each CK_D2 cycle, the credit output can send one credit in each CK_ROOT cycle, and a returned credit always wins the output register, so every free leaves as a credit on the next CK_ROOT edge.
+There is no credit queue. At most two slots are freed in each CK_D2 cycle, the credit output sends one credit in each of its two CK_ROOT cycles, and a returned credit always wins the output register, so the older free leaves as a credit on the next CK_ROOT edge and the second one on the edge after.
 
 Acknowledgement pipeline
 ------------------------
@@ -153,13 +158,13 @@ Let e be the CK_D4 edge at which ``far_ack_word`` is sampled. Edges are counted 
      - the decision is computed from ``ack_word_q``, ``ack_sent_q`` and ``acked_seq_q``
    * - e+2
      - CK_D2
-     - ``acked_seq_q`` takes the decided point, ``replay_q``, ``nak_event_q`` and ``error_event_q`` are set, and the scheduler frees its first flit through the bypass below
-   * - e+3
+     - ``acked_seq_q`` takes the decided point, ``replay_q``, ``nak_event_q`` and ``error_event_q`` are set, and the scheduler frees its first two flits through the bypass below
+   * - e+3, e+4
      - CK_ROOT
-     - ``credit_valid_q`` launches the credit of that flit
+     - ``credit_valid_q`` launches the credits of the first and the second freed flit
    * - e+4, e+6, ...
      - CK_D2
-     - the scheduler frees one further acknowledged flit on each edge, each followed by its credit one CK_ROOT edge later
+     - the scheduler frees up to two further acknowledged flits on each edge, whose credits follow on the next two CK_ROOT edges
 
 The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word is decided exactly once. With ``ack_valid_q`` low nothing happens. With a wrong ``CHECK`` the word is discarded and ``error_event_q`` is set. Otherwise, with ``n`` = ``ack_sent_q`` - ``acked_seq_q``, ``ack`` = ``ACK_SEQ`` - ``LINK_SEQ_INIT`` and ``nak`` = ``NAK_SEQ`` - ``LINK_SEQ_INIT``, the rules of the interface become the following.
 
@@ -202,9 +207,9 @@ The decision is made only in the CK_D2 cycle with ``d2_first`` = 1, so each word
 Freeing and credits
 -------------------
 
-In every CK_D2 cycle the scheduler frees the flit at ``head_seq`` when ``head_seq`` differs from the acknowledged point and that flit is not being read (``reading_q`` and ``send_seq_q`` = ``head_seq_q``). It then sets ``free_valid`` with the slot, channel and kind from the ring entry and advances ``head_seq_q``. ``free_valid`` and ``free_slot`` go to the allocator, and ``free_vc`` and ``free_shared`` to the ledger.
+In every CK_D2 cycle the scheduler frees the flit at ``head_seq`` when ``head_seq`` differs from the acknowledged point and that flit is not being read (``reading_q`` and ``send_seq_q`` = ``head_seq_q``). It then sets ``free_valid`` with the slot, channel and kind from the ring entry. In the same cycle it frees the flit at ``head_seq`` + 1 too when that flit is also acknowledged and not being read, and sets ``free_second_valid`` with its entry. ``head_seq_q`` advances by the number of flits freed. Both slots go to the allocator, which returns them to the free set on the same edge, and both channels and kinds go to the ledger.
 
-The ledger's credit register takes ``free_valid`` in the first CK_ROOT cycle of each CK_D2 cycle (``root_phase`` 0 or 2). In that cycle the returned credit has priority, and the initial credit engine waits. In the other CK_ROOT cycle of the CK_D2 cycle the engine can send.
+The ledger's credit register takes ``free_valid`` in the first CK_ROOT cycle of each CK_D2 cycle (``root_phase`` 0 or 2) and ``free_second_valid`` in the second (``root_phase`` 1 or 3). A returned credit has priority, and the initial credit engine sends only in a cycle in which neither is taken. Freed credits therefore leave at one a CK_ROOT cycle, the rate of the die port.
 
 Replay and skip
 ---------------
@@ -246,7 +251,7 @@ The counters are 32-bit CK_ROOT registers that wrap, and they drive ``sts_flits_
 Stalls and bypasses
 -------------------
 
-The acknowledgement path has one bypass. In the CK_D2 cycle in which a word is decided, the ledger's ``acked_seq`` output already carries the decided point, so the scheduler frees the first flit, and moves an idle ``send_seq_q`` past acknowledged flits, on the same edge that writes ``acked_seq_q``. ``acked_seq`` is therefore not a register output. In every other CK_D2 cycle it equals ``acked_seq_q``. Flits start only on CK_D4 edges, which are never decision edges, so a flit start never sees the bypass.
+The acknowledgement path has one bypass. In the CK_D2 cycle in which a word is decided, the ledger's ``acked_seq`` output already carries the decided point, so the scheduler frees the first two flits, and moves an idle ``send_seq_q`` past acknowledged flits, on the same edge that writes ``acked_seq_q``. ``acked_seq`` is therefore not a register output. In every other CK_D2 cycle it equals ``acked_seq_q``. Flits start only on CK_D4 edges, which are never decision edges, so a flit start never sees the bypass.
 
 It has three stalls:
 
@@ -259,4 +264,4 @@ The egress also bypasses its beat FIFO when the FIFO is empty and the PCS is rea
 Latency
 -------
 
-From the CK_D4 edge that samples an ``ACK`` word to the CK_ROOT edge that launches the first credit that it frees is exactly 3 CK_ROOT cycles, when no earlier free is still waiting and the oldest acknowledged flit is not being read. Each flit of an earlier word still waiting to be freed adds 2 cycles, so the limit of 11 cycles holds while at most four earlier frees are waiting. A correct far side acknowledges only flits that it has received whole, whose reads have ended. The limit does not apply during a replay, when the oldest flit can be the one being read again.
+From the CK_D4 edge e' that samples an ``ACK`` word to the CK_ROOT edge that launches the first credit that it frees is exactly 3 CK_ROOT cycles when at most two credits of earlier words are launched after e' and the oldest acknowledged flit is not being read. With w such credits and w of 3 or more, it is w + 1 cycles, because freed credits leave one a cycle in link order. The limit of 11 cycles therefore holds while w is at most 10. An ``ACK`` of A flits sampled on e leaves A - 2 of its credits to be launched after e+4, so a word on the next CK_D4 edge misses the limit when A is 13 or more. The largest figure comes after an ``ACK`` of all but one outstanding flit: 14 cycles in the 16-flit builds and 30 in the 32-flit builds. A correct far side acknowledges only flits that it has received whole, whose reads have ended. The limit does not apply during a replay, when the oldest flit can be the one being read again.

@@ -33,11 +33,11 @@ Every port budget counts from the mean clock arrival at the block's port registe
 Common divider reset
 --------------------
 
-``rst_n`` is the common divider reset of the chiplet. It is synchronous to CK_ROOT, arrives within the 400 ps input budget and must be low for at least 2 CK_ROOT cycles. Let E0 be the CK_ROOT edge at which it is first sampled high. All five dividers of the block restart together, and their first CK_D2 and CK_D4 rising edges are at E3, three CK_ROOT cycles after E0. Further CK_D4 edges follow every four cycles (E7, E11 and so on).
+``rst_n`` is the common divider reset of the chiplet. It is synchronous to CK_ROOT, arrives within the 400 ps input budget and must be low for at least 17 CK_ROOT cycles, 19 in the 1,250 MHz grade, so that a reset that cuts the configuration fetch also ends its handshake with HCLK (Specification, Resets). Let E0 be the CK_ROOT edge at which it is first sampled high. All five dividers of the block restart together, and their first CK_D2 and CK_D4 rising edges are at E3, three CK_ROOT cycles after E0. Further CK_D4 edges follow every four cycles (E7, E11 and so on).
 
 The PCS divides the same PLL under the same ``rst_n``, and it must place its first CK_D4 rising edge on E3 as well. ``pcsN_tx_*`` and ``farN_ack_*`` then change and are sampled on the same edges at both ends. The block cannot see the PCS's divider. A PCS that starts one CK_ROOT cycle late would see the data change 0.889 ns before its edge instead of the 1.6 ns that it needs, and nothing in the block would notice. ``PHASE_ERROR`` in ``STATUS`` flags only a divider of the block that is out of phase with the top's.
 
-After E11 each port fetches its configuration, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, returns its initial credits and raises ``dieN_flit_ready``. While ``rst_n`` is low ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` loses every stored flit and restarts the link numbers at ``LINK_SEQ_INIT``. Because the reset is common with the PCS, it is a reset of the whole link, and the far side must expect the first flit after it to carry ``LINK_SEQ_INIT``.
+After E11 each port fetches its configuration, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, returns its initial credits and raises ``dieN_flit_ready``. With ``rst_n`` first sampled low on CK_ROOT edge T, ``pcsN_tx_valid`` falls on T+3 and ``dieN_flit_ready``, ``dieN_retry_valid`` and ``dieN_credit_valid`` fall on T+4. Beats, words and credits up to those edges belong to the link that the reset ends. From then until the port leaves reset those outputs are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` loses every stored flit and restarts the link numbers at ``LINK_SEQ_INIT``. Because the reset is common with the PCS, it is a reset of the whole link, and the far side must expect the first flit after it to carry ``LINK_SEQ_INIT``.
 
 ``hresetn`` resets the register block alone. It may be asserted at any time, must stay low for at least 3 HCLK cycles with HCLK running, and is released through a synchronizer on HCLK. The ports keep running on the configuration that they fetched last.
 
@@ -152,7 +152,7 @@ Register programming
 
 The registers act on a port only at the end of a reset by ``rst_n``, when the port fetches them. Their reset values already give a working port: one reserved slot per channel (``REGION_c`` with ``BASE`` = c and ``SIZE`` = 1), 16 - ``NUM_VC`` shared credits and link numbers from 0. A chiplet that needs other values programs them as follows.
 
-1. Start CK_ROOT and HCLK, and hold ``rst_n`` and ``hresetn`` low for at least 2 CK_ROOT and 3 HCLK cycles.
+1. Start CK_ROOT and HCLK, and hold ``rst_n`` and ``hresetn`` low for at least 17 CK_ROOT (19 in the 1,250 MHz grade) and 3 HCLK cycles.
 2. Release ``hresetn`` and keep ``rst_n`` low. Transfers are taken from the second HCLK edge after the first edge at which ``hresetn`` is sampled high.
 3. Read ``ID`` (0x43504201) and ``PARAMS``, whose bits 2:0 give ``NUM_VC``.
 4. For each port p, write ``REGION_c`` at 0x100 x (p + 1) + 4 x c for every channel c, ``CREDIT_INIT`` at offset 0x20 and ``LINK_SEQ_INIT`` at offset 0x24. Every channel must get at least one slot of its own. A ``CREDIT_INIT`` above the number of slots in no region is cut to that number. Writes must be 32 bits wide, because byte and halfword writes are ignored.
@@ -161,12 +161,12 @@ The registers act on a port only at the end of a reset by ``rst_n``, when the po
 
 From release 1.1 a port whose regions leave a channel without a slot of its own is not given them: it runs on its reset regions and ``CREDIT_INIT``, with ``LINK_SEQ_INIT`` as written, and its ``CFG_REJECTED`` bit is set. The die adapter of that port then receives the reset configuration's initial credits (one reserved credit per channel, then 16 - ``NUM_VC`` shared credits), and software must correct the registers and pulse ``rst_n`` again to apply its own configuration. Write 1 to the bit to clear it. Release 1.0 applied such a configuration, and the channel without a slot could deadlock behind the others.
 
-A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are at most about 45 ns old (six HCLK cycles between copies and the time of the copy).
+A register written later is held and read back, but it takes effect only at the next ``rst_n``, which resets the link. The counters at offsets 0x40 to 0x50 of each port can be read at any time. They wrap at 32 bits, are cleared by ``rst_n`` and are copied every six HCLK cycles. A read returns the count held at a CK_ROOT edge less than 9 HCLK periods minus 2 CK_ROOT periods (43.2 ns) before the end of its data phase.
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels of release 1.0 from the repository and the installed tools, makes the change of release 1.1 on the routed 1.0 top, runs the sign-off command on the partition, the 1.0 top and the 1.1 top, and the project's own checks on the 1.1 layout, and then gathers the hand-off set of release 1.1 in ``build/handoff/`` (``make handoff`` gathers it again from a finished build). The partition's files are those of release 1.0, which release 1.1 does not change, and the top's are those of the 1.1 layout. ``build/`` is never committed. ``build/handoff/SHA256SUMS`` lists every file of the set.
+``make signoff`` builds both levels of 1.1 from the repository and the installed tools, runs the sign-off command on both, and the project's own checks on their layouts, and then gathers the hand-off set of 1.1 in ``build/handoff/`` (``make handoff`` gathers it again from a finished build). ``build/`` is never committed. ``build/handoff/SHA256SUMS`` lists every file of the set.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -398,9 +398,8 @@ The derivative keeps the register map, the 12-bit AHB address, ``ID`` and the ac
    * - ``CREDIT_INIT`` (0x100 x (p+1) + 0x20)
      - [4:0], reset 12
      - [5:0], reset 28
-   * - write data stored
-     - bits 11:0
-     - bits 12:0
+
+In both builds bits outside the fields read 0 and ignore writes.
 
 Software tells the builds apart by ``PARAMS``, because ``ID`` is the same. A driver written for 1.1 needs three changes on the derivative:
 
@@ -560,6 +559,7 @@ The hand-off set carries its own written constraints, one file for each level, m
 Known gaps
 ----------
 
+* A far acknowledgement word that finds more than 10 credits of earlier words waiting gets its first credit more than 11 CK_ROOT cycles after it is sampled: at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds, after an ``ACK`` of all but one outstanding flit (Interface, Far link). The die port carries one credit a cycle.
 * Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade. The 32-flit derivative of release 1.3 holds it to 408.8 ns (below).
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so ``cpb_top.gds`` places ``fakeregfile_128x64`` by name without defining it, and the chiplet's layout must supply that cell.
 * Capture in scan mode is not timed, and no test patterns exist.

@@ -219,7 +219,7 @@ Each port has 16 slots. Each channel ``c`` has a reserved region of slots set by
 
 Credits come back on ``dieN_credit_valid`` (one cycle per credit), with ``dieN_credit_vc`` and ``dieN_credit_shared`` naming the channel and kind. They are returned only:
 
-* after reset, once the configuration has been fetched: first the reserved credits, channel 0 first, one for each slot of each region, then ``CREDIT_INIT`` shared credits (at most the number of shared slots); ``dieN_credit_vc`` of a shared initial credit is 0;
+* after reset, once the configuration has been fetched: first the reserved credits, channel 0 first, one for each slot that the channel owns, then ``CREDIT_INIT`` shared credits (at most the number of shared slots); ``dieN_credit_vc`` of a shared initial credit is 0;
 * when a far acknowledgement frees a committed flit: one credit of the flit's own kind and channel. These credits come back in commit order, which is the order of the adapter's sequence numbers, so the adapter can retire its retry buffer by them.
 
 A dropped flit and a flit with a bad CRC return no credit; their slot is released inside the block and waits for the resend, which uses the credit already spent. A flit whose ``SEQ`` matched but whose kind has no free slot is not stored, and it is handled as a flit with a bad CRC, which includes its retry request. With a die that keeps to its credits this happens only to a flit that is dropped anyway, behind a bad flit whose corrupted header claimed the slot.
@@ -261,14 +261,14 @@ The far side answers on ``farN_ack_word`` with ``farN_ack_valid``, sampled on CK
      - ``CHECK``
      - bitwise complement of bits 31:0
 
-A word whose ``CHECK`` is wrong is discarded and counted in ``LINK_ERRORS``. With both ``ACK`` and ``NAK`` set, ``NAK`` alone is acted on. Outstanding flits are those sent and not yet acknowledged, at most 16. An ``ACK_SEQ`` that names no outstanding flit is ignored. A ``NAK_SEQ`` that names an outstanding flit acknowledges all older ones and starts a replay from it; a ``NAK_SEQ`` equal to the next new number acknowledges every outstanding flit and replays nothing; any other ``NAK_SEQ`` is ignored. A flit that has started on the PCS stream is always finished. A replay resends the outstanding flits from ``NAK_SEQ`` in order with their original link numbers, then new flits follow. An acknowledgement that arrives during a replay also covers flits waiting to be resent, and those are skipped. A slot is freed, and its credit returned, only once no read of it is in progress.
+A word whose ``CHECK`` is wrong is discarded and counted in ``LINK_ERRORS``. With both ``ACK`` and ``NAK`` set, ``NAK`` alone is acted on. Outstanding flits are those sent and not yet acknowledged, at most 16. An ``ACK_SEQ`` that names no outstanding flit is ignored. A ``NAK_SEQ`` that names an outstanding flit acknowledges all older ones and starts a replay from it; a ``NAK_SEQ`` equal to the next new number acknowledges every outstanding flit and replays nothing; any other ``NAK_SEQ`` is ignored. A flit that has started on the PCS stream is always finished. A replay resends the outstanding flits from ``NAK_SEQ`` in order with their original link numbers, then new flits follow. An acknowledgement that arrives during a replay also covers flits waiting to be resent, and those are skipped. After an ``ACK``, at most one flit that it covers and whose beat 0 had not been transferred by the sampling edge is still sent whole. A replay that has not yet rewound when a ``NAK`` of the next new number arrives still rewinds to the oldest flit not acknowledged, so that flit can be sent twice. The far side drops a copy of a link number that it already holds. A slot is freed, and its credit returned, only once no read of it is in progress.
 
-Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT edge that launches the first credit that it frees is at most 3 CK_ROOT cycles, plus 2 for each flit of earlier words that is still waiting to be freed. It is therefore at most 11 CK_ROOT cycles while no more than four such flits wait, and a far side that acknowledges flits as they arrive leaves none waiting. The bound holds outside a replay. A replay lasts from the CK_D4 edge that samples the ``NAK`` word that starts it until beat 3 of the last copy that it resends has left on ``pcsN_tx``, because the flit that an acknowledgement frees can be one that the replay is reading again, and it is freed only when that read ends.
+Latency: from the CK_D4 edge at which an ``ACK`` word is sampled to the CK_ROOT edge that launches the first credit that it frees is 3 CK_ROOT cycles, or w + 1 cycles when w, the number of credits of earlier words that are launched after that edge, is 3 or more. Freed credits leave one in each CK_ROOT cycle, in link order. The bound of 11 cycles therefore holds while w is at most 10. A word that finds more credits waiting misses it, because the die port carries one credit a cycle. That takes an earlier word that acknowledged 13 or more flits at once, and the worst case is an ``ACK`` of 15 flits followed on the next CK_D4 edge by an ``ACK`` of one more flit, whose credit leaves 14 cycles after its word is sampled (30 cycles in the 32-flit builds, after an ``ACK`` of 31 flits). The bound applies to acknowledgements of flits whose beat 3 has left. A flit still being read is freed when its read ends. The bound holds outside a replay. A replay lasts from the CK_D4 edge that samples the ``NAK`` word that starts it until beat 3 of the last copy that it resends has left on ``pcsN_tx``, because the flit that an acknowledgement frees can be one that the replay is reading again, and it is freed only when that read ends.
 
 Registers
 ---------
 
-The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Reads return the whole 32-bit register whatever ``ahb_hsize``. Writes with ``ahb_hsize`` below 2 (byte, halfword) are ignored. Addresses with no register read 0 and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used. A read in the data phase after a write to the same address returns the new value. ``ahb_hrdata`` is defined only in the data phase of a read that was taken, and its value at other times is undefined.
+The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hreadyout`` is always high and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Reads return the whole 32-bit register whatever ``ahb_hsize``, and a part-word read returns the register of the word that holds its address. Writes with ``ahb_hsize`` below 2 (byte, halfword) are ignored. Bits outside the fields read 0 and ignore writes. Addresses with no register read 0 and ignore writes. ``ahb_hburst`` and ``ahb_hprot`` are not used. A read in the data phase after a write to the same address returns the new value. ``ahb_hrdata`` is defined only in the data phase of a read that was taken, and its value at other times is undefined. Times given for reads refer to the HCLK edge that samples the read's address phase.
 
 .. list-table:: Register map (byte addresses; port ``p`` at 0x100 x (``p`` + 1))
    :header-rows: 1
@@ -322,7 +322,7 @@ The register block is an AHB-Lite slave on HCLK with zero wait states. ``ahb_hre
      - ``CRC_ERRORS``
      - RO
      - 0
-     - flits from the die with a bad CRC, and matching flits that found no free slot
+     - flits from the die with a bad CRC, and matching flits that found no free slot; each flit counts once
    * - 0x100 x (p+1) + 0x4C
      - ``REPLAYS``
      - RO
@@ -340,7 +340,7 @@ Every channel must own at least one slot at every port, because a channel withou
 
 ``CFG_REJECTED`` is set on the HCLK edge at which the fetch copies the registers, so it already reads 1 when ``CFG_LOADED`` first reads 1. It stays set until a write of 1 to it or ``hresetn``, and every later fetch that rejects the port sets it again. A fetch that accepts the port leaves the bit as it was. Since ``hresetn`` leaves every port on the configuration that it fetched last, a rejected port keeps its reset configuration after ``hresetn`` while its bit reads 0, until the next ``rst_n``. The check adds no cycle to the fetch.
 
-The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake, so a read returns a value at most about 45 ns old. ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. The four ports share one fetch, so the four bits always read the same. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
+The configuration registers (``REGION_c``, ``CREDIT_INIT``, ``LINK_SEQ_INIT``) act on a port only at the end of a reset by ``rst_n``: the port then fetches all of them by handshake and uses them until the next ``rst_n``. A write at any other time is held in the register and read back, but takes effect at the next ``rst_n``. A write that lands while a fetch is in progress may or may not be taken by that fetch, and is always taken by the next one. The counters are 32 bits, wrap, are cleared by ``rst_n``, and are copied into the register block by a free-running handshake every 6 HCLK cycles. A read returns the count that the counter held at one CK_ROOT edge less than 9 HCLK periods minus 2 CK_ROOT periods before the end of the read's data phase (43.2 ns with the clocks of the specification, 43.4 ns in the 1,250 MHz grade). ``CFG_LOADED`` is 1 once the port's fetch after ``rst_n`` has completed. The four ports share one fetch, so the four bits always read the same. ``PHASE_ERROR`` is set when a partition's CK_D4 divider is seen out of phase with the top's divider.
 
 Simultaneous requests
 ---------------------
@@ -378,7 +378,7 @@ The table gives the outcome wherever two requests can meet on one register, slot
      - At most one flit whose beat 0 has not been transferred by the sampling edge is still sent whole, before the first copy of the replay.
      - ``far_errors``
    * - An ``ACK`` or ``NAK`` word sampled from E11 until ``dieN_flit_ready`` rises
-     - No flit is outstanding, so only ``REPLAYS`` can change. The block takes ``LINK_SEQ_INIT`` as 0 until the fetch has loaded it, so a ``NAK`` word whose ``NAK_SEQ`` is 0 or ``LINK_SEQ_INIT`` may or may not be counted.
+     - No flit is outstanding, so only ``REPLAYS`` and ``LINK_ERRORS`` can change. The block takes ``LINK_SEQ_INIT`` as 0 until the fetch has loaded it, so a ``NAK`` word whose ``NAK_SEQ`` is 0 or ``LINK_SEQ_INIT`` may or may not be counted.
      - ``resets``
    * - A read and a write of one buffer slot in the same CK_D2 cycle
      - This cannot occur. A flit is read only after it has been written whole and committed, and its slot is written again no earlier than 3 CK_D2 edges after its last read.
@@ -410,6 +410,9 @@ The table gives the outcome wherever two requests can meet on one register, slot
    * - ``hresetn`` falling during a bus transfer
      - A write whose data phase ends on an HCLK edge at which ``hresetn`` is low is lost, because every register takes its reset value on that edge.
      - ``resets``
+   * - ``rst_n`` falling again during the fetch after ``rst_n``
+     - The fetch is abandoned. A copy that the register block makes for it, and the ``CFG_REJECTED`` bit that such a copy sets, land before the next E0 when ``rst_n`` is low for the minimum length of Resets, and the next fetch copies the registers afresh with the timing of ``dieN_flit_ready`` that the specification gives. A shorter low can let that fetch take the abandoned copy or wait for its acknowledge.
+     - ``reset_cut_fetch`` (directed)
    * - ``hresetn`` during the fetch, alone or with ``rst_n``
      - See Resets.
      - ``resets``
@@ -429,8 +432,8 @@ Resets
      - resets
    * - ``rst_n``
      - synchronous to CK_ROOT, 400 ps input budget
-     - 2 CK_ROOT cycles
-     - every CK_ROOT, CK_D2 and CK_D4 register, the dividers, the counters and the configuration copies
+     - 17 CK_ROOT cycles (19 in the 1,250 MHz grade)
+     - every register of the ports, the dividers, the counters and the configuration copies
    * - ``hresetn``
      - asynchronous assertion, released through a two-stage synchronizer
      - 3 HCLK cycles, with HCLK running
@@ -438,7 +441,7 @@ Resets
 
 Let E0 be the CK_ROOT rising edge at which ``rst_n`` is first sampled high. Every divider restarts together, and the first CK_D2 and CK_D4 rising edges are at E3 (three CK_ROOT cycles after E0). Further CK_D4 edges follow every four CK_ROOT cycles (E7, E11, ...). The PCS must start its own CK_D4 on the same edge. The functional reset of every port ends at E11: logic of all three clocks leaves reset at that edge. The port then fetches its configuration from the register block, which takes about 40 CK_ROOT cycles with HCLK at 200 MHz, then returns its initial credits and raises ``dieN_flit_ready``.
 
-While ``rst_n`` is low the dividers stop with CK_D2 and CK_D4 low, ``dieN_flit_ready``, ``dieN_retry_valid``, ``dieN_credit_valid`` and ``pcsN_tx_valid`` are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers (the expected die number to 0, the link number to ``LINK_SEQ_INIT``) and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last; the counters resume once the handshake restarts. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. Let H0 be the first HCLK rising edge at which ``hresetn`` is high. The synchronizer releases the register block at H1, and an address phase sampled on H2 or later is taken normally; one sampled earlier is ignored. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, either with the values that the register block had already captured for it or with the reset values. After ``rst_n`` the first die transfer can be taken as soon as ``dieN_flit_ready`` is high, and an AHB transfer at any time.
+Let T be the CK_ROOT edge at which ``rst_n`` is first sampled low. ``pcsN_tx_valid`` falls on T+3 and ``dieN_flit_ready``, ``dieN_retry_valid`` and ``dieN_credit_valid`` fall on T+4. Beats, words and credits up to those edges belong to the link that the reset ends. From then until the port leaves reset the dividers stop with CK_D2 and CK_D4 low, those outputs are low, and ``farN_ack_*`` and ``pcsN_tx_ready`` are ignored. A reset of at least the minimum length that cuts a configuration fetch also ends that fetch's handshake, so the next fetch copies the registers afresh and keeps its timing. The pass-through stages have no reset: ``lt_out`` follows ``lt_in`` two CK_ROOT cycles later through every reset. A reset by ``rst_n`` alone loses every stored flit, resets the sequence numbers (the expected die number to 0, the link number to ``LINK_SEQ_INIT``) and the counters, and clears ``CFG_LOADED``; the registers keep their values and are fetched again. A reset by ``hresetn`` alone returns the registers to their reset values and leaves the ports running on the configuration that they fetched last. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken. Let H0 be the first HCLK rising edge at which ``hresetn`` is high. The synchronizer releases the register block at H1, and an address phase sampled on H2 or later is taken normally; one sampled earlier is ignored. After ``hresetn`` alone, ``CFG_LOADED`` reads 1 again from a read whose address phase is on H3 or later, and a counter returns a count again from a read whose address phase is on H5 or later, when the snapshot handshake has loaded its first copy. Earlier counter reads return 0. If a fetch is in progress when ``hresetn`` falls, it completes after ``hresetn`` rises, either with the values that the register block had already captured for it or with the reset values. After ``rst_n`` the first die transfer can be taken as soon as ``dieN_flit_ready`` is high, and an AHB transfer at any time.
 
 Scan
 ----
@@ -470,4 +473,4 @@ The derivative ``cpb_top_d32`` has exactly the die ports, clocks, resets, scan p
      - 28
      - [5:0] shared credits issued after reset
 
-Software can tell the two builds apart by ``PARAMS``, since ``ID`` is the same. Write data above bit 12 is not stored, as above bit 11 in release 1.1.
+Software can tell the two builds apart by ``PARAMS``, since ``ID`` is the same. Bits outside the fields read 0 and ignore writes.

@@ -99,7 +99,7 @@ Clocks
      - 10.0 ns
      - shift
 
-Each divider is two CK_ROOT registers, ``div2`` and ``div4``, both 0 in reset. Every cycle ``div2`` toggles and ``div4`` takes ``div4 ^ ~div2``, so both rise together on the first edge after the divider is released and every CK_D4 rising edge is also a CK_D2 and a CK_ROOT rising edge. Each register output passes a ``cpb_clock_mux`` that selects ``tck`` in scan mode, and the generated clocks are defined at the mux outputs. CK_ROOT passes a mux of its own.
+Each divider is two CK_ROOT registers, ``div2`` and ``div4``, both 0 in reset. Every cycle ``div2`` toggles and ``div4`` takes ``div4 ^ ~div2``, so both rise together on the first edge after the divider is released and every CK_D4 rising edge is also a CK_D2 and a CK_ROOT rising edge. The registers give the phase only. CK_D2 and CK_D4 are CK_ROOT pulses passed by the clock gates ``u_d2_gate`` and ``u_d4_gate`` on the cycles that the divider selects, so each divided clock is high for half a CK_ROOT period and rises on the same CK_ROOT edge as every CK_ROOT register. The gates pass CK_ROOT whole in scan mode. The constraints define CK_D2 and CK_D4 at the gates' outputs as generated clocks of ``ck_root`` with ``-edges {1 2 5}`` and ``-edges {1 2 9}``. CK_ROOT passes a ``cpb_clock_mux`` that selects ``tck`` in scan mode.
 
 Every path among CK_ROOT, CK_D2 and CK_D4 is a single-edge path that static timing checks at its real launch and capture edges, so the RTL needs no exception inside a partition. A value that crosses from a slower to a faster clock is seen on several edges of the faster one, and a value crossing the other way may be missed, so the logic follows two rules.
 
@@ -117,7 +117,9 @@ While ``rst_n`` is low the dividers stop, so a CK_D4 register such as ``pcs_tx_v
 
 ``hresetn`` asserts at once through ``cpb_reset_sync`` and is released on HCLK. The synchronizer's two registers are the only ones with an asynchronous clear and the only ones left out of the scan chains. The HCLK logic resets synchronously.
 
-Minimum lengths: ``rst_n`` must be low for 2 CK_ROOT cycles, which carries the low through each reset pipeline register and restarts the divider and the functional reset counter. ``hresetn`` must be low for 3 HCLK cycles, so that the synchronizer output is low at two HCLK edges and every HCLK register is cleared.
+Minimum lengths: ``rst_n`` must be low for 17 CK_ROOT cycles, 19 in the 1,250 MHz grade. Two cycles carry the low through each reset pipeline register and restart the divider and the functional reset counter. The rest is set by the configuration fetch, whose HCLK side ``rst_n`` does not reset. Let T be the edge at which ``rst_n`` is first sampled low. The fetch request falls on T+4 at its register's clock pin, up to 595 ps (the insertion limit) after the die pin, and reaches the HCLK synchronizer within the crossing's bound of one CK_ROOT period, so an HCLK edge up to T+4 plus 1.48 ns can still sample it high. The HCLK side then copies the registers two HCLK edges later, sets any ``CFG_REJECTED`` bit on the same edge and holds its acknowledge high for one HCLK cycle. With HCLK at 5 ns that copy lands before T + 4 + (1.48 + 10) / 0.8888 = T + 16.9 CK_ROOT cycles, which is before E0 when ``rst_n`` is low for 17 cycles. The acknowledge falls one HCLK period later, before T + 22.6, and the CK_ROOT side sees it low through its synchronizer from T+25 at the latest, before the next request rises at E11 (T + 28 or later). The next fetch then takes only its own copy, and ``dieN_flit_ready`` rises 46 to 52 cycles after E0 as in Release 1.1, Check. At 1,250 MHz the same sum is 4 + (1.40 + 10) / 0.8 = 18.2 cycles and the minimum is 19. A shorter reset can let the copy for the abandoned fetch set ``CFG_REJECTED`` after the reset, or be taken by the next fetch as its own, or hold the next fetch until its acknowledge falls. In simulation without wire delays a copy of the abandoned fetch still lands after E0 with the reset low for 15 cycles, and none with 16. The counter snapshot needs no such time, because ``rst_n`` resets neither of its sides and ``hresetn`` resets only the side that starts it, which waits for the acknowledge to fall before it starts again.
+
+``hresetn`` must be low for 3 HCLK cycles, so that the synchronizer output is low at two HCLK edges and every HCLK register is cleared.
 
 Buffer memory
 -------------
@@ -149,7 +151,7 @@ Regions are reserved. A flit with ``SHARED`` = 0 is stored only in a slot of its
 Read scheduler
 ^^^^^^^^^^^^^^
 
-``cpb_read_scheduler`` keeps the committed flits in commit order in a 16-entry ring of slot, channel and kind. Three pointers walk the ring: ``head`` (oldest outstanding flit, link number ``head_seq``), ``send`` (next flit to read) and ``tail`` (next commit). Entry ``head`` + i has link number ``head_seq`` + i. It reads the eight words of the flit at ``send``, two per CK_D4 cycle, while the egress has room for them. A replay sets ``send``, once the current flit has been read, to the oldest flit that is not acknowledged at that moment. That is the entry of ``NAK_SEQ``, or a later one when an acknowledgement arrived during the read, so a replay never reads a flit whose slot may already be freed. An acknowledgement moves ``head`` forward, and ``send`` with it if it falls behind.
+``cpb_read_scheduler`` keeps the committed flits in commit order in a 16-entry ring of slot, channel and kind. Three pointers walk the ring: ``head`` (oldest outstanding flit, link number ``head_seq``), ``send`` (next flit to read) and ``tail`` (next commit). Entry ``head`` + i has link number ``head_seq`` + i. It reads the eight words of the flit at ``send``, two per CK_D4 cycle, while the egress has room for them. A replay sets ``send``, once the current flit has been read, to the oldest flit that is not acknowledged at that moment. That is the entry of ``NAK_SEQ``, or a later one when an acknowledgement arrived during the read, so a replay never reads a flit whose slot may already be freed. An acknowledgement moves ``head`` forward by up to two flits a CK_D2 cycle, one for each credit that the ledger can launch in that cycle, and ``send`` with it if it falls behind.
 
 Egress gearbox
 ^^^^^^^^^^^^^^
@@ -197,7 +199,7 @@ At full rate a port takes one flit every 16 CK_ROOT cycles. The die holds one cr
      -
      - 52
 
-The far round trip RT is counted from the CK_D4 edge at which the PCS takes beat 3 of a flit to the CK_D4 edge at which the block samples the ``ACK`` that covers it. Full rate holds while RT is at most 256 - 52 = 204 CK_ROOT cycles (181.3 ns). The workload run gives 16.00 cycles per flit at RT = 204 and 16.27 at RT = 205. At RT = 220 it gives 17.03, against (220 + 52) / 16 = 17.0 from the loop.
+The far round trip RT is counted from the CK_D4 edge at which the PCS takes beat 3 of a flit to the CK_D4 edge at which the block samples the ``ACK`` that covers it. Full rate holds while RT is at most 256 - 52 = 204 CK_ROOT cycles (181.3 ns). The workload run gives 16.00 cycles per flit at RT = 204. The next round trip on the CK_D4 grid, RT = 208, makes a loop of 260 cycles and 16.25 cycles per flit. At RT = 220 it gives 17.03, against (220 + 52) / 16 = 17.0 from the loop.
 
 The credit is launched at the same CK_D4 phase in every loop, so the loop is a whole number of CK_D4 cycles. The figures assume a die adapter that starts a flit in the cycle after its credit returns, as the testbench's adapter does. A slower adapter can lengthen the loop by a whole CK_D4 cycle, because the read of a flit starts only on a CK_D4 edge.
 
@@ -206,7 +208,7 @@ The requirements ask for full rate up to a far round trip of about 220 ns. That 
 Single channel
 ^^^^^^^^^^^^^^
 
-Traffic on one channel alone can use its own reserved slot and every shared slot. With one reserved slot per channel, as the reset values of ``REGION_c`` and ``CREDIT_INIT`` give, that is 17 - ``NUM_VC`` slots. Its loop may then last (17 - ``NUM_VC``) x 16 cycles, and full rate holds to that less 52. With 13 slots at ``NUM_VC`` = 4 the limit is 208 - 52 = 156 cycles, and the single-channel run gives 16.00 cycles per flit at RT = 156 and 16.30 at RT = 157. The other rows of the table are derived with the same 52 cycles and were not simulated. With traffic on all channels every slot is usable, and the limit is 204 cycles whatever ``NUM_VC`` is.
+Traffic on one channel alone can use its own reserved slot and every shared slot. With one reserved slot per channel, as the reset values of ``REGION_c`` and ``CREDIT_INIT`` give, that is 17 - ``NUM_VC`` slots. Its loop may then last (17 - ``NUM_VC``) x 16 cycles, and full rate holds to that less 52. With 13 slots at ``NUM_VC`` = 4 the limit is 208 - 52 = 156 cycles, and the single-channel run gives 16.00 cycles per flit at RT = 156. At the next round trip on the CK_D4 grid, RT = 160, the loop of 212 cycles over 13 slots gives 16.31. The other rows of the table are derived with the same 52 cycles and were not simulated. With traffic on all channels every slot is usable, and the limit is 204 cycles whatever ``NUM_VC`` is.
 
 .. list-table:: Largest far round trip at full rate, one channel
    :header-rows: 1
@@ -251,7 +253,7 @@ Traffic on one channel alone can use its own reserved slot and every shared slot
 Acknowledgement to credit
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An acknowledgement word sampled on CK_D4 edge e is decided in the CK_D2 cycle that starts at e. The decided point reaches the read scheduler through the decision bypass, which frees the first flit on the CK_D2 edge e+2, and the credit register launches its credit on e+3. The workload run measures these 3 CK_ROOT cycles (``ack_credit_cycles``). The scheduler frees one flit per CK_D2 cycle, so each flit of an earlier word that is still waiting to be freed adds 2 cycles. The limit of 11 cycles therefore holds while at most (11 - 3) / 2 = 4 such flits wait, and outside a replay. The chapter on the credit ledger gives the stages in full.
+An acknowledgement word sampled on CK_D4 edge e is decided in the CK_D2 cycle that starts at e. The decided point reaches the read scheduler through the decision bypass, which frees the first two flits on the CK_D2 edge e+2, and the credit register launches their credits on e+3 and e+4. The workload run measures these 3 CK_ROOT cycles (``ack_credit_cycles``). The scheduler frees two flits per CK_D2 cycle and the ledger launches one credit in each CK_ROOT cycle, which is the rate of the die port. A word therefore waits only for the credits of earlier words: its first credit leaves 3 cycles after it is sampled, or w + 1 cycles when w credits of earlier words are launched after that edge and w is 3 or more. The limit of 11 cycles holds while w is at most 10, and outside a replay. An ``ACK`` of A flits leaves A - 2 credits waiting for a word on the next CK_D4 edge, so a second word there misses the limit after an ``ACK`` of 13 flits or more. The worst case is an ``ACK`` of 15 flits and then one of the last outstanding flit, 14 cycles (30 in the 32-flit builds, after an ``ACK`` of 31). No design of the freeing can do better, because the die port carries one credit a cycle and returns them in link order. The miss is listed under Open items. The chapter on the credit ledger gives the stages in full.
 
 Partition ports
 ---------------
@@ -432,10 +434,10 @@ Internal interfaces of the partition
 The partition is built from three groups that meet at the following signals. Every signal is a register output unless stated.
 
 Clock controller (``cpb_port_clock_ctrl``)
-  Takes ``ck_root``, ``tck``, ``scan_mode``, ``scan_en`` and ``rst_sync_n``. Gives ``clk_root``, ``clk_d2`` and ``clk_d4`` (the test clock mux outputs) to every unit. Let F0 be the edge at which ``rst_sync_n`` is first sampled low at the partition. The input register ``rst_stage_q`` falls at F0, the divider and ``func_rst_n`` (six identical CK_ROOT registers, one for each unit) fall at F1, and the units enter reset at F2. On release ``rst_stage_q`` rises at E2, the divider starts at E3, and ``func_rst_n`` rises at E10, so every unit leaves reset on the CK_D4 edge E11. ``func_rst_n[0]`` also gates ``pcs_tx_valid`` at the partition output. ``root_phase[1:0]`` (CK_ROOT) is 0 in the cycle that starts on a CK_D4 edge and counts up to 3; it is 3 in reset. ``d2_first`` (CK_D2) is 1 in the CK_D2 cycle that starts on a CK_D4 edge, and 0 in reset. ``sts_div_phase`` is ``{div4, div2}`` delayed by one CK_ROOT register.
+  Takes ``ck_root``, ``tck``, ``scan_mode``, ``scan_en`` and ``rst_sync_n``. Gives ``clk_root`` (the output of the test clock mux) and ``clk_d2`` and ``clk_d4`` (the outputs of the clock gates ``u_d2_gate`` and ``u_d4_gate``) to every unit. Let F0 be the edge at which ``rst_sync_n`` is first sampled low at the partition. The input register ``rst_stage_q`` falls at F0, the divider and ``func_rst_n`` (six identical CK_ROOT registers, one for each unit) fall at F1, and the units enter reset at F2. On release ``rst_stage_q`` rises at E2, the divider starts at E3, and ``func_rst_n`` rises at E10, so every unit leaves reset on the CK_D4 edge E11. ``func_rst_n[0]`` also gates ``pcs_tx_valid`` at the partition output. ``root_phase[1:0]`` (CK_ROOT) is 0 in the cycle that starts on a CK_D4 edge and counts up to 3; it is 3 in reset. ``d2_first`` (CK_D2) is 1 in the CK_D2 cycle that starts on a CK_D4 edge, and 0 in reset. ``sts_div_phase`` is ``{div4, div2}`` delayed by one CK_ROOT register.
 
 Write side (``cpb_ingress``, ``cpb_write_gearbox``, ``cpb_allocator``)
-  Drives ``die_flit_ready``, ``die_retry_*``, ``buf_wr_*``, ``sts_flits_in`` and ``sts_crc_errors``. Towards the read side, on CK_D2: ``commit_valid`` (high for one CK_D2 cycle for each committed flit, in commit order), ``commit_slot[3:0]``, ``commit_vc[2:0]`` and ``commit_shared``; ``region_mask[NUM_VC*16-1:0]`` (bit 16c + s is 1 when slot s is in channel c's region) and ``shared_mask[15:0]``, valid while ``masks_valid`` is high. ``masks_valid`` rises once after ``cfg_valid`` and stays high until reset. From the read side: ``free_valid`` (one CK_D2 cycle for each freed slot) and ``free_slot[3:0]``. A slot is committed at most once between two frees, and freed only after it was committed.
+  Drives ``die_flit_ready``, ``die_retry_*``, ``buf_wr_*``, ``sts_flits_in`` and ``sts_crc_errors``. Towards the read side, on CK_D2: ``commit_valid`` (high for one CK_D2 cycle for each committed flit, in commit order), ``commit_slot[3:0]``, ``commit_vc[2:0]`` and ``commit_shared``; ``region_mask[NUM_VC*16-1:0]`` (bit 16c + s is 1 when slot s is in channel c's region) and ``shared_mask[15:0]``, valid while ``masks_valid`` is high. ``masks_valid`` rises once after ``cfg_valid`` and stays high until reset. From the read side, up to two freed slots a CK_D2 cycle: ``free_valid`` and ``free_slot[3:0]`` for the older one, and ``free_second_valid`` and ``free_second_slot[3:0]`` for the next one in link order. A slot is committed at most once between two frees, and freed only after it was committed.
 
 Read side (``cpb_read_scheduler``, ``cpb_egress_gearbox``, ``cpb_credit_ledger``)
   Drives ``buf_rd_*``, ``pcs_tx_*``, ``die_credit_*``, ``sts_flits_out``, ``sts_replays`` and ``sts_link_errors``, and takes ``far_ack_*``, ``pcs_tx_ready``, ``buf_rd_data``, ``cfg_credit_init`` and the signals above.
@@ -698,7 +700,7 @@ The requirements limit the insertion delay from the block's clock pin to 595 ps 
      - at most 595 ps (CK_ROOT) and 714 ps (CK_D2, CK_D4) from the die pin
      - the requirements
 
-CK_ROOT enters at the west pin, level with the partitions' clock pins, and runs east on a balanced trunk. The divided clocks start at each partition's divider at the root of its tree, and the 119 ps by which their limit exceeds that of CK_ROOT pays for the divider register and its test clock mux. The flat check of the chapter on own checks holds every sink to the die's 595 ps and 714 ps, and the partition's 560 ps is a guide within it.
+CK_ROOT enters at the west pin, level with the partitions' clock pins, and runs east on a balanced trunk. The divided clocks start at each partition's divider at the root of its tree, and the 119 ps by which their limit exceeds that of CK_ROOT pays for the clock gate that passes each divided pulse. The flat check of the chapter on own checks holds every sink to the die's 595 ps and 714 ps, and the partition's 560 ps is a guide within it.
 
 A top register clocked from the trunk alone would arrive about 440 ps before the partitions' flops, far past the 100 ps limit across the hierarchy. The top's own CK_ROOT registers are therefore balanced to the partitions' flops and not to the top's pin.
 
@@ -707,56 +709,24 @@ The macros need 50 ps of hold, 55 ps with the derate, plus 8 ps of uncertainty, 
 Release 1.1
 -----------
 
-Release 1.1 adds the slot ownership check of the chapter on the interface (Registers): a port whose regions would leave a channel without a slot of its own takes its reset configuration, and its ``CFG_REJECTED`` bit is set. The change is made on the routed top of release 1.0. The partitions, their views, the macros, the clock tree cells and wires, the pass-through stages and the power grid are those of 1.0, with four registers added on one HCLK leaf net, the RTL in ``rtl/`` stays as released, and make still rebuilds the 1.0 databases. The RTL and testbench changes are patches in ``eco/``, which the build applies to a copy.
+Release 1.1 adds the slot ownership check of the chapter on the interface (Registers): a port whose regions would leave a channel without a slot of its own takes its reset configuration, and its ``CFG_REJECTED`` bit is set. The RTL in ``rtl/`` stays that of release 1.0. The RTL and testbench changes are patches in ``eco/``, and the paired freeing of the read scheduler (Acknowledgement to credit) is ``fix/rtl.patch``. The build applies them to a copy in ``build/sources`` and lays out both levels of 1.1 from it.
 
 Check
 ^^^^^
 
-``cpb_cfg_cdc`` checks the four ports on the HCLK side of the fetch, between the register block and the hold register that the handshake copies into CK_ROOT. For each port and channel c it forms the mask of the slots of ``REGION_c`` and compares it with the union of the masks of channels 0 to c - 1. A channel whose mask lies inside that union owns no slot, and its port is rejected. The hold register then takes the reset values of that port's ``REGION_c`` and ``CREDIT_INIT``, and ``cpb_regs`` sets the port's ``CFG_REJECTED`` bit on the same HCLK edge. The check is combinational within one HCLK cycle, so the fetch keeps its length and ``CFG_LOADED`` its timing. In both releases the fetch copies the registers on the third HCLK edge after E11, raises ``cfg_valid`` on the third CK_ROOT edge after the sixth HCLK edge and sets ``CFG_LOADED`` on the eighth, so with the clocks of this specification ``dieN_flit_ready`` rises 46 to 52 CK_ROOT cycles after E0, depending on the phase of HCLK. The ``registers`` run of the testbench measures these edges over the whole HCLK cycle and finds the same figures on the RTL of 1.0 and 1.1. Its paths run from HCLK registers to HCLK registers, which had over 1.6 ns of setup slack in 1.0, and the crossing into CK_ROOT is unchanged.
+``cpb_cfg_cdc`` checks the four ports on the HCLK side of the fetch, between the register block and the hold register that the handshake copies into CK_ROOT. For each port and channel c it forms the mask of the slots of ``REGION_c`` and compares it with the union of the masks of channels 0 to c - 1. A channel whose mask lies inside that union owns no slot, and its port is rejected. The hold register then takes the reset values of that port's ``REGION_c`` and ``CREDIT_INIT``, and ``cpb_regs`` sets the port's ``CFG_REJECTED`` bit on the same HCLK edge. The check is combinational within one HCLK cycle, so the fetch keeps its length and ``CFG_LOADED`` its timing. In both releases the fetch copies the registers on the third HCLK edge after E11, raises ``cfg_valid`` on the third CK_ROOT edge after the sixth HCLK edge and sets ``CFG_LOADED`` on the eighth, so with the clocks of this specification ``dieN_flit_ready`` rises 46 to 52 CK_ROOT cycles after E0, depending on the phase of HCLK. The HCLK edges count from the request's arrival at the HCLK synchronizer, so an HCLK edge that follows E11 by less than the request's clock insertion and crossing delay (up to 1.48 ns) is not counted, and the copy and ``CFG_LOADED`` then fall one HCLK edge later after E11 while ``dieN_flit_ready`` keeps its range. This holds after every ``rst_n`` of the minimum length of Resets, also one that cuts an earlier fetch. Times given for reads refer to the HCLK edge that samples the read's address phase. The ``registers`` run of the testbench measures these edges over the whole HCLK cycle and finds the same figures on the RTL of 1.0 and 1.1. Its paths run from HCLK registers to HCLK registers, which had over 1.6 ns of setup slack in 1.0, and the crossing into CK_ROOT is unchanged.
 
 A check that steps through the 16 slots during the fetch would take fewer gates, but it would add some 17 HCLK registers to the clock tree, a fetch 16 HCLK cycles longer and a change to the handshake that the crossing check and the reset tests of 1.0 cover. The combinational check adds four registers, the ``CFG_REJECTED`` bits, and about 1,100 cells in synthesis (8,514 cells against 7,402).
 
-Change of the routed top
-^^^^^^^^^^^^^^^^^^^^^^^^
+Layout
+^^^^^^
 
-The patched RTL is synthesized with the script and constraints of 1.0. A script (``flow/cpb_top_eco1/cones.py``) then compares the 1.0 and the patched netlists endpoint by endpoint, by simulating both from the same random register outputs and inputs in 65,536 patterns of varied density. It finds the registers and outputs whose function changed: the 148 bits of the hold register that carry regions and ``CREDIT_INIT``, the four ``CFG_REJECTED`` registers and bits 11 to 8 of ``ahb_hrdata``. It copies their fan-in cones from the patched netlist into the routed 1.0 database, taking every function that the database already holds from it, and the equivalence proof of the finished layout checks the result. The new registers are scan flops, placed on the chain after ``PHASE_ERROR`` bit 3, on its HCLK leaf net and scan enable. Logic that drives nothing after the change is removed.
-
-The layout stage (``flow/cpb_top_eco1/eco1.tcl``) places the new cells near the cells that they connect to and legalizes them with every 1.0 cell held, and routes again the nets whose pins changed. The router also moves other wires to make way for them, and keeps to a net's wires only while the net is special, so every clock net and every pass-through chain gets a special copy of its wires for the detailed route (``flow/cpb_top_eco1/hold.tcl``). Other signal wires of 1.0 near the change can be moved, and the frozen check counts them among the rerouted nets. Repair follows in each mode with the margins of 1.0 (5 ps of setup, 18 ps of hold, electrical repair only where a limit is broken), held to the change's cells and nets (``flow/cpb_top_eco1/repair.tcl``). Fill, extraction, the views and the written constraints are made by the 1.0 scripts.
-
-Targets
-^^^^^^^
-
-The change has its own sign-off configuration, ``cpb_top-eco1``, with the limits, modes, corners, constraints and die area goal of the 1.0 top. Its frozen check compares the layout with the routed 1.0 top and names what the change may alter. The goals below are derived from the cone copy, which is known before layout, and from the 1.0 record (run route-top-4).
-
-.. list-table:: Goals of the change
-   :header-rows: 1
-
-   * - figure
-     - goal
-     - derivation
-   * - ``cells_added``
-     - at most 2,000
-     - 1,343 cells copied, and repair of the change, which buffers the reused enable nets that gain 150 to 190 loads and the long wires of the copy, within half as many again
-   * - ``cells_removed``
-     - at most 300
-     - the 1.0 logic in front of the 148 hold register bits and the four read data bits, with its hold buffers, which the copy leaves driving nothing
-   * - ``cells_moved``, ``cells_resized``
-     - 0
-     - every 1.0 cell is held
-   * - ``nets_rerouted``
-     - at most 4,500
-     - about 2,100 nets whose pins the copy changes, and as many again for the nets that repair splits and the signal wires that the router moves to make way
-   * - ``setup_slack_ns``
-     - at least 0.036 ns
-     - 1.0 signed off at +41.3 ps, and the change may cost the rest of the top at most 5 ps
-   * - ``hold_slack_ns``
-     - at least 0.004 ns
-     - 1.0 signed off at +9.1 ps, with the same 5 ps
+Both levels of 1.1 are laid out by the stage scripts of 1.0 from the patched copy, with the configurations ``cpb_port`` and ``cpb_top`` and the limits of 1.0. In scan shift the die inputs need hold pads at the top, because TCK reaches the partitions' input registers about 90 ps after the top's own registers at the fast corner, and those pads cost the inputs' functional setup at the slow corner. The top therefore takes a second repair round in both modes. Its first shift round leaves the die inputs and pads the other ends with the delay cells, and the second pads the die inputs with SLVT buffers alone, whose delay at the slow corner is under twice that at the fast corner against 2.5 times for the delay cells (``ECO_SHIFT_BUFFERS_ONLY``). The shift repair holds the die inputs to sign-off's reference register, which lies 11.8 ps after its own, and the pass-through outputs 45 ps beyond its own, as the flat timing of both levels refers them to a later mean (``constraints/cpb_top.shift_eco.sdc``, read by the repair alone). The 1,250 MHz grade takes the same settings, and its die inputs still miss setup at the top (run fix, and Open items). Release 1.1 was first made as a change of the routed 1.0 top, held to goals of its own under the configuration ``cpb_top-eco1``. Its scripts stay in ``flow/cpb_top_eco1``, outside the build, and run at the commit that the README names.
 
 Speed grade 1,250 MHz
 ---------------------
 
-The 1,250 MHz grade runs CK_ROOT at 0.8 ns, CK_D2 at 1.6 ns and CK_D4 at 3.2 ns. HCLK stays at 5 ns and TCK at 10 ns. The grade is the function of release 1.1 (``rtl/`` with ``eco/rtl.patch``), with ``NUM_VC`` = 4 and the sixteen ``fakeregfile_128x64`` macros, on the same partition outline, die, pin map of both levels, macro placement and routing layers, so that chip integration can use it in place of release 1.1. It is a new implementation of both levels, ``cpb_port_1250`` and ``cpb_top_1250``, built by the stage scripts of release 1.1 with the grade's own constraints (``constraints/cpb_port_1250.*.sdc``, ``constraints/cpb_top_1250.*.sdc``) in build folders of its own (``make grade-backend``). Module names stay ``cpb_port`` and ``cpb_top``.
+The 1,250 MHz grade runs CK_ROOT at 0.8 ns, CK_D2 at 1.6 ns and CK_D4 at 3.2 ns. HCLK stays at 5 ns and TCK at 10 ns. The grade is the function of release 1.1 (``rtl/`` with ``eco/rtl.patch`` and ``fix/rtl.patch``), with ``NUM_VC`` = 4 and the sixteen ``fakeregfile_128x64`` macros, on the same partition outline, die, pin map of both levels, macro placement and routing layers, so that chip integration can use it in place of release 1.1. It is a new implementation of both levels, ``cpb_port_1250`` and ``cpb_top_1250``, built by the stage scripts of release 1.1 with the grade's own constraints (``constraints/cpb_port_1250.*.sdc``, ``constraints/cpb_top_1250.*.sdc``) in build folders of its own (``make grade-backend``). Module names stay ``cpb_port`` and ``cpb_top``.
 
 The port delays of the top keep their absolute values, because the neighbours' clock-to-output and wire delays do not scale with the grade. So do the uncertainty, skew and insertion limits, the hold cell, Vt, IR drop, utilization and channel limits, the throughput of one flit per 16 CK_ROOT cycles and the far acknowledgement to die credit latency of at most 11 CK_ROOT cycles. The far round trip at full rate is the same 204 CK_ROOT cycles, 163 ns at this grade (see Open items).
 
@@ -1121,7 +1091,7 @@ Result and RTL freeze
 
 Both levels of the derivative end SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1.
 
-The derivative's RTL, release 1.1's with ``d32/rtl.patch`` as of this pass, is frozen. A later change of the patch needs a reason from a report, a review or a failing test, and is made as a change of the routed layouts with a sign-off configuration of its own, as release 1.1 was.
+The derivative's RTL is release 1.1's with ``d32/rtl.patch``, and then ``fix/rtl.patch``. A change of it needs a reason from a report, a review or a failing test.
 
 Power-recovered derivative
 --------------------------
@@ -1291,6 +1261,7 @@ Every other figure of the derivative holds. Gating adds 15 gates a partition and
 Open items
 ----------
 
+* Far acknowledgement to die credit takes more than the 11 CK_ROOT cycles of the requirements for a word that finds more than 10 credits of earlier words waiting, at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds (Acknowledgement to credit). The die port carries one credit a cycle, so no freeing can do better.
 * Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is release 1.3 (run release-1.3).
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.
