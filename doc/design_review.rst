@@ -221,3 +221,31 @@ The plan of the power-recovered derivative was reviewed in one further pass that
      - low
      - A second repair round in both modes on the extracted routes, as in the grade.
      - interface report, macro write (+13.1 ps in top-d32lp-6)
+
+The paired freeing and the longer minimum of ``rst_n`` were reviewed in one further pass that had no part in them, through the RTL and the documents cycle by cycle and in simulation with monitors of its own (double frees, frees of slots being read, credit order, both credit phases taken together). It found no fault in the freeing. Rows Q1 to Q3 are its findings.
+
+.. list-table:: Findings on the paired freeing and the reset minimum
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The first derivation of the minimum counted the fetch request as falling at the die pin's edge T+4. On the routed 1.1 top it falls up to 0.38 ns later at its register and takes 120 ps to the synchronizer, and the constraints allow 595 ps of insertion and one CK_ROOT period of crossing delay. With 17 cycles at 1,250 MHz a copy then lands about 25 ps before E0, and with a 0.5 ns delay after it; at 1.125 GHz with 16 cycles and 0.9 ns, 11 points of 2,450 copied after E0. The same delay moves the copy and ``CFG_LOADED`` one HCLK edge later after E11 in 7.6% of the HCLK phases.
+     - low
+     - The minimum counts the insertion limit and the crossing bound: 17 CK_ROOT cycles, 19 in the grade (Specification, Resets). The fetch timing states that an HCLK edge closer to E11 than that delay is not counted.
+     - ``reset_cut_fetch`` at the minimum on every build
+   * - Q2
+     - ``reset_cut_fetch`` passed at every low time from 10 to 24 cycles, although a copy of the abandoned fetch landed after E0 at 14 and 15 cycles, so nothing showed that the minimum was needed.
+     - low
+     - The case fails a copy that the HCLK side makes between the second E0 and E11, and ``make check-cases-must-fail`` runs it at 15 cycles, where 11 points fail.
+     - ``make check-cases-must-fail``
+   * - Q3
+     - The design bench fails any word whose first credit takes over 11 cycles outside a replay, while the interface states up to 14 (30 in the 32-flit builds) for a far side that acknowledges many flits at once. A legal far side that coalesces its acknowledgements fails the bench, and the stated figure is checked only by the directed cases.
+     - low
+     - None in the bench, which is locked. The derivatives' ``die_errors`` run at a round trip of 460 cycles meets such a far side and stops at 12 cycles, and that run, with the coverage and mutant checks that it stops, is listed in ``signoff/pending``.
+     - ``ack_window`` on every build; the derivatives' bench runs
+
