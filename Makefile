@@ -227,8 +227,7 @@ signoff:
 
 own-checks-11:
 	rm -f $(CHECK_DIR)/top_layout.txt
-	$(MAKE) own-checks
-	echo $(TOP_DIR)/6_final.def > $(CHECK_DIR)/top_layout.txt
+	$(MAKE) own-checks; status=$$?; echo $(TOP_DIR)/6_final.def > $(CHECK_DIR)/top_layout.txt; exit $$status
 
 # Release 1.1: GDS, LEF, Liberty of each corner, netlist, parasitics and constraints of both levels
 # (the source files and those written from the routed session), with the cross-ratio skew report

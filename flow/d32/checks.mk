@@ -28,8 +28,7 @@ endef
 own-checks-d32:
 	rm -f $(D32_CHECK_DIR)/*.txt
 	$(call d32_inputs,own-checks-d32,$(D32_CHECK_INPUTS))
-	$(MAKE) --no-print-directory own-checks $(D32_CHECKS)
-	echo $(D32_TOP_DIR)/6_final.def > $(D32_CHECK_DIR)/top_layout.txt
+	$(MAKE) --no-print-directory own-checks $(D32_CHECKS); status=$$?; echo $(D32_TOP_DIR)/6_final.def > $(D32_CHECK_DIR)/top_layout.txt; exit $$status
 
 # worst path of each interface group of the derivative's top, the bank selects among them
 report-interface-paths-d32:

@@ -28,8 +28,7 @@ endef
 own-checks-d32lp:
 	rm -f $(D32LP_CHECK_DIR)/*.txt
 	$(call d32lp_inputs,own-checks-d32lp,$(D32LP_CHECK_INPUTS))
-	$(MAKE) --no-print-directory own-checks $(D32LP_CHECKS)
-	echo $(D32LP_TOP_DIR)/6_final.def > $(D32LP_CHECK_DIR)/top_layout.txt
+	$(MAKE) --no-print-directory own-checks $(D32LP_CHECKS); status=$$?; echo $(D32LP_TOP_DIR)/6_final.def > $(D32LP_CHECK_DIR)/top_layout.txt; exit $$status
 
 # worst path of each interface group of the power-recovered derivative's top, the bank selects among them
 report-interface-paths-d32lp:

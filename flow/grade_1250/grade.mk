@@ -57,8 +57,7 @@ GRADE_CHECKS := CHECK_DIR=$(GRADE_CHECK_DIR) CHECK_PORT_RUN=cpb_port_1250 CHECK_
 .PHONY: own-checks-1250 handoff-1250
 own-checks-1250:
 	rm -f $(GRADE_CHECK_DIR)/top_layout.txt
-	$(MAKE) --no-print-directory own-checks $(GRADE_CHECKS)
-	echo $(GRADE_TOP_DIR)/6_final.def > $(GRADE_CHECK_DIR)/top_layout.txt
+	$(MAKE) --no-print-directory own-checks $(GRADE_CHECKS); status=$$?; echo $(GRADE_TOP_DIR)/6_final.def > $(GRADE_CHECK_DIR)/top_layout.txt; exit $$status
 
 # The grade's hand-off set: GDS, LEF, Liberty of each corner, netlist, parasitics and source
 # constraints of both levels, the constraints written from the routed sessions one mode and corner
