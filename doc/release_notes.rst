@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/``, those of the 32-flit derivative in ``d32/`` on top of them and those of the power-recovered derivative (release 1.4) in ``lp/`` on top of those. Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
+Every build of Whirlwind-CPB starts from the RTL of release 1.0 in ``rtl/``, which is locked. Later changes are patches that make applies to a copy, those of release 1.1 in ``eco/``, those of the 32-flit derivative in ``d32/`` on top of them and those of the power-recovered derivative (release 1.4) in ``lp/`` on top of those. Since release 1.4 every build also carries the paired freeing of ``fix/`` (Paired freeing and the reset minimum, below). Each release is a commit on which ``make signoff``, run once on a clean clone, ended SIGNOFF PASS at every level.
 
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's uncertainty. Figures that involve the buffer macros rest on their typical-only timing view and are estimates. The own checks are described in Own checks.
 
@@ -47,7 +47,7 @@ Top and die figures below are those of release 1.1 (run eco1-top-4, with the par
      - bench-rt
    * - far ack to die credit, outside retry
      - 11 CK_ROOT cycles
-     - 3 cycles
+     - 3 cycles for a word that finds no earlier credit waiting, 13 and 19 cycles for an ``ACK`` of one flit after an ``ACK`` of 7 or 10 flits; not met (run fix, on the sources of the release)
      - bench-1
    * - insertion from the block pin
      - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
@@ -174,7 +174,7 @@ Figures are those of runs port-1250-2 and top-1250-4, which run release-1.2 rebu
      - top-1250-4
    * - far ack to die credit, outside retry
      - 11 CK_ROOT cycles
-     - 3 cycles
+     - 3 cycles for a word that finds no earlier credit waiting, 13 and 19 cycles for an ``ACK`` of one flit after an ``ACK`` of 7 or 10 flits; not met (run fix, on the sources of the release)
      - top-1250-4
    * - insertion from the block pin
      - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
@@ -266,7 +266,7 @@ The derivative keeps every limit of release 1.1 except those that its locked lim
      - top-d32-3
    * - far ack to die credit, outside retry
      - 11 CK_ROOT cycles
-     - 3 cycles
+     - 3 cycles for a word that finds no earlier credit waiting, 13 and 19 cycles for an ``ACK`` of one flit after an ``ACK`` of 7 or 10 flits; not met (run fix, on the sources of the release)
      - top-d32-3
    * - insertion from the die pin, flat
      - 595 ps CK_ROOT, 714 ps CK_D2 and CK_D4
@@ -372,13 +372,83 @@ Both levels end SIGNOFF PASS with the record option on runs port-d32lp-7 and top
      - top-d32lp-6
    * - throughput, far round trip at full rate, ack to credit
      - 16 cycles a flit, about 220 ns, 11 cycles
-     - 16.00, 408.8 ns, 3 cycles
+     - 16.00, 408.8 ns; ack to credit 3 cycles for a word that finds no earlier credit waiting and 13 and 19 cycles after an ``ACK`` of 7 or 10 flits, not met (run fix)
      - top-d32lp-6
 
 Of the die's saving of 65.2 mW, 55.4 mW is the macros' Liberty energy, which the stand-in model charges on every clock edge and a real macro would largely not. The directed cases ``reset_window_nak`` and ``replays_carry`` of the extra bench ``tests/bench/cpb_lp_cases_tb.sv`` catch the two mutants that the default draws left (Testbench, Power-recovered derivative).
 
+Paired freeing and the reset minimum
+------------------------------------
+
+Every build now carries two mends, made after release 1.4 (run fix). They are not a release: no clean clone has run ``make signoff`` on them yet.
+
+* The read scheduler frees up to two acknowledged flits in each CK_D2 cycle, and the credit ledger launches a credit in each CK_ROOT cycle (``fix/rtl.patch``). A word's first credit leaves 3 cycles after the word is sampled, or w + 1 cycles when w credits of earlier words are still to leave. Before, freed credits left at one every two cycles, and an ``ACK`` of one flit after an ``ACK`` of 7 or 10 took 13 or 19 cycles. It now takes 6 or 9.
+* ``rst_n`` must be low for at least 17 CK_ROOT cycles, 19 in the 1,250 MHz grade, so that a reset that cuts the configuration fetch also ends the fetch handshake on HCLK. With the 2 cycles stated before, the next fetch could take the abandoned fetch's copy or wait for its acknowledge, and ``dieN_flit_ready`` rose 22 to 60 cycles after E0 against 46 to 52. The RTL of the crossing is unchanged (Specification, Resets).
+
+Release 1.1 is now laid out afresh from the patched sources, so the change of the routed 1.0 top leaves the build (README, Building and testing). Every level of the four builds was built again. The directed cases of ``tests/bench/cpb_cases_tb.sv`` run on all four builds in CI and ``make signoff``, and fail on the sources without the mends.
+
+.. list-table:: Sign-off of each level after the mends (setup at SS, hold at FF, from the sign-off command)
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup
+     - hold
+     - open items
+   * - ``cpb_port``
+     - PASS
+     - +101.8 ps
+     - +8.1 ps
+     - none
+   * - ``cpb_top``
+     - PASS
+     - +51.5 ps
+     - +14.7 ps
+     - none
+   * - ``cpb_port_1250``
+     - PASS
+     - +38.5 ps
+     - +8.5 ps
+     - none
+   * - ``cpb_top_1250``
+     - OPEN
+     - -61.2 ps
+     - +15.8 ps
+     - slack
+   * - ``cpb_port_d32``
+     - OPEN
+     - +80.7 ps
+     - +8.3 ps
+     - bench, coverage, mutants, gatesim
+   * - ``cpb_top_d32``
+     - OPEN
+     - +80.8 ps
+     - +9.1 ps
+     - bench, coverage, mutants, gatesim, levels
+   * - ``cpb_port_d32lp``
+     - OPEN
+     - +73.7 ps
+     - +9.5 ps
+     - bench, coverage, mutants, gatesim
+   * - ``cpb_top_d32lp``
+     - OPEN
+     - +55.7 ps
+     - +12.0 ps
+     - bench, coverage, mutants, gatesim, levels
+
+Known misses of the mends:
+
+* A word that finds more than 10 credits of earlier words waiting gets its first credit more than 11 cycles after it is sampled, at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds, after an ``ACK`` of all but one outstanding flit (``ack_window``). The die port carries one credit a cycle in link order, so no freeing can do better. In the derivatives the design bench's ``die_errors`` run at a round trip of 460 cycles meets such a word and stops at 12 cycles, and with it the sign-off command's gate-level runs of that case, coverage and mutant checks of both derivatives are open (``signoff/pending``).
+* The grade's top is not signed off. Its die inputs miss setup by 61.2 ps at sign-off, because their scan-shift hold pads do not fit the 800 ps period (run fix, Top of the grade).
+* Two own checks miss on 1.1: the flat timing of both levels misses hold in scan shift on the top's pass-through and AHB outputs (-34.8 ps at FF, -38.6 ps at SS), which it refers to a later mean TCK arrival than sign-off does, and the top's hold cells take 13.25% of its cell area against 10%. Sign-off's shift hold of the top passes at +14.7 ps.
+* The derivative's macros lead its partitions' CK_D2 flops by 36.3 ps against the plan's 40 ps floor. Sign-off's hold on the macro inputs passes.
+* The tops of 1.1, the grade and the derivative placed their pins afresh, and 2,704 of the 1.1 top's 3,640 pins moved along their edges against release 1.1. The die streams and far acknowledgements stayed. The power-recovered derivative keeps the pins of release 1.3's derivative, so ``make check-d32lp-pins`` fails against the derivative's new LEF.
+* Only the default DRC windows of each layout were drawn, and the mutant draws with other seeds were not run on the new RTL.
+
 Known weaknesses
 ----------------
+
+The figures of the points below are those of the release or run that each names. Those of the layouts after the paired freeing are in the section above and in run fix.
 
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative of release 1.3 meets 220 ns.
 * The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck has checked 72 of its partition's 77 windows and 317 of its top's 660 at least once, over five draws (run drc-windows).

@@ -1262,6 +1262,8 @@ Open items
 ----------
 
 * Far acknowledgement to die credit takes more than the 11 CK_ROOT cycles of the requirements for a word that finds more than 10 credits of earlier words waiting, at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds (Acknowledgement to credit). The die port carries one credit a cycle, so no freeing can do better.
+* The 1,250 MHz grade's top misses setup on its die inputs, because their scan-shift hold pads do not fit its period (Release 1.1, Layout), and is not signed off.
+* The tops of 1.1, the grade and the 32-flit derivative place their pins afresh within the regions of their edges, so a new partition moves them. Those tops are not held to the pins of their releases, as the power-recovered derivative is held to the derivative's.
 * Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is release 1.3 (run release-1.3).
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.

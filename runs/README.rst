@@ -497,4 +497,95 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - 3,619.4 own (31,241 cells)
      - SIGNOFF PASS ``cpb_top_d32lp`` with the outline goal, 174.71 mW, all own checks pass, pins as the derivative's
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration (runs route-port-3, route-top-4, eco1-top-4, port-1250-2, top-1250-4, port-d32-2, top-d32-3, port-d32lp-7 and top-d32lp-6, where port-d32lp-7 was signed off again with the new extra bench). The bench figures of ``cpb_top-eco1``, ``cpb_port_1250`` and ``cpb_top_1250`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+   * - `port-11-1 <fix.rst>`_
+     - ``cpb_port`` laid out again from the paired-freeing sources, whole sign-off with the record option
+     - +101.8 (func SS)
+     - 0
+     - +8.1 (shift FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,483.6 (23,802 cells)
+     - SIGNOFF PASS ``cpb_port``
+   * - `top-11-1 to top-11-5 <fix.rst>`_
+     - ``cpb_top`` of 1.1 laid out afresh from the patched sources, with the repair settings of run fix
+     - -21.8 to +18.2 (flow)
+     - 
+     - +18.1 (flow)
+     - 0
+     - 
+     - 
+     - die inputs' setup against their scan-shift hold pads; top-11-2 and top-11-5 SIGNOFF PASS at +3.3 and +21.1 ps, top-11-5 with hold cells at 17.76%
+   * - `top-11-6 <fix.rst>`_
+     - first shift round without the die inputs, second with SLVT pads, pass-through outputs held 45 ps further, whole sign-off with the record option
+     - +51.5 (func SS)
+     - 0
+     - +14.7 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,058.1 own (25,971 cells)
+     - SIGNOFF PASS ``cpb_top``; own checks miss flat shift hold (-38.6 ps) and hold cells (13.25%)
+   * - `port-1250-3 <fix.rst>`_
+     - ``cpb_port_1250`` laid out again, whole sign-off with the record option
+     - +38.5 (func SS)
+     - 0
+     - +8.5 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - (24,160 cells)
+     - SIGNOFF PASS ``cpb_port_1250``
+   * - `top-1250-5 to top-1250-9 <fix.rst>`_
+     - ``cpb_top_1250`` with the repair settings of run fix in turn, top-1250-9 with those of top-11-6
+     - -123.6 to -51.2 (flow)
+     - -6,230.9 (top-1250-9, flow)
+     - +18.1 (flow)
+     - 0
+     - 
+     - 
+     - die inputs miss setup; SIGNOFF OPEN ``cpb_top_1250`` with setup -61.2 ps (func SS) listed; hold cells 15.61%
+   * - `port-d32-3 <fix.rst>`_
+     - ``cpb_port_d32`` laid out again, whole sign-off with the record option
+     - +80.7 (func SS)
+     - 0
+     - +8.3 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - (25,430 cells)
+     - SIGNOFF OPEN ``cpb_port_d32``: die_errors stops at 12 cycles of ack to credit
+   * - `top-d32-4 <fix.rst>`_
+     - ``cpb_top_d32`` laid out again with the derivative's settings, whole sign-off with the record option after port-d32-3
+     - +80.8 (func SS)
+     - 0
+     - +9.1 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - (32,870 cells)
+     - SIGNOFF OPEN ``cpb_top_d32``; macro lead 36.3 ps against 40 ps
+   * - `top-d32-5 <fix.rst>`_
+     - as top-d32-4 with a macro lead of 50 ps at the tree
+     - +12.3 (flow)
+     - 0
+     - +6.6 (flow)
+     - 0
+     - 
+     - 
+     - not kept
+   * - `port-d32lp-8 <fix.rst>`_
+     - ``cpb_port_d32lp`` laid out again, whole sign-off with the record option
+     - +73.7 (func SS)
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - (23,250 cells)
+     - SIGNOFF OPEN ``cpb_port_d32lp``, 6.21 mW
+   * - `top-d32lp-7 <fix.rst>`_
+     - ``cpb_top_d32lp`` laid out again, whole sign-off with the record option
+     - +55.7 (func SS)
+     - 0
+     - +12.0 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - (31,440 cells)
+     - SIGNOFF OPEN ``cpb_top_d32lp``, 173.5 mW, every own check passes
+
+``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration: runs port-11-1, top-11-6, port-1250-3, top-1250-9, port-d32-3, top-d32-4, port-d32lp-8 and top-d32lp-7, and eco1-top-4 for ``cpb_top-eco1``, which is no longer built. The pictures in ``runs/`` are the flow's routed pictures of those runs, scaled to 480 and 240 pixels. The bench figures of ``cpb_top-eco1`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
