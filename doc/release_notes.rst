@@ -236,7 +236,7 @@ Release 1.3 is commit e610404 (run release-1.3). It adds the 32-flit derivative;
 
 The 32-flit derivative (``cpb-d32``) doubles each port's buffer to 32 flits in eight macros, two banks of four, so that full rate holds over the far round trip of 220 ns that the requirements name. Its function is otherwise that of release 1.1 (Specification, Derivative with 32-flit buffers). Its levels are ``cpb_port_d32`` and ``cpb_top_d32``, with their own configurations, locked limits, constraints and build folders, a patch of the 1.1 RTL and testbench in ``d32/`` (the depth a parameter of the package), and a die of 322.6 x 199.3 um with two macro rows.
 
-Both levels end SIGNOFF PASS and every own check passes on their layouts (record d32, figures from the sign-off runs of port-d32-2 and top-d32-3 on commit 48cb72e). Its RTL, testbench and layout scripts have not changed since that commit. Full rate holds at 220 ns with all channels and with one (16.00 cycles a flit), and up to 408.8 ns and 366.2 ns. Its RTL is frozen. It is release 1.3: run release-1.3 rebuilt it from a clean clone of commit e610404 beside releases 1.0 to 1.2, signed off both levels again with every figure as in port-d32-2 and top-d32-3, proved the placed partition equal to its RTL, and gathered its hand-off set of 34 files in ``build/handoff_d32/``.
+Both levels ended SIGNOFF PASS and every own check passed on their layouts (record d32, figures from the sign-off runs of port-d32-2 and top-d32-3 on commit 48cb72e). Its RTL, testbench and layout scripts have not changed since that commit. Full rate holds at 220 ns with all channels and with one (16.00 cycles a flit), and up to 408.8 ns and 366.2 ns. Its RTL is frozen. It is release 1.3: run release-1.3 rebuilt it from a clean clone of commit e610404 beside releases 1.0 to 1.2, signed off both levels again with every figure as in port-d32-2 and top-d32-3, proved the placed partition equal to its RTL, and gathered its hand-off set of 34 files in ``build/handoff_d32/``.
 
 The derivative keeps every limit of release 1.1 except those that its locked limits change. The static drop is shared as 0.75% in the partition and 2.25% at the top, and two goals hold full rate at a far round trip of 248 CK_ROOT cycles (220 ns). Goals on die area (6,800 um2 for the partition, 64,900 um2 for the die) were added to its limits after its sign-off runs, so the goals check of those runs did not judge them; the release run judged and passed them (6,749.2 and 64,280 um2). Figures are those of runs port-d32-2 and top-d32-3, and record d32 sets them beside those of 1.1. The layout of its top is ``runs/cpb_top_routed_d32.png``.
 
@@ -328,7 +328,7 @@ Release 1.4 is commit 04241a3 (run release-1.4). It adds the power-recovered der
 
 The block takes the derivative's place in a chiplet floorplan. Its signal pins are the derivative's, each on its edge, layer and shape, with the north edge 6.48 um lower because the die is shorter (Integration, Power-recovered derivative). The partition's pins, which the chiplet does not see, are placed for its own outline.
 
-Both levels end SIGNOFF PASS with the record option on runs port-d32lp-7 and top-d32lp-6, with every goal, the outlines among them, and every own check passes on their layouts (record d32lp). The locked limits are the derivative's with a power goal and an outline goal at each level.
+Both levels ended SIGNOFF PASS with the record option on runs port-d32lp-7 and top-d32lp-6, with every goal, the outlines among them, and every own check passes on their layouts (record d32lp). The locked limits are the derivative's with a power goal and an outline goal at each level.
 
 .. list-table::
    :header-rows: 1

@@ -842,7 +842,7 @@ No path needed an RTL change: every class above closed by layout, so the grade's
 Result
 ^^^^^^
 
-Both levels of the grade end SIGNOFF PASS, and every own check passes on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst).
+In release 1.2 both levels of the grade ended SIGNOFF PASS, and every own check passed on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst). With the paired freeing the grade's top misses setup on its die inputs and is not signed off (Release 1.1, Layout, and Open items).
 
 Derivative with 32-flit buffers
 -------------------------------
@@ -1089,7 +1089,7 @@ The die outputs fell further than expected in the top's own timing, to +35.1 ps 
 Result and RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
 
-Both levels of the derivative end SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1.
+In release 1.3 both levels of the derivative ended SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1. With the paired freeing both levels end SIGNOFF OPEN, because the design bench's ``die_errors`` run stops at the ack-to-credit latency that the derivative misses (Acknowledgement to credit), and the macro lead is 36.3 ps (run fix).
 
 The derivative's RTL is release 1.1's with ``d32/rtl.patch``, and then ``fix/rtl.patch``. A change of it needs a reason from a report, a review or a failing test.
 

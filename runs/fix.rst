@@ -32,9 +32,9 @@ The last row misses 11 cycles, and no freeing can do better, because the die por
 
     fail run/test=die_errors,seed=1,rt=460: BENCH FAIL at 5911.416 ns, CK_ROOT edge 6657: port 0: ack to credit took 12 CK_ROOT cycles (ack sampled at edge 6645)
 
-That run stops there on the RTL and on both netlists, and with it the coverage and mutant checks of both derivatives end in an error. All are listed in ``signoff/pending``. Without the patch the same run would take longer still. In the 16-flit builds every design run passes and ``bench_ack_credit_cycles`` stays 3.
+That run stops there on the RTL and on both netlists, and with it the coverage and mutant checks of both derivatives end in an error. All are listed in ``signoff/pending``. It was not run without the patch. In the 16-flit builds every design run passes and ``bench_ack_credit_cycles`` stays 3.
 
-The pipeline model was brought to the paired freeing, with the latency property max(3, w + 1). It passes (995,706 states, 139 s), and a copy that frees one flit a cycle fails that property (doc/protocol_model.rst).
+The pipeline model was brought to the paired freeing, with the latency property max(3, w + 1). It passes (995,706 states, 139 s), and a copy that frees one flit a cycle fails that property (Protocol models).
 
 A reset that cuts the fetch
 ---------------------------
