@@ -256,7 +256,7 @@ Excerpts of each run's report are in ``runs/signoff-*.txt``. The own checks ran 
 
 The flat check refers the top's output ports to the mean TCK arrival of the registers of both levels, which in scan shift lies after that of the top's own registers. The shift repair of top-11-6 holds the pass-through outputs 45 ps beyond its reference, as the derivatives' repair does, which adds hold cells on the 288 pass-through outputs, and the flat shift hold still misses on them at SS and on the AHB read data at FF. Neither point was taken further in this pass.
 
-``make equivalence``, ``grade-equivalence``, ``d32-equivalence`` and ``d32lp-equivalence`` proved every placed partition equal to its RTL. ``make d32lp-lockstep`` passed all 15 runs, ``die_errors`` up to the bench's stop at 12 cycles (17,975 equal samples), and the must-fail copy stopped 4 runs at a mismatch. ``make check-cases`` passed on all four builds and ``make check-cases-must-fail`` saw every case fail where its mend is missing. CI (``.ci/run``) passed on a clean clone of commit ebe6808 in 1,653 s, beside a whole sign-off.
+``make equivalence``, ``grade-equivalence``, ``d32-equivalence`` and ``d32lp-equivalence`` proved every placed partition equal to its RTL. ``make d32lp-lockstep`` passed all 15 runs, ``die_errors`` up to the bench's stop at 12 cycles (17,975 equal samples), and the must-fail copy stopped 4 runs at a mismatch. ``make check-cases`` passed on all four builds and ``make check-cases-must-fail`` saw every case fail where its mend is missing. CI (``.ci/run``) passed on a clean clone of commit ebe6808 in 1,653 s beside a whole sign-off, and on a clean clone of commit 252d0bb in 1,451 s on an otherwise idle machine, over the 20 minutes aimed at.
 
 Not run
 -------
