@@ -867,7 +867,7 @@
 +    for (int port = 0; port < PORTS; port++)
 +      cfg[port] = shadow_cfg(port);
 +    expect_rejected(cfg, '0);
-+    for (int index = 0; index < 12; index++)
++    for (int index = 0; index < 16; index++)
 +      ops.push_back(op_read(12'h004));
 +    seen = '0;
 +    lead = 3;

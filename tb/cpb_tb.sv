@@ -267,8 +267,11 @@ module cpb_tb;
         rst_next = 0;
         rst_low_left--;
       end else if (rst_request > 0 && !held && (rst_request_phase < 0 || rst_request_phase == d4_phase)) begin
+        // low for at least the stated minimum: 17 CK_ROOT cycles, 19 in the 1,250 MHz grade
         rst_next = 0;
         rst_low_left = rst_request - 1;
+        if (rst_low_left < (period_ns < 0.85 ? 18 : 16))
+          rst_low_left = period_ns < 0.85 ? 18 : 16;
         rst_request = 0;
         for (int port = 0; port < PORTS; port++)
           valid_high_at_r0[port] = pcs_tx_valid[port] === 1'b1;
