@@ -9,14 +9,6 @@ include tools/flow.mk
 .DEFAULT_GOAL := all
 include flow/sources.mk
 
-# The top of 1.1 takes the second round of repair in both modes, since the shift mode's hold pads on
-# the die inputs cost their functional setup. Its shift rounds pad with SLVT buffers alone and hold
-# the die inputs to sign-off's reference (runs/fix.rst).
-TOP_FINAL_INPUT ?= $(TOP_DIR)/5_6_eco.odb
-ECO_SHIFT_BUFFERS_ONLY ?= 1
-ECO_SHIFT_SDC ?= constraints/cpb_top.shift_eco.sdc
-export ECO_SHIFT_BUFFERS_ONLY ECO_SHIFT_SDC
-
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PORT_DESIGN ?= designs/cpb_port.json
 TOP_DESIGN ?= designs/cpb_top.json
@@ -29,6 +21,19 @@ TOP_MODULE ?= cpb_top
 export PORT_MODULE TOP_MODULE
 PORT_OUTLINE ?= flow/cpb_port/outline.tcl
 export PORT_OUTLINE
+
+# Both levels of 1.1, and the grade with them, keep the signal pins of release 1.1's hand-off LEFs,
+# so that the block takes that release's place in a chiplet floorplan. The files are generated from
+# those LEFs by make release-pins and committed.
+RELEASE_PORT_PINS := flow/cpb_port/release_pins.def
+RELEASE_TOP_PINS := flow/cpb_top/release_pins.def
+ifeq ($(PORT_MODULE),cpb_port)
+PORT_PIN_MAP ?= $(RELEASE_PORT_PINS)
+TOP_PIN_MAP ?= $(RELEASE_TOP_PINS)
+endif
+ifneq ($(PORT_PIN_MAP),)
+$(PORT_DIR)/1_floorplan.odb: export PORT_PIN_MAP := $(PORT_PIN_MAP)
+endif
 TOP_SDC_NAME ?= cpb_top
 PORT_RTL := $(call design_files,$(PORT_DESIGN))
 TOP_RTL := $(call design_files,$(TOP_DESIGN))
@@ -123,6 +128,7 @@ include flow/cpb_top/cpb_top.mk
 include flow/grade_1250/grade.mk
 include flow/d32/d32.mk
 include flow/d32lp/d32lp.mk
+include flow/release_pins.mk
 include flow/cases.mk
 include scripts/checks.mk
 
@@ -190,8 +196,8 @@ ci: test
 
 # whole sign-off from a clean checkout: both levels of 1.1, of the 1,250 MHz grade, of the 32-flit
 # derivative and of the power-recovered derivative to GDS with the proofs of their placed partitions,
-# the command on each of the eight configurations, the own checks on every layout, and the hand-off
-# views of each
+# the command on each of the eight configurations, the own checks on every layout, the hand-off
+# views of each, and their pins against those of the releases
 .PHONY: signoff handoff own-checks-11
 signoff:
 	$(MAKE) port-backend
@@ -222,6 +228,7 @@ signoff:
 	  $(MAKE) own-checks-d32lp || status=1; \
 	  $(MAKE) handoff-d32lp || status=1; \
 	  $(MAKE) check-d32lp-pins || status=1; \
+	  $(MAKE) check-release-pins || status=1; \
 	  $(MAKE) check-cases check-cases-must-fail || status=1; \
 	  exit $$status
 

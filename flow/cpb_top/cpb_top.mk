@@ -23,6 +23,9 @@ $(TOP_DIR)/floorplan.sha: $(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v $(TOP_VIEW_FILES)
     $(addprefix flow/cpb_top/,setup.tcl floorplan.tcl pins.tcl grid.tcl) flow/cpb_port/scan_swap.tcl tools/flow.mk $(TOP_PIN_MAP) $(if $(TOP_PIN_MAP),flow/pin_map.tcl)
 	$(stamp)
 
+ifneq ($(TOP_PIN_MAP),)
+$(TOP_DIR)/1_floorplan.odb: export TOP_PIN_MAP := $(TOP_PIN_MAP)
+endif
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.sha
 	$(call layout,flow/cpb_top/floorplan.tcl,$(SYNTH_DIR)/cpb_top/$(TOP_MODULE).v,constraints/$(TOP_SDC_NAME).flow.sdc,$(@D),$(@D)/1_floorplan.log)
 

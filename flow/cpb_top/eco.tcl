@@ -26,45 +26,50 @@ timing_report $results/$stage.before.txt
 set margin 5
 set hold_margin 18
 
-# A build can leave the die inputs to its second round in scan shift and pad them there with SLVT
-# buffers alone. Those pads cost the inputs' functional setup at the slow corner, where a delay cell
-# takes about 2.5 times its fast-corner delay, an RVT or LVT buffer 2 to 2.4 times and an SLVT buffer
-# under twice, while the first round pads the other ends with the delay cells, which give the most
-# delay for their area.
-set die_late [expr {[string match *.shift.sdc $::env(FLOW_SDC)] && [info exists ::env(ECO_SHIFT_BUFFERS_ONLY)] && $::env(ECO_SHIFT_BUFFERS_ONLY)}]
-set shift_buffers [expr {$die_late && $stage eq "5_6_eco"}]
-if {$die_late && !$shift_buffers} {
-  set_false_path -hold -from [get_ports {die*_flit_data* die*_flit_valid}]
+# Sign-off judges slew and capacitance on the test controls too, which each mode holds constant by
+# case analysis, and with the values held this session sees no violation there (scan_mode's net into
+# the clock controller read 326 ps at sign-off against the pins' 320 ps). Their violators are found
+# with the values lifted, and each buffer that drives one takes the strongest size of its Vt.
+set test_values [expr {[string match *.shift.sdc $::env(FLOW_SDC)] ? {scan_mode 1 scan_en 1} : {scan_mode 0 scan_en 0 tck 0}}]
+dict for {port value} $test_values {
+  unset_case_analysis [get_ports $port]
 }
-set slow_buffers {}
-if {$shift_buffers} {
-  foreach cell [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_R}] {
-    if {![string match *xp* [get_name $cell]]} {
-      lappend slow_buffers $cell
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set test_report [sta::redirect_string_end]
+dict for {port value} $test_values {
+  set_case_analysis $value [get_ports $port]
+}
+set test_drivers {}
+foreach line [split $test_report "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^BUFx\d+f?_ASAP7_75t_(\S+)$} [get_name [get_lib_cells -of_objects $cell]] -> vt]} {
+      error "$name breaks a limit with the test controls free, and its driver [get_full_name $cell] is no buffer"
     }
+    lappend test_drivers [get_full_name $cell] BUFx12f_ASAP7_75t_$vt
   }
 }
 
 # Electrical repair runs only where a limit is broken, since it also buffers long nets that break
 # none.
 set electrical [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin || $electrical}]
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin || $electrical || [llength $test_drivers]}]
 if {$misses} {
   global_route -start_incremental
   if {$electrical} {
     repair_design
   }
-  repair_timing -setup -setup_margin $margin
-  if {$shift_buffers} {
-    set_dont_use $slow_buffers
-  } else {
-    unset_dont_use [get_lib_cells */HB*]
+  dict for {cell master} $test_drivers {
+    replace_cell $cell $master
   }
+  repair_timing -setup -setup_margin $margin
+  unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   set_dont_use [get_lib_cells */HB*]
-  if {$shift_buffers} {
-    unset_dont_use $slow_buffers
-  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -28,8 +28,13 @@ D32_SYNTH_DIR := $(BUILD)/synth_d32
 include flow/d32/settings.mk
 # the supply bumps of the top's IR analysis, centred on the derivative's die
 D32_VARS += BUMP_MAP_CENTRED=1
+# Both levels keep the signal pins of the derivative's release 1.3 hand-off LEFs. The files are
+# generated from those LEFs by make release-pins and committed.
+D32_PORT_PINS := flow/d32/port_pins.def
+D32_TOP_PINS := flow/d32/top_pins.def
+D32_VARS += PORT_PIN_MAP=$(D32_PORT_PINS) TOP_PIN_MAP=$(D32_TOP_PINS)
 # the derivative keeps one round of repair in each mode, padded as before
-D32_VARS += TOP_FINAL_INPUT=$(D32_TOP_DIR)/5_4_eco.odb ECO_SHIFT_BUFFERS_ONLY=0
+D32_VARS += TOP_FINAL_INPUT=$(D32_TOP_DIR)/5_4_eco.odb
 
 .PHONY: d32-synth d32-place d32-equivalence d32-port-backend d32-top-place d32-top-backend d32-backend d32-early
 

@@ -41,7 +41,7 @@ D32LP_VARS += TOP_PIN_MAP=$(D32LP_TOP_PINS)
 
 # The bank select's inverter chain stays free with the read-data muxes, and the top takes a second
 # round of repair in both modes on its extracted routes (runs/d32lp.rst, top-d32lp-5).
-D32LP_VARS += BANK_SELECT_CHAIN=1 TOP_FINAL_INPUT=$(D32LP_TOP_DIR)/5_6_eco.odb ECO_SHIFT_BUFFERS_ONLY=0
+D32LP_VARS += BANK_SELECT_CHAIN=1 TOP_FINAL_INPUT=$(D32LP_TOP_DIR)/5_6_eco.odb
 
 .PHONY: d32lp-synth d32lp-place d32lp-equivalence d32lp-port-backend d32lp-top-place d32lp-top-backend d32lp-backend d32lp-early
 

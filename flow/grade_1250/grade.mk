@@ -7,14 +7,13 @@ GRADE_PORT_DIR := $(BUILD)/cpb_port_1250
 GRADE_TOP_DIR := $(BUILD)/cpb_top_1250
 GRADE_SYNTH_DIR := $(BUILD)/synth_1250
 
-# The grade keeps the pins of release 1.1, taken from the floorplans of its layouts.
-GRADE_PORT_PINS := $(BUILD)/cpb_port/1_floorplan.def
-GRADE_TOP_PINS := $(BUILD)/cpb_top/1_floorplan.def
+# The grade keeps the pins of release 1.1 at both levels.
+GRADE_PORT_PINS := $(RELEASE_PORT_PINS)
+GRADE_TOP_PINS := $(RELEASE_TOP_PINS)
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(GRADE_TOP_DIR) \
   PORT_DESIGN=designs/cpb_port_1250.json TOP_DESIGN=designs/cpb_top_1250.json \
   PORT_SDC_NAME=cpb_port_1250 TOP_SDC_NAME=cpb_top_1250 CK_ROOT_PERIOD=800 SCAN_FIRST_ROOT=1 CTS_CLEAR_MACRO_ROW=1 \
-  PORT_PIN_MAP=$(GRADE_PORT_PINS) TOP_PIN_MAP=$(GRADE_TOP_PINS) TOP_FINAL_INPUT=$(GRADE_TOP_DIR)/5_6_eco.odb \
-  ECO_SHIFT_SDC=constraints/cpb_top_1250.shift_eco.sdc
+  PORT_PIN_MAP=$(GRADE_PORT_PINS) TOP_PIN_MAP=$(GRADE_TOP_PINS) TOP_FINAL_INPUT=$(GRADE_TOP_DIR)/5_6_eco.odb
 
 .PHONY: grade-synth grade-place grade-equivalence grade-port-backend grade-top-place grade-top-backend grade-backend grade-early
 
@@ -22,20 +21,20 @@ GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PORT_DIR=$(GRADE_PORT_DIR) TOP_DIR=$(
 grade-synth: sources
 	$(MAKE) --no-print-directory synth $(GRADE_VARS)
 
-grade-place: sources $(BUILD)/cpb_port/1_floorplan.odb
+grade-place: sources
 	$(MAKE) --no-print-directory place $(GRADE_VARS)
 
 # the placed partition against the patched RTL
 grade-equivalence: grade-place
 	$(MAKE) --no-print-directory equivalence $(GRADE_VARS)
 
-grade-port-backend: sources $(BUILD)/cpb_port/1_floorplan.odb
+grade-port-backend: sources
 	$(MAKE) --no-print-directory port-backend $(GRADE_VARS)
 
-grade-top-place: grade-port-backend $(BUILD)/cpb_top/1_floorplan.odb
+grade-top-place: grade-port-backend
 	$(MAKE) --no-print-directory top-place $(GRADE_VARS)
 
-grade-top-backend: grade-port-backend $(BUILD)/cpb_top/1_floorplan.odb
+grade-top-backend: grade-port-backend
 	$(MAKE) --no-print-directory top-backend $(GRADE_VARS)
 
 grade-backend: grade-top-backend
