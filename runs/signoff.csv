@@ -7,19 +7,19 @@ cpb_port,bench_long_rt_flit_cycles,17.03
 cpb_port,bench_single_vc_flit_cycles,16
 cpb_port,bench_window_end_ns,3679.9
 cpb_port,bench_window_start_ns,824.7
-cpb_port,cell_area_um2,3483.64
+cpb_port,cell_area_um2,3467.33
 cpb_port,core_area_um2,6018.62
 cpb_port,die_area_um2,6386.04
 cpb_port,excepted_endpoints,2
 cpb_port,exceptions,8
-cpb_port,hold_slack_ns,0.008091
+cpb_port,hold_slack_ns,0.006483
 cpb_port,multicycles,7
 cpb_port,period_ns,0.8888
-cpb_port,power_mw,8.56514
-cpb_port,setup_slack_ns,0.101848
+cpb_port,power_mw,8.44896
+cpb_port,setup_slack_ns,0.107692
 cpb_port,synth_cells,18451
 cpb_port,timed_endpoints,18632
-cpb_port,wire_length_um,157866
+cpb_port,wire_length_um,156243
 cpb_port_1250,bench_ack_credit_cycles,3
 cpb_port_1250,bench_fetch_ready_cycles_max,56
 cpb_port_1250,bench_fetch_ready_cycles_min,50
@@ -28,19 +28,19 @@ cpb_port_1250,bench_long_rt_flit_cycles,17.03
 cpb_port_1250,bench_single_vc_flit_cycles,16
 cpb_port_1250,bench_window_end_ns,3324
 cpb_port_1250,bench_window_start_ns,751.2
-cpb_port_1250,cell_area_um2,3499.29
+cpb_port_1250,cell_area_um2,3506.55
 cpb_port_1250,core_area_um2,6018.62
 cpb_port_1250,die_area_um2,6386.04
 cpb_port_1250,excepted_endpoints,2
 cpb_port_1250,exceptions,8
-cpb_port_1250,hold_slack_ns,0.008476
+cpb_port_1250,hold_slack_ns,0.0083
 cpb_port_1250,multicycles,7
 cpb_port_1250,period_ns,0.8
-cpb_port_1250,power_mw,9.49437
-cpb_port_1250,setup_slack_ns,0.038535
+cpb_port_1250,power_mw,9.53582
+cpb_port_1250,setup_slack_ns,0.0283
 cpb_port_1250,synth_cells,18506
 cpb_port_1250,timed_endpoints,18632
-cpb_port_1250,wire_length_um,157896
+cpb_port_1250,wire_length_um,158752
 cpb_port_d32,bench_ack_credit_cycles,3
 cpb_port_d32,bench_fetch_ready_cycles_max,52
 cpb_port_d32,bench_fetch_ready_cycles_min,46
@@ -51,19 +51,19 @@ cpb_port_d32,bench_rt220_single_vc_flit_cycles,16
 cpb_port_d32,bench_single_vc_flit_cycles,16
 cpb_port_d32,bench_window_end_ns,3694.1
 cpb_port_d32,bench_window_start_ns,838.9
-cpb_port_d32,cell_area_um2,3726.49
+cpb_port_d32,cell_area_um2,3730
 cpb_port_d32,core_area_um2,6388.23
 cpb_port_d32,die_area_um2,6749.23
 cpb_port_d32,excepted_endpoints,2
 cpb_port_d32,exceptions,8
-cpb_port_d32,hold_slack_ns,0.008276
+cpb_port_d32,hold_slack_ns,0.007592
 cpb_port_d32,multicycles,7
 cpb_port_d32,period_ns,0.8888
-cpb_port_d32,power_mw,8.58366
-cpb_port_d32,setup_slack_ns,0.080671
+cpb_port_d32,power_mw,8.53215
+cpb_port_d32,setup_slack_ns,0.071833
 cpb_port_d32,synth_cells,20175
 cpb_port_d32,timed_endpoints,19748
-cpb_port_d32,wire_length_um,158811
+cpb_port_d32,wire_length_um,160337
 cpb_port_d32lp,bench_ack_credit_cycles,3
 cpb_port_d32lp,bench_fetch_ready_cycles_max,52
 cpb_port_d32lp,bench_fetch_ready_cycles_min,46
@@ -95,20 +95,20 @@ cpb_top,bench_long_rt_flit_cycles,17.03
 cpb_top,bench_single_vc_flit_cycles,16
 cpb_top,bench_window_end_ns,3679.9
 cpb_top,bench_window_start_ns,824.7
-cpb_top,cell_area_um2,3058.1
+cpb_top,cell_area_um2,2796.85
 cpb_top,core_area_um2,48977.1
 cpb_top,die_area_um2,49963.7
-cpb_top,excepted_endpoints,6402
+cpb_top,excepted_endpoints,6386
 cpb_top,exceptions,18
-cpb_top,hold_slack_ns,0.014704
+cpb_top,hold_slack_ns,0.015472
 cpb_top,max_delays_ns,0.8888
 cpb_top,multicycles,7
 cpb_top,period_ns,0.8888
 cpb_top,power_mw,140.929
-cpb_top,setup_slack_ns,0.051545
+cpb_top,setup_slack_ns,0.071663
 cpb_top,synth_cells,8494
 cpb_top,timed_endpoints,21384
-cpb_top,wire_length_um,473581
+cpb_top,wire_length_um,459707
 cpb_top-eco1,bench_ack_credit_cycles,3
 cpb_top-eco1,bench_fetch_ready_cycles_max,52
 cpb_top-eco1,bench_fetch_ready_cycles_min,46
@@ -139,20 +139,20 @@ cpb_top_1250,bench_long_rt_flit_cycles,17.03
 cpb_top_1250,bench_single_vc_flit_cycles,16
 cpb_top_1250,bench_window_end_ns,3324
 cpb_top_1250,bench_window_start_ns,751.2
-cpb_top_1250,cell_area_um2,3152.81
+cpb_top_1250,cell_area_um2,2835.46
 cpb_top_1250,core_area_um2,48977.1
 cpb_top_1250,die_area_um2,49963.7
-cpb_top_1250,excepted_endpoints,6398
+cpb_top_1250,excepted_endpoints,6382
 cpb_top_1250,exceptions,18
-cpb_top_1250,hold_slack_ns,0.015783
+cpb_top_1250,hold_slack_ns,0.012613
 cpb_top_1250,max_delays_ns,0.8
 cpb_top_1250,multicycles,7
 cpb_top_1250,period_ns,0.8
 cpb_top_1250,power_mw,151.145
-cpb_top_1250,setup_slack_ns,-0.061246
+cpb_top_1250,setup_slack_ns,0.01787
 cpb_top_1250,synth_cells,8521
 cpb_top_1250,timed_endpoints,21384
-cpb_top_1250,wire_length_um,474032
+cpb_top_1250,wire_length_um,460248
 cpb_top_d32,bench_ack_credit_cycles,3
 cpb_top_d32,bench_fetch_ready_cycles_max,52
 cpb_top_d32,bench_fetch_ready_cycles_min,46
@@ -163,20 +163,20 @@ cpb_top_d32,bench_rt220_single_vc_flit_cycles,16
 cpb_top_d32,bench_single_vc_flit_cycles,16
 cpb_top_d32,bench_window_end_ns,3694.1
 cpb_top_d32,bench_window_start_ns,838.9
-cpb_top_d32,cell_area_um2,3778.2
+cpb_top_d32,cell_area_um2,3564.81
 cpb_top_d32,core_area_um2,63157.9
 cpb_top_d32,die_area_um2,64280.5
-cpb_top_d32,excepted_endpoints,6454
+cpb_top_d32,excepted_endpoints,6434
 cpb_top_d32,exceptions,18
-cpb_top_d32,hold_slack_ns,0.009141
+cpb_top_d32,hold_slack_ns,0.006166
 cpb_top_d32,max_delays_ns,0.8888
 cpb_top_d32,multicycles,7
 cpb_top_d32,period_ns,0.8888
 cpb_top_d32,power_mw,240.647
-cpb_top_d32,setup_slack_ns,0.080757
+cpb_top_d32,setup_slack_ns,0.107954
 cpb_top_d32,synth_cells,10971
 cpb_top_d32,timed_endpoints,24464
-cpb_top_d32,wire_length_um,687770
+cpb_top_d32,wire_length_um,658578
 cpb_top_d32lp,bench_ack_credit_cycles,3
 cpb_top_d32lp,bench_fetch_ready_cycles_max,52
 cpb_top_d32lp,bench_fetch_ready_cycles_min,46
