@@ -453,6 +453,8 @@ The files of both corners were written by ``make port-sdc`` and ``make top-sdc``
 
 The power-recovered derivative's die pins stand where the derivative's released top has them (Integration, Power-recovered derivative). ``make check-d32lp-pins`` runs after both hand-off sets are gathered. It derives the pin file again from the derivative's hand-off LEF with ``scripts/die_pins.py derive`` and fails unless the result equals the committed ``flow/d32lp/top_pins.def``. It then compares the two hand-off LEFs with ``scripts/die_pins.py compare``, which counts by edge and pin group the pins moved and by how much, and fails on a missing or extra pin, another layer or shape, or a move other than that of the north edge with the die's height and of the west pins above the shorter edge by whole tracks of their layer (``build/checks_d32lp/die_pins.txt``). Last it compares a copy of the pin file with ``die1_flit_data[5]`` moved 0.192 um east, and fails unless that comparison fails.
 
+``make check-release-pins`` holds both levels of 1.1, the grade and the 32-flit derivative to the pins of their releases. It compares each level's hand-off LEF with the pin file that its floorplan reads (``flow/cpb_port/release_pins.def`` and ``flow/cpb_top/release_pins.def`` for 1.1 and the grade, ``flow/d32/port_pins.def`` and ``flow/d32/top_pins.def`` for the derivative) with ``scripts/die_pins.py compare``, and fails on any pin off its place, layer or shape (``build/checks/release_pins/``). ``make release-pins`` writes those files from the hand-off LEFs of a build of release 1.4, whose sums are those of the releases' records. Before the comparisons the check sees a copy of the 1.1 top's file with ``die1_flit_data[5]`` moved 0.192 um east fail.
+
 No constraint limits the slew on clock paths, so no clock slew is measured beyond sign-off's own check. ``check-clock-slew`` fails as soon as a constraint file sets ``set_max_transition -clock_path``, until that measurement is written.
 
 Inputs
