@@ -193,6 +193,8 @@ Hand-off views
      - ``constraints/cpb_port.func.sdc``, ``cpb_port.shift.sdc``, ``cpb_common.sdc``
      - ``constraints/cpb_top.func.sdc``, ``cpb_top.shift.sdc``, ``cpb_common.sdc``
 
+Every signal pin of both levels stands where release 1.1's hand-off LEFs have it (``make check-release-pins``), so a chiplet floorplan made for release 1.1 takes the LEF views of this set unchanged. The same holds for the grade against release 1.1 and for the 32-flit derivative against release 1.3.
+
 ``cross_ratio_skew.tsv`` beside them gives the clock arrival skew of every flop pair that crosses between CK_ROOT, CK_D2 and CK_D4 (110,996 pairs), at the slow and the fast corner, and ``cross_ratio_skew.txt`` its summary per clock pair.
 
 Each timing view was written in a session of its own corner with the routed parasitics, propagated clocks and no port drivers, derates or uncertainty, so that the chiplet's constraints apply to its arcs. The top's views take every clock of both modes (``ck_root``, ``hclk``, ``tck``) without case analysis. The buffer macro has a typical view only, which stands in at every corner, so the top's arcs through the macros are estimates.
@@ -562,7 +564,5 @@ Known gaps
 * A far acknowledgement word that finds more than 10 credits of earlier words waiting gets its first credit more than 11 CK_ROOT cycles after it is sampled: at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds, after an ``ACK`` of all but one outstanding flit (Interface, Far link). The die port carries one credit a cycle.
 * Full rate holds to a far round trip of 181.3 ns, not 220 ns, and to 163.2 ns in the 1,250 MHz grade. The 32-flit derivative of release 1.3 holds it to 408.8 ns (below).
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates. The macros have no layout in the platform, so ``cpb_top.gds`` places ``fakeregfile_128x64`` by name without defining it, and the chiplet's layout must supply that cell.
-* The tops of 1.1, the 1,250 MHz grade and the 32-flit derivative were laid out again with the paired freeing, and their PCS, pass-through, AHB, scan and west control pins moved along their edges against releases 1.1 to 1.3. The die streams and far acknowledgements kept their places. A chiplet floorplan made for those releases must take the new LEF. The power-recovered derivative keeps the pins of release 1.3's derivative.
-* The 1,250 MHz grade's top misses setup on its die inputs and is not signed off.
 * Capture in scan mode is not timed, and no test patterns exist.
 * The block does not check that the PCS's CK_D4 starts on E3.

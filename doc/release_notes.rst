@@ -380,14 +380,16 @@ Of the die's saving of 65.2 mW, 55.4 mW is the macros' Liberty energy, which the
 Paired freeing and the reset minimum
 ------------------------------------
 
-Every build now carries two mends, made after release 1.4 (run fix). They are not a release: no clean clone has run ``make signoff`` on them yet.
+Every build now carries two mends, made after release 1.4 (run fix).
 
 * The read scheduler frees up to two acknowledged flits in each CK_D2 cycle, and the credit ledger launches a credit in each CK_ROOT cycle (``fix/rtl.patch``). A word's first credit leaves 3 cycles after the word is sampled, or w + 1 cycles when w credits of earlier words are still to leave. Before, freed credits left at one every two cycles, and an ``ACK`` of one flit after an ``ACK`` of 7 or 10 took 13 or 19 cycles. It now takes 6 or 9.
-* ``rst_n`` must be low for at least 17 CK_ROOT cycles, 19 in the 1,250 MHz grade, so that a reset that cuts the configuration fetch also ends the fetch handshake on HCLK. With the 2 cycles stated before, the next fetch could take the abandoned fetch's copy or wait for its acknowledge, and ``dieN_flit_ready`` rose 22 to 60 cycles after E0 against 46 to 52. The RTL of the crossing is unchanged (Specification, Resets).
+* ``rst_n`` must be low for at least 17 CK_ROOT cycles, 19 in the 1,250 MHz grade, so that a reset that cuts the configuration fetch also ends the fetch handshake on HCLK. With the 2 cycles stated before, the next fetch could take the abandoned fetch's copy or wait for its acknowledge, and ``dieN_flit_ready`` rose 22 to 60 cycles after E0 against 46 to 52. The RTL of the crossing is unchanged (Specification, Resets). The testbench holds every ``rst_n`` low for at least that minimum.
 
-Release 1.1 is now laid out afresh from the patched sources, so the change of the routed 1.0 top leaves the build (README, Building and testing). Every level of the four builds was built again. The directed cases of ``tests/bench/cpb_cases_tb.sv`` run on all four builds in CI and ``make signoff``, and fail on the sources without the mends.
+Release 1.1 is now laid out afresh from the patched sources, so the change of the routed 1.0 top leaves the build (README, Building and testing). Every level of 1.1, the grade and the derivative keeps the signal pins of its release's hand-off LEFs, and the power-recovered derivative keeps those of the derivative (run pins). The directed cases of ``tests/bench/cpb_cases_tb.sv`` run on all four builds in CI and ``make signoff``, and fail on the sources without the mends.
 
-.. list-table:: Sign-off of each level after the mends (setup at SS, hold at FF, from the sign-off command)
+``make signoff`` on a clean clone of commit a338ed9 (run pins) gave the following. Every own check passed on the layouts of all four builds, ``make check-release-pins`` and ``make check-d32lp-pins`` passed, and no release is declared, because both derivatives end SIGNOFF OPEN.
+
+.. list-table:: Sign-off of each level in that run (setup at SS, hold at FF, from the sign-off command)
    :header-rows: 1
 
    * - level
@@ -397,33 +399,33 @@ Release 1.1 is now laid out afresh from the patched sources, so the change of th
      - open items
    * - ``cpb_port``
      - PASS
-     - +101.8 ps
-     - +8.1 ps
+     - +107.7 ps
+     - +6.5 ps
      - none
    * - ``cpb_top``
      - PASS
-     - +51.5 ps
-     - +14.7 ps
+     - +71.7 ps
+     - +15.5 ps
      - none
    * - ``cpb_port_1250``
      - PASS
-     - +38.5 ps
-     - +8.5 ps
+     - +28.3 ps
+     - +8.3 ps
      - none
    * - ``cpb_top_1250``
-     - OPEN
-     - -61.2 ps
-     - +15.8 ps
-     - slack
+     - PASS
+     - +17.9 ps
+     - +12.6 ps
+     - none
    * - ``cpb_port_d32``
      - OPEN
-     - +80.7 ps
-     - +8.3 ps
+     - +71.8 ps
+     - +7.6 ps
      - bench, coverage, mutants, gatesim
    * - ``cpb_top_d32``
      - OPEN
-     - +80.8 ps
-     - +9.1 ps
+     - +108.0 ps
+     - +6.2 ps
      - bench, coverage, mutants, gatesim, levels
    * - ``cpb_port_d32lp``
      - OPEN
@@ -439,16 +441,12 @@ Release 1.1 is now laid out afresh from the patched sources, so the change of th
 Known misses of the mends:
 
 * A word that finds more than 10 credits of earlier words waiting gets its first credit more than 11 cycles after it is sampled, at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds, after an ``ACK`` of all but one outstanding flit (``ack_window``). The die port carries one credit a cycle in link order, so no freeing can do better. In the derivatives the design bench's ``die_errors`` run at a round trip of 460 cycles meets such a word and stops at 12 cycles, and with it the sign-off command's gate-level runs of that case, coverage and mutant checks of both derivatives are open (``signoff/pending``).
-* The grade's top is not signed off. Its die inputs miss setup by 61.2 ps at sign-off, because their scan-shift hold pads do not fit the 800 ps period (run fix, Top of the grade).
-* Two own checks miss on 1.1: the flat timing of both levels misses hold in scan shift on the top's pass-through and AHB outputs (-34.8 ps at FF, -38.6 ps at SS), which it refers to a later mean TCK arrival than sign-off does, and the top's hold cells take 13.25% of its cell area against 10%. Sign-off's shift hold of the top passes at +14.7 ps.
-* The derivative's macros lead its partitions' CK_D2 flops by 36.3 ps against the plan's 40 ps floor. Sign-off's hold on the macro inputs passes.
-* The tops of 1.1, the grade and the derivative placed their pins afresh, and 2,704 of the 1.1 top's 3,640 pins moved along their edges against release 1.1. The die streams and far acknowledgements stayed. The power-recovered derivative keeps the pins of release 1.3's derivative, so ``make check-d32lp-pins`` fails against the derivative's new LEF.
 * Only the default DRC windows of each layout were drawn, and the mutant draws with other seeds were not run on the new RTL.
 
 Known weaknesses
 ----------------
 
-The figures of the points below are those of the release or run that each names. Those of the layouts after the paired freeing are in the section above and in run fix.
+The figures of the points below are those of the release or run that each names. Those of the layouts after the paired freeing are in the section above and in runs fix and pins.
 
 * Full rate holds to a far round trip of 181 ns (204 CK_ROOT cycles), not 220 ns, and to 163 ns in the 1,250 MHz grade. The four macros of a port hold 16 flits, and 220 ns would need 19 (signoff/pending, and the specification, Open items). The 32-flit derivative of release 1.3 meets 220 ns.
 * The derivative's thinnest margins are hold, +7.7 ps in its partition's sign-off, +9.6 ps in the flat timing of both levels in both modes, +12.1 ps in the top's sign-off and +13.2 ps on the status crossing. Its top's CK_D2 skew within the level is 67.5 ps against 80 ps, the macros' lead over the bank-select registers, and its macro lead 47.5 ps against the 40 ps floor. Its IR figures assume bumps centred on its die, not placed as for ``cpb_top`` (Integration, 32-flit derivative). The DRC deck has checked 72 of its partition's 77 windows and 317 of its top's 660 at least once, over five draws (run drc-windows).
@@ -464,7 +462,7 @@ The figures of the points below are those of the release or run that each names.
 * The project's own flat sessions and the sign-off command choose the register that a port budget counts from among different registers. The flat sessions choose among those of both levels, and sign-off among the top's own. The die groups' margins rest on the flat figures, which hold for the chip, and the two forms can differ by over 50 ps on one port (Own checks, Reference registers of the port budgets). The grade's thinnest die-input setup reads +2.1 ps flat and +14.9 ps with sign-off's register, and its thinnest shift hold at ``lt_out[122]`` +4.2 ps against +57.5 ps. The written constraints of the hand-off sets refer to a register of the top, so a chiplet that reads them flat gets sign-off's form (Integration, 32-flit derivative).
 * ``hresetn`` clears ``CFG_REJECTED`` but leaves every port on the configuration that it fetched last. After an ``hresetn`` that falls during or after a fetch that rejected a port, ``STATUS`` shows no rejection, and software cannot tell whether that port runs on the regions and credits that it wrote or on the reset configuration that the check put in their place until the next ``rst_n``. Software that must know reads ``CFG_REJECTED`` once ``CFG_LOADED`` reads 1 after each ``rst_n`` and before any ``hresetn`` (Interface, Registers).
 * Mutant draws with other seeds leave survivors on the patched top in the sign-off command's count: 27 of 30 with seed 2 and 29 of 30 with seed 3 (default draw 30 of 30). The test clock input of the bus clock mux is caught by a scan mode case, and a counter's lower-half compare on port 3 by ``counter_wrap`` on every port, now an extra bench of the 1.1 and derivative tops. ``make mutant-proofs`` proves that the first stage of a phase synchronizer, the ``PHASE_ERROR`` clear decode and the hold path of ``cfg_seen_q`` change no output, the last from an all-zero power-up state only, and that the reset value of ``addr_q`` changes ``ahb_hrdata`` only outside read data phases, where the interface leaves it undefined. One remains undecided, ``init_vc_q`` inverted after the initial credits, which six proof attempts did not settle (Testbench).
-* The ``registers`` run takes 36.2 us of its 40 us watchdog, so a further case there needs time saved elsewhere. The bench's clock rounds its half period to 1 ps, so the default CK_ROOT period runs at 0.888 ns (Testbench).
+* The ``registers`` run takes 37.3 us of its 40 us watchdog, so a further case there needs time saved elsewhere. The bench's clock rounds its half period to 1 ps, so the default CK_ROOT period runs at 0.888 ns (Testbench).
 * Ten status nets of ``u_port0`` detour on M7 by up to 3.7 times their pin distance, at no cost in timing (run route-top-4).
 * The sign-off command's DRC deck checks a draw of 10 um windows. Counted over every draw of the released layouts, 68 of the 1.1 partition's 72 windows and 210 of the 1.1 top's 522 have been checked at least once, and 69 of 72 and 198 of 522 on the 1,250 MHz grade (run drc-windows). No draw found a violation, but no layout has had every window checked, and the tops less than half.
 * Four of the simultaneous requests of the interface (Interface, Simultaneous requests) have no testbench case, and their outcomes were read from the RTL. Three cannot be caused at the ports, and the fourth is the counter wrap above (Testbench).

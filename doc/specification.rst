@@ -721,7 +721,9 @@ A check that steps through the 16 slots during the fetch would take fewer gates,
 Layout
 ^^^^^^
 
-Both levels of 1.1 are laid out by the stage scripts of 1.0 from the patched copy, with the configurations ``cpb_port`` and ``cpb_top`` and the limits of 1.0. In scan shift the die inputs need hold pads at the top, because TCK reaches the partitions' input registers about 90 ps after the top's own registers at the fast corner, and those pads cost the inputs' functional setup at the slow corner. The top therefore takes a second repair round in both modes. Its first shift round leaves the die inputs and pads the other ends with the delay cells, and the second pads the die inputs with SLVT buffers alone, whose delay at the slow corner is under twice that at the fast corner against 2.5 times for the delay cells (``ECO_SHIFT_BUFFERS_ONLY``). The shift repair holds the die inputs to sign-off's reference register, which lies 11.8 ps after its own, and the pass-through outputs 45 ps beyond its own, as the flat timing of both levels refers them to a later mean (``constraints/cpb_top.shift_eco.sdc``, read by the repair alone). The 1,250 MHz grade takes the same settings, and its die inputs still miss setup at the top (run fix, and Open items). Release 1.1 was first made as a change of the routed 1.0 top, held to goals of its own under the configuration ``cpb_top-eco1``. Its scripts stay in ``flow/cpb_top_eco1``, outside the build, and run at the commit that the README names.
+Both levels of 1.1 are laid out by the stage scripts of 1.0 from the patched copy, with the configurations ``cpb_port`` and ``cpb_top`` and the limits of 1.0. Every signal pin of both levels stands where release 1.1's hand-off LEFs have it, so that the block takes that release's place in a chiplet floorplan. The floorplans read ``flow/cpb_port/release_pins.def`` and ``flow/cpb_top/release_pins.def``, which ``make release-pins`` derives from those LEFs, and ``make check-release-pins`` compares each new hand-off LEF with its file pin by pin. Left to the pin placer, a changed partition moves most of its pins and the top's with them, and the top then needs scan-shift hold pads on the die inputs that their functional setup cannot spare (run pins). The top takes one repair round in each mode, as release 1.0 did. Each round also gives the strongest size of its Vt to a buffer that breaks a slew or capacitance limit on a net of the test controls. The modes hold those nets constant by case analysis, so the repair finds such misses with the values lifted, as sign-off judges them.
+
+Release 1.1 was first made as a change of the routed 1.0 top, held to goals of its own under the configuration ``cpb_top-eco1``. Its scripts stay in ``flow/cpb_top_eco1``, outside the build, and run at the commit that the README names. So do the shift constraints of the repair (``constraints/cpb_top.shift_eco.sdc``, ``constraints/cpb_top_1250.shift_eco.sdc``) that a top with pins placed afresh needed, with its second round and SLVT-only pads.
 
 Speed grade 1,250 MHz
 ---------------------
@@ -827,9 +829,9 @@ Long wires and the pass-through
 
 The die ports keep the top's 60 ps share for their port buffer and the wire of up to 90 um from the north edge past the macro row, as in 1.1, since neither the budget nor the wire changes. The pass-through's first stage is fenced into the north strip beneath the ``lt_in`` pins, which leaves 800 - 420 - 25 ps, less the flop's setup, for a wire of a few microns. The stage-to-stage path crosses the die on M6 and M7 with repeaters in the channels and had 193 ps to spare at 0.8 ns. The second stage sits in the south strip above the ``lt_out`` pins with 355 ps for its clock to output and wire. The placement and fences of 1.1 are therefore kept.
 
-Four layout settings follow from the grade and apply to it alone, so that the scripts still rebuild release 1.1 as it was:
+Four layout settings follow from the grade:
 
-* Every signal pin of both levels is taken from the floorplan of release 1.1 (``PORT_PIN_MAP``, ``TOP_PIN_MAP``, read by ``flow/pin_map.tcl``). Given the grade's netlists, the pin placer put 2,705 of the top's 3,640 signal pins elsewhere (runs top-1250-1 to top-1250-3), and the grade must have the pins of 1.1.
+* Every signal pin of both levels is taken from the pin files of release 1.1 (``PORT_PIN_MAP``, ``TOP_PIN_MAP``, read by ``flow/pin_map.tcl``), which 1.1 reads too (Release 1.1, Layout). Given the grade's netlists, the pin placer put 2,705 of the top's 3,640 signal pins elsewhere (runs top-1250-1 to top-1250-3), and the grade must have the pins of 1.1.
 * Each of the top's four chains starts on a CK_ROOT register as well as ending on one (``SCAN_FIRST_ROOT``), which removes the ``scan_in`` crossings of the first table.
 * Clock tree buffers that the tree builder puts in the macro row are moved to the nearer edge of the row before the tree is balanced on routed wires (``CTS_CLEAR_MACRO_ROW``). Only the rails feed the cells in the macros' pin channels, and one BUFx12f there gave 14.6 mV (2.09%) of drop on VSS against the top's share of 2% (run top-1250-2).
 * The top's repair runs a second round of both modes (``TOP_FINAL_INPUT``). With the pins of 1.1, the shift mode's hold repair put a hold cell of the weakest drive at the start of a die input's wire, which left -43.5 ps of functional setup, and the second functional round rebuffers it (run top-1250-4).
@@ -842,7 +844,7 @@ No path needed an RTL change: every class above closed by layout, so the grade's
 Result
 ^^^^^^
 
-In release 1.2 both levels of the grade ended SIGNOFF PASS, and every own check passed on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst). With the paired freeing the grade's top misses setup on its die inputs and is not signed off (Release 1.1, Layout, and Open items).
+In release 1.2 both levels of the grade ended SIGNOFF PASS, and every own check passed on its layouts (runs port-1250-2 and top-1250-4 in the record grade-1250, with the figures of 1.1 beside those of the grade). The thinnest margins are the flat timing of both levels, +2.1 ps of setup on a die input and +4.2 ps of hold in scan shift at ``lt_out[122]``, the partition's hold at +5.2 ps and the pass-through inputs at +17.6 ps of setup. The written constraints of the grade's hand-off set are one file for each level, mode and corner, each written from a session with that corner alone, and they time exactly as the source constraints do in such a session (doc/own_checks.rst). With the paired freeing and the pins of 1.1 both levels end SIGNOFF PASS and every own check passes, with +3.9 ps of flat setup on the die inputs as the thinnest margin (run pins).
 
 Derivative with 32-flit buffers
 -------------------------------
@@ -1013,7 +1015,7 @@ The stage scripts of 1.1 take the module names, the partition's outline and the 
      - the shift repair holds ``lt_out`` 45 ps beyond the top's own reference (``constraints/cpb_top_d32.shift_eco.sdc``, read by the repair alone)
      - top-d32-2, flat shift hold of ``lt_out[118]`` at -1.6 ps
 
-The pin placer sets the pins of both levels afresh, since the outline and the die are new. Releases 1.0 to 1.2 keep their results: with the settings unset, the changed scripts rebuild the 1.1 floorplans of both levels and the 1.1 top's clock tree byte for byte.
+In release 1.3 the pin placer set the pins of both levels afresh, since the outline and the die were new. Both levels now keep those pins, from ``flow/d32/port_pins.def`` and ``flow/d32/top_pins.def``, which ``make release-pins`` derives from the release's hand-off LEFs (run pins).
 
 Interface margins
 ^^^^^^^^^^^^^^^^^
@@ -1089,7 +1091,7 @@ The die outputs fell further than expected in the top's own timing, to +35.1 ps 
 Result and RTL freeze
 ^^^^^^^^^^^^^^^^^^^^^
 
-In release 1.3 both levels of the derivative ended SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1. With the paired freeing both levels end SIGNOFF OPEN, because the design bench's ``die_errors`` run stops at the ack-to-credit latency that the derivative misses (Acknowledgement to credit), and the macro lead is 36.3 ps (run fix).
+In release 1.3 both levels of the derivative ended SIGNOFF PASS with the record option, the partition on run port-d32-2 and the top on run top-d32-3 reading the partition's views, and every own check passes on their layouts (``make own-checks-d32``). Full rate holds at a far round trip of 220 ns with all channels in use and with one channel (``rt220_flit_cycles`` and ``rt220_single_vc_flit_cycles`` both 16.00, the locked goals), and up to 460 and 412 CK_ROOT cycles (408.8 and 366.2 ns). The record d32 gives every run and sets the derivative's figures beside those of release 1.1. With the paired freeing both levels end SIGNOFF OPEN, because the design bench's ``die_errors`` run stops at the ack-to-credit latency that the derivative misses (Acknowledgement to credit), and every own check passes, with a macro lead of 60.4 ps on the release's pins (run pins).
 
 The derivative's RTL is release 1.1's with ``d32/rtl.patch``, and then ``fix/rtl.patch``. A change of it needs a reason from a report, a review or a failing test.
 
@@ -1262,8 +1264,6 @@ Open items
 ----------
 
 * Far acknowledgement to die credit takes more than the 11 CK_ROOT cycles of the requirements for a word that finds more than 10 credits of earlier words waiting, at most 14 cycles in the 16-flit builds and 30 in the 32-flit builds (Acknowledgement to credit). The die port carries one credit a cycle, so no freeing can do better.
-* The 1,250 MHz grade's top misses setup on its die inputs, because their scan-shift hold pads do not fit its period (Release 1.1, Layout), and is not signed off.
-* The tops of 1.1, the grade and the 32-flit derivative place their pins afresh within the regions of their edges, so a new partition moves them. Those tops are not held to the pins of their releases, as the power-recovered derivative is held to the derivative's.
 * Full rate holds to a far round trip of 181.3 ns with all channels in use, not to the 220 ns of the requirements. The limit is set by 16 slots at 16 cycles a flit (see Throughput and latency). At 1,250 MHz the same 204 cycles are 163.2 ns. The 32-flit derivative meets 220 ns, and is release 1.3 (run release-1.3).
 * The single-channel round trips for ``NUM_VC`` other than 4 are derived and were not simulated.
 * Figures that involve the buffer macros rest on the macro's typical-only timing view and are estimates.

@@ -588,4 +588,68 @@ Every run below is at ``NUM_VC`` = 4 unless its row says otherwise. Setup is at 
      - (31,440 cells)
      - SIGNOFF OPEN ``cpb_top_d32lp``, 173.5 mW, every own check passes
 
-``runs/signoff.csv`` is written by the sign-off command's record option after a whole sign-off run of each configuration: runs port-11-1, top-11-6, port-1250-3, top-1250-9, port-d32-3, top-d32-4, port-d32lp-8 and top-d32lp-7, and eco1-top-4 for ``cpb_top-eco1``, which is no longer built. The pictures in ``runs/`` are the flow's routed pictures of those runs, scaled to 480 and 240 pixels. The bench figures of ``cpb_top-eco1`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
+   * - `port-11-2 <pins.rst>`_
+     - ``cpb_port`` laid out again with the pins of release 1.1 (``flow/cpb_port/release_pins.def``)
+     - +107.7 (func SS)
+     - 0
+     - +6.5 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 3,467.3 (23,639 cells)
+     - SIGNOFF PASS ``cpb_port`` in the clean-clone run of record pins
+   * - `top-11-7, top-11-8 <pins.rst>`_
+     - ``cpb_top`` with the pins of release 1.1, with run fix's repair and with 1.0's (one round a mode), timing group only
+     - +70.3 (func SS)
+     - 0
+     - +15.5 (FF)
+     - 0 after detailed route
+     - 
+     - 2,796.7 own (23,293 cells, top-11-8)
+     - hold cells 5.70% and 5.77%, flat timing passes; slew of ``scan_mode``'s net 0.3258 ns against 0.32 at sign-off
+   * - `top-11-9 <pins.rst>`_
+     - top-11-8 repaired again with the test controls' slew misses found with their case analysis lifted
+     - +71.7 (func SS)
+     - 0
+     - +15.5 (FF)
+     - 0 after detailed route
+     - 0 (sampled windows)
+     - 2,796.9 own (23,293 cells)
+     - SIGNOFF PASS ``cpb_top`` in the clean-clone run; every own check passes
+   * - `port-1250-4 <pins.rst>`_
+     - ``cpb_port_1250`` laid out again with the pins of release 1.1
+     - +28.3 (func SS)
+     - 0
+     - +8.3 (FF)
+     - 0 after detailed route
+     - 
+     - 3,506.6 (24,137 cells)
+     - SIGNOFF PASS ``cpb_port_1250`` in the clean-clone run
+   * - `top-1250-10, top-1250-11 <pins.rst>`_
+     - ``cpb_top_1250`` with the pins of release 1.1, with run fix's repair and with the grade's release repair (two rounds a mode)
+     - +6.7 and +17.9 (func SS)
+     - 0
+     - +12.6 (FF)
+     - 0 after detailed route
+     - 
+     - 2,835.5 own (23,849 cells, top-1250-11)
+     - hold cells 7.13% and 7.38%; top-1250-11 kept, SIGNOFF PASS ``cpb_top_1250`` in the clean-clone run, every own check passes
+   * - `port-d32-4 <pins.rst>`_
+     - ``cpb_port_d32`` laid out again with the pins of release 1.3 (``flow/d32/port_pins.def``)
+     - +71.8 (func SS)
+     - 0
+     - +7.6 (FF)
+     - 0 after detailed route
+     - 
+     - 3,730.0 (25,629 cells)
+     - SIGNOFF OPEN ``cpb_port_d32`` in the clean-clone run, only the listed die_errors items
+   * - `top-d32-6 <pins.rst>`_
+     - ``cpb_top_d32`` with the pins of release 1.3 (``flow/d32/top_pins.def``)
+     - +108.0 (func SS)
+     - 0
+     - +6.2 (FF)
+     - 0 after detailed route
+     - 
+     - 3,564.8 own (30,862 cells)
+     - macro lead 60.4 ps, hold cells 5.96%; SIGNOFF OPEN ``cpb_top_d32`` in the clean-clone run, only the listed items, every own check passes
+
+``runs/signoff.csv`` is written by the sign-off command's record option. The rows of the eight configurations come from runs of the bench, size, placement, routing, power, slack, constrained and exceptions checks with that option on the layouts of record pins (port-11-2, top-11-9, port-1250-4, top-1250-11, port-d32-4, top-d32-6, port-d32lp-8 and top-d32lp-7, built on a clean clone), except the four tops' power rows, which are those of the whole runs of run fix (record pins says why), and the rows of ``cpb_top-eco1``, from eco1-top-4, which is no longer built. The pictures in ``runs/`` are the flow's routed pictures of those layouts, scaled to 480 and 240 pixels. The bench figures of ``cpb_top-eco1`` were renewed by a run of the bench group alone with the record option after the testbench patch gained the fetch figures.
